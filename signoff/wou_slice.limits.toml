@@ -1,0 +1,28 @@
+# Germander-WOU ordering slice: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 46000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[power]
+macro_mw.fakeram7_64x256 = 2.5
+macro_mw.fakeram7_128x64 = 1.5
+macro_mw.fakeregfile_128x64 = 1.5
