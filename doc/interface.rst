@@ -22,7 +22,7 @@ Sizes
 =================  =====  ==============================================
 Name               Value  Meaning
 =================  =====  ==============================================
-``STREAMS``        32     ordering streams per port (``wou_pkg``)
+``STREAMS``        16     ordering streams per port (``wou_pkg``)
 epoch slots        16     per stream, ``epoch[3:0]``
 epoch sequence     7 bit  slot in ``[3:0]``, wrap count in ``[6:4]``
 staging slots      64     per port, one per staged flag
@@ -102,8 +102,10 @@ Epochs in use
 ~~~~~~~~~~~~~
 
 The epochs of a stream in use are its open epoch and every closed epoch whose
-flag has not yet been released. A slot is reused only after the flag of its
-previous epoch has been released. The number in use never exceeds the port's
+flag has not yet been released. A flag is released when the release arbiter
+takes it out of staging (see `Releases`_), which also frees its staging
+slot. A slot is reused only after the flag of its previous epoch has been
+released. The number in use never exceeds the port's
 epoch window (see `Configuration`_), so a requester that keeps at most
 ``window`` epochs of a stream alive can tell them apart by ``epoch_seq[3:0]``,
 and two uses of one slot apart by ``epoch_seq[6:4]``.
@@ -126,14 +128,12 @@ flag head                   the port has no free staging slot
 flag head                   the port's previous header is still waiting to be
                             written, or its previous payload has not been written
 payload beat                never
-any beat                    its stream is at or above ``STREAMS`` (see below)
-                            never: it passes
 ==========================  ======================================================
 
-With ``STREAMS`` at 32 every stream field is valid. A build with fewer streams
-accepts a request on a stream at or above ``STREAMS`` and returns its tag with
-``epoch_seq`` 127, and otherwise ignores it: an ordinary write is not counted,
-and a flag is neither staged nor released.
+The stream field has room for 32 streams, and the unit is built with
+``STREAMS`` at 16. A request on a stream at or above ``STREAMS`` is accepted,
+returns its tag with ``epoch_seq`` 127, and is otherwise ignored: an ordinary
+write is not counted, and a flag is neither staged nor released.
 
 No stall holds a port for ever: window, close buffer, staging and count stalls
 all end as acknowledgments arrive and flags are released.
@@ -198,9 +198,16 @@ left. Each slice's release arbiter picks one flag every three cycles at most:
 round-robin among the eligible streams of each port, then round-robin between
 its two ports. Order between streams and between ports is otherwise free.
 
+A released flag waits in the slice's release registers until its beats are
+transferred. These hold two flags: the one on the channel and the next. So
+while ``rel_ready`` is low, up to two flags per slice have been released
+(their epochs and staging slots are free again) but have not yet left, and
+the arbiter takes no further flag until one has left.
+
 A release is three beats on the slice's channel, each transferred on
 ``rel_valid`` and ``rel_ready``. The beats of one flag are never interleaved
-with another's. The receiver may stall between beats.
+with another's. The receiver may stall between beats, and ``rel_valid`` does
+not fall between the beats of one flag.
 
 ====  ================================================
 Beat  ``rel_data``
@@ -247,7 +254,8 @@ Address       Register        Reset    Meaning
 ============  ==============  =======  ==============================================
 0x00          PORT_ENABLE     0xFFFF   bit ``p`` enables port ``p``
 0x10 + ``p``  EPOCH_WINDOW    16       ``data[4:0]``: epochs in use per stream of
-                                       port ``p``, 2 to 16
+                                       port ``p``, 2 to 16; ``data[15:5]`` is
+                                       ignored
 other         none                     accepted and ignored
 ============  ==============  =======  ==============================================
 

@@ -4,7 +4,7 @@ package wou_pkg;
   // unit sizes
   localparam int UNIT_PORTS = 16;
   localparam int SLICES = 8;
-  localparam int STREAMS = 32;
+  localparam int STREAMS = 16;
   localparam int STREAM_BITS = 5;
   localparam int EPOCHS = 16;
   localparam int EPOCH_BITS = 4;

@@ -1,0 +1,76 @@
+# Ordering slice, functional mode
+
+# Core clock
+create_clock -name core_clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks core_clk]
+}
+
+# Hold scan_en low
+if {![info exists ::wou_scan_en_free] || !$::wou_scan_en_free} {
+  # Functional mode has scan_en at 0. A flow may set ::wou_scan_en_free to leave it free, so
+  # that repair also sees the shift paths into SI and SE at this clock.
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The RAM macros have a typical view only.
+set rams [get_lib_cells {*/fakeram7_64x256 */fakeram7_128x64 */fakeregfile_128x64}]
+set_timing_derate -early 0.90 -cell_delay $rams
+set_timing_derate -late 1.10 -cell_delay $rams
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_inputs]
+set_load 10 [all_outputs]
+
+# Budgets count from the mean clock arrival at the slice's registers. Each adds the top's route
+# to u_slice_7, the farthest copy, and half the slack left over to the unit's budget, as derived
+# in Germander-WOU slice port budgets.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# Request and tag channels: south edge, seven slices and the south strip from the unit's pins
+set_input_delay {*}$outside -max 770 [get_ports {req_valid[*] req_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {req_valid[*] req_data[*]}]
+set_output_delay {*}$outside -max 790 [get_ports {req_ready[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {req_ready[*]}]
+set_output_delay {*}$outside -max 820 [get_ports {tag_valid[*] tag_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {tag_valid[*] tag_data[*]}]
+
+# Release channel: west edge, next to its buffers in the west strip
+set_input_delay {*}$outside -max 640 [get_ports rel_ready]
+set_input_delay {*}$outside -min 0 [get_ports rel_ready]
+set_output_delay {*}$outside -max 660 [get_ports {rel_valid rel_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {rel_valid rel_data[*]}]
+
+# Acknowledgments, configuration and reset: east edge, from the top's registers up the spine
+set_input_delay {*}$outside -max 580 [get_ports {ack_valid[*] ack_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {ack_valid[*] ack_data[*]}]
+set_input_delay {*}$outside -max 580 [get_ports {cfg_enable[*] cfg_window[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {cfg_enable[*] cfg_window[*]}]
+set_input_delay {*}$outside -max 590 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# Scan ports: east edge, from the unit's pins up the spine
+set_input_delay {*}$outside -max 670 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -max 720 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 720 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# Relax scan_en while it is left free
+if {[info exists ::wou_scan_en_free] && $::wou_scan_en_free} {
+  # scan_en is static in both modes, so its paths get ten cycles, and repair shapes its buffer
+  # tree for slew rather than for the core clock.
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  set_multicycle_path -hold 9 -from [get_ports scan_en]
+}

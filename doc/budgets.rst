@@ -1,0 +1,146 @@
+Germander-WOU slice port budgets
+================================
+
+``wou_slice`` is hardened once and placed eight times, so one set of port
+budgets must hold for every copy. Each budget is therefore derived from the
+copy whose route at the top is longest, which is ``u_slice_7`` for every
+interface but the release channel. All figures are estimates until the top is
+placed, and you should derive them again from the placed top's routes.
+
+Budgets count, as at the unit's ports, from the mean clock arrival at the
+registers of the level being timed, at the slow corner (SS, 0.63 V, 100 C)
+with the 5% derates. The functional budgets are in the slice's functional
+constraints, and the shift budgets in its shift constraints.
+
+Method
+------
+
+A path that crosses the slice's edge is split in three parts:
+
+* the unit's side, which is the unit's port budget for a channel that leaves
+  the unit, or nothing for a signal that starts at a register of the top;
+* the top's side ``E_top``, estimated from the route to ``u_slice_7``;
+* the slice's side ``E_slice``, estimated from the register structure that the
+  slice is meant to have behind the port.
+
+The core clock leaves 970 ps once the 30 ps of setup uncertainty is taken
+off. What is left after the three parts is split evenly between the top and
+the slice, so the slice's input or output delay is::
+
+    budget = unit + E_top + (970 - unit - E_top - E_slice) / 2
+
+rounded to 10 ps. The slice then has ``970 - budget`` for its own side.
+
+Figures used
+------------
+
+The repeater figures come from OpenSTA on a chain of six repeaters with
+distributed wire RC, on the kit's SS Liberty with the 5% late derate.
+
+==========================================  ==================================
+Figure                                      Value
+==========================================  ==================================
+M7 wire (kit's RC settings)                 12.5 ohm/um, 0.147 fF/um
+M6 wire (kit's RC settings)                 11.9 ohm/um, 0.176 fF/um
+Repeater                                    BUFx12f_ASAP7_75t_L, every second
+                                            channel (120.96 um)
+Repeated wire, per stage                    49 ps (BUFx8: 64 ps, BUFx6f: 55)
+Repeated wire, per um                       0.41 ps
+Port buffer, BUFx4 into 12 fF               55 ps
+Register clock to QN (DFFHQNx1, LVT)        63 ps
+Slice against top register arrival          20 ps
+Slice pitch, slice height                   60.48 um, 51.84 um
+==========================================  ==================================
+
+Repeaters stand only in the channels between slices and in the strips, so a
+stage spans one or two slice pitches. A repeater in every channel is slower
+per um (0.50 ps with BUFx12f), because the repeater's own delay dominates at
+this length. The SLVT BUFx12f is 12% faster (0.36 ps/um) if a route needs it.
+
+Routes to the farthest copy
+---------------------------
+
+=============================  =========  ==================================
+Interface                      Length     Route
+=============================  =========  ==================================
+request and tag                470 um     430 um down seven slices on M7 to
+                                          the south strip, 40 um along it
+release                        15 um      slice's west edge to its buffers in
+                                          the west strip
+acknowledgment, configuration  440 um     hub registers to the spine (45 um),
+                                          up the spine to ``u_slice_7``'s
+                                          east pins (395 um)
+reset                          360 um     reset register at the notch corner,
+                                          up the spine, two tree levels
+scan                           480 um     south-edge pins to the spine, up
+                                          the spine
+=============================  =========  ==================================
+
+The request and tag field is placed on the south edge so that ``u_slice_7``
+crosses the strip with a short jog (40 um is assumed). ``u_slice_0`` takes
+the long jog to the west end of the strip, but its route stays shorter.
+
+Functional budgets
+------------------
+
+E_top adds the route at 0.41 ps/um, the port buffer or the top's register,
+and the 20 ps arrival allowance. The reset and ``scan_en`` also pass two
+levels of their fanout trees at the top (50 ps). E_slice is 100 ps for an output straight from
+a register (63 ps to QN and an output stage), 125 ps where a 3:1 beat mux
+follows the registers, and 80 ps for an input that goes straight into a
+register.
+
+==================  ====  =====  =====  =======  =====  ======  ==========
+Port                Dir   Unit   E_top  E_slice  Slack  Budget  Slice side
+==================  ====  =====  =====  =======  =====  ======  ==========
+``req_valid``,      in    450    268    150      102    770     200
+``req_data``
+``req_ready``       out   450    268    100      152    790     180
+``tag_*``           out   500    268    100      102    820     150
+``rel_ready``       in    400    81     180      309    640     330
+``rel_valid``,      out   400    81     125      364    660     310
+``rel_data``
+``ack_*``           in    0      263    80       627    580     390
+``cfg_*``           in    0      263    80       627    580     390
+``rst_n``           in    0      281    80       609    590     380
+``scan_in``         in    300    272    100      298    720     250
+``scan_out``        out   300    272    100      298    720     250
+``scan_en``         in    300    322    250      98     670     300
+==================  ====  =====  =====  =======  =====  ======  ==========
+
+All figures are in ps. Minimum delays are 0 on every port, as at the unit.
+
+Each E_slice assumes the following structure behind the port:
+
+* ``req_valid`` fans out to the input buffer's write enables and its
+  ``req_ready`` register (150 ps).
+* ``rel_ready`` advances the beat counter and moves the release buffer, with a
+  fanout of several hundred registers (180 ps).
+* ``scan_en`` reaches every SE pin and clock gate of the slice (250 ps).
+* ``scan_in`` and ``scan_out`` meet the chain ends, which the stitch keeps near
+  their pins where it can (100 ps).
+
+The unit's functional budget for the scan ports (300 ps in and out) is the
+project's own. Scan ports carry nothing in functional mode, but a port
+without a delay leaves its paths unconstrained.
+
+``scan_en`` is held by case analysis in both modes, so sign-off never times
+it. Its budget serves a flow that leaves it free to repair the shift paths,
+and there its paths get ten cycles.
+
+Shift budgets
+-------------
+
+Scan shift runs at 100 MHz. The unit gives every port 2000 ps in and out,
+which leaves a tester a fifth of the period for its own skew. The slice gives
+every port the unit's 2000 ps plus the largest functional E_top (322 ps, for
+``scan_en``), rounded up to 2400 ps. That leaves the slice 7570 ps, so no
+shift path inside it is near its limit.
+
+Checking the budgets
+--------------------
+
+Once the top is placed, measure each route's delay at the slow corner from
+the top's register or port to ``u_slice_7``'s pin, and replace the E_top
+column with it. A budget must be raised where the measured E_top exceeds the
+estimate by more than half the slack in its row.

@@ -1,0 +1,202 @@
+Germander-WOU design review
+===========================
+
+The plan was reviewed before design work by reviewers who saw only the
+requirements and the plan, and twice more later: once by a second reading of
+the plan against the requirements, and once by the protocol models. Each
+finding below gives the failing case, its severity, the fix now in the
+design or the reason for none, and the test or run that covers it. Bench
+cases are named as the testbench prints them.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The stream is drained, a flag head is taken, and the requester
+       pauses two cycles between payload beats. The flag is eligible and
+       the payload store is read before beat 2 is written.
+     - serious
+     - A flag is eligible only when its header and payload writes have
+       landed (not in a hold or still arriving).
+     - bench ``dr1_payload_gap``
+   * - DR-2
+     - An acknowledgment for epoch 5 arrives in the cycle in which a flag
+       head closes epoch 5. Both use the old count, so epoch 5 never
+       drains or epoch 6 starts at 65,534.
+     - serious
+     - Open or closed is decided in the stream lookup cycle, and the close
+       value is the count less that cycle's acknowledgment.
+     - bench ``dr2_ack_at_close``; counter-bank model
+   * - DR-3
+     - One acknowledgment per cycle for closed epochs holds the single
+       write port, so a close write never lands and a later
+       acknowledgment reads a stale lane.
+     - serious
+     - Write-backs own the port. Closes wait in a two-entry close buffer
+       per port that matching acknowledgments update. A flag head waits
+       while it is full.
+     - bench ``dr3_ack_storm``; counter-bank model
+   * - DR-4
+     - Epochs 4 and 5 share a row. Forwarding the masked write for epoch 4
+       by row alone gives the read for epoch 5 a wrong lane.
+     - serious
+     - Forwarding matches row and lane, from the write-back register and
+       the close buffer.
+     - bench ``dr4_row_lane``; counter-bank model
+   * - DR-5
+     - Every write of epoch 0 is acknowledged before the flag arrives, so
+       the close writes 0 and no acknowledgment runs the zero detect.
+       The stream hangs.
+     - serious
+     - A close value of zero marks the epoch drained at once.
+     - bench ``dr5_zero_close``
+   * - DR-6
+     - Two inputs present count 400 for one port, stream and epoch. The
+       merged 800 is kept in 9 bits as 288 and the epoch never drains.
+     - serious
+     - The count is 13 bits wide from the merge stage through the slice
+       update.
+     - bench ``dr6_merge_16``
+   * - DR-7
+     - With ``rel_ready`` low one stream stages 16 drained flags, and
+       epoch 16 reuses slot 0 while flag 0 is still staged.
+     - serious
+     - A slot is reused only after its flag is released, so the window
+       counts open and closed but unreleased epochs.
+     - bench ``dr7_window_full``
+   * - DR-8
+     - A reset of the unit alone between release beats leaves a receiver
+       one beat off, and stale acknowledgments after reset underflow a
+       fresh count.
+     - serious
+     - ``rst_n`` resets the whole clock domain with its neighbours, beats in
+       flight are dropped, every ready is low in reset, and an
+       acknowledgment larger than the count leaves zero.
+     - bench ``dr8_reset_flag``, ``dr8_reset_release``,
+       ``dr8_first_cycle``, ``dr8_ack_no_count``
+   * - DR-9
+     - A register behind a closed clock gate does not see the synchronous
+       reset and keeps stale state.
+     - serious
+     - The reset forces every clock gate's enable.
+     - bench ``dr9_random_start``; four-state reset simulation
+   * - DR-10
+     - The 46.8 um payload store in a 50 um slice leaves under 1.7 um of
+       halo.
+     - serious
+     - The slice is 51.84 um (192 rows) tall.
+     - floorplan check in CI
+   * - DR-11
+     - A 6 um south strip cannot carry ``u_slice_0``'s 286 wires, and a
+       west pin field puts ``u_slice_7``'s tag path at 536 ps against
+       470 ps.
+     - serious
+     - A strip of at least 13 um, and a request and tag pin field placed
+       to balance both.
+     - top placement timing of ``u_slice_7``'s tags and ``req_ready``
+   * - DR-12
+     - The acknowledgment-to-release path has 10 registers, not 9, and a
+       fixed header schedule could add two.
+     - minor
+     - Count 10, and let the release read take any cycle.
+     - bench ``dr12_latency``
+   * - DR-13
+     - With 550 ps in and 550 ps out there is no time for a combinational
+       valid-to-ready path on the acknowledgment inputs.
+     - minor
+     - A two-entry skid buffer per input, so ``ack_ready`` comes from a
+       register.
+     - bench ``dr13_ack_backpressure``
+   * - DR-14
+     - Sixteen acknowledgments per cycle hold only when each cycle's
+       acknowledgments address distinct ports or merge. Uniform traffic
+       gives about 10.
+     - minor
+     - The interface says so. The workload measures both figures.
+     - bench ``workload`` (``ack_rate``, ``ack_rate_uniform``)
+   * - DR-15
+     - Port, stream, sequence and slot fill only part of the 64-bit
+       sideband.
+     - minor
+     - The rest is reserved at zero. The write count that the plan first
+       put there is withdrawn (SR-5).
+     - bench checks reserved bits in every release
+   * - DR-16
+     - A 62 um slice pitch misses the M4 tracks and the strap grid in some
+       placements.
+     - minor
+     - The pitch is a multiple of 8.64 um (SR-4), which is also a
+       multiple of 0.96 um.
+     - floorplan check; grid and LVS at the top (later)
+   * - DR-17
+     - Port buffers and repeaters add about 6,000 cells to the top's
+       14,000.
+     - minor
+     - 14,000 is the synthesized count, and the placed count is reported
+       beside it.
+     - runs table
+   * - DR-18
+     - The slice's first clock buffer changes by about 16 ps with its
+       input slew.
+     - minor
+     - Each slice's ``clk`` pin is driven by its own spine buffer, and the
+       published latency is checked at all eight pins.
+     - flat clock report (later)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - A destination counts a released flag in its acknowledgment. Once
+       the flag's slot is reused, that acknowledgment reduces the count of
+       the later epoch, and the next flag leaves while a write is
+       outstanding.
+     - serious
+     - The interface forbids acknowledging a flag. The slice never
+       counts flags.
+     - ordering model (flag acknowledgment variant fails); bench
+       ``sr1_slot_reuse``
+   * - SR-2
+     - A window of 1 is full at reset, so the first flag head waits for
+       ever.
+     - serious
+     - The window is 2 to 16. Values 0 and 1 are taken as 2 and values
+       above 16 as 16. Only flag heads wait on a full window.
+     - bench ``sr2_window_clamp``; ordering model
+   * - SR-3
+     - The 65,536th outstanding write of an open epoch wraps its 16-bit
+       count to zero, so the next flag leaves at once.
+     - serious
+     - An ordinary write waits while its stream's open count is 65,535.
+     - bench ``sr3_count_limit``
+   * - SR-4
+     - A slice pitch of 63.36 um puts five of the eight slices off the
+       27 nm fin grid.
+     - serious
+     - The pitch is 60.48 um, a multiple of 8.64 um, with channels of
+       8.64 um.
+     - floorplan check
+   * - SR-5
+     - The release sideband's write count has no source, no storage and no
+       bound.
+     - minor
+     - Removed. The bits are reserved at zero.
+     - bench checks reserved bits in every release
