@@ -200,3 +200,55 @@ Second review
      - minor
      - Removed. The bits are reserved at zero.
      - bench checks reserved bits in every release
+
+Protocol models
+---------------
+
+The ordering model and the counter-bank model found no error in the design
+as specified. Each deliberately broken variant (row-only forwarding, no
+write-back forwarding, a close value without the same-cycle acknowledgment,
+an unmasked write, a stale value in the close-buffer drain, a zero close left
+undrained, no stall on a full close buffer, a flag acknowledged, a window of
+1, slot reuse after drain, release before staging) fails on the property that
+it breaks. Writing the models raised these points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MC-1
+     - The interface said that the number of epochs in use never exceeds
+       the window, but a window lowered below the number in use leaves it
+       above until releases catch up.
+     - minor
+     - The interface now says that a flag head is taken only while the
+       number in use is below the window.
+     - reference model self-test (window changes)
+   * - MC-2
+     - Counting only undrained epochs in the window lets a slot whose epoch
+       is closed but not drained reopen, which overwrites its count and
+       drops its acknowledgments.
+     - serious
+     - Already in the design: slots wait for their flag's release (DR-7).
+     - ordering model variant ``REUSE_AFTER_DRAIN``; bench
+       ``dr7_window_full``
+   * - MC-3
+     - An ordinary write and an over-acknowledgment of the same open epoch
+       in one cycle had no stated result.
+     - minor
+     - The interface states count plus one less the acknowledgment,
+       stopping at zero.
+     - counter-bank model
+   * - MC-4
+     - Acknowledgments for closed epochs that are already drained still
+       take the bank's write port, so a destination that sends them every
+       cycle can hold a full close buffer and a flag head.
+     - minor
+     - None: a destination that acknowledges only outstanding writes never
+       does this. The interface says so.
+     - not tested; found by reading

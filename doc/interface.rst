@@ -105,10 +105,10 @@ The epochs of a stream in use are its open epoch and every closed epoch whose
 flag has not yet been released. A flag is released when the release arbiter
 takes it out of staging (see `Releases`_), which also frees its staging
 slot. A slot is reused only after the flag of its previous epoch has been
-released. The number in use never exceeds the port's
-epoch window (see `Configuration`_), so a requester that keeps at most
-``window`` epochs of a stream alive can tell them apart by ``epoch_seq[3:0]``,
-and two uses of one slot apart by ``epoch_seq[6:4]``.
+released. A flag head is taken only while the number in use is below the
+port's epoch window (see `Configuration`_), so at most 16 epochs of a stream
+are in use and ``epoch_seq[3:0]`` tells them apart. ``epoch_seq[6:4]`` tells
+two uses of one slot apart.
 
 Request stalls
 ~~~~~~~~~~~~~~
@@ -122,7 +122,7 @@ of the buffer waits (and so the port stalls) in these cases:
 Beat                        Waits while
 ==========================  ======================================================
 ordinary write              its stream's open epoch already counts 65,535 writes
-flag head                   its stream has ``window`` epochs in use
+flag head                   its stream has ``window`` or more epochs in use
 flag head                   the port's close buffer holds two close values
 flag head                   the port has no free staging slot
 flag head                   the port's previous header is still waiting to be
@@ -135,8 +135,13 @@ The stream field has room for 32 streams, and the unit is built with
 returns its tag with ``epoch_seq`` 127, and is otherwise ignored: an ordinary
 write is not counted, and a flag is neither staged nor released.
 
-No stall holds a port for ever: window, close buffer, staging and count stalls
-all end as acknowledgments arrive and flags are released.
+No stall holds a port for ever while destinations acknowledge only
+outstanding writes: window, close buffer, staging and count stalls all end as
+acknowledgments arrive and flags are released. Note that an acknowledgment
+for a closed epoch takes the counter bank's write port even when the epoch is
+already drained, so a destination that keeps sending such acknowledgments
+every cycle can hold a full close buffer, and with it a flag head, for as
+long as it does.
 
 Acknowledgments
 ---------------
@@ -183,7 +188,9 @@ stream at or above ``STREAMS``      ignored
 ==================================  ==============================================
 
 Every reduction stops at zero: a count larger than the outstanding count
-leaves zero. Two acknowledgments for one bank row or one lane (one stream and
+leaves zero. When an ordinary write and an acknowledgment for the same open
+epoch meet in one lookup cycle, the new count is the old count plus one less
+the acknowledged count, and stops at zero. Two acknowledgments for one bank row or one lane (one stream and
 epoch) in adjacent cycles are both applied in full. A closed epoch is drained
 when its count reaches zero, or at its close if the close value is zero.
 

@@ -285,3 +285,23 @@ synthesized cells in the top. Port buffers and repeaters add about 6,000
 cells to the top in placement. ``STREAMS``, from 16 to 32, changes the slice's
 size most and leaves the throughput unchanged. Its setting and the counts
 that chose it are recorded in the runs.
+
+Verification
+------------
+
+The ordering protocol and the counter-bank pipeline are model-checked with
+Murphi (``make model``). The ordering model has one port with two streams,
+three epoch slots, a window of 3 and two staging slots. It checks tags, count
+ownership, drain, data, release order and that every flag can still be
+released after the requester stops. It leaves out the close buffer, pipeline
+timing, the staging holds, the acknowledgment merge, reset and
+configuration. The counter-bank model runs the pipeline cycle by cycle with
+two streams, four slots in two rows of two lanes and counts up to 2. It checks
+every closed epoch's count against writes less acknowledgments, that drained
+is set exactly at zero, and that idle cycles always empty the pipeline. It
+leaves out the input buffer, tagger, staging and drain tracker, and releases a
+drained epoch sooner than the real path. A transaction-level reference model
+in Python (``model/wou_model.py``) checks the same rules on random traffic.
+
+The self-checking testbench of the unit is written from the interface
+document. The slice is tested where it stands, by that bench.
