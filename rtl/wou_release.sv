@@ -65,9 +65,10 @@ module wou_release
   logic [2*BEAT_BITS-1:0] arrival_payload;
   logic out_valid;
   logic [1:0] out_beat;
-  logic [SIDEBAND_BITS-1:0] out_sideband;
-  logic [HEADER_BITS-1:0] out_header;
   logic [2*BEAT_BITS-1:0] out_payload;
+  logic [BEAT_BITS-1:0] out_data;
+  logic out_advance;
+  logic data_clock;
   logic buffer_valid;
   logic [SIDEBAND_BITS-1:0] buffer_sideband;
   logic [HEADER_BITS-1:0] buffer_header;
@@ -191,7 +192,7 @@ module wou_release
       buffer_valid <= buffer_load | (buffer_valid & !out_free);
       if (out_load) begin
         out_beat <= '0;
-      end else if (out_valid & rel_ready & !out_done) begin
+      end else if (out_advance) begin
         out_beat <= out_beat + 2'd1;
       end
     end
@@ -213,13 +214,32 @@ module wou_release
 
   always_ff @(posedge out_clock) begin
     if (buffer_valid) begin
-      out_sideband <= buffer_sideband;
-      out_header <= buffer_header;
       out_payload <= buffer_payload;
     end else begin
-      out_sideband <= arrival_sideband;
-      out_header <= header_read;
       out_payload <= arrival_payload;
+    end
+  end
+
+  // The beat on the channel has its own register, so rel_data leaves a flop
+  // with no select after it: the west pins are far from the release logic.
+  assign out_advance = out_valid & rel_ready & !out_done;
+
+  wou_clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (out_load | out_advance | !reset_n_q),
+    .scan_en   (scan_en),
+    .gated_clk (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
+    if (out_load & buffer_valid) begin
+      out_data <= {(HEADER_BITS - SIDEBAND_BITS)'(0), buffer_sideband, buffer_header};
+    end else if (out_load) begin
+      out_data <= {(HEADER_BITS - SIDEBAND_BITS)'(0), arrival_sideband, header_read};
+    end else if (out_beat == 2'd0) begin
+      out_data <= out_payload[BEAT_BITS-1:0];
+    end else begin
+      out_data <= out_payload[2*BEAT_BITS-1:BEAT_BITS];
     end
   end
 
@@ -229,15 +249,7 @@ module wou_release
     buffer_payload <= arrival_payload;
   end
 
-  // beat select after the output registers
   assign rel_valid = out_valid;
-
-  always_comb begin
-    case (out_beat)
-      2'd0: rel_data = {(HEADER_BITS - SIDEBAND_BITS)'(0), out_sideband, out_header};
-      2'd1: rel_data = out_payload[BEAT_BITS-1:0];
-      default: rel_data = out_payload[2*BEAT_BITS-1:BEAT_BITS];
-    endcase
-  end
+  assign rel_data = out_data;
 
 endmodule
