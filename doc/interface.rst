@@ -126,7 +126,7 @@ flag head                   its stream has ``window`` or more epochs in use
 flag head                   the port's close buffer holds two close values
 flag head                   the port has no free staging slot
 flag head                   the port's previous header is still waiting to be
-                            written, or its previous payload has not been written
+                            written
 payload beat                never
 ==========================  ======================================================
 
