@@ -101,7 +101,14 @@ module wou_counter_bank
 
   // A read at the edge of a write returns the old row, so the last write and
   // the unwritten close values are matched by lane and take priority, newest first.
-  assign lane_value = read_data[COUNT_BITS*update_key[LANE_BITS-1:0] +: COUNT_BITS];
+  always_comb begin
+    lane_value = read_data[COUNT_BITS-1:0];
+    for (int lane = 1; lane < LANES; lane++) begin
+      if (update_key[LANE_BITS-1:0] == LANE_BITS'(lane)) begin
+        lane_value = read_data[COUNT_BITS*lane +: COUNT_BITS];
+      end
+    end
+  end
   assign match_newer = entry_valid[1] & (entry_key[1] == update_key);
   assign match_older = entry_valid[0] & (entry_key[0] == update_key) & !match_newer;
   assign match_written = written_valid & (written_key == update_key);
@@ -138,9 +145,12 @@ module wou_counter_bank
   assign write_key = ack_write ? update_key : entry_key[0];
   assign write_value = ack_write ? remaining : entry_value_now[0];
 
+  // Select lanes by constant slices, because Yosys writes a variable slice as
+  // an out-of-range shift that Verilator evaluates differently.
   always_comb begin
-    write_mask = '0;
-    write_mask[COUNT_BITS*write_key[LANE_BITS-1:0] +: COUNT_BITS] = '1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      write_mask[COUNT_BITS*lane +: COUNT_BITS] = {COUNT_BITS{write_key[LANE_BITS-1:0] == LANE_BITS'(lane)}};
+    end
   end
 
   always_ff @(posedge clk) begin
