@@ -8,12 +8,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks core_clk]
 }
 
-# Hold scan_en low
-if {![info exists ::wou_scan_en_free] || !$::wou_scan_en_free} {
-  # Functional mode has scan_en at 0. A flow may set ::wou_scan_en_free to leave it free, so
-  # that repair also sees the shift paths into SI and SE at this clock.
-  set_case_analysis 0 [get_ports scan_en]
-}
+# Hold scan_en low in functional mode
+set_case_analysis 0 [get_ports scan_en]
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
@@ -67,10 +63,3 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 720 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
-# Relax scan_en while it is left free
-if {[info exists ::wou_scan_en_free] && $::wou_scan_en_free} {
-  # scan_en is static in both modes, so its paths get ten cycles, and repair shapes its buffer
-  # tree for slew rather than for the core clock.
-  set_multicycle_path -setup 10 -from [get_ports scan_en]
-  set_multicycle_path -hold 9 -from [get_ports scan_en]
-}
