@@ -217,6 +217,7 @@ module wou_tb;
     int win_model[P];
     int win_change[P];
     wcheck_t wchecks[$];
+    clamp_t clamps[$];
 
     // counters
     int live_flags = 0;
@@ -228,6 +229,7 @@ module wou_tb;
     int outside_reqs = 0;
     int outside_tags = 0;
     int tag_lat_last[P];
+    int req_last[P];
     int staged[P];
     int ack_last[P];
     int first_req[P];
@@ -281,6 +283,7 @@ module wou_tb;
       for (int w = 0; w < WHEEL; w++) wheel[w].delete();
       cfg_q.delete();
       wchecks.delete();
+      clamps.delete();
       for (int k = 0; k < K; k++) begin
         rel_beat[k] = 0;
         rel_fid[k] = -1;
@@ -399,6 +402,7 @@ module wou_tb;
       logic [SEQ_BITS-1:0] q;
       d = req_data[p*B +: B];
       req_xfers[p]++;
+      req_last[p] = cycle;
       last_progress = cycle;
       if (first_req[p] < 0) first_req[p] = cycle;
       if (req_q[p].size() == 0 || req_q[p][0].data != d)
@@ -679,10 +683,45 @@ module wou_tb;
       if (!stream_ok(s, "counted acknowledgment")) return;
       prior = ack_cnt[p][s][q];
       ack_cnt[p][s][q] += int'(a.count);
+      if (a.over) clamps.push_back('{port: a.port, stream: a.stream, seq: a.seq, due: cycle + 3});
       if (prior < wr_cnt[p][s][q] && ack_cnt[p][s][q] >= wr_cnt[p][s][q]) drain_at[p][s][q] = cycle;
       if (!a.over && ack_cnt[p][s][q] > wr_cnt[p][s][q])
         fail($sformatf("bench: port %0d stream %0d seq %0d acknowledged %0d of %0d writes",
                        p, s, q, ack_cnt[p][s][q], wr_cnt[p][s][q]));
+    endfunction
+
+    // An acknowledgment reaches stream lookup four cycles after it is
+    // accepted, and a write one cycle after it is transferred into an empty
+    // input buffer. Writes transferred up to three cycles after an
+    // over-acknowledgment are therefore counted before or with it, and
+    // whatever it counts beyond them is lost, because the count stops at zero.
+    function void run_clamps();
+      clamp_t c;
+      int p;
+      int s;
+      int q;
+      while (clamps.size() > 0 && clamps[0].due <= cycle) begin
+        c = clamps.pop_front();
+        p = int'(c.port);
+        s = int'(c.stream);
+        q = int'(c.seq);
+        if (ack_cnt[p][s][q] > wr_cnt[p][s][q]) ack_cnt[p][s][q] = wr_cnt[p][s][q];
+      end
+    endfunction
+
+    // Drop completions that an over-acknowledgment has already counted, so
+    // that the destination does not acknowledge them again.
+    function void trim_pending(int p, int s, int q);
+      int e;
+      int left;
+      e = q % EPOCHS;
+      if (pend[p][s][e] == 0 || int'(pend_seq[p][s][e]) != q) return;
+      left = wr_cnt[p][s][q] - ack_cnt[p][s][q];
+      if (left < 0) left = 0;
+      if (pend[p][s][e] > left) begin
+        pend_total -= pend[p][s][e] - left;
+        pend[p][s][e] = left;
+      end
     endfunction
 
     function void observe_cfg();
@@ -986,6 +1025,7 @@ module wou_tb;
         if (cfg_valid && cfg_ready) observe_cfg();
         for (int p = 0; p < P; p++)
           if (req_valid[p] && req_ready[p]) observe_req(p);
+        run_clamps();
         for (int p = 0; p < P; p++)
           if (tag_valid[p]) observe_tag(p);
         run_wchecks();
@@ -1671,6 +1711,110 @@ module wou_tb;
       drain("SR-1", 2000);
     endtask
 
+    // Stream B's flag leaves with no writes, so its staging slot is free
+    // again while B still names it as its tail. Held filler flags take every
+    // other slot, so A's first flag must land in B's freed slot whatever the
+    // allocation order. B's next flag then comes with B's list empty, while
+    // A's first flag still links to its second.
+    task slot_list_reuse();
+      int ports[2];
+      int streams_f[SLOTS];
+      int qf[2][SLOTS];
+      int qa[2][2];
+      int qb[2];
+      int slot_b[2];
+      int a;
+      int b;
+      int p;
+      int fid;
+      ports = '{2, 13};
+      a = 6;
+      for (int k = 0; k < SLOTS - 1; k++) streams_f[k] = 9 + k / 15;
+      start_case("slot_list_reuse");
+      note($sformatf("slot list reuse on ports %0d and %0d: stream %0d flag in the slot that a B stream freed",
+                     ports[0], ports[1], a));
+      for (int j = 0; j < 2; j++) begin
+        p = ports[j];
+        dmin[p] = 1;
+        dmax[p] = 1;
+        dest_hold[p] = 1'b1;
+      end
+
+      for (int r = 0; r < 2; r++) begin
+        b = 7 + r;
+
+        // fill all staging slots but one with flags held by a write each
+        for (int j = 0; j < 2; j++)
+          for (int k = 0; k < SLOTS - 1; k++) begin
+            qf[j][k] = (open_of(ports[j], streams_f[k]) + k % 15) % SEQS;
+            push_write(ports[j], streams_f[k]);
+            push_flag(ports[j], streams_f[k]);
+          end
+        wait_tags(1000);
+
+        // B's flag takes the last slot and leaves at once
+        for (int j = 0; j < 2; j++) begin
+          qb[j] = open_of(ports[j], b);
+          push_flag(ports[j], b);
+        end
+        for (int j = 0; j < 2; j++) begin
+          wait_released(ports[j], b, qb[j], 300, "slot_list_reuse first B flag");
+          slot_b[j] = int'(fpool[flag_id(ports[j], b, qb[j])].slot);
+        end
+
+        // A's first flag takes B's slot, its second waits for a slot
+        for (int j = 0; j < 2; j++) begin
+          qa[j][0] = open_of(ports[j], a);
+          qa[j][1] = (qa[j][0] + 1) % SEQS;
+          push_write(ports[j], a);
+          push_flag(ports[j], a);
+          push_write(ports[j], a);
+          push_flag(ports[j], a);
+        end
+        tick(60);
+        for (int j = 0; j < 2; j++) begin
+          fid = flag_id(ports[j], a, qa[j][1]);
+          if (fid >= 0 && fpool[fid].tag_cycle >= 0)
+            fail($sformatf("slot_list_reuse: port %0d took a flag head with every staging slot in use", ports[j]));
+          manual_ack(ports[j], ports[j], streams_f[0], qf[j][0], 1);
+        end
+        wait_tags(300);
+
+        // B's next flag, with B's list empty, gets the next freed slot
+        for (int j = 0; j < 2; j++) push_flag(ports[j], b);
+        tick(60);
+        for (int j = 0; j < 2; j++) manual_ack(ports[j], ports[j], streams_f[1], qf[j][1], 1);
+        wait_tags(300);
+        tick(4);
+
+        // acknowledge W1, then W2
+        for (int k = 0; k < 2; k++) begin
+          for (int j = 0; j < 2; j++) manual_ack(ports[j], ports[j], a, qa[j][k], 1);
+          tick(16);
+        end
+        for (int j = 0; j < 2; j++) begin
+          wait_released(ports[j], a, qa[j][1], 300, "slot_list_reuse A flags");
+          wait_released(ports[j], b, qb[j] + 1, 300, "slot_list_reuse second B flag");
+          fid = flag_id(ports[j], a, qa[j][0]);
+          note($sformatf("slot_list_reuse round %0d port %0d: B freed slot %0d, A's first flag released from slot %0d",
+                         r, ports[j], slot_b[j], fpool[fid].slot));
+          if (int'(fpool[fid].slot) != slot_b[j])
+            fail($sformatf("slot_list_reuse: port %0d staged a flag in slot %0d while only slot %0d was free",
+                           ports[j], fpool[fid].slot, slot_b[j]));
+        end
+
+        // release the fillers
+        for (int j = 0; j < 2; j++)
+          for (int k = 2; k < SLOTS - 1; k++) manual_ack(ports[j], ports[j], streams_f[k], qf[j][k], 1);
+        for (int j = 0; j < 2; j++)
+          for (int k = 0; k < SLOTS - 1; k++)
+            wait_released(ports[j], streams_f[k], qf[j][k], 1000, "slot_list_reuse fillers");
+      end
+
+      for (int j = 0; j < 2; j++) dest_hold[ports[j]] = 1'b0;
+      drain("slot_list_reuse", 2000);
+    endtask
+
     // ------------------------------------------------------------------
     // directed: acknowledgments
     // ------------------------------------------------------------------
@@ -1765,6 +1909,71 @@ module wou_tb;
       dr4_pair(2, 4, 15, 1'b1);
       dr4_pair(13, 0, 6, 1'b1);
       drain("DR-4", 2000);
+    endtask
+
+    // Stream s has writes outstanding when an acknowledgment of more than
+    // writes + 1 reaches stream lookup with its next ordinary write, or
+    // offset cycles ahead of it (offset -1: the write is looked up first).
+    // The count stops at zero, so the closing flag waits only for a write
+    // that is looked up after the acknowledgment.
+    task over_ack_write(int p, int s, int writes, int count, int offset);
+      int q;
+      int gap;
+      string when;
+      dmin[p] = 1;
+      dmax[p] = 1;
+      dest_hold[p] = 1'b1;
+      q = open_of(p, s);
+      push_writes(p, s, writes);
+      wait_tags(100);
+      tick(4);
+
+      // Queue the acknowledgment and then the write so that the write is
+      // transferred three cycles after the acknowledgment, plus the offset.
+      manual_ack(p, p, s, q, count, 1'b1);
+      tick(3 + offset);
+      push_write(p, s);
+      wait_tags(100);
+      gap = req_last[p] - ack_last[p];
+      if (gap != 3 + offset)
+        fail($sformatf("bench: mc3_write_over_ack port %0d write transferred %0d cycles after the acknowledgment, expected %0d",
+                       p, gap, 3 + offset));
+      tick(4);
+      trim_pending(p, s, q);
+
+      // close the epoch
+      push_flag(p, s);
+      if (offset <= 0) begin
+        wait_released(p, s, q, 100, $sformatf("mc3_write_over_ack offset %0d", offset));
+      end else begin
+        wait_tags(100);
+        tick(40);
+        if (rel_started(p, s, q))
+          fail($sformatf("mc3_write_over_ack port %0d: flag released with the write after the acknowledgment outstanding",
+                         p));
+        manual_ack(p, p, s, q, 1);
+        wait_released(p, s, q, 200, $sformatf("mc3_write_over_ack offset %0d", offset));
+      end
+      dest_hold[p] = 1'b0;
+      when = "in the same cycle";
+      if (offset < 0) when = "one cycle earlier";
+      if (offset > 0) when = "one cycle later";
+      note($sformatf("mc3_write_over_ack port %0d stream %0d: %0d outstanding, ack of %0d, write looked up %s, released",
+                     p, s, writes, count, when));
+    endtask
+
+    task mc3_write_over_ack();
+      int ports[2];
+      ports = '{6, 9};
+      start_case("mc3_write_over_ack");
+      note("ordinary write and a larger acknowledgment of the same open epoch in one lookup cycle");
+      for (int j = 0; j < 2; j++) begin
+        over_ack_write(ports[j], 12, 3, 6, 0);
+        over_ack_write(ports[j], 12, 0, 2, 0);
+        over_ack_write(ports[j], 12, 3, 6, -1);
+        over_ack_write(ports[j], 12, 3, 6, 1);
+      end
+      drain("mc3_write_over_ack", 2000);
     endtask
 
     task dr6();
@@ -2077,19 +2286,31 @@ module wou_tb;
       drain("all ports after other addresses", 2000);
 
       start_case("staging_full");
-      note("staging exhaustion: 80 flags of port 1 with rel_ready low");
+      note("staging exhaustion: 80 flags each on ports 1 and 2 with rel_ready low");
       rel_mode[0] = REL_HOLD;
-      for (int j = 0; j < 80; j++) push_flag(1, j % S);
-      for (int j = 0; j < 10; j++) push_flag(0, j);
+      rel_mode[1] = REL_HOLD;
+      for (int j = 0; j < 80; j++) begin
+        push_flag(1, j % S);
+        push_flag(2, (j + 5) % S);
+      end
+      for (int j = 0; j < 10; j++) begin
+        push_flag(0, j);
+        push_flag(3, j + 2);
+      end
       tick(400);
-      got = staged[1];
-      note($sformatf("staging: port 1 has %0d flags admitted, port 0 has %0d", got, staged[0]));
       // Picked flags may leave staging before their beats go out, so up to
       // two more than the 64 slots are accepted.
-      if (got < SLOTS || got > SLOTS + 2)
-        fail($sformatf("staging: %0d flags admitted on port 1, expected %0d to %0d", got, SLOTS, SLOTS + 2));
-      if (staged[0] != 10) fail("staging: port 0 flags held by port 1's staging");
+      for (int j = 0; j < 2; j++) begin
+        got = staged[1 + j];
+        note($sformatf("staging: port %0d has %0d flags admitted, port %0d has %0d",
+                       1 + j, got, 3 * j, staged[3 * j]));
+        if (got < SLOTS || got > SLOTS + 2)
+          fail($sformatf("staging: %0d flags admitted on port %0d, expected %0d to %0d", got, 1 + j, SLOTS, SLOTS + 2));
+        if (staged[3 * j] != 10)
+          fail($sformatf("staging: port %0d flags held by port %0d's staging", 3 * j, 1 + j));
+      end
       rel_mode[0] = REL_ALWAYS;
+      rel_mode[1] = REL_ALWAYS;
       drain("staging", 4000);
     endtask
 
@@ -2100,23 +2321,72 @@ module wou_tb;
     task run_count();
       int p;
       int s;
+      int wide;
+      int left;
+      int fid;
+      int t0;
+      int wq[P][S];
       p = 0;
       s = 3;
-      max_cycles = 72000;
+      wide = 1040;
+      max_cycles = 90000;
+
+      // wide counts on every stream of every port
+      start_case("open_count_wide");
+      note($sformatf("wide counts: %0d writes on every stream of every port, a flag each, acks of %0d", wide, MAX_ACK));
+      for (int r = 0; r < P; r++) begin
+        dmin[r] = 1;
+        dmax[r] = 1;
+        dest_hold[r] = 1'b1;
+        for (int v = 0; v < S; v++) wq[r][v] = open_of(r, v);
+        for (int j = 0; j < wide; j++)
+          for (int v = 0; v < S; v++)
+            if (r != p || v != s) push_write(r, v);
+        for (int v = 0; v < S; v++)
+          if (r != p || v != s) push_flag(r, v);
+      end
+
+      // Port 0 fills stream 3 once its wide writes are in, while the wide
+      // flags of every port are acknowledged.
       start_case("sr3_count_limit");
       note("open count limit: 65535 writes of one stream left unacknowledged");
-      dmin[p] = 1;
-      dmax[p] = 1;
-      dest_hold[p] = 1'b1;
       flag_pm[p] = 0;
       nstreams[p] = 1;
       sbase[p] = s;
       gen_left[p] = MAX_COUNT;
 
+      // wait for every wide flag's tag
+      t0 = cycle;
+      forever begin
+        left = 0;
+        for (int r = 0; r < P; r++)
+          for (int v = 0; v < S; v++)
+            if (r != p || v != s) begin
+              fid = flag_id(r, v, wq[r][v]);
+              if (fid < 0 || fpool[fid].tag_cycle < 0) left++;
+            end
+        if (left == 0) break;
+        tick(512);
+        if (cycle - t0 > 24000) abort($sformatf("wide counts: %0d flags not tagged", left));
+      end
+      tick(4);
+      note($sformatf("wide counts: %0d flags closed, acknowledging", P * S - 1));
+
+      // acknowledge in counts of 511, every epoch once per round
+      for (int j = 0; j < wide; j += MAX_ACK)
+        for (int r = 0; r < P; r++)
+          for (int v = 0; v < S; v++)
+            if (r != p || v != s) manual_ack(r, r, v, wq[r][v], (wide - j < MAX_ACK) ? wide - j : MAX_ACK);
+      for (int r = 0; r < P; r++)
+        for (int v = 0; v < S; v++)
+          if (r != p || v != s) wait_released(r, v, wq[r][v], 2000, "wide counts");
+      for (int r = 1; r < P; r++) dest_hold[r] = 1'b0;
+      note("wide counts: every flag released after its last acknowledgment");
+
       // report progress while the count fills
-      while (gen_left[p] > 0) begin
-        tick(8192);
-        note($sformatf("open count limit: %0d of %0d writes tagged", tg_cnt[p][s][0], MAX_COUNT));
+      for (int j = 1; gen_left[p] > 0; j++) begin
+        tick(512);
+        if (j % 16 == 0) note($sformatf("open count limit: %0d of %0d writes tagged", tg_cnt[p][s][0], MAX_COUNT));
       end
       wait_tags(2000);
       tick(4);
@@ -2289,10 +2559,12 @@ module wou_tb;
             dr12();
             disable_test();
             sr1();
+            slot_list_reuse();
           end
           if (which == "acks" || which == "all") begin
             dr3();
             dr4();
+            mc3_write_over_ack();
             dr13();
             dr6();
             above_streams();

@@ -82,6 +82,14 @@ package wou_tb_pkg;
     int due;
   } wcheck_t;
 
+  // epoch whose count stops at zero once an acknowledgment reaches lookup
+  typedef struct packed {
+    logic [3:0] port;
+    logic [STREAM_BITS-1:0] stream;
+    logic [SEQ_BITS-1:0] seq;
+    int due;
+  } clamp_t;
+
   function automatic logic [ACK_BITS-1:0] ack_word(ack_t a);
     return {a.port, a.stream, a.seq[EPOCH_BITS-1:0], a.count};
   endfunction
