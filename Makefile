@@ -1,0 +1,175 @@
+# Germander-WOU implementation flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+NUM_THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
+OPENROAD ?= openroad
+YOSYS ?= yosys
+BUILD := build
+LIB_DIR := $(BUILD)/asap7/lib
+SCAN_SWAP_TCL ?= flow/scan/scan_swap.tcl
+SCAN_STITCH_TCL ?= flow/scan/scan_stitch.tcl
+DESIGNS := wou_slice wou_top
+
+export FLOW_HOME LIB_DIR NUM_THREADS SCAN_SWAP_TCL SCAN_STITCH_TCL PYTHON_EXE
+
+# create the build folder, which is a link that a fresh clone may lack or leave dangling
+$(shell if [ -L $(BUILD) ] && [ ! -e $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; elif [ ! -e $(BUILD) ]; then mkdir -p $(BUILD); fi)
+
+RTL := $(shell find rtl -type f 2>/dev/null | sort)
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+OPENROAD_VERSION := $(shell $(OPENROAD) -version 2>/dev/null)
+YOSYS_VERSION := $(shell $(YOSYS) -V 2>/dev/null)
+
+# unzipped Liberty files, SS and FF, three threshold flavours
+LIB_NAMES := $(foreach corner,SS FF,$(foreach vt,RVT LVT SLVT,\
+  AO_$(vt)_$(corner)_nldm_211120 INVBUF_$(vt)_$(corner)_nldm_220122 \
+  OA_$(vt)_$(corner)_nldm_211120 SIMPLE_$(vt)_$(corner)_nldm_211120))
+LIBS := $(patsubst %,$(LIB_DIR)/asap7sc7p5t_%.lib,$(LIB_NAMES))
+
+$(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+# $(call checksum,files,settings): write checksums and settings to $@, touching it only when they change
+define checksum
+@mkdir -p $(@D)
+@{ sha256sum $(1) && echo '$(strip $(2))'; } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# $(call openroad,design,script,log): run one stage in OpenROAD, showing the log tail on failure
+define openroad
+@echo "$(1): $(notdir $(basename $(3))) started"
+@env BUILD_DIR=$(BUILD)/$(1) NETLIST=$(NETLIST_$(1)) SDC_FUNC=$(SDC_FUNC_$(1)) \
+  $(OPENROAD) -exit -no_init -threads $(NUM_THREADS) $(2) > $(3) 2>&1 \
+  || { tail -40 $(3); echo "$(1): $(notdir $(basename $(3))) failed, log $(3)"; exit 1; }
+@echo "$(1): $(notdir $(basename $(3))) done"
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# $(call design_rules,design)
+define design_rules
+NETLIST_$(1) ?= $(BUILD)/$(1)/synth/synth.v
+SDC_FUNC_$(1) ?= constraints/$(1).func.sdc
+
+$(BUILD)/$(1)/synth/synth.sum: FORCE | $(LIBS)
+	$$(call checksum,$(RTL) $$(wildcard flow/synth/*),$(YOSYS_VERSION))
+
+$(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/synth.sum
+	@echo "$(1): synthesis started"
+	@env DESIGN=$(1) OUT_DIR=$(BUILD)/$(1)/synth $(YOSYS) -c flow/synth/synth.tcl > $(BUILD)/$(1)/synth/synth.log 2>&1 \
+	  || { tail -40 $(BUILD)/$(1)/synth/synth.log; echo "$(1): synthesis failed"; exit 1; }
+	@test -s $$@ || { echo "$(1): synthesis wrote no $$@"; exit 1; }
+	@echo "$(1): synthesis done"
+
+$(BUILD)/$(1)/floorplan.sum: $$(NETLIST_$(1)) $$(FLOORPLAN_INPUTS_$(1)) FORCE | $(LIBS)
+	$$(call checksum,$$(NETLIST_$(1)) $$(SDC_FUNC_$(1)) $$(SCAN_SWAP_TCL) $(FLOW_LIB) \
+	  flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $$(FLOORPLAN_INPUTS_$(1)),$(OPENROAD_VERSION))
+
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.sum
+	$$(call openroad,$(1),flow/$(1)/floorplan.tcl,$(BUILD)/$(1)/floorplan.log)
+
+$(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/floorplan.odb FORCE
+	$$(call checksum,$$< $$(SDC_FUNC_$(1)) $$(SCAN_STITCH_TCL) $(FLOW_LIB) flow/$(1)/setup.tcl \
+	  flow/$(1)/place.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl $$(FLOORPLAN_INPUTS_$(1)),$(OPENROAD_VERSION))
+
+$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sum
+	$$(call openroad,$(1),flow/$(1)/place.tcl,$(BUILD)/$(1)/place.log)
+
+$(BUILD)/$(1)/image.sum: $(BUILD)/$(1)/place.odb FORCE
+	$$(call checksum,$$< flow/lib/image.tcl flow/lib/layout_image.py)
+
+$(BUILD)/$(1)/reports/place.png: $(BUILD)/$(1)/image.sum
+	$$(call openroad,$(1),flow/lib/image.tcl,$(BUILD)/$(1)/image.log)
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) clean-$(1)
+synth-$(1): $(BUILD)/$(1)/synth/synth.v
+floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
+place-$(1): $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/reports/place.png
+	@cat $(BUILD)/$(1)/reports/place.timing.rpt $(BUILD)/$(1)/reports/place.cells.rpt
+
+clean-$(1):
+	rm -rf $(BUILD)/$(1)
+endef
+
+# the top places the slices by their abstract and SS timing model
+FLOORPLAN_INPUTS_wou_top := $(BUILD)/wou_slice/wou_slice.lef $(BUILD)/wou_slice/wou_slice_ss.lib
+
+$(foreach design,$(DESIGNS),$(eval $(call design_rules,$(design))))
+
+# slice abstract and timing model from the placed slice
+$(BUILD)/wou_slice/abstract.sum: $(BUILD)/wou_slice/place.odb FORCE
+	$(call checksum,$< $(SDC_FUNC_wou_slice) $(FLOW_LIB) flow/wou_slice/setup.tcl flow/wou_slice/abstract.tcl,$(OPENROAD_VERSION))
+
+$(BUILD)/wou_slice/wou_slice.lef $(BUILD)/wou_slice/wou_slice_ss.lib &: $(BUILD)/wou_slice/abstract.sum
+	$(call openroad,wou_slice,flow/wou_slice/abstract.tcl,$(BUILD)/wou_slice/abstract.log)
+
+.PHONY: abstract-wou_slice check-wou_slice test-checks model bench
+abstract-wou_slice: $(BUILD)/wou_slice/wou_slice.lef $(BUILD)/wou_slice/wou_slice_ss.lib
+
+# floorplan and scan check on the placed slice
+check-wou_slice: $(BUILD)/wou_slice/place.odb
+	@env BUILD_DIR=$(BUILD)/wou_slice CHECK_DB=$< SDC_FUNC=$(SDC_FUNC_wou_slice) \
+	  $(OPENROAD) -exit -no_init -threads $(NUM_THREADS) scripts/check_floorplan.tcl
+
+# the check must fail on the placed slice made bad in each of these ways
+BAD_INPUTS := macro_moved:'pin edges .* apart|in the halo of' \
+  pin_side:'pin req_valid\[0\] on the west side' \
+  macro_overlap:'overlaps' \
+  supply_open:'supply pins unconnected' \
+  sdc_unmatched:'match nothing' \
+  unconstrained:'check_setup is not clean'
+
+test-checks: $(BUILD)/wou_slice/place.odb
+	@for case in $(BAD_INPUTS); do \
+	  bad=$${case%%:*}; expected=$${case#*:}; \
+	  log=$(BUILD)/wou_slice/check_$$bad.log; \
+	  if env BUILD_DIR=$(BUILD)/wou_slice CHECK_DB=$< CHECK_BREAK=$$bad SDC_FUNC=$(SDC_FUNC_wou_slice) \
+	    $(OPENROAD) -exit -no_init -threads $(NUM_THREADS) scripts/check_floorplan.tcl > $$log 2>&1; then \
+	    echo "test-checks: $$bad passed the floorplan check"; exit 1; \
+	  fi; \
+	  if ! grep -Eq "^FAIL .*($$expected)" $$log; then \
+	    tail -20 $$log; echo "test-checks: $$bad failed without the expected finding"; exit 1; \
+	  fi; \
+	  echo "test-checks: $$bad rejected: $$(grep -Em1 "^FAIL .*($$expected)" $$log)"; \
+	done
+
+# stages not written yet
+.PHONY: $(foreach design,$(DESIGNS),cts-$(design) route-$(design) gds-$(design))
+$(foreach design,$(DESIGNS),cts-$(design) route-$(design) gds-$(design)):
+	@echo "$@: this stage is not part of the flow yet; only synth, floorplan and place are" >&2
+	@exit 1
+
+model:
+	$(MAKE) -C model
+
+bench:
+	scripts/run_bench.sh
+
+# continuous integration: function checks at both levels, the reset check,
+# the placed slice with its floorplan check, and early sign-off at both levels
+SIGNOFF ?= signoff
+
+.PHONY: check check-function check-xcheck check-early
+check: check-function check-xcheck check-wou_slice test-checks check-early
+	@echo "check: done"
+
+check-function:
+	$(SIGNOFF) run signoff/wou_slice.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/check_wou_slice
+	$(SIGNOFF) run signoff/wou_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/check_wou_top
+
+check-xcheck:
+	scripts/run_xcheck.sh --self-test
+
+check-early: $(BUILD)/wou_slice/place.odb $(BUILD)/wou_top/synth/synth.v
+	$(SIGNOFF) run signoff/wou_slice.toml --early $(BUILD)/wou_slice/place.odb
+	$(SIGNOFF) run signoff/wou_top.toml --early $(BUILD)/wou_top/synth/synth.v

@@ -1,0 +1,63 @@
+# Ordering slice settings
+
+set design wou_slice
+set corners {ss ff}
+set extra_lefs {}
+set extra_libs {}
+set repair_vts {R L}
+
+# routing layers
+set min_layer M2
+set max_layer M6
+set clock_min_layer M4
+
+# outline
+# The height is 192 rows of 0.27 um. The rows start one row in from the
+# north and south edges, because pdngen drops the vias of a rail on the die
+# edge, and four sites in from the east and west edges, because it makes
+# supply pins of rails that touch them. The width is set from a placement at
+# 359.856 um: (4102 um2 of cells and taps + 4035 um2 of macros) / 0.54 over
+# the 51.30 um core height is 293.7 um of core, 294.192 um of die once
+# rounded up to 0.432 um, so that both edges sit on the site grid and on the
+# M5 tracks.
+set slice_height 51.84
+set core_margin_x 0.216
+set core_margin_y 0.27
+set slice_width 294.192
+set utilization_band {50.0 58.0}
+
+# macros
+# The payload RAMs sit 2.496 um above the south edge, on an M4 track for
+# their pins, which leaves 2.544 um above them. The y halo removes those
+# short rows entirely.
+set halo_x 2.16
+set halo_y 2.7
+set payload_y 2.496
+set release_channel 17.28
+set ack_channel 12.96
+set bank_y 9.12
+
+# pins
+# The unit's request and tag pins run west to east in port order under the
+# column, so slice k's ports sit at (2k + 1) / 16 of its width. A field at
+# the middle of the slice gives u_slice_0's crossing of the south strip and
+# u_slice_7's tag path the same horizontal run, 7/16 of the width each.
+set request_field_center 0.5
+set pin_spacing_tracks 2
+
+# power grid
+# The M6 pitch divides the slice pitch of 60.48 um, so the top's M8 straps
+# land on every slice's M6 pins.
+set rail_width 0.018
+set strap_pitch 4.32
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_offset 2.16
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_offset 1.824
+set tap_distance 25
+
+# placement and scan
+set place_density 0.60
+set scan_chains 8

@@ -1,0 +1,57 @@
+# Unit top settings
+
+set design wou_top
+set corners {ss}
+set slice_dir [file join [file dirname $::env(BUILD_DIR)] wou_slice]
+set extra_lefs [list [file join $slice_dir wou_slice.lef]]
+set extra_libs [dict create ss [list [file join $slice_dir wou_slice_ss.lib]]]
+set repair_vts {R L}
+
+# routing layers
+set min_layer M2
+set max_layer M7
+set clock_min_layer M4
+
+# outline
+# Every slice origin and every edge of the column lies on an 8.64 um grid,
+# the least common multiple of the row, site, M4 to M9 track and strap
+# pitches. The slice width comes from its abstract.
+set grid 8.64
+set slice_pitch 60.48
+set slice_count 8
+set south_strip 17.28
+set west_strip 8.64
+set north_margin 8.64
+set spine 25.92
+set hub_width 95.04
+set hub_height 112.32
+
+# pins
+set pin_spacing_tracks 3
+
+# power grid
+# M8 repeats the slices' M6 pin pitch and offset, so each M8 strap lies over
+# a slice strap of its own net. M7 carries straps only under the M9 straps,
+# which leaves the other M7 tracks to the buses that cross the slices.
+set rail_width 0.018
+set strap_pitch 4.32
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_offset 2.16
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_offset 1.824
+set m8_width 0.288
+set m8_spacing 0.096
+set m9_pitch 34.56
+set m9_width 1.6
+set m9_spacing 0.8
+set m9_offset 4.32
+set m7_width 0.544
+set tap_distance 25
+set slice_halo 0.54
+
+# placement and scan
+set place_density 0.55
+set max_wire_length $slice_pitch
+set scan_chains 4

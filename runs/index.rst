@@ -1,0 +1,89 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command, with the commit
+of its inputs. Slack is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs,
+30 ps setup and 8 ps hold uncertainty, and ideal clocks of 450 ps latency
+until the clock tree is built. Every figure before extraction is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - wou_slice synthesis, STREAMS 16 to 32
+     - ``894c0e7``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 26,307 to 39,173
+     - 3,509 to 5,156
+     - streams
+   * - wou_slice placement 1
+     - ``894c0e7``
+     - detailed placement
+     - -106.6
+     - -20,159
+     - -6.6 (FF)
+     - not routed
+     - not run
+     - 27,245
+     - 4,102 cells, 18,439 core
+     - wou_slice_place
+   * - wou_slice placement 2
+     - ``0303fc7``
+     - detailed placement
+     - -58.1
+     - -18,440
+     - -6.0 (FF)
+     - not routed
+     - not run
+     - 26,849
+     - 4,057 cells, 15,070 core
+     - wou_slice_place
+   * - wou_top placement 1
+     - ``0303fc7``
+     - detailed placement
+     - -663.8
+     - -526,408
+     - 35.2 (SS)
+     - not routed
+     - not run
+     - 35,739
+     - 5,187 cells, 216,034 core
+     - wou_top_place
+   * - wou_slice mutants
+     - ``0303fc7``
+     - bench
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants
+   * - wou_top mutants
+     - ``0303fc7``
+     - bench
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants

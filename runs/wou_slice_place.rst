@@ -1,0 +1,57 @@
+Placed slice at the trial netlist
+=================================
+
+``make place-wou_slice`` at commit ``0303fc7``'s RTL, constraints and the
+flow scripts of the landing commit: Yosys synthesis at the slow corner, the
+floorplan of the plan (payload and header stores west, counter banks east),
+scan swap, timing-driven global placement, scan stitch into eight chains,
+detailed placement and repair, then timing at SS with ideal clocks (450 ps
+latency), scan flops, clock gates, 5% OCV, 10% on the SRAMs and 30 ps
+uncertainty.
+
+=====================  ==================  ==================
+Figure                 First placement     This run
+=====================  ==================  ==================
+cells                  27,245              26,849
+utilization            44.1%               53.7%
+core area (um2)        18,439              15,070
+setup WNS at SS        -106.6 ps           -58.1 ps
+setup TNS at SS        -20,159 ps          -18,440 ps
+hold WNS at FF         -6.6 ps             -6.0 ps
+SLVT share of cells    13.8%               13.1%
+=====================  ==================  ==================
+
+The first placement missed by 106.6 ps at ``rel_data``, which then left the
+slice through a three-way beat select after its registers, and at
+``req_ready``, which was a register ANDed with the slice's reset register
+after its whole fanout tree. Both now come straight from registers (commits
+``7a13ed7`` and ``894c0e7``), and the core was shrunk to 54% utilization.
+
+The worst paths of this run, from ``place.setup.rpt``:
+
+.. code-block:: text
+
+   Startpoint: rel_ready (input port clocked by core_clk)
+   Endpoint: rel_data[87]_reg
+                       640.0 1090.0 v input external delay
+   ...  place1352/Y (BUFx16f_ASAP7_75t_L)  fanout 5, 18.7 fF
+                             -58.1   slack (VIOLATED)
+
+   Startpoint: tag_data[4]_reg
+   Endpoint: tag_data[4] (output port clocked by core_clk)
+        103.2  553.2 ^ tag_data[4]_reg/QN (SDFHx1_ASAP7_75t_L)
+                             -58.0   slack (VIOLATED)
+
+``rel_ready`` arrives 640 ps into the cycle (the slice's derived budget) and
+then selects the next beat of all 128 ``rel_data`` registers, so its fanout
+tree is the path. The tag outputs have 150 ps inside the slice by the derived
+budget, and an SDFHx1 driving the output buffer takes 103 ps of it. Both are
+open: the next RTL change loads the next release beat into a register ahead
+of ``rel_ready``, and the tag registers need a stronger driver or a share of
+the top's route margin. The scan outputs miss by 54 ps in functional mode,
+where they carry nothing, because the west chain ends lie about 260 um from
+the east-edge pins.
+
+Not run: clock tree, routing, extraction. Slack here rests on ideal clocks
+and estimated wires, and the SRAM figures on typical-only views, so every
+figure is an estimate.
