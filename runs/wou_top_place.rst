@@ -1,0 +1,45 @@
+Placed unit top at the trial netlist
+====================================
+
+``make place-wou_top`` with the slice as a hard macro from its placed
+abstract (``build/wou_slice/wou_slice.lef``) and its slow-corner timing model
+(``wou_slice_ss.lib``, written in a session with that corner alone). The
+unit's bounding rectangle is used as the die, with the notch blocked for
+placement and routing. The eight slices stand R0 at a 60.48 um pitch above
+the south strip, so the channels are 8.64 um, and the hub sits in the bottom
+arm east of the spine.
+
+=====================  ==============
+Figure                 This run
+=====================  ==============
+cells (taps apart)     35,739
+taps                   10,443
+cell area (um2)        5,187
+macro area (um2)       122,007
+core area (um2)        216,034
+setup WNS at SS        -663.8 ps
+setup TNS at SS        -526,408 ps
+hold WNS at SS         35.2 ps
+SLVT share of cells    17.7%
+=====================  ==============
+
+The worst path, from ``place.setup.rpt``:
+
+.. code-block:: text
+
+   Startpoint: req_data[2034] (input port clocked by core_clk)
+   Endpoint: u_slice_7 (rising edge-triggered flip-flop clocked by core_clk)
+        450.0  900.0 ^ input external delay
+         52.8  978.4 ^ wire1630/Y (BUFx24_ASAP7_75t_L)
+        993.5 1971.9 ^ u_slice_7/req_data[242] (wou_slice)
+       -111.9 1308.1   library setup time
+                -663.8   slack (VIOLATED)
+
+The request buses to ``u_slice_7`` run about 800 um from the south pins with
+one buffer at the pin and none in the channels, so the wire alone takes
+nearly a cycle. The plan puts repeaters in every second channel (the port
+budget document assumes them), and this placement does not insert them yet.
+The same holds, less severely, for the other upper slices. This is open and
+listed in signoff/pending. The top is not within 5% of the period.
+
+Not run: clock tree, routing, extraction, flat timing.

@@ -17,7 +17,30 @@ here is signed off yet.
 
 ## Targets and measured figures
 
-LAYOUT_TABLE
+Figures come from the runs in `runs/index.rst`. Slack is at SS with 5% OCV,
+10% on the SRAMs and 30 ps uncertainty, on placed designs with ideal clocks,
+so it is an estimate until the clock trees and routing exist.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| core clock, slice | 1.0 GHz, slack >= 0 | -58.1 ps WNS after placement | wou_slice placement 2, `de7e4ed` |
+| core clock, unit top | 1.0 GHz, slack >= 0 | -663.8 ps WNS after placement | wou_top placement 1, `de7e4ed` |
+| hold at FF, slice | >= 0 | -6.0 ps after placement | wou_slice placement 2, `de7e4ed` |
+| write rate per port | 1.0 beat per cycle | 1.0 | bench `test=workload`, `0303fc7` |
+| acknowledgments | 16 per cycle | 16.0 (9.76 with uniform ports) | bench `test=workload`, `0303fc7` |
+| release spacing | 3 cycles | 3.0 | bench `test=workload`, `0303fc7` |
+| request to tag | at most 4 cycles | 2 | bench `dr12_latency`, `0303fc7` |
+| acknowledgment to release | at most 12 cycles | 10 | bench `dr12_latency`, `0303fc7` |
+| slice cells | about 23,000 | 26,333 synthesized, STREAMS 16 | synthesis, `de7e4ed` |
+| top cells | about 14,000 | 22,744 synthesized; 35,739 placed with port buffers | synthesis and wou_top placement 1, `de7e4ed` |
+| slice utilization | 54% | 53.7% | wou_slice placement 2, `de7e4ed` |
+| channels between slices | at most 12 um | 8.64 um (60.48 um pitch) | wou_top placement 1, `de7e4ed` |
+| SLVT share | at most 28% | 13.1% slice, 17.7% top | placements, `de7e4ed` |
+| mutants caught | 85% all, 70% control | slice 90% and 90%; top 73% and 75% | mutation runs, `0303fc7` |
+| insertion delay | at most 595 ps | not measured: no clock tree yet | |
+| skew, flat domain | at most 100 ps | not measured: no clock tree yet | |
+| hold buffers | under 10% of cell area | not measured: no hold repair yet | |
+| static IR drop | 3% per rail | not measured: no power analysis yet | |
 
 ## Documents
 
