@@ -243,7 +243,7 @@ it breaks. Writing the models raised these points.
      - minor
      - The interface states count plus one less the acknowledgment,
        stopping at zero.
-     - counter-bank model
+     - counter-bank model; bench ``mc3_write_over_ack``
    * - MC-4
      - Acknowledgments for closed epochs that are already drained still
        take the bank's write port, so a destination that sends them every
