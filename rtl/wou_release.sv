@@ -231,15 +231,17 @@ module wou_release
     .gated_clk (data_clock)
   );
 
+  // Pick the source from the beat state alone, so that the late rel_ready
+  // reaches only the gate's enable and not the 128 selects.
   always_ff @(posedge data_clock) begin
-    if (out_load & buffer_valid) begin
-      out_data <= {(HEADER_BITS - SIDEBAND_BITS)'(0), buffer_sideband, buffer_header};
-    end else if (out_load) begin
-      out_data <= {(HEADER_BITS - SIDEBAND_BITS)'(0), arrival_sideband, header_read};
-    end else if (out_beat == 2'd0) begin
+    if (out_valid & (out_beat == 2'd0)) begin
       out_data <= out_payload[BEAT_BITS-1:0];
-    end else begin
+    end else if (out_valid & (out_beat == 2'd1)) begin
       out_data <= out_payload[2*BEAT_BITS-1:BEAT_BITS];
+    end else if (buffer_valid) begin
+      out_data <= {(HEADER_BITS - SIDEBAND_BITS)'(0), buffer_sideband, buffer_header};
+    end else begin
+      out_data <= {(HEADER_BITS - SIDEBAND_BITS)'(0), arrival_sideband, header_read};
     end
   end
 
