@@ -46,9 +46,9 @@ model = ["tb/models/fakeram7_128x64.v"]
 
 [[macro]]
 name = "wou_slice"
-lef = "build/wou_slice/views/wou_slice.lef"
+lef = "build/wou_slice/wou_slice.lef"
 gds = "build/wou_slice/final.gds"
-lib = { slow = "build/wou_slice/views/wou_slice_ss.lib", fast = "build/wou_slice/views/wou_slice_ff.lib", typical = "build/wou_slice/views/wou_slice_tt.lib" }
+lib = { slow = "build/wou_slice/wou_slice_ss.lib", fast = "build/wou_slice/wou_slice_ff.lib", typical = "build/wou_slice/wou_slice_tt.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -62,6 +62,13 @@ set macro_libs [lmap macro $macros { string cat $kit_lib/$macro.lib }]
 # with a Q output, because it has no scan twin. Flops then map to DFFHQN, which the scan swap
 # turns into SDFH.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Keep SLVT out of the top
+# The top's register paths had about 270 ps of slack at its first synthesis, and ABC still
+# gave SLVT 28.9% of its cells, over the 28% limit. Its logic maps to LVT and RVT only.
+if {$design eq "wou_top"} {
+  lappend dont_use *_ASAP7_75t_SL
+}
 set dont_use_args {}
 foreach pattern $dont_use {
   lappend dont_use_args -dont_use $pattern
