@@ -54,6 +54,17 @@ estimate.
      - 26,849
      - 4,057 cells, 15,070 core
      - wou_slice_place
+   * - wou_slice placement 3
+     - ``f53c106``
+     - detailed placement
+     - -57.6 (-30.4 without scan outputs)
+     - -593
+     - -6.2 (FF)
+     - not routed
+     - not run
+     - 27,219
+     - 4,092 cells, 15,070 core
+     - wou_slice_place
    * - wou_top placement 1
      - ``0303fc7``
      - detailed placement

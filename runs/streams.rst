@@ -30,4 +30,6 @@ selects. The limit for the top is 28,000 cells.
 
 After the later RTL changes (registered slice outputs, the release beat
 register and the counter lane selects) the slice synthesizes to 26,333
+cells. With the stock flow's delay-oriented ABC script, which the synthesis
+now uses, and its logic kept to LVT and RVT, the top synthesizes to 27,953
 cells.

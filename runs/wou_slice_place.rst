@@ -55,3 +55,33 @@ the east-edge pins.
 Not run: clock tree, routing, extraction. Slack here rests on ideal clocks
 and estimated wires, and the SRAM figures on typical-only views, so every
 figure is an estimate.
+
+Third placement
+---------------
+
+The next release beat is now chosen by the beat state alone, so ``rel_ready``
+drives only the beat register's clock-gate enable (commit ``f53c106``). The
+same flow then gave:
+
+=====================  ==================
+Figure                 Placement 3
+=====================  ==================
+cells                  27,219
+utilization            53.9%
+setup WNS at SS        -57.6 ps
+setup TNS at SS        -593 ps
+hold WNS at FF         -6.2 ps
+SLVT share of cells    11.1%
+=====================  ==================
+
+.. code-block:: text
+
+   scan_out[0] (output)                  700.0  757.6  -57.6 (VIOLATED)
+   scan_out[5] (output)                  700.0  741.3  -41.3 (VIOLATED)
+   tag_data[20] (output)                 600.0  630.4  -30.4 (VIOLATED)
+   tag_data[6] (output)                  600.0  622.4  -22.4 (VIOLATED)
+
+The ``rel_ready`` paths are gone from the list. Only the scan outputs, which
+carry nothing in functional mode and miss because the chain ends lie far from
+the east-edge pins, and the tag outputs remain. Without the scan outputs the
+worst slack is -30.4 ps, 3% of the period.

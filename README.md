@@ -23,19 +23,19 @@ so it is an estimate until the clock trees and routing exist.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock, slice | 1.0 GHz, slack >= 0 | -58.1 ps WNS after placement | wou_slice placement 2, `de7e4ed` |
+| core clock, slice | 1.0 GHz, slack >= 0 | -57.6 ps WNS after placement (scan outputs); -30.4 ps on functional ports | wou_slice placement 3, `f53c106` |
 | core clock, unit top | 1.0 GHz, slack >= 0 | -663.8 ps WNS after placement | wou_top placement 1, `de7e4ed` |
-| hold at FF, slice | >= 0 | -6.0 ps after placement | wou_slice placement 2, `de7e4ed` |
+| hold at FF, slice | >= 0 | -6.2 ps after placement | wou_slice placement 3, `f53c106` |
 | write rate per port | 1.0 beat per cycle | 1.0 | bench `test=workload`, `0303fc7` |
 | acknowledgments | 16 per cycle | 16.0 (9.76 with uniform ports) | bench `test=workload`, `0303fc7` |
 | release spacing | 3 cycles | 3.0 | bench `test=workload`, `0303fc7` |
 | request to tag | at most 4 cycles | 2 | bench `dr12_latency`, `0303fc7` |
 | acknowledgment to release | at most 12 cycles | 10 | bench `dr12_latency`, `0303fc7` |
-| slice cells | about 23,000 | 26,333 synthesized, STREAMS 16 | synthesis, `de7e4ed` |
-| top cells | about 14,000 | 22,744 synthesized; 35,739 placed with port buffers | synthesis and wou_top placement 1, `de7e4ed` |
-| slice utilization | 54% | 53.7% | wou_slice placement 2, `de7e4ed` |
+| slice cells | about 23,000 | 26,333 synthesized at STREAMS 16; 27,219 placed | synthesis and wou_slice placement 3, `f53c106` |
+| top cells | about 14,000 | 27,953 synthesized (LVT and RVT only); 35,739 placed with port buffers | synthesis `7618470`, wou_top placement 1 `de7e4ed` |
+| slice utilization | 54% | 53.9% | wou_slice placement 3, `f53c106` |
 | channels between slices | at most 12 um | 8.64 um (60.48 um pitch) | wou_top placement 1, `de7e4ed` |
-| SLVT share | at most 28% | 13.1% slice, 17.7% top | placements, `de7e4ed` |
+| SLVT share | at most 28% | 11.1% slice (`f53c106`), 17.7% top (`de7e4ed`; the top now maps without SLVT) | placements |
 | mutants caught | 85% all, 70% control | slice 90% and 90%; top 73% and 75% | mutation runs, `0303fc7` |
 | insertion delay | at most 595 ps | not measured: no clock tree yet | |
 | skew, flat domain | at most 100 ps | not measured: no clock tree yet | |
