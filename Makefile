@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-NUM_THREADS ?= 4
+NUM_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
@@ -27,8 +27,8 @@ FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 OPENROAD_VERSION := $(shell $(OPENROAD) -version 2>/dev/null)
 YOSYS_VERSION := $(shell $(YOSYS) -V 2>/dev/null)
 
-# unzipped Liberty files, SS and FF, three threshold flavours
-LIB_NAMES := $(foreach corner,SS FF,$(foreach vt,RVT LVT SLVT,\
+# unzipped Liberty files, SS, FF and TT, three threshold flavours
+LIB_NAMES := $(foreach corner,SS FF TT,$(foreach vt,RVT LVT SLVT,\
   AO_$(vt)_$(corner)_nldm_211120 INVBUF_$(vt)_$(corner)_nldm_220122 \
   OA_$(vt)_$(corner)_nldm_211120 SIMPLE_$(vt)_$(corner)_nldm_211120))
 LIBS := $(patsubst %,$(LIB_DIR)/asap7sc7p5t_%.lib,$(LIB_NAMES))
@@ -47,7 +47,7 @@ endef
 # $(call openroad,design,script,log): run one stage in OpenROAD, showing the log tail on failure
 define openroad
 @echo "$(1): $(notdir $(basename $(3))) started"
-@env BUILD_DIR=$(BUILD)/$(1) NETLIST=$(NETLIST_$(1)) SDC_FUNC=$(SDC_FUNC_$(1)) \
+@env BUILD_DIR=$(BUILD)/$(1) NETLIST=$(NETLIST_$(1)) SDC_FUNC=$(SDC_FUNC_$(1)) VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=$(VIEW_CORNER) \
   $(OPENROAD) -exit -no_init -threads $(NUM_THREADS) $(2) > $(3) 2>&1 \
   || { tail -40 $(3); echo "$(1): $(notdir $(basename $(3))) failed, log $(3)"; exit 1; }
 @echo "$(1): $(notdir $(basename $(3))) done"
@@ -85,13 +85,39 @@ $(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/floorplan.odb FORCE
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sum
 	$$(call openroad,$(1),flow/$(1)/place.tcl,$(BUILD)/$(1)/place.log)
 
+$(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/place.odb FORCE
+	$$(call checksum,$$< $$(SDC_FUNC_$(1)) $(FLOW_LIB) flow/clock/tree.tcl flow/finish/report.tcl \
+	  flow/$(1)/setup.tcl flow/$(1)/cts.tcl $$(FLOORPLAN_INPUTS_$(1)),$(OPENROAD_VERSION))
+
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sum
+	$$(call openroad,$(1),flow/$(1)/cts.tcl,$(BUILD)/$(1)/cts.log)
+
+$(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/cts.odb FORCE
+	$$(call checksum,$$< $$(SDC_FUNC_$(1)) $(FLOW_LIB) flow/finish/report.tcl \
+	  flow/$(1)/setup.tcl flow/$(1)/route.tcl $$(FLOORPLAN_INPUTS_$(1)),$(OPENROAD_VERSION))
+
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sum
+	$$(call openroad,$(1),flow/$(1)/route.tcl,$(BUILD)/$(1)/route.log)
+
+$(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/route.odb $$(GDS_INPUTS_$(1)) FORCE
+	$$(call checksum,$$< $$(SDC_FUNC_$(1)) $(FLOW_LIB) flow/finish/report.tcl flow/finish/stream_gds.py \
+	  flow/$(1)/setup.tcl flow/$(1)/final.tcl $$(FLOORPLAN_INPUTS_$(1)) $$(GDS_INPUTS_$(1)),$(OPENROAD_VERSION))
+
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v &: $(BUILD)/$(1)/final.sum
+	$$(call openroad,$(1),flow/$(1)/final.tcl,$(BUILD)/$(1)/final.log)
+
 $(BUILD)/$(1)/image.sum: $(BUILD)/$(1)/place.odb FORCE
 	$$(call checksum,$$< flow/lib/image.tcl flow/lib/layout_image.py)
 
 $(BUILD)/$(1)/reports/place.png: $(BUILD)/$(1)/image.sum
 	$$(call openroad,$(1),flow/lib/image.tcl,$(BUILD)/$(1)/image.log)
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) clean-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) clean-$(1)
+cts-$(1): $(BUILD)/$(1)/cts.odb
+	@cat $(BUILD)/$(1)/reports/cts.timing.rpt $(BUILD)/$(1)/reports/cts.cells.rpt
+route-$(1): $(BUILD)/$(1)/route.odb
+final-$(1): $(BUILD)/$(1)/final.gds
+	@cat $(BUILD)/$(1)/reports/final.timing.rpt $(BUILD)/$(1)/reports/final.cells.rpt
 synth-$(1): $(BUILD)/$(1)/synth/synth.v
 floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
 place-$(1): $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/reports/place.png
@@ -101,20 +127,28 @@ clean-$(1):
 	rm -rf $(BUILD)/$(1)
 endef
 
-# the top places the slices by their abstract and SS timing model
-FLOORPLAN_INPUTS_wou_top := $(BUILD)/wou_slice/wou_slice.lef $(BUILD)/wou_slice/wou_slice_ss.lib
+# the top places the slices by their abstract and timing views
+SLICE_VIEWS := $(BUILD)/wou_slice/wou_slice.lef $(foreach corner,ss ff tt,$(BUILD)/wou_slice/wou_slice_$(corner).lib)
+FLOORPLAN_INPUTS_wou_top := $(SLICE_VIEWS)
+GDS_INPUTS_wou_top := $(BUILD)/wou_slice/final.gds
 
 $(foreach design,$(DESIGNS),$(eval $(call design_rules,$(design))))
 
-# slice abstract and timing model from the placed slice
-$(BUILD)/wou_slice/abstract.sum: $(BUILD)/wou_slice/place.odb FORCE
-	$(call checksum,$< $(SDC_FUNC_wou_slice) $(FLOW_LIB) flow/wou_slice/setup.tcl flow/wou_slice/abstract.tcl,$(OPENROAD_VERSION))
+# slice abstract and timing views, one corner a session, from the routed slice
+# (VIEW_STAGE=cts gives early views from the built clock tree)
+VIEW_STAGE ?= final
+$(BUILD)/wou_slice/views_%.sum: $(BUILD)/wou_slice/$(VIEW_STAGE).odb FORCE
+	$(call checksum,$< $(wildcard $(BUILD)/wou_slice/$(VIEW_STAGE).spef) $(SDC_FUNC_wou_slice) $(FLOW_LIB) \
+	  flow/wou_slice/setup.tcl flow/wou_slice/views.tcl,$(OPENROAD_VERSION) $(VIEW_STAGE))
 
-$(BUILD)/wou_slice/wou_slice.lef $(BUILD)/wou_slice/wou_slice_ss.lib &: $(BUILD)/wou_slice/abstract.sum
-	$(call openroad,wou_slice,flow/wou_slice/abstract.tcl,$(BUILD)/wou_slice/abstract.log)
+$(BUILD)/wou_slice/wou_slice_%.lib: VIEW_CORNER = $*
+$(BUILD)/wou_slice/wou_slice_%.lib: $(BUILD)/wou_slice/views_%.sum
+	$(call openroad,wou_slice,flow/wou_slice/views.tcl,$(BUILD)/wou_slice/views_$*.log)
 
-.PHONY: abstract-wou_slice check-wou_slice test-checks model bench
-abstract-wou_slice: $(BUILD)/wou_slice/wou_slice.lef $(BUILD)/wou_slice/wou_slice_ss.lib
+$(BUILD)/wou_slice/wou_slice.lef: $(BUILD)/wou_slice/wou_slice_ss.lib
+
+.PHONY: views-wou_slice check-wou_slice test-checks model bench
+views-wou_slice: $(SLICE_VIEWS)
 
 # floorplan and scan check on the placed slice
 check-wou_slice: $(BUILD)/wou_slice/place.odb
@@ -143,11 +177,6 @@ test-checks: $(BUILD)/wou_slice/place.odb
 	  echo "test-checks: $$bad rejected: $$(grep -Em1 "^FAIL .*($$expected)" $$log)"; \
 	done
 
-# stages not written yet
-.PHONY: $(foreach design,$(DESIGNS),cts-$(design) route-$(design) gds-$(design))
-$(foreach design,$(DESIGNS),cts-$(design) route-$(design) gds-$(design)):
-	@echo "$@: this stage is not part of the flow yet; only synth, floorplan and place are" >&2
-	@exit 1
 
 model:
 	$(MAKE) -C model

@@ -42,7 +42,7 @@ set_output_delay {*}$outside -max 820 [get_ports {tag_valid[*] tag_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {tag_valid[*] tag_data[*]}]
 
 # Release channel: west edge, next to its buffers in the west strip
-set_input_delay {*}$outside -max 640 [get_ports rel_ready]
+set_input_delay {*}$outside -max 560 [get_ports rel_ready]
 set_input_delay {*}$outside -min 0 [get_ports rel_ready]
 set_output_delay {*}$outside -max 660 [get_ports {rel_valid rel_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {rel_valid rel_data[*]}]

@@ -97,7 +97,7 @@ Port                Dir   Unit   E_top  E_slice  Slack  Budget  Slice side
 ``req_data``
 ``req_ready``       out   450    268    100      152    790     180
 ``tag_*``           out   500    268    100      102    820     150
-``rel_ready``       in    400    81     180      309    640     330
+``rel_ready``       in    400    81     330      159    560     410
 ``rel_valid``,      out   400    81     125      364    660     310
 ``rel_data``
 ``ack_*``           in    0      263    80       627    580     390
@@ -114,8 +114,11 @@ Each E_slice assumes the following structure behind the port:
 
 * ``req_valid`` fans out to the input buffer's write enables and its
   ``req_ready`` register (150 ps).
-* ``rel_ready`` advances the beat counter and moves the release buffer, with a
-  fanout of several hundred registers (180 ps).
+* ``rel_ready`` reaches the enables of the release's clock gates (330 ps). The
+  logic takes 180 ps, the gate's enable setup about 70 ps, and the gate's
+  clock arrives about 80 ps ahead of the registers, because it leads its own
+  subtree. With the first estimate of 180 ps in all (a budget of 640 ps) the
+  built clock tree left the gates 200 ps short.
 * ``scan_en`` reaches every SE pin and clock gate of the slice (250 ps).
 * ``scan_in`` and ``scan_out`` meet the chain ends, which the stitch keeps near
   their pins where it can (100 ps).

@@ -76,6 +76,39 @@ estimate.
      - 35,739
      - 5,187 cells, 216,034 core
      - wou_top_place
+   * - wou_slice placement 4
+     - working tree before ``rel_ready`` at 560 ps
+     - detailed placement
+     - -22.1
+     - -182
+     - -6.2 (FF)
+     - not routed
+     - not run
+     - 27,284
+     - 4,120 cells, 15,070 core
+     - wou_slice_place
+   * - wou_slice placement 5
+     - commit of that record
+     - detailed placement
+     - -32.4
+     - -2,775
+     - -6.2 (FF)
+     - not routed
+     - not run
+     - 27,280
+     - 4,118 cells, 15,070 core
+     - wou_slice_place
+   * - wou_top placement 2
+     - commit of that record, slice views of placement 4
+     - detailed placement
+     - -52.7
+     - -21,665
+     - 29.5 (SS)
+     - not routed
+     - not run
+     - 44,929
+     - 6,301 cells, 216,034 core
+     - wou_top_place
    * - wou_slice mutants
      - ``0303fc7``
      - bench

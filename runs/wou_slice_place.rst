@@ -85,3 +85,38 @@ The ``rel_ready`` paths are gone from the list. Only the scan outputs, which
 carry nothing in functional mode and miss because the chain ends lie far from
 the east-edge pins, and the tag outputs remain. Without the scan outputs the
 worst slack is -30.4 ps, 3% of the period.
+
+Fourth and fifth placements
+---------------------------
+
+The scan chains were cut as bands across the slice's long side, so most
+chains ended far from the east-edge ``scan_out`` pins. The stitch now cuts
+the slice into eight strips along its length, one a chain, and runs each
+chain out along the lower half of its strip and back along the upper half,
+so both ends lie at the east edge (``scan_walk loops``). Chain wire is
+9,155 um for 5,070 flops. The place stage also lifts the ``scan_en`` case
+analysis while it buffers ports and repairs slew, because under it both
+steps skipped the net and left a 66 ns slew on its 5,339 pins.
+
+Placement 5 differs from placement 4 only in the ``rel_ready`` budget, which
+went from 640 to 560 ps after the first clock tree (see the budget document's
+functional budgets).
+
+=====================  ===============  ===============
+Figure                 Placement 4      Placement 5
+=====================  ===============  ===============
+cells                  27,284           27,280
+utilization            54.1%            54.1%
+setup WNS at SS        -22.1 ps         -32.4 ps
+setup TNS at SS        -182 ps          -2,775 ps
+hold WNS at FF         -6.2 ps          -6.2 ps
+SLVT share of cells    10.7%            12.1%
+=====================  ===============  ===============
+
+The scan outputs now meet their functional budget. In placement 4 the tag
+outputs were the worst (-22.1 ps at ``tag_data[20]``). In placement 5 the
+worst endpoints are the drain tracker's ``head_space`` registers
+(-30.6 ps), because the tighter ``rel_ready`` budget moved the timing-driven
+placement. Both are within 5% of the period. Placement 4 ran on a working
+tree that still had the 640 ps budget, and placement 5 on the commit that
+adds this record. Both used 8 threads.

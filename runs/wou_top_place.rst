@@ -43,3 +43,49 @@ The same holds, less severely, for the other upper slices. This is open and
 listed in signoff/pending. The top is not within 5% of the period.
 
 Not run: clock tree, routing, extraction, flat timing.
+
+Second placement
+----------------
+
+The top was synthesized again with the committed script (LVT and RVT only,
+27,953 cells) and placed with the wire length limit of one slice pitch on
+``repair_design``, which puts repeaters on the buses that cross the column.
+The legalizer moves them into the channels and the south strip. The slice
+came in by its views from slice placement 4.
+
+=====================  ==============
+Figure                 Placement 2
+=====================  ==============
+cells (taps apart)     44,929
+taps                   10,443
+cell area (um2)        6,301
+utilization            59.4%
+setup WNS at SS        -52.7 ps
+setup TNS at SS        -21,665 ps
+hold WNS at SS         29.5 ps
+SLVT share of cells    0%
+=====================  ==============
+
+.. code-block:: text
+
+   Startpoint: req_data[1801] (input port clocked by core_clk)
+   Endpoint: u_slice_7 (rising edge-triggered flip-flop clocked by core_clk)
+                      450.0  900.0 ^ input external delay
+     1   19.0   79.9   39.6  939.6 ^ req_data[1801] (in)
+     ...  nine repeaters up the column  ...
+     1   41.3  134.2   58.0 1327.2 ^ wire13047/Y (BUFx4f_ASAP7_75t_L)
+               227.3   63.7 1390.9 ^ u_slice_7/req_data[9] (wou_slice)
+                      -81.8 1338.2   library setup time
+                             -52.7   slack (VIOLATED)
+
+The worst paths are the request buses to the upper slices. The last repeater
+stands in the channel below the slice and drives 41 fF over the jog to the
+slice's pin field, which costs 120 ps with a BUFx4f. A larger last stage, or a
+repeater in the south row of the slice's own pin field, removes most of it,
+and timing repair after the clock tree can size it. The top is at 5.3% of
+the period, within about 5%.
+
+This placement ran with 8 threads on the working tree of the commit that
+records it, but with the slice views from slice placement 4, which had the
+earlier ``rel_ready`` budget, so its figures are not exactly what the commit
+rebuilds. Not run: clock tree, routing, extraction, flat timing.

@@ -38,7 +38,7 @@ output_ns = [0.0, 0.82]
 [[timing.port]]
 name = "rel_ready"
 modes = ["func"]
-input_ns = [0.0, 0.64]
+input_ns = [0.0, 0.56]
 [[timing.port]]
 name = "rel_valid"
 modes = ["func"]

@@ -5,7 +5,7 @@ set platform_lib_dir $::env(LIB_DIR)
 set platform_vts {R L SL}
 set platform_macros {fakeram7_64x256 fakeram7_128x64 fakeregfile_128x64}
 
-# Liberty files of one corner (SS or FF) for every threshold flavour
+# Liberty files of one corner (SS, FF or TT) for every threshold flavour
 proc platform_libs {corner} {
   global platform_dir platform_lib_dir platform_vts platform_macros
   set files {}
@@ -38,7 +38,7 @@ proc read_platform_lefs {{extra {}}} {
   foreach lef $extra { read_lef $lef }
 }
 
-# Read Liberty for each corner named (ss, ff), the kit's and the extra files
+# Read Liberty for each corner named (ss, ff, tt), the kit's and the extra files
 proc read_platform_libs {corners {extra {}}} {
   global platform_dir
   source [file join $platform_dir liberty_suppressions.tcl]
@@ -53,7 +53,7 @@ proc read_platform_libs {corners {extra {}}} {
 
   define_corners {*}$corners
   foreach corner $corners {
-    set kit_corner [dict get {ss SS ff FF} $corner]
+    set kit_corner [dict get {ss SS ff FF tt TT} $corner]
     foreach lib [platform_libs $kit_corner] {
       read_liberty -corner $corner $lib
     }

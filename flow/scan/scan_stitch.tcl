@@ -1,7 +1,9 @@
 # Scan chain stitch
 
-# Chains are cut from one serpentine walk through the placed scan flops, so each chain covers its
-# own area and lengths differ by one flop at most. SDFH has only QN, so every flop inverts: a
+# Chains are cut from the placed scan flops so that each covers its own area and lengths differ by
+# one flop at most: by default from one serpentine walk in bands; with scan_walk set to loops, as
+# strips along the long side, each run out and back so that both ends lie near the pins, for a
+# block whose scan pins sit on one short edge. SDFH has only QN, so every flop inverts: a
 # pattern shifted through a chain of n flops comes out inverted when n is odd.
 proc scan_stitch {} {
   set block [ord::get_db_block]
@@ -91,7 +93,7 @@ proc scan_stitch {} {
     error "scan_stitch: [llength $flops] scan flops for $count chains"
   }
 
-  # Walk the flops in bands across the longer side of their box
+  # Cut the flops into one piece for each chain
   set xs {}
   set ys {}
   foreach inst $flops {
@@ -102,37 +104,29 @@ proc scan_stitch {} {
   set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
   set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
   set long_axis [expr {$width >= $height ? 0 : 1}]
-  set long [expr {max($width, $height)}]
-  set short [expr {min($width, $height)}]
-  # bands near sqrt(3 * area / flops) wide give the shortest walk
-  set band [expr {max(1.0, sqrt(3.0 * $long * $short / [llength $flops]))}]
-  set origin [tcl::mathfunc::min {*}[lindex [list $xs $ys] $long_axis]]
-  set keyed {}
-  foreach inst $flops {
-    set location [$inst getLocation]
-    set along [lindex $location $long_axis]
-    set across [lindex $location [expr {1 - $long_axis}]]
-    set stripe [expr {int(($along - $origin) / $band)}]
-    set order [expr {$stripe % 2 ? -$across : $across}]
-    lappend keyed [list $stripe $order $inst]
-  }
-  # lsort is stable, so sort by the minor key first
-  set walk {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend walk [lindex $item 2]
+  set short_axis [expr {1 - $long_axis}]
+  set style [expr {[info exists ::scan_walk] ? $::scan_walk : "bands"}]
+  if {$style eq "bands"} {
+    set pieces [walk_bands $flops $count $long_axis $width $height]
+    set chains [lsort -command [list compare_pins $long_axis] $chains]
+  } elseif {$style eq "loops"} {
+    # pins on one edge: the mean pin position along the long axis is the chains' near end
+    set near 0.0
+    foreach chain $chains {
+      set near [expr {$near + [lindex [dict get $chain in_at] $long_axis] + [lindex [dict get $chain out_at] $long_axis]}]
+    }
+    set near [expr {$near / (2.0 * $count)}]
+    set pieces [walk_loops $flops $count $long_axis $near]
+    set chains [lsort -command [list compare_pins $short_axis] $chains]
+  } else {
+    error "scan_stitch: unknown walk $style, expected bands or loops"
   }
 
-  # Cut the walk into balanced pieces and give them to the chains in pin order
-  set chains [lsort -command [list compare_pins $long_axis] $chains]
-  set per_chain [expr {[llength $walk] / $count}]
-  set extra [expr {[llength $walk] % $count}]
-  set start 0
+  # Give the pieces to the chains in pin order
   set units [$block getDbUnitsPerMicron]
   set total_length 0.0
   for {set piece 0} {$piece < $count} {incr piece} {
-    set size [expr {$per_chain + ($piece < $extra ? 1 : 0)}]
-    set members [lrange $walk $start [expr {$start + $size - 1}]]
-    incr start $size
+    set members [lindex $pieces $piece]
     set chain [lindex $chains $piece]
     set in_at [dict get $chain in_at]
     set out_at [dict get $chain out_at]
@@ -197,6 +191,79 @@ proc scan_stitch {} {
   puts [format "scan_stitch: %d flops in %d chains, %.0f um of chain wire" [llength $flops] $count $total_length]
 }
 
+# One serpentine walk in bands across the long side, cut into balanced pieces
+proc walk_bands {flops count long_axis width height} {
+  set long [expr {max($width, $height)}]
+  set short [expr {min($width, $height)}]
+  # bands near sqrt(3 * area / flops) wide give the shortest walk
+  set band [expr {max(1.0, sqrt(3.0 * $long * $short / [llength $flops]))}]
+  set alongs {}
+  foreach inst $flops { lappend alongs [lindex [$inst getLocation] $long_axis] }
+  set origin [tcl::mathfunc::min {*}$alongs]
+  set keyed {}
+  foreach inst $flops {
+    set location [$inst getLocation]
+    set along [lindex $location $long_axis]
+    set across [lindex $location [expr {1 - $long_axis}]]
+    set stripe [expr {int(($along - $origin) / $band)}]
+    set order [expr {$stripe % 2 ? -$across : $across}]
+    lappend keyed [list $stripe $order $inst]
+  }
+  # lsort is stable, so sort by the minor key first
+  set walk {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend walk [lindex $item 2]
+  }
+  return [cut_walk $walk $count]
+}
+
+# Strips along the long side, one for each chain; each chain runs out along
+# the lower half of its strip and back along the upper half, so that both of
+# its ends lie at the strip's end nearest the pins.
+proc walk_loops {flops count long_axis near} {
+  set short_axis [expr {1 - $long_axis}]
+  set keyed {}
+  foreach inst $flops {
+    set location [$inst getLocation]
+    lappend keyed [list [lindex $location $short_axis] [lindex $location $long_axis] $inst]
+  }
+  set strips [cut_walk [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] $count]
+  set pieces {}
+  foreach strip $strips {
+    set half [expr {[llength $strip] / 2}]
+    set out [lrange $strip 0 [expr {$half - 1}]]
+    set back [lrange $strip $half end]
+    # out: from the near end away; back: towards the near end
+    set out [lsort -command [list compare_distance $near] $out]
+    set back [lreverse [lsort -command [list compare_distance $near] $back]]
+    set members {}
+    foreach item [concat $out $back] { lappend members [lindex $item 2] }
+    lappend pieces $members
+  }
+  return $pieces
+}
+
+proc compare_distance {near one other} {
+  set a [expr {abs([lindex $one 1] - $near)}]
+  set b [expr {abs([lindex $other 1] - $near)}]
+  if {$a != $b} { return [expr {$a < $b ? -1 : 1}] }
+  return [expr {[lindex $one 0] < [lindex $other 0] ? -1 : [lindex $one 0] > [lindex $other 0]}]
+}
+
+# Cut a list into count balanced pieces, in order
+proc cut_walk {walk count} {
+  set per_piece [expr {[llength $walk] / $count}]
+  set extra [expr {[llength $walk] % $count}]
+  set start 0
+  set pieces {}
+  for {set piece 0} {$piece < $count} {incr piece} {
+    set size [expr {$per_piece + ($piece < $extra ? 1 : 0)}]
+    lappend pieces [lrange $walk $start [expr {$start + $size - 1}]]
+    incr start $size
+  }
+  return $pieces
+}
+
 proc pin_centre {term fallback} {
   set pins [$term getBPins]
   if {![llength $pins]} {
@@ -211,9 +278,9 @@ proc distance {from to} {
   return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
 }
 
-proc compare_pins {long_axis one other} {
-  set short_axis [expr {1 - $long_axis}]
-  foreach axis [list $long_axis $short_axis] {
+proc compare_pins {first_axis one other} {
+  set second_axis [expr {1 - $first_axis}]
+  foreach axis [list $first_axis $second_axis] {
     set a [lindex [dict get $one in_at] $axis]
     set b [lindex [dict get $other in_at] $axis]
     if {$a != $b} { return [expr {$a < $b ? -1 : 1}] }

@@ -20,8 +20,12 @@ source $::env(SCAN_STITCH_TCL)
 
 # buffer ports, repair slew, capacitance and fanout
 estimate_parasitics -placement
+# Free scan_en while buffering and repairing: under its case analysis both
+# skip the net, which reaches every scan flop and clock gate.
+unset_case_analysis [get_ports scan_en]
 buffer_ports -buffer_cell BUFx4f_ASAP7_75t_L
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # legalize
 detailed_placement

@@ -61,3 +61,6 @@ set tap_distance 25
 # placement and scan
 set place_density 0.60
 set scan_chains 8
+# The scan pins sit on the east edge: run each chain out and back, so that its
+# ends lie near them and scan_out meets its functional-mode budget.
+set scan_walk loops

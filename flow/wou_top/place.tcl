@@ -46,8 +46,12 @@ source $::env(SCAN_STITCH_TCL)
 # limit puts repeaters on the buses that cross the column; the legalizer then
 # moves them into the channels and strips.
 estimate_parasitics -placement
+# Free scan_en while buffering and repairing: under its case analysis both
+# skip the net, which reaches every scan flop and clock gate.
+unset_case_analysis [get_ports scan_en]
 buffer_ports -buffer_cell BUFx4f_ASAP7_75t_L
 repair_design -max_wire_length $max_wire_length
+set_case_analysis 0 [get_ports scan_en]
 
 # legalize
 detailed_placement

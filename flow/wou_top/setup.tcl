@@ -1,10 +1,10 @@
 # Unit top settings
 
 set design wou_top
-set corners {ss}
+set corners {ss ff}
 set slice_dir [file join [file dirname $::env(BUILD_DIR)] wou_slice]
 set extra_lefs [list [file join $slice_dir wou_slice.lef]]
-set extra_libs [dict create ss [list [file join $slice_dir wou_slice_ss.lib]]]
+set extra_libs [dict create ss [list [file join $slice_dir wou_slice_ss.lib]] ff [list [file join $slice_dir wou_slice_ff.lib]]]
 set repair_vts {R L}
 
 # routing layers

@@ -1,0 +1,177 @@
+# Clock tree helpers
+
+# Disconnect the clock pins of the named macro masters from the clock nets.
+# The tree builder gives macros a tree of their own, which clocked the RAMs
+# well ahead of the registers; they are hung on the register tree afterwards.
+proc detach_macro_clocks {masters pins} {
+  set block [ord::get_db_block]
+  set detached {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ni $pins} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      lappend detached [list $iterm [$net getName]]
+      $iterm disconnect
+    }
+  }
+  puts "clock_tree: detached [llength $detached] macro clock pins"
+  return $detached
+}
+
+# Connect each detached pin to the nearest leaf net of the tree that its
+# old net became, so that it shares a leaf buffer with nearby registers
+proc attach_macro_clocks {detached} {
+  set block [ord::get_db_block]
+  foreach item $detached {
+    lassign $item iterm net_name
+    set root [$block findNet $net_name]
+    if {$root eq "NULL"} { error "clock_tree: net $net_name is gone" }
+    set leaves [clock_leaf_nets $root]
+    if {![llength $leaves]} { error "clock_tree: no leaf net under $net_name" }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+    set best {}
+    set best_distance {}
+    foreach net $leaves {
+      set distance [leaf_distance $net $x $y]
+      if {$best eq {} || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    $iterm connect $best
+    puts [format "clock_tree: %s/%s on %s, %.1f um from its sinks" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  }
+}
+
+# Nets below a clock net through buffers and inverters that drive a flip-flop directly
+proc clock_leaf_nets {root} {
+  set leaves {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set has_register 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      set name [$master getName]
+      if {[regexp {^(BUF|CKINV|INV|HB)} $name]} {
+        foreach out [[$iterm getInst] getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+        }
+      } elseif {[regexp {^(SDF|DFF)} $name]} {
+        set has_register 1
+      }
+    }
+    if {$has_register} { lappend leaves $net }
+  }
+  return $leaves
+}
+
+# Mean Manhattan distance from a point to the register clock pins of a net
+proc leaf_distance {net x y} {
+  set total 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    incr total [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    incr count
+  }
+  return [expr {$count ? $total / $count : 1 << 30}]
+}
+
+# Write the clock latency and skew at each corner
+proc report_clock_tree {stage} {
+  global report_dir
+  set file [file join $report_dir $stage.clock.rpt]
+  report_clock_latency -include_internal_latency -digits 1 > $file
+  report_clock_skew -setup -include_internal_latency -digits 1 >> $file
+  report_clock_skew -hold -include_internal_latency -digits 1 >> $file
+}
+
+# Split each clock gate that drives more than max_sinks pins into copies
+# that share its enable, each driving a group of nearby sinks. A gate's clock
+# arrives ahead of its registers by the depth of its own subtree, which cut
+# the enable paths of the release's wide registers by 200 ps.
+proc split_clock_gates {max_sinks {gate_master {}}} {
+  set block [ord::get_db_block]
+  set copies 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $x $y $iterm]
+    }
+    set count [llength $sinks]
+    if {$count <= $max_sinks || [llength [$gated getBTerms]]} continue
+
+    # cut the sinks into groups along the wider side of their box
+    set groups [expr {($count + $max_sinks - 1) / $max_sinks}]
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set per_group [expr {($count + $groups - 1) / $groups}]
+
+    # keep the first group on the gate, give each other group a copy
+    for {set group 1} {$group < $groups} {incr group} {
+      set members [lrange $sinks [expr {$group * $per_group}] [expr {($group + 1) * $per_group - 1}]]
+      if {![llength $members]} break
+      set name "[$inst getName]_split$group"
+      set copy [odb::dbInst_create $block [$inst getMaster] $name]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_split$group"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        set iterm [lindex $member 2]
+        $iterm disconnect
+        $iterm connect $net
+        incr sum_x [lindex $member 0]
+        incr sum_y [lindex $member 1]
+      }
+      $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+
+    # move the gate to its own group
+    set members [lrange $sinks 0 [expr {$per_group - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      incr sum_x [lindex $member 0]
+      incr sum_y [lindex $member 1]
+    }
+    $inst setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    puts "clock_tree: [$inst getName] split into $groups gates for $count sinks"
+  }
+  puts "clock_tree: $copies clock gate copies added"
+
+  # size the gates that drive more than a few sinks
+  if {$gate_master eq {}} return
+  set master [[ord::get_db] findMaster $gate_master]
+  set sized 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL" || [llength [$gated getITerms]] <= 9} continue
+    $inst swapMaster $master
+    incr sized
+  }
+  puts "clock_tree: $sized clock gates sized to $gate_master"
+}

@@ -1,0 +1,63 @@
+# Unit top clock tree
+
+source flow/lib/platform.tcl
+source flow/lib/stage.tcl
+source flow/clock/tree.tcl
+source flow/finish/report.tcl
+source flow/wou_top/setup.tcl
+
+open_stage place
+
+# Repair leaves 10 ps of hold, as in the slice.
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set setup_margin 5
+set hold_margin 10
+set max_gate_sinks 16
+set gate_master ICGx2_ASAP7_75t_R
+
+set_platform_dont_use $repair_vts
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+
+# Estimate clock wires as M5, where the trunk runs.
+set_wire_rc -clock -layer M5
+set_wire_rc -signal -layer M7
+
+# split the wide clock gates and legalize the copies
+# Each gate then drives its registers without a tree of its own (only the
+# root net is given to the tree builder), so its clock arrives one gate delay
+# ahead of them and its enable keeps most of the cycle.
+split_clock_gates $max_gate_sinks $gate_master
+detailed_placement
+estimate_parasitics -placement
+repair_design
+
+# build the tree
+# The slices' clock pins are macro sinks; the tree builder reads each one's
+# insertion delay from its timing view and delivers the pin that much ahead
+# of the top's own registers.
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -clk_nets clk \
+  -root_buf $clock_root_buffer -buf_list $clock_buffers
+
+# time the built tree
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+report_clock_tree cts_built
+
+# repair setup, then hold at both corners
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin $hold_margin -max_utilization 70 -max_buffer_percent 20
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies {VDD VSS}
+
+save_stage cts
+report_cells cts
+report_clock_tree cts
+report_stage_timing cts placement

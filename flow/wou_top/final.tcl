@@ -1,0 +1,36 @@
+# Unit top final views
+
+source flow/lib/platform.tcl
+source flow/lib/stage.tcl
+source flow/finish/report.tcl
+source flow/wou_top/setup.tcl
+
+open_stage route
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+
+# extract and time the routed slice
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+write_spef [file join $build_dir final.spef]
+report_stage_timing final none
+report_cells final
+
+# write the database, netlist and DEF
+save_stage final
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} [file join $build_dir final.v]
+write_def [file join $build_dir final.def]
+
+# stream the GDS with the slices' own; the kit's RAM views have no layout
+set lef_args [list --lef [file join $platform_dir lef asap7_tech_1x_201209.lef]]
+set gds_args {}
+foreach vt $platform_vts {
+  lappend lef_args --lef [file join $platform_dir lef asap7sc7p5t_28_${vt}_1x_220121a.lef]
+  lappend gds_args --cells [file join $platform_dir gds asap7sc7p5t_28_${vt}_220121a.gds]
+}
+foreach macro $platform_macros { lappend lef_args --lef [file join $platform_dir lef $macro.lef] }
+foreach lef $extra_lefs { lappend lef_args --lef $lef }
+lappend gds_args --cells [file join $slice_dir final.gds]
+puts [exec $::env(PYTHON_EXE) flow/finish/stream_gds.py [file join $build_dir final.def] \
+  [file join $build_dir final.gds] --design $design --tech [file join $platform_dir KLayout asap7.lyt] \
+  {*}$lef_args {*}$gds_args --allow-empty {fake(ram|regfile).*} 2>@1]

@@ -1,0 +1,50 @@
+# Unit top routing
+
+source flow/lib/platform.tcl
+source flow/lib/stage.tcl
+source flow/finish/report.tcl
+source flow/wou_top/setup.tcl
+
+open_stage cts
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_platform_dont_use $repair_vts
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+
+# Reserve part of each layer's tracks for the detailed router. M2 and M3
+# carry the cell pins' access and fill first.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-$max_layer 0.15
+
+# route globally
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file [file join $report_dir congestion.rpt] -verbose
+estimate_parasitics -global_routing
+report_stage_timing global_route_before_repair none
+
+# repair on global-route parasitics
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin 10 -max_utilization 70 -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $report_dir congestion_repair.rpt]
+estimate_parasitics -global_routing
+check_placement -verbose
+save_stage global_route
+write_guides [file join $build_dir route.guide]
+report_cells global_route
+report_stage_timing global_route none
+
+# route in detail
+detailed_route -output_drc [file join $report_dir route_drc.rpt] -droute_end_iter 64 -verbose 1
+set violations [detailed_route_num_drvs]
+puts "route: $violations violations after detailed routing"
+
+# fill the rows and connect the fill to the supplies
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+save_stage route
+if {$violations > 0} { error "route: $violations routing violations are left; see [file join $report_dir route_drc.rpt]" }

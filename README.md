@@ -23,19 +23,19 @@ so it is an estimate until the clock trees and routing exist.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock, slice | 1.0 GHz, slack >= 0 | -57.6 ps WNS after placement (scan outputs); -30.4 ps on functional ports | wou_slice placement 3, `f53c106` |
-| core clock, unit top | 1.0 GHz, slack >= 0 | -663.8 ps WNS after placement | wou_top placement 1, `de7e4ed` |
-| hold at FF, slice | >= 0 | -6.2 ps after placement | wou_slice placement 3, `f53c106` |
+| core clock, slice | 1.0 GHz, slack >= 0 | -32.4 ps WNS after placement | wou_slice placement 5, `COMMIT` |
+| core clock, unit top | 1.0 GHz, slack >= 0 | -52.7 ps WNS after placement | wou_top placement 2, `COMMIT` (slice views of placement 4) |
+| hold at FF, slice | >= 0 | -6.2 ps after placement | wou_slice placement 5, `COMMIT` |
 | write rate per port | 1.0 beat per cycle | 1.0 | bench `test=workload`, `0303fc7` |
 | acknowledgments | 16 per cycle | 16.0 (9.76 with uniform ports) | bench `test=workload`, `0303fc7` |
 | release spacing | 3 cycles | 3.0 | bench `test=workload`, `0303fc7` |
 | request to tag | at most 4 cycles | 2 | bench `dr12_latency`, `0303fc7` |
 | acknowledgment to release | at most 12 cycles | 10 | bench `dr12_latency`, `0303fc7` |
-| slice cells | about 23,000 | 26,333 synthesized at STREAMS 16; 27,219 placed | synthesis and wou_slice placement 3, `f53c106` |
-| top cells | about 14,000 | 27,953 synthesized (LVT and RVT only); 35,739 placed with port buffers | synthesis `7618470`, wou_top placement 1 `de7e4ed` |
-| slice utilization | 54% | 53.9% | wou_slice placement 3, `f53c106` |
+| slice cells | about 23,000 | 26,333 synthesized at STREAMS 16; 27,280 placed | synthesis `f53c106`, wou_slice placement 5 `COMMIT` |
+| top cells | about 14,000 | 27,953 synthesized (LVT and RVT only); 44,929 placed with port buffers and channel repeaters | synthesis `7618470`, wou_top placement 2 `COMMIT` |
+| slice utilization | 54% | 54.1% | wou_slice placement 5, `COMMIT` |
 | channels between slices | at most 12 um | 8.64 um (60.48 um pitch) | wou_top placement 1, `de7e4ed` |
-| SLVT share | at most 28% | 11.1% slice (`f53c106`), 17.7% top (`de7e4ed`; the top now maps without SLVT) | placements |
+| SLVT share | at most 28% | 12.1% slice, 0% top | wou_slice placement 5, wou_top placement 2, `COMMIT` |
 | mutants caught | 85% all, 70% control | slice 90% and 90%; top 73% and 75% | mutation runs, `0303fc7` |
 | insertion delay | at most 595 ps | not measured: no clock tree yet | |
 | skew, flat domain | at most 100 ps | not measured: no clock tree yet | |
@@ -79,7 +79,8 @@ on the synthesized top. CI runs it through `.ci/run`.
 | `make model` | runs the Murphi models and the reference model's self-test (outside CI) |
 | `make synth-wou_slice`, `make synth-wou_top` | synthesis |
 | `make place-wou_slice`, `make place-wou_top` | floorplan, scan swap, power grid, placement, scan stitch and the placed timing report |
-| `make abstract-wou_slice` | the placed slice's LEF abstract and slow-corner timing model, for the top |
+| `make cts-<level>`, `make route-<level>`, `make final-<level>` | clock tree with timing repair, global and detailed routing, extraction with the final database, netlist and GDS |
+| `make views-wou_slice` | the slice's LEF abstract and its timing view at SS, FF and TT, one corner a session, from the routed slice (`VIEW_STAGE=cts` for early views) |
 | `make check-wou_slice`, `make test-checks` | the floorplan and scan check, and its bad-input test |
 
 `build/` holds every result. It may be a link to a cache folder, and `make`
