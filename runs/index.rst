@@ -88,7 +88,7 @@ estimate.
      - 4,120 cells, 15,070 core
      - wou_slice_place
    * - wou_slice placement 5
-     - commit of that record
+     - ``d866377``
      - detailed placement
      - -32.4
      - -2,775
@@ -99,7 +99,7 @@ estimate.
      - 4,118 cells, 15,070 core
      - wou_slice_place
    * - wou_top placement 2
-     - commit of that record, slice views of placement 4
+     - ``d866377``, slice views of placement 4
      - detailed placement
      - -52.7
      - -21,665

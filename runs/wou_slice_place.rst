@@ -118,5 +118,5 @@ outputs were the worst (-22.1 ps at ``tag_data[20]``). In placement 5 the
 worst endpoints are the drain tracker's ``head_space`` registers
 (-30.6 ps), because the tighter ``rel_ready`` budget moved the timing-driven
 placement. Both are within 5% of the period. Placement 4 ran on a working
-tree that still had the 640 ps budget, and placement 5 on the commit that
+tree that still had the 640 ps budget, and placement 5 on commit ``d866377``, the commit that
 adds this record. Both used 8 threads.

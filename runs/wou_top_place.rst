@@ -85,7 +85,6 @@ repeater in the south row of the slice's own pin field, removes most of it,
 and timing repair after the clock tree can size it. The top is at 5.3% of
 the period, within about 5%.
 
-This placement ran with 8 threads on the working tree of the commit that
-records it, but with the slice views from slice placement 4, which had the
+This placement ran with 8 threads on commit ``d866377``, but with the slice views from slice placement 4, which had the
 earlier ``rel_ready`` budget, so its figures are not exactly what the commit
 rebuilds. Not run: clock tree, routing, extraction, flat timing.

@@ -23,19 +23,19 @@ so it is an estimate until the clock trees and routing exist.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock, slice | 1.0 GHz, slack >= 0 | -32.4 ps WNS after placement | wou_slice placement 5, `COMMIT` |
-| core clock, unit top | 1.0 GHz, slack >= 0 | -52.7 ps WNS after placement | wou_top placement 2, `COMMIT` (slice views of placement 4) |
-| hold at FF, slice | >= 0 | -6.2 ps after placement | wou_slice placement 5, `COMMIT` |
+| core clock, slice | 1.0 GHz, slack >= 0 | -32.4 ps WNS after placement | wou_slice placement 5, `d866377` |
+| core clock, unit top | 1.0 GHz, slack >= 0 | -52.7 ps WNS after placement | wou_top placement 2, `d866377` (slice views of placement 4) |
+| hold at FF, slice | >= 0 | -6.2 ps after placement | wou_slice placement 5, `d866377` |
 | write rate per port | 1.0 beat per cycle | 1.0 | bench `test=workload`, `0303fc7` |
 | acknowledgments | 16 per cycle | 16.0 (9.76 with uniform ports) | bench `test=workload`, `0303fc7` |
 | release spacing | 3 cycles | 3.0 | bench `test=workload`, `0303fc7` |
 | request to tag | at most 4 cycles | 2 | bench `dr12_latency`, `0303fc7` |
 | acknowledgment to release | at most 12 cycles | 10 | bench `dr12_latency`, `0303fc7` |
-| slice cells | about 23,000 | 26,333 synthesized at STREAMS 16; 27,280 placed | synthesis `f53c106`, wou_slice placement 5 `COMMIT` |
-| top cells | about 14,000 | 27,953 synthesized (LVT and RVT only); 44,929 placed with port buffers and channel repeaters | synthesis `7618470`, wou_top placement 2 `COMMIT` |
-| slice utilization | 54% | 54.1% | wou_slice placement 5, `COMMIT` |
+| slice cells | about 23,000 | 26,333 synthesized at STREAMS 16; 27,280 placed | synthesis `f53c106`, wou_slice placement 5 `d866377` |
+| top cells | about 14,000 | 27,953 synthesized (LVT and RVT only); 44,929 placed with port buffers and channel repeaters | synthesis `7618470`, wou_top placement 2 `d866377` |
+| slice utilization | 54% | 54.1% | wou_slice placement 5, `d866377` |
 | channels between slices | at most 12 um | 8.64 um (60.48 um pitch) | wou_top placement 1, `de7e4ed` |
-| SLVT share | at most 28% | 12.1% slice, 0% top | wou_slice placement 5, wou_top placement 2, `COMMIT` |
+| SLVT share | at most 28% | 12.1% slice, 0% top | wou_slice placement 5, wou_top placement 2, `d866377` |
 | mutants caught | 85% all, 70% control | slice 90% and 90%; top 73% and 75% | mutation runs, `0303fc7` |
 | insertion delay | at most 595 ps | not measured: no clock tree yet | |
 | skew, flat domain | at most 100 ps | not measured: no clock tree yet | |
