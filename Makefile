@@ -134,9 +134,11 @@ GDS_INPUTS_wou_top := $(BUILD)/wou_slice/final.gds
 
 $(foreach design,$(DESIGNS),$(eval $(call design_rules,$(design))))
 
-# slice abstract and timing views, one corner a session, from the routed slice
-# (VIEW_STAGE=cts gives early views from the built clock tree)
-VIEW_STAGE ?= final
+# slice abstract and timing views, one corner a session
+# The top is built from the views of the slice's clock tree stage, so that it
+# can go ahead while the slice routes; VIEW_STAGE=final gives the routed
+# slice's views.
+VIEW_STAGE ?= cts
 $(BUILD)/wou_slice/views_%.sum: $(BUILD)/wou_slice/$(VIEW_STAGE).odb FORCE
 	$(call checksum,$< $(wildcard $(BUILD)/wou_slice/$(VIEW_STAGE).spef) $(SDC_FUNC_wou_slice) $(FLOW_LIB) \
 	  flow/wou_slice/setup.tcl flow/wou_slice/views.tcl,$(OPENROAD_VERSION) $(VIEW_STAGE))
@@ -188,8 +190,26 @@ bench:
 # the placed slice with its floorplan check, and early sign-off at both levels
 SIGNOFF ?= signoff
 
+# sign-off: every level rebuilt to GDS, the sign-off command on each, then
+# the project's own checks
+.PHONY: signoff
+signoff: $(BUILD)/wou_slice/final.gds $(BUILD)/wou_top/final.gds $(SLICE_VIEWS)
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) run signoff/wou_slice.toml --out $(BUILD)/signoff/wou_slice | tee $(BUILD)/signoff/wou_slice.log || true
+	$(SIGNOFF) run signoff/wou_top.toml --out $(BUILD)/signoff/wou_top | tee $(BUILD)/signoff/wou_top.log || true
+	@for level in wou_slice wou_top; do echo "$$level: $$(tail -1 $(BUILD)/signoff/$$level.log)"; done
+	@grep -q 'SIGNOFF PASS' $(BUILD)/signoff/wou_slice.log && grep -q 'SIGNOFF PASS' $(BUILD)/signoff/wou_top.log
+
+# scan shift flush of every chain, with its bad-input test
+.PHONY: check-scan-wou_slice check-scan-wou_top
+check-scan-wou_slice: $(BUILD)/wou_slice/place.odb
+	scripts/run_scan_flush.sh --self-test wou_slice
+
+check-scan-wou_top: $(BUILD)/wou_top/place.odb $(BUILD)/wou_slice/place.odb
+	scripts/run_scan_flush.sh wou_top
+
 .PHONY: check check-function check-xcheck check-early
-check: check-function check-xcheck check-wou_slice test-checks check-early
+check: check-function check-xcheck check-wou_slice test-checks check-scan-wou_slice check-early
 	@echo "check: done"
 
 check-function:

@@ -114,11 +114,12 @@ Each E_slice assumes the following structure behind the port:
 
 * ``req_valid`` fans out to the input buffer's write enables and its
   ``req_ready`` register (150 ps).
-* ``rel_ready`` reaches the enables of the release's clock gates (330 ps). The
-  logic takes 180 ps, the gate's enable setup about 70 ps, and the gate's
-  clock arrives about 80 ps ahead of the registers, because it leads its own
-  subtree. With the first estimate of 180 ps in all (a budget of 640 ps) the
-  built clock tree left the gates 200 ps short.
+* ``rel_ready`` reaches the release beat register's hold select, 128 bits
+  wide (330 ps). The first estimate was 180 ps, for a budget of 640 ps, with
+  ``rel_ready`` on the clock-gate enables. The built clock tree then left
+  those gates 200 ps short, because a gate's clock leads its registers and
+  its enable setup is about 70 ps. ``rel_ready`` now reaches no gate, and the
+  budget keeps the larger estimate.
 * ``scan_en`` reaches every SE pin and clock gate of the slice (250 ps).
 * ``scan_in`` and ``scan_out`` meet the chain ends, which the stitch keeps near
   their pins where it can (100 ps).

@@ -151,6 +151,16 @@ are ``ICGx1_ASAP7_75t_R`` cells behind the wrapper ``wou_clock_gate`` with
 ``SE`` on ``scan_en``. The reset forces every gate's enable, so the gated
 registers see the synchronous reset.
 
+A gate's clock arrives ahead of its registers by the gate's own delay, so
+its enable has less than a cycle. No gate enable depends on ``req_valid`` or
+``rel_ready``, which arrive late at the slice. The input buffer's entry gates
+open on ``req_ready`` and the release gates on their state alone. An entry
+or buffer loaded without a transfer stays invalid, and the release beat
+register holds its value through a select that ``rel_ready`` drives. After
+placement the flow splits every gate that drives more than 16 registers into
+copies that share its enable, sizes them to ``ICGx2_ASAP7_75t_R`` and builds
+no tree below them.
+
 Full scan uses SDFH flip-flops, whose only output is ``QN``, so every chain
 inverts between neighbours. There are eight chains per slice and four in the
 top, each with its own ``scan_in`` and ``scan_out`` port (68 in all).

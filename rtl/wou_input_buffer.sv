@@ -41,6 +41,8 @@ module wou_input_buffer
   logic incoming_second;
   logic head_load;
   logic second_load;
+  logic head_enable;
+  logic second_enable;
   logic head_valid_next;
   logic second_valid_next;
   logic head_clock;
@@ -75,6 +77,13 @@ module wou_input_buffer
   assign head_valid_next = push | second_valid | (beat_valid & !beat_pop);
   assign second_valid_next = (second_valid & !beat_pop) | second_load;
 
+  // Open the entry gates on req_ready rather than on a push, so that the late
+  // req_valid reaches no clock-gate enable. An entry loaded without a push
+  // stays invalid, and req_ready is never high while the second entry is
+  // valid, so no valid entry is overwritten.
+  assign head_enable = (ready_q & (!beat_valid | (beat_pop & !second_valid))) | (beat_pop & second_valid);
+  assign second_enable = ready_q & beat_valid & !beat_pop;
+
   always_ff @(posedge clk) begin
     if (!reset_n_q) begin
       beat_valid <= 1'b0;
@@ -92,14 +101,14 @@ module wou_input_buffer
   // entry data
   wou_clock_gate u_head_gate (
     .clk       (clk),
-    .enable    (head_load | !reset_n_q),
+    .enable    (head_enable | !reset_n_q),
     .scan_en   (scan_en),
     .gated_clk (head_clock)
   );
 
   wou_clock_gate u_second_gate (
     .clk       (clk),
-    .enable    (second_load | !reset_n_q),
+    .enable    (second_enable | !reset_n_q),
     .scan_en   (scan_en),
     .gated_clk (second_clock)
   );

@@ -77,6 +77,9 @@ module wou_release
   logic out_free;
   logic out_load;
   logic buffer_load;
+  logic data_load;
+  logic out_enable;
+  logic data_enable;
   logic out_clock;
   logic buffer_clock;
 
@@ -198,16 +201,25 @@ module wou_release
     end
   end
 
+  // Open the gates without rel_ready, because the gates' clock leads the
+  // registers and the port's budget leaves too little for an enable. The
+  // payload is dead once its last beat is on the channel, the buffer is
+  // only read after a load that the gate also passes, and the beat register
+  // holds through its own select.
+  assign out_enable = (!out_valid | (out_beat == 2'd2)) & (buffer_valid | staged);
+  assign data_load = out_load | out_advance;
+  assign data_enable = out_valid | buffer_valid | staged;
+
   wou_clock_gate u_out_gate (
     .clk       (clk),
-    .enable    (out_load | !reset_n_q),
+    .enable    (out_enable | !reset_n_q),
     .scan_en   (scan_en),
     .gated_clk (out_clock)
   );
 
   wou_clock_gate u_buffer_gate (
     .clk       (clk),
-    .enable    (buffer_load | !reset_n_q),
+    .enable    (staged | !reset_n_q),
     .scan_en   (scan_en),
     .gated_clk (buffer_clock)
   );
@@ -226,15 +238,17 @@ module wou_release
 
   wou_clock_gate u_data_gate (
     .clk       (clk),
-    .enable    (out_load | out_advance | !reset_n_q),
+    .enable    (data_enable | !reset_n_q),
     .scan_en   (scan_en),
     .gated_clk (data_clock)
   );
 
   // Pick the source from the beat state alone, so that the late rel_ready
-  // reaches only the gate's enable and not the 128 selects.
+  // reaches only the hold select.
   always_ff @(posedge data_clock) begin
-    if (out_valid & (out_beat == 2'd0)) begin
+    if (!data_load & reset_n_q) begin
+      out_data <= out_data;
+    end else if (out_valid & (out_beat == 2'd0)) begin
       out_data <= out_payload[BEAT_BITS-1:0];
     end else if (out_valid & (out_beat == 2'd1)) begin
       out_data <= out_payload[2*BEAT_BITS-1:BEAT_BITS];

@@ -20,18 +20,31 @@ proc detach_macro_clocks {masters pins} {
   return $detached
 }
 
-# Connect each detached pin to the nearest leaf net of the tree that its
-# old net became, so that it shares a leaf buffer with nearby registers
-proc attach_macro_clocks {detached} {
+# Drive each macro's detached clock pins from a buffer of its own beside
+# them, fed from the tree that the old net became, levels_up buffers above
+# the nearest leaf. A RAM clock pin loads 25 fF, which on a shared leaf gave
+# it 640 ps of slew. A RAM clocked from higher up also leads the registers
+# that write it, which its 50 ps of input hold needs.
+proc attach_macro_clocks {detached buffer_master {levels_up 1}} {
   set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  if {$master eq "NULL"} { error "clock_tree: no cell $buffer_master" }
+  set by_inst [dict create]
   foreach item $detached {
     lassign $item iterm net_name
+    dict lappend by_inst [[$iterm getInst] getName] $item
+  }
+  set count 0
+  dict for {inst_name items} $by_inst {
+    lassign [lindex $items 0] first_iterm net_name
     set root [$block findNet $net_name]
     if {$root eq "NULL"} { error "clock_tree: net $net_name is gone" }
     set leaves [clock_leaf_nets $root]
     if {![llength $leaves]} { error "clock_tree: no leaf net under $net_name" }
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+    lassign [$first_iterm getAvgXY] found x y
+    if {!$found} { lassign [[$first_iterm getInst] getLocation] x y }
+
+    # find the nearest leaf and the net ahead of its buffer
     set best {}
     set best_distance {}
     foreach net $leaves {
@@ -41,9 +54,26 @@ proc attach_macro_clocks {detached} {
         set best_distance $distance
       }
     }
-    $iterm connect $best
-    puts [format "clock_tree: %s/%s on %s, %.1f um from its sinks" [[$iterm getInst] getName] \
-      [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+    set leaf_buffer [$best getFirstDriverInst]
+    if {$leaf_buffer eq "NULL"} { error "clock_tree: [$best getName] has no driver" }
+    set feed [[$leaf_buffer findITerm A] getNet]
+    for {set level 1} {$level < $levels_up} {incr level} {
+      set driver [$feed getFirstDriverInst]
+      if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+      set feed [[$driver findITerm A] getNet]
+    }
+
+    # place the macro's buffer at its pins and move the pins onto it
+    set buffer [odb::dbInst_create $block $master "clkbuf_macro_$count"]
+    set net [odb::dbNet_create $block "clknet_macro_$count"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach item $items { [lindex $item 0] connect $net }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "clock_tree: %s clocked by %s from %s, ahead of %s" $inst_name [$buffer getName] [$feed getName] [$best getName]]
+    incr count
   }
 }
 

@@ -8,12 +8,12 @@ source flow/wou_slice/setup.tcl
 
 open_stage place
 
-# Repair leaves 10 ps of hold in the slice, because flat timing of the unit
+# Repair leaves 5 ps of hold in the slice, because flat timing of the unit
 # reads hold inside a block a few picoseconds worse than the block alone.
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set setup_margin 5
-set hold_margin 10
+set hold_margin 5
 set max_gate_sinks 16
 set gate_master ICGx2_ASAP7_75t_R
 
@@ -38,7 +38,8 @@ set detached [detach_macro_clocks $platform_macros {clk rclk wclk}]
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -clk_nets clk \
   -root_buf $clock_root_buffer -buf_list $clock_buffers
-attach_macro_clocks $detached
+attach_macro_clocks $detached $clock_root_buffer 2
+detailed_placement
 
 # time the built tree
 # The constraints are read again so that the port budgets count from the
@@ -52,7 +53,7 @@ report_clock_tree cts_built
 
 # repair setup, then hold at both corners
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin $hold_margin -max_utilization 70 -max_buffer_percent 20
+repair_timing -hold -hold_margin $hold_margin -max_utilization 70 -max_buffer_percent 40
 detailed_placement
 optimize_mirroring
 check_placement -verbose

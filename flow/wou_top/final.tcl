@@ -13,6 +13,7 @@ read_constraints $::env(SDC_FUNC)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 write_spef [file join $build_dir final.spef]
+read_spef [file join $build_dir final.spef]
 report_stage_timing final none
 report_cells final
 

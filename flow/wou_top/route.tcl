@@ -42,8 +42,8 @@ detailed_route -output_drc [file join $report_dir route_drc.rpt] -droute_end_ite
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed routing"
 
-# fill the rows and connect the fill to the supplies
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# fill the rows with decoupling cells and fillers, then connect them
+filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 global_connect
 check_placement -verbose
 save_stage route
