@@ -213,8 +213,8 @@ check: check-function check-xcheck check-wou_slice test-checks check-scan-wou_sl
 	@echo "check: done"
 
 check-function:
-	$(SIGNOFF) run signoff/wou_slice.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/check_wou_slice
-	$(SIGNOFF) run signoff/wou_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/check_wou_top
+	$(SIGNOFF) run signoff/wou_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/check_wou_slice
+	$(SIGNOFF) run signoff/wou_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/check_wou_top
 
 check-xcheck:
 	scripts/run_xcheck.sh --self-test

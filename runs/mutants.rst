@@ -1,50 +1,222 @@
 Mutation runs
 =============
 
-``signoff run --only mutants`` at both levels, commit ``0303fc7``.
+These are ``signoff run --only mutants`` at both levels with ``signoff 1.6d``
+on 2026-12-25. The final runs are on the working tree on top of commit
+``319c50d``, with that commit's RTL and the bench described here. You can
+repeat a mutant's last run with the ``.cmd`` file beside its log in the run
+folder.
 
-=========  =============  ==============  ======
-Level      All modules    Control logic   Result
-=========  =============  ==============  ======
-wou_slice  27 of 30, 90%   90%             pass
-wou_top    22 of 30, 73%   75%             fail
-=========  =============  ==============  ======
+=========  ==============  ==============  ======
+Level      All modules     Control logic   Result
+=========  ==============  ==============  ======
+wou_slice  29 of 30, 97%   19 of 20, 95%   pass
+wou_top    28 of 30, 93%   18 of 20, 90%   pass
+=========  ==============  ==============  ======
 
-The first slice run caught 25 of 30. Its survivors got new bench cases:
-``slot_list_reuse`` (a stream whose staging list is empty takes a flag while
-its stale tail slot belongs to another stream's list), ``staging_full`` on an
-even port, ``open_count_wide`` (more than 1,024 outstanding writes on every
-stream of every port) and ``mc3_write_over_ack`` (a write and an
-over-acknowledgment of one open epoch in the same lookup cycle). Each was
-seen to fail on a copy of the RTL with that mutant applied by hand.
+The bars are 26 of 30 over all modules and 14 of 20 in control logic. Note
+that the sign-off of ``wou_top`` still ends in FAIL on one item: its pending
+list holds a row for the top's mutants, and a pending row that no longer
+fails must be removed from that list.
 
-Three slice survivors are left. Two of them were argued to be equivalent, not
-run: ``written_valid`` stuck at 1 in the counter bank (every closed epoch is
-written through the close buffer before its first bank update, so a stale
-write-back register is never selected), and ``flag_accept`` stuck at 1 in
-the staging list's link enable (it rewrites the tail link of a stream whose
-list is not empty, and that link is rewritten again before it is read). The
-third, ``list_empty`` in the same enable on port 0, is killed by
-``slot_list_reuse`` on a hand-mutated copy but survived in this run, which
-was not looked into yet.
+Cause
+-----
 
-At the top each mutant sits in one slice instance and one port, and the new
-cases run on one or two ports, so the same kinds survive there:
+At the top every drawn mutant sits in one slice instance and one port. The
+directed cases that killed the slice's survivors ran on one or two ports, so
+the same kinds of mutant survived at the top in other instances. The first
+top run of this work, with the bench of ``d25fe38``, caught 23 of 30 and 15
+of 20. Its survivors were the staging list's link enable (``next_enable``)
+in slices 3, 5 and 6, the slot pool's free map and first-one finder in
+slices 1, 6 and 7, the window register select in the configuration decoder,
+the hub's round-robin priority update, the header-write turn in the release,
+and ``pending_stream`` in the drain tracker.
 
-* ``next_enable`` of the staging list (slices 3, 5 and 6), the link
-  registers' clock-gate enable
-* the slot pool's free map and first-one finder (slices 1, 6 and 7)
-* ``pending_stream`` in the drain tracker's staged test (slice 0, port 1,
-  stream 11)
-* the window register select in the configuration decoder (one port reads
-  its neighbour's window)
-* the hub's round-robin priority update, and the header-write turn in the
-  release
-* ``out_beat[1]`` stuck at 0 in the release beat select, which is
-  equivalent (the select is only used at beats 0 and 1)
+Fix
+---
 
-The fix is to run those directed cases on every port in parallel. This is
-open and listed in signoff/pending.
+The directed cases now run on every port of every slice at once. Each port
+has its own acknowledgment input, which it uses for its own port, so the
+cases keep the timing that they had on one port.
+
+=======================  ==================  ===============================
+Case                     Ports before        Now
+=======================  ==================  ===============================
+``dr1_payload_gap``      1 to 3              all 16
+``slot_list_reuse``      2 and 13            all 16
+``mc3_write_over_ack``   6 and 9             all 16
+``dr7_window_full``      14                  all 16, every release held
+``sr2_window_clamp``     8                   all 16, each value on each port
+``staging_full``         1 and 2, 0 and 3    even ports full, then odd
+``open_count_wide``      all 16              unchanged
+=======================  ==================  ===============================
+
+The window cases now share one check. Every release channel is held while
+each port sends its window plus two flags on one stream. Window minus one
+closed epochs stay in staging on each port, and a slice's two release
+registers take two more flags from either port. So a port must admit
+between window - 1 and window + 1 flags, and the two ports of a slice must
+admit exactly the sum of their windows. In ``staging_full`` the ports beside
+a full port send their ten flags only after it is full, so that staging
+shared between the two ports would show.
+
+Three cases are new:
+
+* ``window_per_port`` writes window ``2 + p % 15`` to port ``p``, then the
+  reverse order, with the port number in the ignored bits 15 to 5. Any two
+  ports whose numbers differ in one bit then have different windows, so a
+  port that reads another port's register admits the wrong number of flags.
+* ``ack_round_robin`` makes all 16 inputs, and then a random subset of
+  them, send acknowledgments for one port at a time, each input on its own
+  stream at or above ``STREAMS`` (so nothing merges and the slices ignore
+  them). An input of a set of ``n`` must be served at least once in every
+  ``n + 2`` cycles while it still has acknowledgments to send. The design
+  gave at most ``n`` in the run.
+* ``stale_tails`` leaves a stale list tail in every staging slot in turn.
+  Each round fills the 64 slots with flags held by one write each, and nine
+  streams then release their only flag, so their lists are empty while their
+  tails still name the freed slots. Other streams take those slots and link
+  them to later flags, and a write and then a flag on each stale stream must
+  leave those links alone. The run log reports that every port had a stale
+  tail in all 64 slots.
+
+``stale_tails`` was needed because two survivors touched the link of one or
+two slots only. Yosys had split the tail compare of ``next_enable``, so the
+top's survivor affected slot 52 of ``u_slice_3`` port 0 and the slice's
+affected slots 58 and 59 of port 0 (read from the mutated netlist of each
+run). ``slot_list_reuse`` leaves a stale tail only in the last free slot.
+
+Hand mutants
+------------
+
+Every new or widened check was seen to fail on a copy of the RTL with one
+mutant applied by hand in one instance. A ``MUTATE`` parameter was set only
+on the path from ``wou_top`` to the chosen slice and port. Each row below
+was run with the final bench on the RTL of ``319c50d``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Mutant (instance)
+     - Case that failed
+     - First failure
+   * - ``flag_accept & !list_empty`` stuck at 1 for slot 52 (slice 3, port 0)
+     - ``stale_tails``
+     - ``slice 3 beat 0 of port 6 stream 13 seq 75: got ... expected ...``
+   * - ``!list_empty`` stuck at 1 for slots 58 and 59 (slice 0, port 0)
+     - ``stale_tails``
+     - ``slice 0 beat 0 of port 0 stream 12 seq 109: got ... expected ...``
+   * - ``flag_accept & !list_empty`` stuck at 1 for every slot (slice 3,
+       port 0)
+     - ``slot_list_reuse``, ``dr7_window_full``
+     - ``slice 3 beat 0 of port 6 stream 9 seq 1: got ... expected ...``
+   * - ``taken_mask[54]`` stuck at 0 in the free map update (slice 1, port 1)
+     - ``staging_full``
+     - ``staging: 80 flags admitted on port 3, expected 64 to 66``
+   * - ``free_map[36]`` stuck at 1 (slice 7, port 1)
+     - ``staging_full``
+     - ``staging: 80 flags admitted on port 15, expected 64 to 66``
+   * - first-one ``found`` stuck at 1 (slice 6, port 0)
+     - ``staging_full``
+     - ``staging: 80 flags admitted on port 12, expected 64 to 66``
+   * - tail compare for slot 37 stuck at 1 (slice 3, port 1)
+     - ``staging_full``
+     - ``slice 3 beat 0 of port 7 stream 14 seq 4: got ... expected ...``
+   * - link enable's reset term stuck at 1 for slot 21 (slice 6, port 0)
+     - ``staging_full``
+     - ``slice 6 beat 0 of port 12 stream 3 seq 11: got ... expected ...``
+   * - port 1 of slice 4 takes a flag head only while port 0 has a free
+       slot (a fault with an added port, not a netlist mutant)
+     - ``staging_full``
+     - ``staging: port 9 admitted 0 of 10 flags beside a full port``
+   * - hub ``request_prefix`` bit 0 stuck at 0 for port 14
+     - ``ack_round_robin``
+     - ``ack input 1 waited 19 cycles for port 14, limit 18``
+   * - window select of port 5 reads port 4
+     - ``window_per_port``
+     - ``windows ascending: slice 2 admitted 12 flags, windows 6 and 7
+       allow 13``
+   * - window select of port 12 reads port 13
+     - ``window_per_port``
+     - ``windows ascending: slice 6 admitted 30 flags, windows 14 and 15
+       allow 29``
+   * - window select of port 3 reads port 11
+     - ``window_per_port``
+     - ``windows ascending: port 3 admitted 7 flags with window 5,
+       expected 4 to 6``
+   * - ``window_open`` with ``<`` for ``<=`` (slice 6, port 1)
+     - ``dr7_window_full``
+     - ``DR-7: slice 6 admitted 31 flags, windows 16 and 16 allow 32``
+   * - ``newest_blocks`` stuck at 0 (slice 5, port 0)
+     - ``dr1_payload_gap``
+     - ``slice 5 beat 1 of port 10 stream 4 seq 1: got 0000... expected ...``
+   * - saturated ``request_drop_plus`` gives 0x2000 (slice 5, port 0)
+     - ``mc3_write_over_ack``
+     - ``mc3_write_over_ack offset 0: flag of port 10 stream 12 seq 0 not
+       released within 100 cycles``
+   * - ``pending_stream == s`` inverted for stream 11 (slice 0, port 1)
+     - none
+     - ``BENCH PASS`` (see below)
+
+Survivors
+---------
+
+Both levels were left with these survivors. None was proved, so each is a
+reading of the RTL.
+
+* ``pending_stream == s`` inverted for stream 11 (top). The payload write
+  always lands before a pick that the mutant allows could read it, because
+  the staged flag still blocks its stream through ``newest_blocks`` in the
+  cycle of its second beat. What is left is a stream held for one extra
+  cycle while another stream's payload write waits, which is a latency
+  change within the stated limit of 12 cycles.
+* ``!reset_n_q`` stuck at 0 in the link enable for slot 52 (top). The link
+  then skips its reset load, but a link is read only after an append has
+  written it (``pick_empties`` covers the append in the cycle that empties a
+  list), so no output changes.
+* ``header_port`` stuck at 0 in the header-write turn (top, control). Port 1
+  then wins every tie for the header memory. Each port has at most one
+  header every three cycles and the release read takes one cycle in three,
+  so port 0's header still lands within two cycles and no flag head waits.
+* ``ready_q`` stuck at 1 in the input buffer's head gate enable (top,
+  control, new with ``319c50d``). The head entry is then also loaded while
+  the port is disabled with an empty buffer, always as an invalid entry. The only
+  output that shows it is ``tag_data`` while ``tag_valid`` is low, and the
+  interface gives no value for that.
+* ``written_valid`` stuck at 1 in the counter bank (slice). Every closed
+  epoch is written through the close buffer before its first bank update, so
+  a stale write-back register is never selected.
+* ``flag_accept`` stuck at 1 in the link enable (slice, control). It
+  rewrites the tail link of a stream whose list is not empty, and that link
+  is rewritten again before it is read.
+
+Before and after
+----------------
+
+==========================================  =========  ========  ========
+Run                                         Level      All       Control
+==========================================  =========  ========  ========
+bench of ``0303fc7``, earlier record        wou_slice  27 of 30  90%
+bench of ``0303fc7``, earlier record        wou_top    22 of 30  75%
+bench of ``d25fe38``, RTL of ``d25fe38``    wou_top    23 of 30  15 of 20
+all-port cases, RTL of ``d25fe38``          wou_top    27 of 30  19 of 20
+with ``stale_tails`` (writes only)          wou_top    28 of 30  19 of 20
+with ``stale_tails`` (writes only)          wou_slice  27 of 30  18 of 20
+final bench, RTL of ``319c50d``             wou_slice  29 of 30  19 of 20
+final bench, RTL of ``319c50d``             wou_top    28 of 30  18 of 20
+==========================================  =========  ========  ========
+
+The top's run takes about 7 minutes and the slice's about 5. The bench's ten
+runs took 32.8 s and 35.6 s together in two runs on the final tree, against
+the bench budget of 40 s. Both were measured with the machine loaded by
+other jobs (load average about 9). The count run takes most of the time
+(19.3 s and 20.1 s there, and 13.6 s in an earlier run of this work on a
+quieter machine), so you should expect the total to come near the budget on
+a busy machine.
+
+Earlier history
+---------------
 
 Before the first slice run, with no mutant on, seven of ten bench runs failed
 on the RTL as Yosys reads it. Yosys wrote the counter bank's variable lane

@@ -216,6 +216,7 @@ module wou_tb;
     int en_change = -100;
     int win_model[P];
     int win_change[P];
+    int window_set[P];
     wcheck_t wchecks[$];
     clamp_t clamps[$];
 
@@ -266,6 +267,7 @@ module wou_tb;
         gen_left[p] = 0;
         win_model[p] = int'(WINDOW_MAX);
         win_change[p] = -100;
+        window_set[p] = int'(WINDOW_MAX);
         first_req[p] = -1;
         first_ack[p] = -1;
         tag_lat_last[p] = -1;
@@ -1435,34 +1437,45 @@ module wou_tb;
       int gaps[5];
       int n;
       int q;
+      int fid;
+      int lo;
+      int hi;
       logic [B-1:0] d;
       gaps = '{1, 2, 4, 7, 20};
       start_case("dr1_payload_gap");
-      note("DR-1 flag on an already drained stream with idle cycles between its payload beats");
-      for (int p = 1; p <= 3; p++) begin
+      note("DR-1 flag on an already drained stream with idle cycles between its payload beats, every port");
+      for (int p = 0; p < P; p++) begin
         push_writes(p, 4, 3);
         push_flag(p, 4);
       end
       drain("DR-1 setup", 3000);
       n = 0;
       for (int g = 0; g < 5; g++) begin
-        for (int p = 1; p <= 3; p++) push_head(p, 4);
+        for (int p = 0; p < P; p++) push_head(p, 4);
         tick(gaps[g]);
-        for (int p = 1; p <= 3; p++) begin
+
+        // vary bit 127 of the first payload beat, which is data
+        for (int p = 0; p < P; p++) begin
           d = rnd_beat();
-          if (p == 1) d[127] = 1'b1;
-          if (p == 2) d[127] = 1'b0;
+          if (p % 3 == 1) d[127] = 1'b1;
+          if (p % 3 == 2) d[127] = 1'b0;
           push_beat(p, d, K_PAY0);
         end
         tick(gaps[g]);
-        for (int p = 1; p <= 3; p++) push_pay(p, 1);
+        for (int p = 0; p < P; p++) push_pay(p, 1);
         drain($sformatf("DR-1 payload gap %0d", gaps[g]), 3000);
-        for (int p = 1; p <= 3; p++) begin
+
+        lo = 1 << 30;
+        hi = -1;
+        for (int p = 0; p < P; p++) begin
           q = (open_of(p, 4) + SEQS - 1) % SEQS;
-          note($sformatf("DR-1 port %0d: payload beats %0d cycles apart, release %0d cycles after the last",
-                         p, gaps[g], fpool[flag_id(p, 4, q)].rel_first - fpool[flag_id(p, 4, q)].pay_cycle));
+          fid = flag_id(p, 4, q);
+          if (fpool[fid].rel_first - fpool[fid].pay_cycle < lo) lo = fpool[fid].rel_first - fpool[fid].pay_cycle;
+          if (fpool[fid].rel_first - fpool[fid].pay_cycle > hi) hi = fpool[fid].rel_first - fpool[fid].pay_cycle;
           n++;
         end
+        note($sformatf("DR-1 payload beats %0d cycles apart on %0d ports, release %0d to %0d cycles after the last",
+                       gaps[g], P, lo, hi));
       end
       note($sformatf("DR-1 done: %0d flags released, header and payload compared", n));
     endtask
@@ -1717,23 +1730,22 @@ module wou_tb;
     // allocation order. B's next flag then comes with B's list empty, while
     // A's first flag still links to its second.
     task slot_list_reuse();
-      int ports[2];
+      int ports[P];
       int streams_f[SLOTS];
-      int qf[2][SLOTS];
-      int qa[2][2];
-      int qb[2];
-      int slot_b[2];
+      int qf[P][SLOTS];
+      int qa[P][2];
+      int qb[P];
+      int slot_b[P];
       int a;
       int b;
       int p;
       int fid;
-      ports = '{2, 13};
+      for (int j = 0; j < P; j++) ports[j] = j;
       a = 6;
       for (int k = 0; k < SLOTS - 1; k++) streams_f[k] = 9 + k / 15;
       start_case("slot_list_reuse");
-      note($sformatf("slot list reuse on ports %0d and %0d: stream %0d flag in the slot that a B stream freed",
-                     ports[0], ports[1], a));
-      for (int j = 0; j < 2; j++) begin
+      note($sformatf("slot list reuse on all %0d ports: stream %0d flag in the slot that a B stream freed", P, a));
+      for (int j = 0; j < P; j++) begin
         p = ports[j];
         dmin[p] = 1;
         dmax[p] = 1;
@@ -1744,7 +1756,7 @@ module wou_tb;
         b = 7 + r;
 
         // fill all staging slots but one with flags held by a write each
-        for (int j = 0; j < 2; j++)
+        for (int j = 0; j < P; j++)
           for (int k = 0; k < SLOTS - 1; k++) begin
             qf[j][k] = (open_of(ports[j], streams_f[k]) + k % 15) % SEQS;
             push_write(ports[j], streams_f[k]);
@@ -1753,17 +1765,17 @@ module wou_tb;
         wait_tags(1000);
 
         // B's flag takes the last slot and leaves at once
-        for (int j = 0; j < 2; j++) begin
+        for (int j = 0; j < P; j++) begin
           qb[j] = open_of(ports[j], b);
           push_flag(ports[j], b);
         end
-        for (int j = 0; j < 2; j++) begin
+        for (int j = 0; j < P; j++) begin
           wait_released(ports[j], b, qb[j], 300, "slot_list_reuse first B flag");
           slot_b[j] = int'(fpool[flag_id(ports[j], b, qb[j])].slot);
         end
 
         // A's first flag takes B's slot, its second waits for a slot
-        for (int j = 0; j < 2; j++) begin
+        for (int j = 0; j < P; j++) begin
           qa[j][0] = open_of(ports[j], a);
           qa[j][1] = (qa[j][0] + 1) % SEQS;
           push_write(ports[j], a);
@@ -1772,7 +1784,7 @@ module wou_tb;
           push_flag(ports[j], a);
         end
         tick(60);
-        for (int j = 0; j < 2; j++) begin
+        for (int j = 0; j < P; j++) begin
           fid = flag_id(ports[j], a, qa[j][1]);
           if (fid >= 0 && fpool[fid].tag_cycle >= 0)
             fail($sformatf("slot_list_reuse: port %0d took a flag head with every staging slot in use", ports[j]));
@@ -1781,38 +1793,145 @@ module wou_tb;
         wait_tags(300);
 
         // B's next flag, with B's list empty, gets the next freed slot
-        for (int j = 0; j < 2; j++) push_flag(ports[j], b);
+        for (int j = 0; j < P; j++) push_flag(ports[j], b);
         tick(60);
-        for (int j = 0; j < 2; j++) manual_ack(ports[j], ports[j], streams_f[1], qf[j][1], 1);
+        for (int j = 0; j < P; j++) manual_ack(ports[j], ports[j], streams_f[1], qf[j][1], 1);
         wait_tags(300);
         tick(4);
 
         // acknowledge W1, then W2
         for (int k = 0; k < 2; k++) begin
-          for (int j = 0; j < 2; j++) manual_ack(ports[j], ports[j], a, qa[j][k], 1);
+          for (int j = 0; j < P; j++) manual_ack(ports[j], ports[j], a, qa[j][k], 1);
           tick(16);
         end
-        for (int j = 0; j < 2; j++) begin
+        for (int j = 0; j < P; j++) begin
           wait_released(ports[j], a, qa[j][1], 300, "slot_list_reuse A flags");
           wait_released(ports[j], b, qb[j] + 1, 300, "slot_list_reuse second B flag");
           fid = flag_id(ports[j], a, qa[j][0]);
-          note($sformatf("slot_list_reuse round %0d port %0d: B freed slot %0d, A's first flag released from slot %0d",
-                         r, ports[j], slot_b[j], fpool[fid].slot));
           if (int'(fpool[fid].slot) != slot_b[j])
             fail($sformatf("slot_list_reuse: port %0d staged a flag in slot %0d while only slot %0d was free",
                            ports[j], fpool[fid].slot, slot_b[j]));
         end
+        note($sformatf("slot_list_reuse round %0d: A's flags released on %0d ports, B's freed slots %0d (port 0) to %0d (port %0d)",
+                       r, P, slot_b[0], slot_b[P - 1], P - 1));
 
         // release the fillers
-        for (int j = 0; j < 2; j++)
+        for (int j = 0; j < P; j++)
           for (int k = 2; k < SLOTS - 1; k++) manual_ack(ports[j], ports[j], streams_f[k], qf[j][k], 1);
-        for (int j = 0; j < 2; j++)
+        for (int j = 0; j < P; j++)
           for (int k = 0; k < SLOTS - 1; k++)
             wait_released(ports[j], streams_f[k], qf[j][k], 1000, "slot_list_reuse fillers");
       end
 
-      for (int j = 0; j < 2; j++) dest_hold[ports[j]] = 1'b0;
+      for (int j = 0; j < P; j++) dest_hold[ports[j]] = 1'b0;
       drain("slot_list_reuse", 2000);
+    endtask
+
+    function void push_held(int p, int s);
+      push_write(p, s);
+      push_flag(p, s);
+    endfunction
+
+    // Leave a stale list tail in every staging slot in turn. Each round fills
+    // the 64 slots with flags held by one write each, with one flag of each
+    // stale stream (0 to 8) at positions base to base + 8. The stale flags
+    // leave, so those streams' lists are empty while their tails still name
+    // the freed slots. Holder streams (9 to 15) take the slots and link them
+    // to later flags, with nine slots left free. A write and then a flag on
+    // each stale stream must leave those links alone.
+    task stale_tails();
+      int base;
+      int missed;
+      int fewest;
+      int seen;
+      int stale_fid[P][9];
+      int holder_fid[P][7];
+      bit stale_slot[P][SLOTS];
+      start_case("stale_tails");
+      note("stale list tails in every staging slot, with a write and a flag on each stale stream, every port");
+      for (int p = 0; p < P; p++) begin
+        dmin[p] = 1;
+        dmax[p] = 1;
+        dest_hold[p] = 1'b1;
+        for (int x = 0; x < SLOTS; x++) stale_slot[p][x] = 1'b0;
+      end
+
+      for (int r = 0; r < 10; r++) begin
+        base = (8 * r < SLOTS - 9) ? 8 * r : SLOTS - 9;
+
+        // Aim two more rounds at a slot still missed, because the slot on
+        // offer when a round starts goes to the first flag.
+        if (r >= 8) begin
+          missed = -1;
+          for (int p = 0; p < P; p++)
+            for (int x = SLOTS - 1; x >= 0; x--)
+              if (!stale_slot[p][x] && (missed < 0 || x < missed)) missed = x;
+          if (missed < 0) break;
+          base = missed < 4 ? 0 : (missed - 4 > SLOTS - 9 ? SLOTS - 9 : missed - 4);
+        end
+
+        // fill every slot
+        for (int p = 0; p < P; p++) begin
+          for (int j = 0; j < base; j++) push_held(p, 9 + j % 7);
+          for (int s = 0; s < 9; s++) push_held(p, s);
+          for (int j = base; j < SLOTS - 9; j++) push_held(p, 9 + j % 7);
+        end
+        wait_tags(2000);
+        tick(4);
+
+        // release the stale flags
+        for (int p = 0; p < P; p++)
+          for (int s = 0; s < 9; s++) begin
+            stale_fid[p][s] = flags_q[p][s][0];
+            manual_ack(p, p, s, int'(fpool[stale_fid[p][s]].seq), 1);
+          end
+        for (int p = 0; p < P; p++)
+          for (int s = 0; s < 9; s++) begin
+            wait_released(p, s, int'(fpool[stale_fid[p][s]].seq), 1000, "stale_tails stale flags");
+            stale_slot[p][fpool[stale_fid[p][s]].slot] = 1'b1;
+          end
+
+        // holders take the freed slots
+        for (int p = 0; p < P; p++)
+          for (int j = 0; j < 9; j++) push_held(p, 9 + j % 7);
+        wait_tags(1000);
+        tick(4);
+
+        // free 18 holder slots, then link the stale slots to nine new flags
+        for (int p = 0; p < P; p++)
+          for (int h = 9; h < 16; h++) begin
+            holder_fid[p][h - 9] = flags_q[p][h][(h < 13) ? 2 : 1];
+            for (int j = 0; j < ((h < 13) ? 3 : 2); j++)
+              manual_ack(p, p, h, int'(fpool[flags_q[p][h][j]].seq), 1);
+          end
+        for (int p = 0; p < P; p++)
+          for (int h = 9; h < 16; h++)
+            wait_released(p, h, int'(fpool[holder_fid[p][h - 9]].seq), 1000, "stale_tails holder flags");
+        for (int p = 0; p < P; p++)
+          for (int j = 0; j < 9; j++) push_held(p, 9 + j % 7);
+        wait_tags(1000);
+
+        // a write, then a flag, on every stale stream
+        for (int p = 0; p < P; p++)
+          for (int s = 0; s < 9; s++) push_write(p, s);
+        wait_tags(200);
+        for (int p = 0; p < P; p++)
+          for (int s = 0; s < 9; s++) push_flag(p, s);
+        wait_tags(200);
+        tick(10);
+        for (int p = 0; p < P; p++) dest_hold[p] = 1'b0;
+        drain($sformatf("stale_tails round %0d", r), 4000);
+        for (int p = 0; p < P; p++) dest_hold[p] = 1'b1;
+      end
+
+      fewest = SLOTS;
+      for (int p = 0; p < P; p++) begin
+        seen = 0;
+        for (int x = 0; x < SLOTS; x++) seen += int'(stale_slot[p][x]);
+        if (seen < fewest) fewest = seen;
+      end
+      note($sformatf("stale_tails: every port had a stale tail in at least %0d of %0d slots", fewest, SLOTS));
+      for (int p = 0; p < P; p++) dest_hold[p] = 1'b0;
     endtask
 
     // ------------------------------------------------------------------
@@ -1911,68 +2030,72 @@ module wou_tb;
       drain("DR-4", 2000);
     endtask
 
-    // Stream s has writes outstanding when an acknowledgment of more than
-    // writes + 1 reaches stream lookup with its next ordinary write, or
-    // offset cycles ahead of it (offset -1: the write is looked up first).
-    // The count stops at zero, so the closing flag waits only for a write
-    // that is looked up after the acknowledgment.
-    task over_ack_write(int p, int s, int writes, int count, int offset);
-      int q;
+    // Stream s of every port has writes outstanding when an acknowledgment
+    // of more than writes + 1 reaches stream lookup with its next ordinary
+    // write, or offset cycles ahead of it (offset -1: the write is looked up
+    // first). The count stops at zero, so the closing flag waits only for a
+    // write that is looked up after the acknowledgment.
+    task over_ack_write(int s, int writes, int count, int offset);
+      int q[P];
       int gap;
       string when;
-      dmin[p] = 1;
-      dmax[p] = 1;
-      dest_hold[p] = 1'b1;
-      q = open_of(p, s);
-      push_writes(p, s, writes);
+      for (int p = 0; p < P; p++) begin
+        dmin[p] = 1;
+        dmax[p] = 1;
+        dest_hold[p] = 1'b1;
+        q[p] = open_of(p, s);
+        push_writes(p, s, writes);
+      end
       wait_tags(100);
       tick(4);
 
       // Queue the acknowledgment and then the write so that the write is
       // transferred three cycles after the acknowledgment, plus the offset.
-      manual_ack(p, p, s, q, count, 1'b1);
+      for (int p = 0; p < P; p++) manual_ack(p, p, s, q[p], count, 1'b1);
       tick(3 + offset);
-      push_write(p, s);
+      for (int p = 0; p < P; p++) push_write(p, s);
       wait_tags(100);
-      gap = req_last[p] - ack_last[p];
-      if (gap != 3 + offset)
-        fail($sformatf("bench: mc3_write_over_ack port %0d write transferred %0d cycles after the acknowledgment, expected %0d",
-                       p, gap, 3 + offset));
+      for (int p = 0; p < P; p++) begin
+        gap = req_last[p] - ack_last[p];
+        if (gap != 3 + offset)
+          fail($sformatf("bench: mc3_write_over_ack port %0d write transferred %0d cycles after the acknowledgment, expected %0d",
+                         p, gap, 3 + offset));
+      end
       tick(4);
-      trim_pending(p, s, q);
+      for (int p = 0; p < P; p++) trim_pending(p, s, q[p]);
 
       // close the epoch
-      push_flag(p, s);
+      for (int p = 0; p < P; p++) push_flag(p, s);
       if (offset <= 0) begin
-        wait_released(p, s, q, 100, $sformatf("mc3_write_over_ack offset %0d", offset));
+        for (int p = 0; p < P; p++)
+          wait_released(p, s, q[p], 100, $sformatf("mc3_write_over_ack offset %0d", offset));
       end else begin
         wait_tags(100);
         tick(40);
-        if (rel_started(p, s, q))
-          fail($sformatf("mc3_write_over_ack port %0d: flag released with the write after the acknowledgment outstanding",
-                         p));
-        manual_ack(p, p, s, q, 1);
-        wait_released(p, s, q, 200, $sformatf("mc3_write_over_ack offset %0d", offset));
+        for (int p = 0; p < P; p++) begin
+          if (rel_started(p, s, q[p]))
+            fail($sformatf("mc3_write_over_ack port %0d: flag released with the write after the acknowledgment outstanding",
+                           p));
+          manual_ack(p, p, s, q[p], 1);
+        end
+        for (int p = 0; p < P; p++)
+          wait_released(p, s, q[p], 200, $sformatf("mc3_write_over_ack offset %0d", offset));
       end
-      dest_hold[p] = 1'b0;
+      for (int p = 0; p < P; p++) dest_hold[p] = 1'b0;
       when = "in the same cycle";
       if (offset < 0) when = "one cycle earlier";
       if (offset > 0) when = "one cycle later";
-      note($sformatf("mc3_write_over_ack port %0d stream %0d: %0d outstanding, ack of %0d, write looked up %s, released",
-                     p, s, writes, count, when));
+      note($sformatf("mc3_write_over_ack stream %0d on %0d ports: %0d outstanding, ack of %0d, write looked up %s, released",
+                     s, P, writes, count, when));
     endtask
 
     task mc3_write_over_ack();
-      int ports[2];
-      ports = '{6, 9};
       start_case("mc3_write_over_ack");
-      note("ordinary write and a larger acknowledgment of the same open epoch in one lookup cycle");
-      for (int j = 0; j < 2; j++) begin
-        over_ack_write(ports[j], 12, 3, 6, 0);
-        over_ack_write(ports[j], 12, 0, 2, 0);
-        over_ack_write(ports[j], 12, 3, 6, -1);
-        over_ack_write(ports[j], 12, 3, 6, 1);
-      end
+      note("ordinary write and a larger acknowledgment of the same open epoch in one lookup cycle, every port");
+      over_ack_write(12, 3, 6, 0);
+      over_ack_write(12, 0, 2, 0);
+      over_ack_write(12, 3, 6, -1);
+      over_ack_write(12, 3, 6, 1);
       drain("mc3_write_over_ack", 2000);
     endtask
 
@@ -2094,6 +2217,89 @@ module wou_tb;
             fail($sformatf("DR-13 port %0d stream %0d released with one write unacknowledged", ports[j], s));
       note("DR-13 no flag released early; sending the last acknowledgments");
       drain("DR-13", 3000);
+    endtask
+
+    // Inputs of one set send acknowledgments for port o, each input on its
+    // own stream at or above STREAMS, so that none merge and the slices
+    // ignore them. Returns the longest gap between two transfers of one
+    // input while it still had acknowledgments to send.
+    task ack_fairness(int o, bit member[P], int per_input, int limit, string what, output int worst);
+      int span;
+      int last[P];
+      int t0;
+      bit late[P];
+      span = STREAM_FIELD - S;
+      ack_gap = 0;
+      for (int i = 0; i < P; i++) begin
+        late[i] = 1'b0;
+        if (member[i])
+          for (int j = 0; j < per_input; j++) spurious_ack(i, o, S + i % span, (i / span) % EPOCHS, urand(1, MAX_ACK));
+      end
+      tick();
+      t0 = cycle;
+      for (int i = 0; i < P; i++) last[i] = t0;
+      worst = 0;
+      forever begin
+        tick();
+        for (int i = 0; i < P; i++) begin
+          if (!member[i]) continue;
+          if (ack_last[i] > last[i]) begin
+            if (ack_last[i] - last[i] > worst) worst = ack_last[i] - last[i];
+            last[i] = ack_last[i];
+          end
+          if (ack_q[i].size() > 0 && cycle - last[i] > limit && !late[i]) begin
+            late[i] = 1'b1;
+            fail($sformatf("%s: ack input %0d waited %0d cycles for port %0d, limit %0d",
+                           what, i, cycle - last[i], o, limit));
+          end
+        end
+        if (senders_idle()) break;
+        if (cycle - t0 > 40 * per_input * P) abort($sformatf("%s: acknowledgments for port %0d not accepted", what, o));
+      end
+
+      // let the input buffers empty
+      tick(2 * P + 8);
+    endtask
+
+    // Round-robin serves each waiting head after at most one grant to
+    // every other input of its port, and the input's next acknowledgment
+    // follows the pop through the registered ack_ready, so an input of a
+    // set of n is served at least once in every n + 2 cycles.
+    task ack_round_robin();
+      bit member[P];
+      int n;
+      int worst;
+      int worst_all;
+      int worst_subset;
+      start_case("ack_round_robin");
+      if (S >= STREAM_FIELD) begin
+        note($sformatf("ack_round_robin skipped: STREAMS is %0d, so no stream is ignored", S));
+        return;
+      end
+      note("hub round-robin: all 16 inputs, then a random subset, acknowledging one port at a time");
+      worst_all = 0;
+      worst_subset = 0;
+      for (int o = 0; o < P; o++) begin
+        for (int i = 0; i < P; i++) member[i] = 1'b1;
+        ack_fairness(o, member, 4, P + 2, "ack_round_robin all inputs", worst);
+        if (worst > worst_all) worst_all = worst;
+
+        n = 0;
+        for (int i = 0; i < P; i++) begin
+          member[i] = chance(30);
+          if (member[i]) n++;
+        end
+        if (n < 2) begin
+          member[o] = 1'b1;
+          member[(o + 1) % P] = 1'b1;
+          n = 2;
+        end
+        ack_fairness(o, member, 6, n + 2, $sformatf("ack_round_robin %0d inputs", n), worst);
+        if (worst > worst_subset) worst_subset = worst;
+      end
+      note($sformatf("ack_round_robin: longest gap between transfers of one input %0d cycles with 16 inputs, %0d in subsets",
+                     worst_all, worst_subset));
+      drain("ack_round_robin", 2000);
     endtask
 
     // Requests and acknowledgments on streams at or above STREAMS, each
@@ -2226,53 +2432,102 @@ module wou_tb;
     // directed: windows and staging
     // ------------------------------------------------------------------
 
-    task window_case(int p, int s, int raw, int expect_window, int flags, string what);
-      int got;
-      if (raw >= 0) begin
-        send_cfg(CFG_ADDR_WINDOW + 8'(p), 16'(raw));
-        wait_cfg();
-      end
-      rel_mode[p / 2] = REL_HOLD;
-      for (int j = 0; j < flags; j++) push_flag(p, s);
+    // Hold every release channel while each port sends window + 2 flags on
+    // stream s. Window - 1 closed epochs stay in staging on each port, and
+    // the slice's two release registers take two more flags from either
+    // port, so a port admits window - 1 to window + 1 flags and the two
+    // ports of a slice admit the sum of their windows. A raw value below
+    // zero leaves the port's window as it was.
+    task window_round(int raw[P], int s, string what);
+      int got[P];
+      int pair;
+      int shown;
+      string line;
+      for (int p = 0; p < P; p++)
+        if (raw[p] >= 0) begin
+          send_cfg(CFG_ADDR_WINDOW + 8'(p), 16'(raw[p]));
+          window_set[p] = clamp_window(5'(raw[p]));
+        end
+      wait_cfg();
+      for (int k = 0; k < K; k++) rel_mode[k] = REL_HOLD;
+      for (int p = 0; p < P; p++)
+        for (int j = 0; j < window_set[p] + 2; j++) push_flag(p, s);
       tick(200);
-      got = staged[p];
-      // Window minus one closed epochs stay in staging, and two released
-      // flags wait in the slice's release registers.
-      note($sformatf("%s: window value %0d, %0d of %0d flags admitted with rel_ready low (expected %0d)",
-                     what, raw, got, flags, expect_window + 1));
-      if (got != expect_window + 1)
-        fail($sformatf("%s: %0d flags admitted, window %0d allows %0d", what, got, expect_window, expect_window + 1));
-      rel_mode[p / 2] = REL_ALWAYS;
+
+      // compare each port and each slice
+      line = "";
+      shown = 0;
+      for (int p = 0; p < P; p++) begin
+        got[p] = staged[p];
+        line = {line, $sformatf(" %0d/%0d", got[p], window_set[p])};
+        if ((got[p] < window_set[p] - 1 || got[p] > window_set[p] + 1) && shown < 4) begin
+          shown++;
+          fail($sformatf("%s: port %0d admitted %0d flags with window %0d, expected %0d to %0d",
+                         what, p, got[p], window_set[p], window_set[p] - 1, window_set[p] + 1));
+        end
+      end
+      for (int k = 0; k < K; k++) begin
+        pair = got[2 * k] + got[2 * k + 1];
+        if (pair != window_set[2 * k] + window_set[2 * k + 1])
+          fail($sformatf("%s: slice %0d admitted %0d flags, windows %0d and %0d allow %0d",
+                         what, k, pair, window_set[2 * k], window_set[2 * k + 1],
+                         window_set[2 * k] + window_set[2 * k + 1]));
+      end
+      note($sformatf("%s: flags admitted/window per port, rel_ready low:%s", what, line));
+      for (int k = 0; k < K; k++) rel_mode[k] = REL_ALWAYS;
       drain(what, 3000);
     endtask
 
     task run_window();
+      int raw[P];
+      int vals[5];
       int got;
       start_case("dr7_window_full");
-      note("DR-7 rel_ready low while one stream sends 20 flags with window 16");
-      window_case(14, 5, -1, 16, 20, "DR-7");
-      note("window of 2");
-      window_case(11, 3, 2, 2, 4, "window 2");
+      note("DR-7 rel_ready low while one stream of every port sends 18 flags with window 16");
+      for (int p = 0; p < P; p++) raw[p] = -1;
+      window_round(raw, 5, "DR-7");
+
+      note("window of 2 on every port");
+      for (int p = 0; p < P; p++) raw[p] = 2;
+      window_round(raw, 3, "window 2");
       for (int p = 0; p < P; p++) begin
         req_gap[p] = 20;
         pay_gap[p] = 20;
         flag_pm[p] = 150;
         nstreams[p] = 3;
-        gen_left[p] = (p == 11) ? 400 : 0;
+        dmin[p] = 1;
+        dmax[p] = 40;
+        gen_left[p] = 150;
       end
-      rel_mode[5] = REL_RANDOM;
-      rel_pct[5] = 40;
-      dmin[11] = 1;
-      dmax[11] = 40;
+      for (int k = 0; k < K; k++) begin
+        rel_mode[k] = REL_RANDOM;
+        rel_pct[k] = 40;
+      end
       drain("window 2 with random traffic", 8000);
-      rel_mode[5] = REL_ALWAYS;
+      for (int k = 0; k < K; k++) rel_mode[k] = REL_ALWAYS;
+      for (int p = 0; p < P; p++) begin
+        req_gap[p] = 0;
+        pay_gap[p] = 0;
+      end
+
+      // Give every port its own window, so that a port that reads another
+      // port's register admits a different number of flags. Windows 2 + p % 15
+      // differ between any two ports whose numbers differ in one bit. Bits
+      // 15 to 5 carry the port number and must be ignored.
+      start_case("window_per_port");
+      note("a distinct window on every port, ascending and then descending");
+      for (int p = 0; p < P; p++) raw[p] = (2 + p % 15) | (p << 5);
+      window_round(raw, 7, "windows ascending");
+      for (int p = 0; p < P; p++) raw[p] = (16 - p % 15) | ((P - 1 - p) << 5);
+      window_round(raw, 8, "windows descending");
+
       start_case("sr2_window_clamp");
-      note("window values 0, 1, 17, 31 and 0x23 clamped");
-      window_case(8, 1, 0, 2, 4, "window value 0");
-      window_case(8, 2, 1, 2, 4, "window value 1");
-      window_case(8, 3, 17, 16, 18, "window value 17");
-      window_case(8, 4, 31, 16, 18, "window value 31");
-      window_case(8, 5, 35, 3, 5, "window value 0x23");
+      note("window values 0, 1, 17, 31 and 0x23 clamped, each on every port");
+      vals = '{0, 1, 17, 31, 35};
+      for (int r = 0; r < 5; r++) begin
+        for (int p = 0; p < P; p++) raw[p] = vals[(p + r) % 5];
+        window_round(raw, 1 + r, $sformatf("window values, rotation %0d", r));
+      end
 
       note("configuration packets to other addresses are ignored");
       send_cfg(8'h01, 16'h0000);
@@ -2281,37 +2536,44 @@ module wou_tb;
       send_cfg(8'h38, 16'h0002);
       send_cfg(8'hff, 16'h0000);
       wait_cfg();
-      window_case(8, 6, -1, 3, 5, "window after other addresses");
+      for (int p = 0; p < P; p++) raw[p] = -1;
+      window_round(raw, 6, "windows after other addresses");
       for (int p = 0; p < P; p++) push_flag(p, 9);
       drain("all ports after other addresses", 2000);
 
+      // restore the reset window for staging
+      for (int p = 0; p < P; p++) raw[p] = 16;
+      window_round(raw, 10, "window 16 restored");
+
+      // Fill the staging of every other port, then send a few flags on its
+      // neighbours, then swap.
       start_case("staging_full");
-      note("staging exhaustion: 80 flags each on ports 1 and 2 with rel_ready low");
-      rel_mode[0] = REL_HOLD;
-      rel_mode[1] = REL_HOLD;
-      for (int j = 0; j < 80; j++) begin
-        push_flag(1, j % S);
-        push_flag(2, (j + 5) % S);
+      for (int r = 0; r < 2; r++) begin
+        note($sformatf("staging exhaustion: 80 flags on each %s port, then 10 on the others, rel_ready low",
+                       r == 0 ? "even" : "odd"));
+        for (int k = 0; k < K; k++) rel_mode[k] = REL_HOLD;
+        for (int p = r; p < P; p += 2)
+          for (int j = 0; j < 80; j++) push_flag(p, (j + p) % S);
+        tick(300);
+        for (int p = 1 - r; p < P; p += 2)
+          for (int j = 0; j < 10; j++) push_flag(p, (j + p) % S);
+        tick(100);
+
+        // Picked flags may leave staging before their beats go out, so up to
+        // two more than the 64 slots are accepted.
+        for (int p = 0; p < P; p++) begin
+          got = staged[p];
+          if (p % 2 == r) begin
+            if (got < SLOTS || got > SLOTS + 2)
+              fail($sformatf("staging: %0d flags admitted on port %0d, expected %0d to %0d", got, p, SLOTS, SLOTS + 2));
+          end else if (got != 10) begin
+            fail($sformatf("staging: port %0d admitted %0d of 10 flags beside a full port", p, got));
+          end
+        end
+        note($sformatf("staging: port 0 has %0d flags admitted, port 1 has %0d", staged[0], staged[1]));
+        for (int k = 0; k < K; k++) rel_mode[k] = REL_ALWAYS;
+        drain("staging", 4000);
       end
-      for (int j = 0; j < 10; j++) begin
-        push_flag(0, j);
-        push_flag(3, j + 2);
-      end
-      tick(400);
-      // Picked flags may leave staging before their beats go out, so up to
-      // two more than the 64 slots are accepted.
-      for (int j = 0; j < 2; j++) begin
-        got = staged[1 + j];
-        note($sformatf("staging: port %0d has %0d flags admitted, port %0d has %0d",
-                       1 + j, got, 3 * j, staged[3 * j]));
-        if (got < SLOTS || got > SLOTS + 2)
-          fail($sformatf("staging: %0d flags admitted on port %0d, expected %0d to %0d", got, 1 + j, SLOTS, SLOTS + 2));
-        if (staged[3 * j] != 10)
-          fail($sformatf("staging: port %0d flags held by port %0d's staging", 3 * j, 1 + j));
-      end
-      rel_mode[0] = REL_ALWAYS;
-      rel_mode[1] = REL_ALWAYS;
-      drain("staging", 4000);
     endtask
 
     // ------------------------------------------------------------------
@@ -2560,6 +2822,7 @@ module wou_tb;
             disable_test();
             sr1();
             slot_list_reuse();
+            stale_tails();
           end
           if (which == "acks" || which == "all") begin
             dr3();
@@ -2568,6 +2831,7 @@ module wou_tb;
             dr13();
             dr6();
             above_streams();
+            ack_round_robin();
           end
           if (which == "window" || which == "all") run_window();
           if (which == "count") run_count();

@@ -36,7 +36,8 @@ so it is an estimate until the clock trees and routing exist.
 | slice utilization | 54% | 54.1% | wou_slice placement 5, `d866377` |
 | channels between slices | at most 12 um | 8.64 um (60.48 um pitch) | wou_top placement 1, `de7e4ed` |
 | SLVT share | at most 28% | 12.1% slice, 0% top | wou_slice placement 5, wou_top placement 2, `d866377` |
-| mutants caught | 85% all, 70% control | slice 90% and 90%; top 73% and 75% | mutation runs, `0303fc7` |
+| mutants caught | 85% all, 70% control | slice 29 of 30 and 19 of 20; top 28 of 30 and 18 of 20 | mutation runs on `319c50d` with the bench of `COMMIT` |
+| coverage, lines and branches | 90% each | 100% and 100% at both levels | coverage runs on `319c50d` with the bench of `COMMIT` |
 | insertion delay | at most 595 ps | not measured: no clock tree yet | |
 | skew, flat domain | at most 100 ps | not measured: no clock tree yet | |
 | hold buffers | under 10% of cell area | not measured: no hold repair yet | |
@@ -65,10 +66,11 @@ SIGNOFF PASS counts as signed off, and what it has not passed yet is listed in
 
     make check
 
-This runs, for both levels, `signoff run --only lock,design,bench,mutants`,
+This runs, for both levels, `signoff run --only lock,design,bench,coverage,mutants`,
 the four-state reset check in Icarus with its self-test, the flow through
 global and detailed placement of `wou_slice` with the floorplan and scan check
-(and its bad-input test), and `signoff run --early` on the placed slice and
+(and its bad-input test), the scan shift flush of the placed slice (and its
+bad-input test), and `signoff run --early` on the placed slice and
 on the synthesized top. CI runs it through `.ci/run`.
 
 ## Make targets
@@ -80,7 +82,7 @@ on the synthesized top. CI runs it through `.ci/run`.
 | `make synth-wou_slice`, `make synth-wou_top` | synthesis |
 | `make place-wou_slice`, `make place-wou_top` | floorplan, scan swap, power grid, placement, scan stitch and the placed timing report |
 | `make cts-<level>`, `make route-<level>`, `make final-<level>` | clock tree with timing repair, global and detailed routing, extraction with the final database, netlist and GDS |
-| `make views-wou_slice` | the slice's LEF abstract and its timing view at SS, FF and TT, one corner a session, from the routed slice (`VIEW_STAGE=cts` for early views) |
+| `make views-wou_slice` | the slice's LEF abstract and its timing view at SS, FF and TT, one corner a session, from the slice's clock tree stage (`VIEW_STAGE=final` for the routed slice's) |
 | `make check-wou_slice`, `make test-checks` | the floorplan and scan check, and its bad-input test |
 
 `build/` holds every result. It may be a link to a cache folder, and `make`
