@@ -36,8 +36,8 @@ so it is an estimate until the clock trees and routing exist.
 | slice utilization | 54% | 54.1% | wou_slice placement 5, `d866377` |
 | channels between slices | at most 12 um | 8.64 um (60.48 um pitch) | wou_top placement 1, `de7e4ed` |
 | SLVT share | at most 28% | 12.1% slice, 0% top | wou_slice placement 5, wou_top placement 2, `d866377` |
-| mutants caught | 85% all, 70% control | slice 29 of 30 and 19 of 20; top 28 of 30 and 18 of 20 | mutation runs on `319c50d` with the bench of `COMMIT` |
-| coverage, lines and branches | 90% each | 100% and 100% at both levels | coverage runs on `319c50d` with the bench of `COMMIT` |
+| mutants caught | 85% all, 70% control | slice 29 of 30 and 19 of 20; top 28 of 30 and 18 of 20 | mutation runs on `319c50d` with the bench of `a46c352` |
+| coverage, lines and branches | 90% each | 100% and 100% at both levels | coverage runs on `319c50d` with the bench of `a46c352` |
 | insertion delay | at most 595 ps | not measured: no clock tree yet | |
 | skew, flat domain | at most 100 ps | not measured: no clock tree yet | |
 | hold buffers | under 10% of cell area | not measured: no hold repair yet | |
