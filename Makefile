@@ -149,6 +149,8 @@ $(BUILD)/wou_slice/wou_slice_%.lib: $(BUILD)/wou_slice/views_%.sum
 
 $(BUILD)/wou_slice/wou_slice.lef: $(BUILD)/wou_slice/wou_slice_ss.lib
 
+.SECONDARY: $(foreach corner,ss ff tt,$(BUILD)/wou_slice/views_$(corner).sum)
+
 .PHONY: views-wou_slice check-wou_slice test-checks model bench
 views-wou_slice: $(SLICE_VIEWS)
 

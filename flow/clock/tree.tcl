@@ -21,11 +21,11 @@ proc detach_macro_clocks {masters pins} {
 }
 
 # Drive each macro's detached clock pins from a buffer of its own beside
-# them, fed from the tree that the old net became, levels_up buffers above
-# the nearest leaf. A RAM clock pin loads 25 fF, which on a shared leaf gave
+# them, fed from the tree that the old net became, the master's number of
+# buffers (from levels) above the nearest leaf. A RAM clock pin loads 25 fF, which on a shared leaf gave
 # it 640 ps of slew. A RAM clocked from higher up also leads the registers
 # that write it, which its 50 ps of input hold needs.
-proc attach_macro_clocks {detached buffer_master {levels_up 1}} {
+proc attach_macro_clocks {detached buffer_master levels} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
   if {$master eq "NULL"} { error "clock_tree: no cell $buffer_master" }
@@ -57,10 +57,16 @@ proc attach_macro_clocks {detached buffer_master {levels_up 1}} {
     set leaf_buffer [$best getFirstDriverInst]
     if {$leaf_buffer eq "NULL"} { error "clock_tree: [$best getName] has no driver" }
     set feed [[$leaf_buffer findITerm A] getNet]
+    set levels_up [dict get $levels [[[$first_iterm getInst] getMaster] getName]]
+    # climb no higher than the root buffer, to keep the RAM wires off the
+    # clock port's net
     for {set level 1} {$level < $levels_up} {incr level} {
       set driver [$feed getFirstDriverInst]
       if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
-      set feed [[$driver findITerm A] getNet]
+      set above [[$driver findITerm A] getNet]
+      set above_driver [$above getFirstDriverInst]
+      if {$above_driver eq "NULL" || ![string match BUF* [[$above_driver getMaster] getName]]} break
+      set feed $above
     }
 
     # place the macro's buffer at its pins and move the pins onto it
@@ -204,4 +210,182 @@ proc split_clock_gates {max_sinks {gate_master {}}} {
     incr sized
   }
   puts "clock_tree: $sized clock gates sized to $gate_master"
+}
+
+# Delay the branches of the root net that hold no clock gate by the median
+# lead of their registers over the gated registers, with a chain of buffers
+# at each branch's root. The tree builder balances the gates' clock pins, so
+# the registers behind the gates came out later by the gates' own delay.
+proc balance_gated_branches {buffer_master stage_delay} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set root [[$block findBTerm clk] getNet]
+  set free {}
+  set gated {}
+  set branches {}
+  foreach iterm [$root getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set has_gate 0
+    set arrivals {}
+    set queue [list [[$inst findITerm Y] getNet]]
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if {$net eq "NULL"} continue
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} continue
+        set name [[[$load getInst] getMaster] getName]
+        if {[string match BUF* $name]} {
+          lappend queue [[[$load getInst] findITerm Y] getNet]
+        } elseif {[string match ICG* $name]} {
+          set has_gate 1
+          set gated_net [[[$load getInst] findITerm GCLK] getNet]
+          if {$gated_net eq "NULL"} continue
+          foreach gated_load [$gated_net getITerms] {
+            if {[$gated_load isInputSignal]} {
+              lappend gated [sta::pin_property [get_pins "[[$gated_load getInst] getName]/CLK"] arrival_max_rise]
+            }
+          }
+        } elseif {[string match SDF* $name]} {
+          lappend arrivals [sta::pin_property [get_pins "[[$load getInst] getName]/CLK"] arrival_max_rise]
+        }
+      }
+    }
+    if {!$has_gate && [llength $arrivals]} {
+      lappend branches $inst
+      lappend free {*}$arrivals
+    }
+  }
+  if {![llength $free] || ![llength $gated]} {
+    puts "clock_tree: no free or no gated registers, nothing to balance"
+    return
+  }
+  set free_median [lindex [lsort -real $free] [expr {[llength $free] / 2}]]
+  set gated_median [lindex [lsort -real $gated] [expr {[llength $gated] / 2}]]
+  set stages [expr {int(round(($gated_median - $free_median) / $stage_delay))}]
+  puts [format "clock_tree: median arrival %.0f ps free, %.0f ps gated, %d delay stages on %d branches" \
+    $free_median $gated_median $stages [llength $branches]]
+  foreach branch $branches {
+    set input [$branch findITerm A]
+    lassign [$branch getLocation] x y
+    set net $root
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set buffer [odb::dbInst_create $block $master "clkbuf_balance_[$branch getName]_$stage"]
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block "clknet_balance_[$branch getName]_$stage"]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+    $input disconnect
+    $input connect $net
+  }
+}
+
+# Drive each hardened block's detached clock pin from a chain of buffers of
+# its own that starts at the clock port, at most max_span um between
+# stages. Every chain gets the stage count of the longest, the extra stages
+# standing at the block's pin, so that the blocks' pins see one arrival.
+proc build_block_spine {detached buffer_master max_span} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set units [$block getDbUnitsPerMicron]
+  set port [$block findBTerm clk]
+  set root [$port getNet]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  set stages {}
+  foreach item $detached {
+    lassign $item iterm net_name
+    lassign [$iterm getAvgXY] found x y
+    set length [expr {double(abs($x - $port_x) + abs($y - $port_y)) / $units}]
+    lappend stages [expr {max(1, int(ceil($length / $max_span)))}]
+  }
+  set depth [tcl::mathfunc::max {*}$stages]
+
+  set index 0
+  foreach item $detached stage_count $stages {
+    lassign $item iterm net_name
+    lassign [$iterm getAvgXY] found x y
+    set net $root
+    for {set stage 0} {$stage < $depth} {incr stage} {
+      # spread the chain's own stages along an L from the port to the pin
+      set fraction [expr {min(1.0, double($stage + 1) / $stage_count)}]
+      set stage_x [expr {int($port_x + ($x - $port_x) * min(1.0, 2.0 * $fraction))}]
+      set stage_y [expr {int($port_y + ($y - $port_y) * max(0.0, 2.0 * $fraction - 1.0))}]
+      set buffer [odb::dbInst_create $block $master "clkbuf_spine_${index}_$stage"]
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block "clknet_spine_${index}_$stage"]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation $stage_x $stage_y
+      $buffer setPlacementStatus PLACED
+    }
+    $iterm connect $net
+    puts "clock_tree: [[$iterm getInst] getName] on a spine of $depth stages, $stage_count spread"
+    incr index
+  }
+}
+
+# Delay the root branches that hold registers by the difference between
+# the blocks' register arrival (pin arrival plus the block's own latency)
+# and the top's register arrival, with buffer chains at each branch's root
+proc balance_block_branches {block_master block_latency buffer_master stage_delay} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set root [[$block findBTerm clk] getNet]
+  set pins {}
+  set registers {}
+  set branches {}
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {$name eq $block_master} {
+      lappend pins [sta::pin_property [get_pins "[$inst getName]/clk"] arrival_max_rise]
+    } elseif {[string match SDF* $name] || [string match DFF* $name]} {
+      lappend registers [sta::pin_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+    }
+  }
+  foreach iterm [$root getITerms] {
+    set inst [$iterm getInst]
+    if {[string match clkbuf_spine_* [$inst getName]]} continue
+    if {[string match BUF* [[$inst getMaster] getName]]} { lappend branches $inst }
+  }
+  set pin_median [lindex [lsort -real $pins] [expr {[llength $pins] / 2}]]
+  set register_median [lindex [lsort -real $registers] [expr {[llength $registers] / 2}]]
+  set lag [expr {$pin_median + $block_latency - $register_median}]
+  set stages [expr {max(0, int(round($lag / $stage_delay)))}]
+  puts [format "clock_tree: block pins %.0f ps plus %.0f ps inside, registers %.0f ps, %d delay stages on %d branches" \
+    $pin_median $block_latency $register_median $stages [llength $branches]]
+  foreach branch $branches {
+    set input [$branch findITerm A]
+    lassign [$branch getLocation] x y
+    set net $root
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set buffer [odb::dbInst_create $block $master "clkbuf_balance_[$branch getName]_$stage"]
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block "clknet_balance_[$branch getName]_$stage"]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+    $input disconnect
+    $input connect $net
+  }
+  return $stages
+}
+
+# Read a block's published clock latency from its timing view
+proc block_clock_latency {lib_file} {
+  set file [open $lib_file]
+  set text [read $file]
+  close $file
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> latency]} {
+    error "clock_tree: no max_clock_tree_path in $lib_file"
+  }
+  return $latency
 }

@@ -38,7 +38,17 @@ set detached [detach_macro_clocks $platform_macros {clk rclk wclk}]
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -clk_nets clk \
   -root_buf $clock_root_buffer -buf_list $clock_buffers
-attach_macro_clocks $detached $clock_root_buffer 2
+# The payload and header RAMs take their clock from the trunk, up to eight
+# buffers above their nearest leaf, so that they lead the registers that
+# write them by more than their 50 ps of input hold; their write data comes
+# straight from registers. The counter banks write back data computed from
+# their own read, so they stay two buffers above their leaf.
+attach_macro_clocks $detached $clock_root_buffer \
+  {fakeram7_64x256 8 fakeram7_128x64 8 fakeregfile_128x64 2}
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+balance_gated_branches $clock_root_buffer 22
 detailed_placement
 
 # time the built tree
@@ -54,7 +64,10 @@ report_clock_tree cts_built
 # repair setup, then hold at both corners
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin $hold_margin -max_utilization 70 -max_buffer_percent 40
-detailed_placement
+
+# legalize, letting the hold buffers around the staging registers move
+# further than the default 500 sites and 100 rows
+detailed_placement -max_displacement {2000 190}
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -26,9 +26,9 @@ report_stage_timing global_route_before_repair none
 # repair on global-route parasitics
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin 10 -max_utilization 70 -max_buffer_percent 20
+repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 40
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {2000 190}
 global_route -end_incremental -congestion_report_file [file join $report_dir congestion_repair.rpt]
 estimate_parasitics -global_routing
 check_placement -verbose

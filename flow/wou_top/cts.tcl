@@ -32,13 +32,22 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 
-# build the tree
-# The slices' clock pins are macro sinks; the tree builder reads each one's
-# insertion delay from its timing view and delivers the pin that much ahead
-# of the top's own registers.
+# build the register tree, then one spine chain for each slice
+# The slices' clock pins are taken off the net first, because the tree
+# builder's macro tree reached u_slice_7 after 660 ps over unrepeated wire.
+set detached [detach_macro_clocks {wou_slice} {clk}]
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -clk_nets clk \
   -root_buf $clock_root_buffer -buf_list $clock_buffers
+build_block_spine $detached $clock_root_buffer 100
+detailed_placement
+
+# delay the top's registers by the slices' own latency
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set slice_latency [block_clock_latency [file join $slice_dir wou_slice_ss.lib]]
+balance_block_branches wou_slice $slice_latency $clock_root_buffer 22
+detailed_placement
 
 # time the built tree
 set ::clock_tree_built 1

@@ -1,0 +1,80 @@
+Slice clock tree
+================
+
+``make cts-wou_slice`` builds the slice's tree on the placed slice and then
+repairs setup and hold at SS and FF. Five trees were built before one was
+kept. Each was read from the arrival at every register and RAM clock pin,
+not from the tree builder's summary.
+
+First trees
+-----------
+
+With the stock tree builder the clock gates were sinks of a macro tree and
+each wide gate drove a subtree of its own, so a gate's clock arrived up to
+200 ps ahead of the registers. The enables that depend on ``req_valid`` and
+``rel_ready`` then missed by 200 to 230 ps before repair, although both had
+met after placement with ideal clocks. Three changes came out of it:
+
+* The flow splits every gate that drives more than 16 registers into copies
+  that share its enable, sizes those to ``ICGx2_ASAP7_75t_R`` and gives only
+  the root net to the tree builder, so no tree is built below a gate.
+* The input buffer's and the release's gates open without ``req_valid`` and
+  ``rel_ready`` (commit ``319c50d``). The bench passes unchanged.
+* The RAMs' clock pins are taken off the net before the tree is built and
+  get a buffer of their own afterwards. Each RAM clock pin loads 25 fF, and
+  on a shared leaf the payload RAM saw 640 ps of slew. The payload and header
+  RAMs are fed from up to eight buffers above their nearest leaf, so that
+  they lead the registers that write them by more than their 50 ps of input
+  hold. One tree fed them from the clock port's own net, which loaded the
+  port with 69 fF and delayed every register by 100 ps. The flow now stops
+  below the root buffer.
+
+Kept tree
+---------
+
+Arrivals at SS from the slice's clock pin (placement parasitics, clock
+wires at M5's resistance), on the flow of the commit that adds this record:
+
+==========================  ======  =====  ======  =====
+Sinks                       Count   Min    Median  Max
+==========================  ======  =====  ======  =====
+registers on the root tree  1,074   351    377     392
+registers behind a gate     3,996   306    342     409
+clock gates                 378     261    282     304
+RAM clock pins              5       285    296     345
+==========================  ======  =====  ======  =====
+
+The registers span 103 ps, 3 ps over the 100 ps skew target, with the
+gated registers ahead of the free ones by 35 ps at the median. The flow's
+step that would delay the free branch (``balance_gated_branches``) found
+the free registers later and inserted nothing.
+
+After repair:
+
+=====================  ==============
+Figure                 After the tree
+=====================  ==============
+cells (taps apart)     30,703
+hold buffers           3,158
+utilization            56.3%
+setup WNS at SS        -42.4 ps
+setup TNS at SS        -798 ps
+hold WNS at FF         -3.9 ps
+hold WNS at SS         -1.9 ps
+SLVT share of cells    13.3%
+=====================  ==============
+
+The worst setup endpoints are the input buffer's ``ready_q`` and state
+registers behind ``req_valid``, whose budget leaves the slice 200 ps, and
+the drain tracker's ``head_space`` registers. Hold repair needed 3,158
+buffers, most of them on the scan links between neighbouring registers
+that sit on different leaves, on ``req_data`` into the input buffer (its
+minimum input delay is 0) and on the RAMs' write data. The first try of
+the final legalization failed on 15 staging registers beside the payload
+RAMs, and the legalizer is now allowed to move cells up to 2,000 sites.
+
+The slice's registers arrive up to 409 ps after its clock pin. The plan
+expects about 450 ps from the unit's clock pin to every register, and the
+top's spine alone takes about 300 ps at SS, so the unit will miss the
+595 ps insertion limit with this tree. This is open. Not run here:
+extraction and the flat figures.
