@@ -11,11 +11,10 @@ read_constraints $::env(SDC_FUNC)
 set_platform_dont_use $repair_vts
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
-# Reserve part of each layer's tracks for the detailed router. M2 and M3
-# carry the cell pins' access and fill first.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-$max_layer 0.15
+# Reserve a quarter of each layer's tracks for the detailed router, as the
+# kit's platform does. Reserving 45% of M2 and 30% of M3 left the global
+# router in overflow after 20 extra iterations.
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 
 # route globally
 pin_access
