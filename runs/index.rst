@@ -109,6 +109,28 @@ estimate.
      - 44,929
      - 6,301 cells, 216,034 core
      - wou_top_place
+   * - wou_slice clock tree
+     - ``23a5402``
+     - clock tree and repair
+     - -42.4
+     - -798
+     - -3.9 (FF)
+     - not routed
+     - not run
+     - 30,703
+     - 4,443 cells, 15,070 core
+     - wou_slice_cts
+   * - wou_top clock tree
+     - ``b77f141``, slice views of an earlier slice tree
+     - clock tree and repair
+     - -148.9
+     - -39,686
+     - -9.0 (FF)
+     - not routed
+     - not run
+     - 44,739
+     - 6,357 cells, 216,034 core
+     - wou_top_cts
    * - wou_slice mutants
      - ``0303fc7``
      - bench
