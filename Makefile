@@ -199,6 +199,9 @@ signoff: $(BUILD)/wou_slice/final.gds $(BUILD)/wou_top/final.gds $(SLICE_VIEWS)
 	@mkdir -p $(BUILD)/signoff
 	$(SIGNOFF) run signoff/wou_slice.toml --out $(BUILD)/signoff/wou_slice | tee $(BUILD)/signoff/wou_slice.log || true
 	$(SIGNOFF) run signoff/wou_top.toml --out $(BUILD)/signoff/wou_top | tee $(BUILD)/signoff/wou_top.log || true
+	scripts/run_scan_flush.sh wou_slice $(BUILD)/wou_slice/final.v || true
+	scripts/run_flat_timing.sh --self-test || true
+	scripts/run_check_cells.sh --self-test || true
 	@for level in wou_slice wou_top; do echo "$$level: $$(tail -1 $(BUILD)/signoff/$$level.log)"; done
 	@grep -q 'SIGNOFF PASS' $(BUILD)/signoff/wou_slice.log && grep -q 'SIGNOFF PASS' $(BUILD)/signoff/wou_top.log
 
@@ -209,6 +212,22 @@ check-scan-wou_slice: $(BUILD)/wou_slice/place.odb
 
 check-scan-wou_top: $(BUILD)/wou_top/place.odb $(BUILD)/wou_slice/place.odb
 	scripts/run_scan_flush.sh wou_top
+
+# flat timing of the assembled unit, its clock tree, and the cell checks,
+# each with its bad-input test (--stage cts for the clock tree databases)
+.PHONY: flat-timing flat-timing-cts check-cells test-flat-checks
+flat-timing: $(BUILD)/wou_slice/final.v $(BUILD)/wou_top/final.v
+	scripts/run_flat_timing.sh
+
+flat-timing-cts: $(BUILD)/wou_slice/cts.odb $(BUILD)/wou_top/cts.odb
+	FLAT_JOBS=2 scripts/run_flat_timing.sh --stage cts
+
+check-cells: $(BUILD)/wou_slice/final.odb $(BUILD)/wou_top/final.odb
+	scripts/run_check_cells.sh
+
+test-flat-checks: $(BUILD)/wou_slice/final.v $(BUILD)/wou_top/final.v
+	scripts/run_flat_timing.sh --self-test
+	scripts/run_check_cells.sh --stage cts --self-test
 
 .PHONY: check check-function check-xcheck check-early
 check: check-function check-xcheck check-wou_slice test-checks check-scan-wou_slice check-early

@@ -28,6 +28,7 @@ clocks; clock tree figures use the built trees.
 | core clock, slice, after the clock tree | 1.0 GHz, slack >= 0 | -42.4 ps WNS; hold -3.9 ps at FF | wou_slice clock tree, `23a5402` |
 | core clock, unit top | 1.0 GHz, slack >= 0 | -52.7 ps WNS after placement | wou_top placement 2, `d866377` (slice views of placement 4) |
 | core clock, unit top, after the clock tree | 1.0 GHz, slack >= 0 | -148.9 ps WNS; hold -9.0 ps at FF | wou_top clock tree, `b77f141` (slice views of an earlier slice tree) |
+| core clock, flat unit | 1.0 GHz, slack >= 0 | -182.0 ps at SS, -29.9 ps at FF; hold -1.9 ps; shift mode passes | flat timing on the clock tree databases of `23a5402` and `b77f141` |
 | hold at FF, slice | >= 0 | -6.2 ps after placement | wou_slice placement 5, `d866377` |
 | write rate per port | 1.0 beat per cycle | 1.0 | bench `test=workload`, `0303fc7` |
 | acknowledgments | 16 per cycle | 16.0 (9.76 with uniform ports) | bench `test=workload`, `0303fc7` |
@@ -41,9 +42,10 @@ clocks; clock tree figures use the built trees.
 | SLVT share | at most 28% | 12.1% slice, 0% top | wou_slice placement 5, wou_top placement 2, `d866377` |
 | mutants caught | 85% all, 70% control | slice 29 of 30 and 19 of 20; top 28 of 30 and 18 of 20 | mutation runs on `319c50d` with the bench of `a46c352` |
 | coverage, lines and branches | 90% each | 100% and 100% at both levels | coverage runs on `319c50d` with the bench of `a46c352` |
-| insertion delay | at most 595 ps | about 700 ps at SS (315 ps spine to the slice pins, 381 ps in the slice); flat figure not measured yet | wou_top clock tree, `b77f141` |
-| skew, flat domain | at most 100 ps | 103 ps inside the slice at SS; flat figure not measured yet | wou_slice clock tree, `23a5402` |
-| hold buffers | under 10% of cell area | 3,158 buffers in the slice, 1,269 in the top; share of area not measured yet | clock trees, `23a5402`, `b77f141` |
+| insertion delay | at most 595 ps | 708.7 ps at SS, flat, placement estimates | flat check on the clock tree databases of `23a5402` and `b77f141` |
+| skew, flat domain | at most 100 ps | 278 ps at SS, flat | same flat check |
+| clock-pin slew at TT | at most 60 ps | 150.6 ps, flat, 13,248 pins over | same flat check |
+| hold buffers | under 10% of cell area | 5.24% slice, 1.53% top | cell check on the clock tree databases of `23a5402` and `b77f141` |
 | static IR drop | 3% per rail | not measured: no power analysis yet | |
 
 ## Documents
