@@ -131,6 +131,17 @@ estimate.
      - 44,739
      - 6,357 cells, 216,034 core
      - wou_top_cts
+   * - wou_slice routing, first attempt
+     - commit of that record
+     - global route
+     - -224.9
+     - -77,238
+     - -96.5 (FF)
+     - 24,753
+     - not run
+     - 30,703
+     - 4,443 cells, 15,070 core
+     - wou_slice_route
    * - wou_slice mutants
      - ``0303fc7``
      - bench

@@ -1,0 +1,40 @@
+Slice routing, first attempt
+============================
+
+``make route-wou_slice`` on the kept clock tree (commit ``23a5402``, with
+the routing script of the commit that adds this record). Global routing
+did not converge, so detailed routing was not started and the slice has
+no GDS yet.
+
+With 45% of M2 and 30% of M3 reserved, the global router stayed in
+overflow after 50 extra iterations, then disabled the clock nets'
+non-default rule and started over. With a quarter of every layer reserved,
+as the kit's platform does, a short trial of five iterations left 3,431
+gcell overflows at 29% overall usage. The run with 20 iterations and the
+clock nets' rule kept ended worse:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              282741        124048           43.87%             7 /  2 / 2800
+   M3              374297        140070           37.42%             1 /  9 / 1479
+   M4              296184         97569           32.94%            20 /  1 / 7449
+   M5              315807         55493           17.57%             1 / 20 / 7509
+   M6              239475         73375           30.64%            11 /  1 / 5516
+   Total          1508504        490555           32.52%            40 / 33 / 24753
+
+   setup_wns_ss_ps -224.9      (global route parasitics, before repair)
+   hold_wns_ff_ps -96.5
+
+Of the overflow, 12,961 lies in the first 40 um of the slice's width,
+10,549 in the next 40 um and 1,223 beyond. That is the release channel
+(17.28 um) between the two payload RAMs, whose data pins (256 in and 256
+out on each, 46.8 um of edge) both face it, and the header RAM next to
+them. Every payload bit must leave that channel to reach the staging and
+release registers further east, across the RAMs, which block M1 to M4.
+The overall usage is low, so the fix is in the floorplan, not in the
+router's settings: a wider release channel, or both payload RAMs with their
+pins facing the logic. This is open and listed in the pending file.
+
+Not run: detailed routing, extraction, GDS, views from the routed slice.
+The unit top's global routing was also stopped in its extra iterations.
