@@ -132,7 +132,7 @@ estimate.
      - 6,357 cells, 216,034 core
      - wou_top_cts
    * - wou_slice routing, first attempt
-     - commit of that record
+     - ``523d95c``
      - global route
      - -224.9
      - -77,238

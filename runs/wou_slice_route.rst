@@ -2,7 +2,7 @@ Slice routing, first attempt
 ============================
 
 ``make route-wou_slice`` on the kept clock tree (commit ``23a5402``, with
-the routing script of the commit that adds this record). Global routing
+the routing script of ``523d95c``). Global routing
 did not converge, so detailed routing was not started and the slice has
 no GDS yet.
 
