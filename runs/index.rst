@@ -109,6 +109,28 @@ estimate.
      - 44,929
      - 6,301 cells, 216,034 core
      - wou_top_place
+   * - wou_slice placement 6
+     - ``319c50d``
+     - detailed placement
+     - -33.9
+     - -1,998
+     - -6.0 (FF)
+     - not routed
+     - not run
+     - 27,020
+     - 15,070 core, 54.0%
+     - wou_slice_place
+   * - wou_top placement 3
+     - ``23a5402``, slice views of an earlier slice tree
+     - detailed placement
+     - -55.1
+     - -9,429
+     - 7.2 (FF)
+     - not routed
+     - not run
+     - 46,313
+     - 216,034 core, 59.5%
+     - wou_top_place
    * - wou_slice clock tree
      - ``23a5402``
      - clock tree and repair

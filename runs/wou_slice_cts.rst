@@ -33,7 +33,7 @@ Kept tree
 ---------
 
 Arrivals at SS from the slice's clock pin (placement parasitics, clock
-wires at M5's resistance), on the flow of the commit that adds this record:
+wires at M5's resistance), on the flow of commit ``23a5402``:
 
 ==========================  ======  =====  ======  =====
 Sinks                       Count   Min    Median  Max

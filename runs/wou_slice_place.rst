@@ -120,3 +120,11 @@ worst endpoints are the drain tracker's ``head_space`` registers
 placement. Both are within 5% of the period. Placement 4 ran on a working
 tree that still had the 640 ps budget, and placement 5 on commit ``d866377``, the commit that
 adds this record. Both used 8 threads.
+
+Sixth placement
+---------------
+
+The same flow on the RTL of commit ``319c50d``, whose input buffer and
+release clock gates open without ``req_valid`` and ``rel_ready``, gave
+-33.9 ps WNS, -1,998 ps TNS and -6.0 ps of hold at FF with 27,020 cells at
+54.0% utilization. Synthesis gave 26,475 cells.

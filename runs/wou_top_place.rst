@@ -88,3 +88,11 @@ the period, within about 5%.
 This placement ran with 8 threads on commit ``d866377``, but with the slice views from slice placement 4, which had the
 earlier ``rel_ready`` budget, so its figures are not exactly what the commit
 rebuilds. Not run: clock tree, routing, extraction, flat timing.
+
+Third placement
+---------------
+
+The top placed again with the slice views of an earlier slice clock tree
+(see the top's clock tree record) gave -55.1 ps WNS, -9,429 ps TNS and
+7.2 ps of hold at FF with 46,313 cells, 5.5% of the period. The worst paths
+are again the request buses to the upper slices.

@@ -12,8 +12,9 @@ top level: 40 macros in all.
 ![Placed wou_slice](runs/img/wou_slice_place.png)
 
 Both levels are synthesized at full size, placed, and have clock trees with
-timing repair. Routing, GDS and sign-off runs are in progress, so nothing
-here is signed off yet. The RTL is not frozen.
+timing repair. The slice's global routing overflows in the channel between
+its payload RAMs, so neither level has been routed in detail or streamed to
+GDS yet, and nothing here is signed off. The RTL is not frozen.
 
 ## Targets and measured figures
 
@@ -24,9 +25,9 @@ clocks; clock tree figures use the built trees.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock, slice | 1.0 GHz, slack >= 0 | -32.4 ps WNS after placement | wou_slice placement 5, `d866377` |
+| core clock, slice | 1.0 GHz, slack >= 0 | -33.9 ps WNS after placement | wou_slice placement 6, `319c50d` |
 | core clock, slice, after the clock tree | 1.0 GHz, slack >= 0 | -42.4 ps WNS; hold -3.9 ps at FF | wou_slice clock tree, `23a5402` |
-| core clock, unit top | 1.0 GHz, slack >= 0 | -52.7 ps WNS after placement | wou_top placement 2, `d866377` (slice views of placement 4) |
+| core clock, unit top | 1.0 GHz, slack >= 0 | -55.1 ps WNS after placement | wou_top placement 3, `23a5402` (slice views of an earlier slice tree) |
 | core clock, unit top, after the clock tree | 1.0 GHz, slack >= 0 | -148.9 ps WNS; hold -9.0 ps at FF | wou_top clock tree, `b77f141` (slice views of an earlier slice tree) |
 | core clock, flat unit | 1.0 GHz, slack >= 0 | -182.0 ps at SS, -29.9 ps at FF; hold -1.9 ps; shift mode passes | flat timing on the clock tree databases of `23a5402` and `b77f141` |
 | hold at FF, slice | >= 0 | -6.2 ps after placement | wou_slice placement 5, `d866377` |
