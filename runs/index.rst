@@ -121,7 +121,7 @@ estimate.
      - 15,070 core, 54.0%
      - wou_slice_place
    * - wou_top placement 3
-     - ``23a5402``, slice views of an earlier slice tree
+     - ``bf57f75``, slice views of an earlier slice tree
      - detailed placement
      - -55.1
      - -9,429

@@ -27,7 +27,7 @@ clocks; clock tree figures use the built trees.
 |---|---|---|---|
 | core clock, slice | 1.0 GHz, slack >= 0 | -33.9 ps WNS after placement | wou_slice placement 6, `319c50d` |
 | core clock, slice, after the clock tree | 1.0 GHz, slack >= 0 | -42.4 ps WNS; hold -3.9 ps at FF | wou_slice clock tree, `23a5402` |
-| core clock, unit top | 1.0 GHz, slack >= 0 | -55.1 ps WNS after placement | wou_top placement 3, `23a5402` (slice views of an earlier slice tree) |
+| core clock, unit top | 1.0 GHz, slack >= 0 | -55.1 ps WNS after placement | wou_top placement 3, `bf57f75` (slice views of an earlier slice tree) |
 | core clock, unit top, after the clock tree | 1.0 GHz, slack >= 0 | -148.9 ps WNS; hold -9.0 ps at FF | wou_top clock tree, `b77f141` (slice views of an earlier slice tree) |
 | core clock, flat unit | 1.0 GHz, slack >= 0 | -182.0 ps at SS, -29.9 ps at FF; hold -1.9 ps; shift mode passes | flat timing on the clock tree databases of `23a5402` and `b77f141` |
 | hold at FF, slice | >= 0 | -6.2 ps after placement | wou_slice placement 5, `d866377` |
