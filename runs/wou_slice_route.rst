@@ -38,3 +38,28 @@ pins facing the logic. This is open and listed in the pending file.
 
 Not run: detailed routing, extraction, GDS, views from the routed slice.
 The unit top's global routing was also stopped in its extra iterations.
+
+Floorplan trial at global route
+-------------------------------
+
+Two floorplan changes were tried on copies of the flow of commit
+``446f218``, each placed from the same slice netlist with 4 threads and
+routed globally on the placed database (no clock tree, no hold buffers) for
+five extra iterations with a quarter of each layer reserved. Neither change
+is in the committed flow yet.
+
+============================  ===========  ===========  ============  ========
+Floorplan                     Slice width  Utilization  Placed WNS    Overflow
+============================  ===========  ===========  ============  ========
+as committed, channel 17.28   294.192 um   54.0%        -33.9 ps      609
+release channel 34.56 um      311.472 um   50.9%        -42.9 ps      0
+second payload RAM pins east  294.192 um   53.9%        -16.2 ps      726
+============================  ===========  ===========  ============  ========
+
+The placed slice already overflows by 609 gcells, and the clock tree and
+its 3,158 hold buffers take that to 24,753. A release channel twice as wide
+clears the overflow at placement, at 51% utilization against the 54% that
+the specification asks for, so the slice would need a narrower rest of the
+floorplan or fewer hold buffers to return to 54%. Turning the second
+payload RAM's pins east improves timing but not congestion. The committed
+figures reproduce at 4 threads (-33.9 ps), as at 8.
