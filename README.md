@@ -90,6 +90,10 @@ on the synthesized top. CI runs it through `.ci/run`.
 | `make cts-<level>`, `make route-<level>`, `make final-<level>` | clock tree with timing repair, global and detailed routing, extraction with the final database, netlist and GDS |
 | `make views-wou_slice` | the slice's LEF abstract and its timing view at SS, FF and TT, one corner a session, from the slice's clock tree stage (`VIEW_STAGE=final` for the routed slice's) |
 | `make check-wou_slice`, `make test-checks` | the floorplan and scan check, and its bad-input test |
+| `make check-scan-wou_slice`, `make check-scan-wou_top` | the scan shift flush of every chain on the placed netlists (with its bad-input test at the slice) |
+| `make flat-timing`, `make flat-timing-cts` | flat timing of the unit and its flat clock tree check, on the final views or on the clock tree databases |
+| `make check-cells`, `make test-flat-checks` | hold-buffer share, SLVT share, slice utilization and channel widths, and the bad-input tests of the flat checks |
+| `make signoff` | every level to GDS, the sign-off command on each, then the project's own checks (no level reaches GDS yet) |
 
 `build/` holds every result. It may be a link to a cache folder, and `make`
 rebuilds everything in it from the committed files.
