@@ -197,13 +197,17 @@ SIGNOFF ?= signoff
 .PHONY: signoff
 signoff: $(BUILD)/wou_slice/final.gds $(BUILD)/wou_top/final.gds $(SLICE_VIEWS)
 	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) run signoff/wou_slice.toml --out $(BUILD)/signoff/wou_slice | tee $(BUILD)/signoff/wou_slice.log || true
-	$(SIGNOFF) run signoff/wou_top.toml --out $(BUILD)/signoff/wou_top | tee $(BUILD)/signoff/wou_top.log || true
-	scripts/run_scan_flush.sh wou_slice $(BUILD)/wou_slice/final.v || true
-	scripts/run_flat_timing.sh --self-test || true
-	scripts/run_check_cells.sh --self-test || true
-	@for level in wou_slice wou_top; do echo "$$level: $$(tail -1 $(BUILD)/signoff/$$level.log)"; done
-	@grep -q 'SIGNOFF PASS' $(BUILD)/signoff/wou_slice.log && grep -q 'SIGNOFF PASS' $(BUILD)/signoff/wou_top.log
+	@failed=0; \
+	for level in wou_slice wou_top; do \
+	  $(SIGNOFF) run signoff/$$level.toml --out $(BUILD)/signoff/$$level | tee $(BUILD)/signoff/$$level.log; \
+	  grep -q 'SIGNOFF PASS' $(BUILD)/signoff/$$level.log || failed=1; \
+	done; \
+	scripts/run_scan_flush.sh wou_slice $(BUILD)/wou_slice/final.v || failed=1; \
+	scripts/run_scan_flush.sh wou_top $(BUILD)/wou_top/final.v $(BUILD)/wou_slice/final.v || failed=1; \
+	scripts/run_flat_timing.sh --self-test || failed=1; \
+	scripts/run_check_cells.sh --self-test || failed=1; \
+	for level in wou_slice wou_top; do echo "$$level: $$(tail -1 $(BUILD)/signoff/$$level.log)"; done; \
+	if [ $$failed -ne 0 ]; then echo "signoff: not signed off, see the lines above"; exit 1; fi
 
 # scan shift flush of every chain, with its bad-input test
 .PHONY: check-scan-wou_slice check-scan-wou_top

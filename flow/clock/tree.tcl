@@ -25,7 +25,7 @@ proc detach_macro_clocks {masters pins} {
 # buffers (from levels) above the nearest leaf. A RAM clock pin loads 25 fF, which on a shared leaf gave
 # it 640 ps of slew. A RAM clocked from higher up also leads the registers
 # that write it, which its 50 ps of input hold needs.
-proc attach_macro_clocks {detached buffer_master levels} {
+proc attach_macro_clocks {detached buffer_master levels {max_span 40}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
   if {$master eq "NULL"} { error "clock_tree: no cell $buffer_master" }
@@ -69,6 +69,24 @@ proc attach_macro_clocks {detached buffer_master levels} {
       set feed $above
     }
 
+    # repeat the wire from the feed's driver to the pins every max_span um
+    # The feed lies several levels up the trunk, so its driver can be far
+    # from the macro.
+    set units [$block getDbUnitsPerMicron]
+    lassign [[$feed getFirstDriverInst] getLocation] feed_x feed_y
+    set length [expr {double(abs($x - $feed_x) + abs($y - $feed_y)) / $units}]
+    set repeaters [expr {max(0, int(ceil($length / $max_span)) - 1)}]
+    for {set stage 1} {$stage <= $repeaters} {incr stage} {
+      set fraction [expr {double($stage) / ($repeaters + 1)}]
+      set repeater [odb::dbInst_create $block $master "clkbuf_macro_${count}_$stage"]
+      [$repeater findITerm A] connect $feed
+      set feed [odb::dbNet_create $block "clknet_macro_${count}_$stage"]
+      $feed setSigType CLOCK
+      [$repeater findITerm Y] connect $feed
+      $repeater setLocation [expr {int($feed_x + ($x - $feed_x) * $fraction)}] [expr {int($feed_y + ($y - $feed_y) * $fraction)}]
+      $repeater setPlacementStatus PLACED
+    }
+
     # place the macro's buffer at its pins and move the pins onto it
     set buffer [odb::dbInst_create $block $master "clkbuf_macro_$count"]
     set net [odb::dbNet_create $block "clknet_macro_$count"]
@@ -78,7 +96,8 @@ proc attach_macro_clocks {detached buffer_master levels} {
     foreach item $items { [lindex $item 0] connect $net }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts [format "clock_tree: %s clocked by %s from %s, ahead of %s" $inst_name [$buffer getName] [$feed getName] [$best getName]]
+    puts [format "clock_tree: %s clocked by %s from %s over %.0f um and %d repeaters, ahead of %s" \
+      $inst_name [$buffer getName] [$feed getName] $length $repeaters [$best getName]]
     incr count
   }
 }
@@ -205,7 +224,7 @@ proc split_clock_gates {max_sinks {gate_master {}}} {
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set gated [[$inst findITerm GCLK] getNet]
-    if {$gated eq "NULL" || [llength [$gated getITerms]] <= 9} continue
+    if {$gated eq "NULL" || [llength [$gated getITerms]] < 3} continue
     $inst swapMaster $master
     incr sized
   }
@@ -284,50 +303,70 @@ proc balance_gated_branches {buffer_master stage_delay} {
   }
 }
 
-# Drive each hardened block's detached clock pin from a chain of buffers of
-# its own that starts at the clock port, at most max_span um between
-# stages. Every chain gets the stage count of the longest, the extra stages
-# standing at the block's pin, so that the blocks' pins see one arrival.
-proc build_block_spine {detached buffer_master max_span} {
+# Build a chain of buffers from one point to another, a repeater every
+# max_span um and a buffer at the far end, and return the far end's net
+proc clock_chain {net from to buffer_master max_span name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
   set units [$block getDbUnitsPerMicron]
-  set port [$block findBTerm clk]
-  set root [$port getNet]
-  set box [[lindex [$port getBPins] 0] getBBox]
-  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
-
-  set stages {}
-  foreach item $detached {
-    lassign $item iterm net_name
-    lassign [$iterm getAvgXY] found x y
-    set length [expr {double(abs($x - $port_x) + abs($y - $port_y)) / $units}]
-    lappend stages [expr {max(1, int(ceil($length / $max_span)))}]
+  lassign $from from_x from_y
+  lassign $to to_x to_y
+  set length [expr {double(abs($to_x - $from_x) + abs($to_y - $from_y)) / $units}]
+  set stages [expr {max(1, int(ceil($length / $max_span)))}]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set fraction [expr {double($stage) / $stages}]
+    set buffer [odb::dbInst_create $block $master "clkbuf_${name}_$stage"]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "clknet_${name}_$stage"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {int($from_x + ($to_x - $from_x) * $fraction)}] [expr {int($from_y + ($to_y - $from_y) * $fraction)}]
+    $buffer setPlacementStatus PLACED
   }
-  set depth [tcl::mathfunc::max {*}$stages]
+  return $net
+}
 
-  set index 0
-  foreach item $detached stage_count $stages {
-    lassign $item iterm net_name
+# Give each block clock pin one branch of a binary tree along a vertical
+# trunk at trunk_x, with equal wire from the port to every pin, and a last
+# buffer beside each pin. The pins are split in halves by height, and every
+# node sits at the mean height of its pins, so with evenly spaced blocks the
+# two branches of a node have the same length.
+proc build_block_spine {detached buffer_master trunk_x max_span} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set port [$block findBTerm clk]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set port_point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set pins {}
+  foreach item $detached {
+    set iterm [lindex $item 0]
     lassign [$iterm getAvgXY] found x y
-    set net $root
-    for {set stage 0} {$stage < $depth} {incr stage} {
-      # spread the chain's own stages along an L from the port to the pin
-      set fraction [expr {min(1.0, double($stage + 1) / $stage_count)}]
-      set stage_x [expr {int($port_x + ($x - $port_x) * min(1.0, 2.0 * $fraction))}]
-      set stage_y [expr {int($port_y + ($y - $port_y) * max(0.0, 2.0 * $fraction - 1.0))}]
-      set buffer [odb::dbInst_create $block $master "clkbuf_spine_${index}_$stage"]
-      [$buffer findITerm A] connect $net
-      set net [odb::dbNet_create $block "clknet_spine_${index}_$stage"]
-      $net setSigType CLOCK
-      [$buffer findITerm Y] connect $net
-      $buffer setLocation $stage_x $stage_y
-      $buffer setPlacementStatus PLACED
+    lappend pins [list $x $y $iterm]
+  }
+  set pins [lsort -integer -index 1 $pins]
+  set trunk [expr {round($trunk_x * $units)}]
+  set offset [expr {round(2.0 * $units)}]
+
+  # buffer the port, then run to the trunk at the pins' mean height
+  set net [clock_chain [$port getNet] $port_point $port_point $buffer_master $max_span spine_port]
+  set queue [list [list $net $port_point $pins root]]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net from group name
+    set queue [lrange $queue 1 end]
+    if {[llength $group] == 1} {
+      lassign [lindex $group 0] x y iterm
+      set out [clock_chain $net $from [list [expr {$x + $offset}] $y] $buffer_master $max_span spine_${name}_pin]
+      $iterm connect $out
+      puts "clock_tree: [[$iterm getInst] getName] on spine branch $name"
+      continue
     }
-    $iterm connect $net
-    puts "clock_tree: [[$iterm getInst] getName] on a spine of $depth stages, $stage_count spread"
-    incr index
+    set sum 0
+    foreach pin $group { incr sum [lindex $pin 1] }
+    set node [list $trunk [expr {$sum / [llength $group]}]]
+    set out [clock_chain $net $from $node $buffer_master $max_span spine_$name]
+    set half [expr {[llength $group] / 2}]
+    lappend queue [list $out $node [lrange $group 0 [expr {$half - 1}]] ${name}0]
+    lappend queue [list $out $node [lrange $group $half end] ${name}1]
   }
 }
 

@@ -14,8 +14,8 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set setup_margin 5
 set hold_margin 5
-set max_gate_sinks 16
-set gate_master ICGx2_ASAP7_75t_R
+set max_gate_sinks 12
+set gate_master ICGx5_ASAP7_75t_R
 
 set_platform_dont_use $repair_vts
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
@@ -27,7 +27,10 @@ set_wire_rc -clock -layer M5
 # split the wide clock gates and legalize the copies
 # Each gate then drives its registers without a tree of its own (only the
 # root net is given to the tree builder), so its clock arrives one gate delay
-# ahead of them and its enable keeps most of the cycle.
+# ahead of them and its enable keeps most of the cycle. ICGx1 and ICGx2 have
+# the same output stage, which gave 16 registers up to 140 ps of slew at TT
+# against the 60 ps limit. ICGx5 has twice the drive at the same clock pin
+# capacitance.
 split_clock_gates $max_gate_sinks $gate_master
 detailed_placement
 estimate_parasitics -placement

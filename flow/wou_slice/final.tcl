@@ -9,6 +9,12 @@ open_stage route
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 
+# write the database, netlist and DEF
+# They are written ahead of extraction, which drops the router's patches.
+save_stage final
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} [file join $build_dir final.v]
+write_def [file join $build_dir final.def]
+
 # extract and time the routed slice
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
@@ -16,11 +22,6 @@ write_spef [file join $build_dir final.spef]
 read_spef [file join $build_dir final.spef]
 report_stage_timing final none
 report_cells final
-
-# write the database, netlist and DEF
-save_stage final
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} [file join $build_dir final.v]
-write_def [file join $build_dir final.def]
 
 # stream the GDS; the kit's RAM views have no layout
 set lef_args [list --lef [file join $platform_dir lef asap7_tech_1x_201209.lef]]

@@ -41,15 +41,18 @@ write_guides [file join $build_dir route.guide]
 report_cells global_route
 report_stage_timing global_route none
 
+# fill the rows with decoupling cells and fillers, then connect them
+# Fill goes in ahead of detailed routing, so that the router sees its M1
+# shapes.
+filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+
 # route in detail
 detailed_route -output_drc [file join $report_dir route_drc.rpt] -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed routing"
 
-# fill the rows with decoupling cells and fillers, then connect them
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-global_connect
-check_placement -verbose
 save_stage route
 # Write the count that is left for the pending list; sign-off's DRC judges the layout.
 set file [open [file join $report_dir route.violations.rpt] w]

@@ -15,15 +15,16 @@ set clock_min_layer M4
 # The height is 192 rows of 0.27 um. The rows start one row in from the
 # north and south edges, because pdngen drops the vias of a rail on the die
 # edge, and four sites in from the east and west edges, because it makes
-# supply pins of rails that touch them. The width is set from a placement at
-# 359.856 um: (4102 um2 of cells and taps + 4035 um2 of macros) / 0.54 over
-# the 51.30 um core height is 293.7 um of core, 294.192 um of die once
-# rounded up to 0.432 um, so that both edges sit on the site grid and on the
-# M5 tracks.
+# supply pins of rails that touch them. The width was first set from a
+# placement at 359.856 um: (4102 um2 of cells and taps + 4035 um2 of macros)
+# / 0.54 over the 51.30 um core height is 293.7 um of core, 294.192 um of die
+# once rounded up to 0.432 um, so that both edges sit on the site grid and on
+# the M5 tracks. The release channel then overflowed at global route, and
+# its 17.28 um of extra width make 311.472 um.
 set slice_height 51.84
 set core_margin_x 0.216
 set core_margin_y 0.27
-set slice_width 294.192
+set slice_width 311.472
 set utilization_band {50.0 58.0}
 
 # macros
@@ -33,7 +34,7 @@ set utilization_band {50.0 58.0}
 set halo_x 2.16
 set halo_y 2.7
 set payload_y 2.496
-set release_channel 17.28
+set release_channel 34.56
 set ack_channel 12.96
 set bank_y 9.12
 

@@ -13,8 +13,8 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set setup_margin 5
 set hold_margin 10
-set max_gate_sinks 16
-set gate_master ICGx2_ASAP7_75t_R
+set max_gate_sinks 12
+set gate_master ICGx5_ASAP7_75t_R
 
 set_platform_dont_use $repair_vts
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
@@ -32,14 +32,17 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 
-# build the register tree, then one spine chain for each slice
+# build the register tree, then the spine to the slices
 # The slices' clock pins are taken off the net first, because the tree
 # builder's macro tree reached u_slice_7 after 660 ps over unrepeated wire.
+# The spine's trunk runs up the middle of the east spine, and a stage spans
+# at most 130 um, so that every slice pin is six buffers from the port.
 set detached [detach_macro_clocks {wou_slice} {clk}]
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -clk_nets clk \
   -root_buf $clock_root_buffer -buf_list $clock_buffers
-build_block_spine $detached $clock_root_buffer 100
+set slice_east [expr {double([[[ord::get_db_block] findInst u_slice_0] getBBox] xMax]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+build_block_spine $detached $clock_root_buffer [expr {$slice_east + 16.0}] 130
 detailed_placement
 
 # delay the top's registers by the slices' own latency
