@@ -92,7 +92,14 @@ $(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/place.odb FORCE
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sum
 	$$(call openroad,$(1),flow/$(1)/cts.tcl,$(BUILD)/$(1)/cts.log)
 
-$(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/cts.odb FORCE
+$(BUILD)/$(1)/global_route.sum: $(BUILD)/$(1)/cts.odb FORCE
+	$$(call checksum,$$< $$(SDC_FUNC_$(1)) $(FLOW_LIB) flow/finish/report.tcl \
+	  flow/$(1)/setup.tcl flow/$(1)/global_route.tcl $$(FLOORPLAN_INPUTS_$(1)),$(OPENROAD_VERSION))
+
+$(BUILD)/$(1)/global_route.odb: $(BUILD)/$(1)/global_route.sum
+	$$(call openroad,$(1),flow/$(1)/global_route.tcl,$(BUILD)/$(1)/global_route.log)
+
+$(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/global_route.odb FORCE
 	$$(call checksum,$$< $$(SDC_FUNC_$(1)) $(FLOW_LIB) flow/finish/report.tcl \
 	  flow/$(1)/setup.tcl flow/$(1)/route.tcl $$(FLOORPLAN_INPUTS_$(1)),$(OPENROAD_VERSION))
 
@@ -112,9 +119,11 @@ $(BUILD)/$(1)/image.sum: $(BUILD)/$(1)/place.odb FORCE
 $(BUILD)/$(1)/reports/place.png: $(BUILD)/$(1)/image.sum
 	$$(call openroad,$(1),flow/lib/image.tcl,$(BUILD)/$(1)/image.log)
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) clean-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) global-route-$(1) route-$(1) final-$(1) clean-$(1)
 cts-$(1): $(BUILD)/$(1)/cts.odb
 	@cat $(BUILD)/$(1)/reports/cts.timing.rpt $(BUILD)/$(1)/reports/cts.cells.rpt
+global-route-$(1): $(BUILD)/$(1)/global_route.odb
+	@cat $(BUILD)/$(1)/reports/global_route.timing.rpt $(BUILD)/$(1)/reports/global_route.cells.rpt
 route-$(1): $(BUILD)/$(1)/route.odb
 final-$(1): $(BUILD)/$(1)/final.gds
 	@cat $(BUILD)/$(1)/reports/final.timing.rpt $(BUILD)/$(1)/reports/final.cells.rpt
@@ -135,10 +144,10 @@ GDS_INPUTS_wou_top := $(BUILD)/wou_slice/final.gds
 $(foreach design,$(DESIGNS),$(eval $(call design_rules,$(design))))
 
 # slice abstract and timing views, one corner a session
-# The top is built from the views of the slice's clock tree stage, so that it
-# can go ahead while the slice routes; VIEW_STAGE=final gives the routed
-# slice's views.
-VIEW_STAGE ?= cts
+# The views come from the routed and extracted slice, so that the top is
+# balanced to the slice's final clock latency. VIEW_STAGE=cts gives early
+# views from the clock tree stage, for trials of the top only.
+VIEW_STAGE ?= final
 $(BUILD)/wou_slice/views_%.sum: $(BUILD)/wou_slice/$(VIEW_STAGE).odb FORCE
 	$(call checksum,$< $(wildcard $(BUILD)/wou_slice/$(VIEW_STAGE).spef) $(SDC_FUNC_wou_slice) $(FLOW_LIB) \
 	  flow/wou_slice/setup.tcl flow/wou_slice/views.tcl,$(OPENROAD_VERSION) $(VIEW_STAGE))

@@ -94,7 +94,7 @@ First review
        halo.
      - serious
      - The slice is 51.84 um (192 rows) tall.
-     - floorplan check in CI
+     - floorplan check in CI; design review runs record (closed)
    * - DR-11
      - A 6 um south strip cannot carry ``u_slice_0``'s 286 wires, and a
        west pin field puts ``u_slice_7``'s tag path at 536 ps against
@@ -102,7 +102,9 @@ First review
      - serious
      - A strip of at least 13 um, and a request and tag pin field placed
        to balance both.
-     - top placement timing of ``u_slice_7``'s tags and ``req_ready``
+     - top placement and clock tree timing of ``u_slice_7``'s tags and
+       ``req_ready``, strip overflow at global route; design review runs
+       record (open: the tags miss by 74 ps and the top is not routed)
    * - DR-12
      - The acknowledgment-to-release path has 10 registers, not 9, and a
        fixed header schedule could add two.
@@ -136,7 +138,8 @@ First review
      - minor
      - The pitch is a multiple of 8.64 um (SR-4), which is also a
        multiple of 0.96 um.
-     - floorplan check; grid and LVS at the top (later)
+     - floorplan check; channel check; grid and LVS at the top, which
+       needs the routed top (open)
    * - DR-17
      - Port buffers and repeaters add about 6,000 cells to the top's
        14,000.
@@ -150,7 +153,8 @@ First review
      - minor
      - Each slice's ``clk`` pin is driven by its own spine buffer, and the
        published latency is checked at all eight pins.
-     - flat clock report (later)
+     - flat clock check on the clock tree databases; the same on the
+       final views needs the routed top (open)
 
 Second review
 -------------

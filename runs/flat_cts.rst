@@ -44,3 +44,45 @@ Every check was seen to fail once on a planted fault: 1,000 ps more
 uncertainty in a copy of the SDC, 200 fF on the latest sink's leaf net,
 4,631 added hold buffers, SLVT swaps to 35%, a utilization of 60% and a
 slice moved 6 um north.
+
+Second trees
+------------
+
+``FLAT_MODES= FLAT_CORNERS= scripts/run_flat_timing.sh --stage cts`` (the
+clock check alone) on the clock tree databases of commit ``bfedfe7``: the
+slice's second tree with ICGx5 gates, and the top's balanced spine.
+
+======  ======  =========  ====  ===============  =======
+Corner  Sinks   Insertion  Skew  Clock-pin slew   Verdict
+======  ======  =========  ====  ===============  =======
+SS      42,726  634.6      107.3  93.0            fail
+FF      42,726  412.4      99.0   55.0            pass
+TT      42,726  491.6      101.8  66.9 (136 over) fail
+======  ======  =========  ====  ===============  =======
+
+Skew fell from 278 to 107 ps and the pins over the slew limit from 13,248
+to 136. The latest sink is a release buffer register of ``u_slice_0``
+(634.6 ps at SS: 350 ps of spine and 285 ps inside the slice). The earliest
+is one of the top's own registers (``slice_ack_data[69]_reg``), so one more
+22 ps delay stage on the top's register branch would bring the skew under
+100 ps. Insertion still misses by 40 ps.
+
+Flat timing of the second trees, ``FLAT_JOBS=2 FLAT_CLOCK_CORNERS=
+scripts/run_flat_timing.sh --stage cts`` on the same databases:
+
+=====  ======  ========  ===========  ======  =======
+Mode   Corner  WNS (ps)  TNS (ps)     Hold    Verdict
+=====  ======  ========  ===========  ======  =======
+func   SS      -165.8    -134,001     13.8    fail
+func   FF      -1.0      -1.4         -3.4    fail
+shift  SS      7,305.7   0            22.2    pass
+shift  FF      7,478.1   0            -3.4    fail
+=====  ======  ========  ===========  ======  =======
+
+The worst setup path runs from ``req_data[1950]`` to ``u_slice_7``'s input
+buffer, the request bus to the farthest slice, which crosses the column
+(-165.8 ps). The worst hold path runs from the top's configuration register
+``epoch_window[16]_reg`` to ``u_slice_1``'s ``window_limit[1]_reg`` (-3.4 ps
+at FF), a short top-to-slice path of the kind the specification names as
+the likely fight. The top's earliest register is clocked 3.1 ps before the
+slices' earliest sinks (527.3 and 530.4 ps at SS).

@@ -5,7 +5,8 @@ Each row is one run of the flow or of the sign-off command, with the commit
 of its inputs. Slack is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs,
 30 ps setup and 8 ps hold uncertainty, and ideal clocks of 450 ps latency
 until the clock tree is built. Every figure before extraction is an
-estimate.
+estimate. ``runs/signoff.csv`` holds the figures of the last sign-off run
+of each level, written by ``signoff run --record``.
 
 .. list-table::
    :header-rows: 1
@@ -164,6 +165,138 @@ estimate.
      - 30,703
      - 4,443 cells, 15,070 core
      - wou_slice_route
+   * - wou_slice placement 7, release channel 34.56 um
+     - ``bfedfe7``
+     - detailed placement
+     - -42.9
+     - -1,022
+     - -6.2 (FF)
+     - 0 at a trial global route
+     - not run
+     - 26,976
+     - 15,956 core, 50.9%
+     - wou_slice_route
+   * - wou_slice clock tree 2
+     - ``bfedfe7``
+     - clock tree and repair
+     - -75.7
+     - -2,818
+     - 2.3 (FF)
+     - not routed
+     - not run
+     - 30,677
+     - 15,956 core, 53.4%
+     - wou_slice_cts
+   * - wou_top placement 4
+     - ``bfedfe7``, slice views of clock tree 2
+     - detailed placement
+     - -65.4
+     - -25,119
+     - 5.8 (FF)
+     - not routed
+     - not run
+     - 45,600
+     - 224,684 core, 60.3%
+     - wou_top_route
+   * - wou_top clock tree 2, balanced spine
+     - ``bfedfe7``, slice views of clock tree 2
+     - clock tree and repair
+     - -73.8
+     - -10,275
+     - 6.8 (FF)
+     - not routed
+     - not run
+     - 44,353
+     - 224,684 core, 60.3%
+     - wou_top_cts
+   * - flat clock tree databases 2
+     - ``bfedfe7``
+     - flat timing and clock check
+     - -165.8
+     - -134,001
+     - -3.4 (FF)
+     - not routed
+     - not run
+     -
+     -
+     - flat_cts
+   * - wou_slice route 2
+     - ``bfedfe7``
+     - global route and repair
+     - -175.9
+     - -18,370
+     - -9.3 (FF)
+     - 0
+     - not run
+     - 31,277
+     - 53.9%
+     - wou_slice_route
+   * - wou_slice route 2
+     - ``bfedfe7``
+     - detailed route and extraction (GDS)
+     - -146.8
+     - -13,590
+     - -29.9 (FF)
+     - 0
+     - 0 router violations
+     - 31,277
+     - 53.9%
+     - wou_slice_route
+   * - wou_slice repair after routing
+     - working tree after ``bfedfe7``
+     - stopped in detailed routing
+     -
+     -
+     -
+     -
+     - 926,097 router violations after the first pass
+     -
+     -
+     - wou_slice_route
+   * - wou_slice sign-off 1
+     - ``bfedfe7``
+     - sign-off command, full
+     - -129.2
+     - -9,131
+     - -29.7 (FF)
+     - 0
+     - clean (39 of 192 windows)
+     - 31,277
+     - 4,518 cells
+     - signoff_wou_slice
+   * - wou_top route 1
+     - ``bfedfe7``
+     - global route, stopped
+     -
+     -
+     -
+     - 605,620
+     - not run
+     - 44,353
+     -
+     - wou_top_route
+   * - wou_top pin field trial
+     - working tree after ``bfedfe7``, request field spread over 245 um
+     - global route, 2 iterations, no clock tree
+     - -98.7 (placement)
+     - -40,530
+     - 5.7 (FF)
+     - 468,818 (399,335 without the change)
+     - not run
+     -
+     -
+     - wou_top_route
+   * - wou_top sign-off 1
+     - ``bfedfe7``
+     - sign-off command, full
+     -
+     -
+     -
+     -
+     - not run (no routed top)
+     -
+     -
+     - signoff_wou_top
    * - wou_slice mutants
      - ``0303fc7``
      - bench

@@ -78,3 +78,49 @@ expects about 450 ps from the unit's clock pin to every register, and the
 top's spine alone takes about 300 ps at SS, so the unit will miss the
 595 ps insertion limit with this tree. This is open. Not run here:
 extraction and the flat figures.
+
+Second tree, on the wider floorplan
+-----------------------------------
+
+The flat clock check on the kept tree found 13,248 clock pins over the
+60 ps slew limit at TT, nearly all behind the split gates. ``ICGx1`` and
+``ICGx2`` share one output stage in the kit's Liberty (53 ps at 11.5 fF for
+both), so sizing to ``ICGx2`` had gained nothing. The tree of commit
+``bfedfe7`` sizes every gate that drives more than one register to
+``ICGx5_ASAP7_75t_R`` (26 ps at 11.5 fF, same clock pin capacitance) and
+splits gates above 12 registers. The RAMs' clock wires, which ran up to
+231 um from a trunk buffer and reached 338 ps of slew at TT, get a repeater
+every 40 um. It was built on placement 7 (release channel 34.56 um).
+
+Arrivals from the slice's clock pin, read by a probe script with one corner
+loaded (placement parasitics):
+
+==========================  =====  ================  ================
+Sinks                       Count  SS min to max     TT slew max
+==========================  =====  ================  ================
+registers on the root tree  1,074  321 to 356        54 ps
+registers behind a gate     3,996  309 to 372        67 ps (17 over)
+clock gates                 482    269 to 319        31 ps
+RAM clock pins              5      269 to 342        35 ps
+==========================  =====  ================  ================
+
+The gated and free registers now meet at the median (334 and 338 ps), so
+no delay stage was added, and the latest sink is 37 ps earlier than on the
+kept tree. The view written from this tree publishes 279.4 ps at SS from an
+ideal clock pin.
+
+==========================  ==============  ==============
+Figure                      Kept tree       Second tree
+==========================  ==============  ==============
+cells (taps apart)          30,703          30,677
+utilization                 56.3%           53.4%
+setup WNS at SS             -42.4 ps        -75.7 ps
+hold WNS at FF              -3.9 ps         2.3 ps
+sinks over 60 ps at TT      1,656           17
+==========================  ==============  ==============
+
+Setup is worse: the worst paths run from ``rel_ready`` to the release beat
+register, which on the wider floorplan lies further from the west pins, and
+whose gated clock arrives 51 ps before the mean arrival that the port budget
+counts from. The stage's log was overwritten by a restarted run that was
+stopped, so the hold buffer count of this tree is not recorded here.

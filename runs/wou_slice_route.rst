@@ -63,3 +63,63 @@ the specification asks for, so the slice would need a narrower rest of the
 floorplan or fewer hold buffers to return to 54%. Turning the second
 payload RAM's pins east improves timing but not congestion. The committed
 figures reproduce at 4 threads (-33.9 ps), as at 8.
+
+Second attempt, to GDS
+----------------------
+
+Commit ``bfedfe7`` widens the release channel to 34.56 um (slice
+311.472 um wide) and builds the second clock tree (see the clock tree
+record). Global routing then ended with no overflow after five extra
+iterations, at 24% usage:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M3              404239        120697           29.86%             0 /  0 /  0
+   M4              318808         79554           24.95%             0 /  0 /  0
+   M5              337794         23254            6.88%             0 /  0 /  0
+   M6              253425         57209           22.57%             0 /  0 /  0
+   Total          1620142        392219           24.21%             0 /  0 /  0
+
+Timing on global-route parasitics was -186.5 ps at SS before repair, and
+repair took 33 minutes to reach -175.9 ps, so detailed routing started far
+from closure. It was started anyway, to take the slice to GDS once. Fill
+first failed (``DPL-0050``, no filler for the LVT implant), because only
+RVT fill was listed; every flavour now gets its own fill, and the route
+stage was split into a global stage and a detailed stage so that the
+detailed stage restarts from the saved global route.
+
+Detailed routing ended with no violation after 46 minutes on 8 threads. The
+final stage (extraction, netlist, DEF, GDS through KLayout) took 30 s.
+
+==========================  ===============  ===============
+Figure                      Global route     Final
+==========================  ===============  ===============
+setup WNS at SS             -175.9 ps        -146.8 ps
+setup TNS at SS             -18,370 ps       -13,590 ps
+hold WNS at FF              -9.3 ps          -29.9 ps
+routing violations          (not routed)     0
+cells (fill and taps apart) 31,277           31,277
+utilization                 53.9%            53.93%
+==========================  ===============  ===============
+
+The utilization is that of ``scripts/run_check_cells.sh --stage final:cts``.
+The final stage's own cell report counts fill and decap as cells (92%), and
+is not used.
+
+Repair after routing
+--------------------
+
+A post-route stage was tried on this database, to repair the scan enable
+slew that sign-off found and the hold misses: free ``scan_en`` of its case
+analysis, extract, repair slew on placement estimates (``repair_design``
+ignores extracted parasitics), repair hold, legalize, unroute the touched
+nets, reroute them. Repair inserted 556 buffers on 271 nets and 2,192 hold
+buffers. Legalizing every cell moved most of them and left 8,180 nets
+unrouted, and the incremental global router had not finished after 40
+minutes. With the old cells locked, 2,555 nets were unrouted and global
+routing finished, but the detailed router's first pass ended with 926,097
+violations, so the stage was stopped and is not in the flow. The enable
+nets and the hold margin belong in the flow before routing: its
+constraints hold ``scan_en`` at 0 from placement on, so no repair stage
+sees those nets.

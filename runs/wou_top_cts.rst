@@ -44,3 +44,32 @@ Insertion at SS is about 315 ps to the slice pins plus 381 ps inside the
 slice, near 700 ps against the 595 ps limit. The top's registers were
 delayed to match (19 stages). Both are open. The run used 8 threads. Not
 run: flat insertion and skew, extraction.
+
+Balanced spine
+--------------
+
+The flat check on the four-stage chains found the slice copies clocked
+154 ps apart, because equal stage counts did not mean equal wire. Commit
+``bfedfe7`` replaces the chains with a binary tree: one buffer at the
+clock port, a trunk up the middle of the east spine to the slices' mean
+height, then halves by height down to one buffer 2 um east of each slice's
+clock pin. With the slices 60.48 um apart, both branches of every node have
+the same length, and each slice pin is six BUFx12f stages from the port. It
+was built on the views of the slice's second tree (279.4 ps published).
+
+.. code-block:: text
+
+   clock_tree: u_slice_7 on spine branch root111
+   clock_tree: block pins 350 ps plus 279 ps inside, registers 216 ps, 19 delay stages on 1 branches
+
+=====================  ==============  ==============
+Figure                 Chains          Balanced spine
+=====================  ==============  ==============
+cells (taps apart)     44,739          44,353
+hold buffers           1,269           1,907
+setup WNS at SS        -148.9 ps       -73.8 ps
+hold WNS at FF         -9.0 ps         6.8 ps
+=====================  ==============  ==============
+
+The worst paths are still ``u_slice_7``'s tag outputs (``tag_data[177]``,
+``tag_valid[14]``), which cross the column to the south strip.

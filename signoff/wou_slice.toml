@@ -94,3 +94,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after floorplan by the flow's own odb scripts"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_window[4]", "cfg_window[9]"]
+reason = "each port's window is 2 to 16, and the slice keeps the window less two in four bits, in which the value's bit 4 never counts"

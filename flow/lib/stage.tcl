@@ -158,6 +158,7 @@ proc report_cells {stage} {
       set cell_area [expr {$cell_area + $area}]
       continue
     }
+    if {[$master getType] eq "CORE_SPACER"} continue
     incr cells
     set cell_area [expr {$cell_area + $area}]
     if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} { incr flavour($vt) }

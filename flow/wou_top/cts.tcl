@@ -41,7 +41,8 @@ set detached [detach_macro_clocks {wou_slice} {clk}]
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -clk_nets clk \
   -root_buf $clock_root_buffer -buf_list $clock_buffers
-set slice_east [expr {double([[[ord::get_db_block] findInst u_slice_0] getBBox] xMax]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set slice_box [[[ord::get_db_block] findInst u_slice_0] getBBox]
+set slice_east [expr {double([$slice_box xMax]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 build_block_spine $detached $clock_root_buffer [expr {$slice_east + 16.0}] 130
 detailed_placement
 

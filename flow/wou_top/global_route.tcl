@@ -1,0 +1,41 @@
+# Unit top global routing
+
+source flow/lib/platform.tcl
+source flow/lib/stage.tcl
+source flow/finish/report.tcl
+source flow/wou_top/setup.tcl
+
+open_stage cts
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_platform_dont_use $repair_vts
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+
+# Reserve a quarter of each layer's tracks for the detailed router, as the
+# kit's platform does. Reserving 45% of M2 and 30% of M3 left the global
+# router in overflow after 20 extra iterations.
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+
+# route globally
+# Congestion is allowed so that a run that overflows still saves its
+# report. The top overflows over the slice column, where the router counts
+# M7 as blocked.
+pin_access
+global_route -congestion_iterations 20 -allow_congestion \
+  -congestion_report_file [file join $report_dir congestion.rpt] -verbose
+estimate_parasitics -global_routing
+report_stage_timing global_route_before_repair none
+
+# repair on global-route parasitics
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 40
+global_route -start_incremental
+detailed_placement -max_displacement {2000 190}
+global_route -end_incremental -allow_congestion -congestion_report_file [file join $report_dir congestion_repair.rpt]
+estimate_parasitics -global_routing
+check_placement -verbose
+save_stage global_route
+write_guides [file join $build_dir route.guide]
+report_cells global_route
+report_stage_timing global_route none

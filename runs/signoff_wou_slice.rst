@@ -1,0 +1,49 @@
+Slice sign-off, first full run
+==============================
+
+``signoff run signoff/wou_slice.toml --record`` on the routed slice of commit
+``bfedfe7`` (final stage of the second route attempt), with the listed
+unread inputs of ``cfg_window`` added to the configuration. Both modes
+(``func``, ``shift``) were timed at SS, TT and FF on freshly extracted
+parasitics. The run took 13 minutes. Its figures are in ``runs/signoff.csv``,
+which the command writes.
+
+.. code-block:: text
+
+   SIGNOFF FAIL wou_slice (not signed off): 24 passed; failed: slack, clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Passed: lock, placement, grid, size, structure, macros, design, crossings,
+equiv, parasitics, corners, coverage, bench, lvs, exceptions, constrained,
+sdc, routing, drc, gatesim, power, mutants, ir and rtl. The DRC deck ran on
+39 of the die's 192 windows (the command's sample), and LVS traced metal and
+vias to the cells' pins, since the kit has no LVS deck. Power is 38.6 mW,
+with the RAMs' figures estimates.
+
+Failed items:
+
+=========================  ==========================================  ===========================================
+Check and item             Figure                                      Cause
+=========================  ==========================================  ===========================================
+slack setup/func/SS        -129.2 ps, 174 of 11,511 endpoints           ``rel_ready`` to the release beat register
+slack output_setup/func/SS -3.2 ps, 2 of 165 endpoints                  ``tag_data[20]``
+slack hold, every corner   -29.7 ps at FF, 82 endpoints                 scan inputs of the release registers, found
+                                                                        after routing
+electrical slew            294 pins at SS, worst 631 ps against 320 ps  the scan enable nets to the clock gates
+clocks slew/TT             69.8 ps against 60 ps, 22 of 5,070 pins      registers of the staging beat gates
+=========================  ==========================================  ===========================================
+
+The first run, before the ``[[allow]]`` entry, also failed ``structure``:
+``cfg_window[4]`` and ``cfg_window[9]`` are read by nothing, because the
+slice keeps each port's window less two in four bits (2 to 16 becomes 0 to
+14). They are now listed with that reason. That run's ``record`` check
+failed because ``runs/signoff.csv`` had no row for the slice yet.
+
+The scan enable slew has one cause: the flow reads the functional
+constraints, which hold ``scan_en`` at 0, so ``repair_design`` never sees the
+slew on its nets. Those nets need repair in the flow with ``scan_en`` free,
+from placement on. The setup miss needs the release beat registers nearer
+the west pins or clocked later, and the hold misses need repair on
+extracted parasitics. Each stands in ``signoff/pending``.
+
+The unit top's run is in the top sign-off record.

@@ -9,45 +9,52 @@ slice (`wou_slice`, two ports, five SRAM macros) placed eight times, with the
 acknowledgment network, the configuration decoder and the port buffers in the
 top level: 40 macros in all.
 
-![Placed wou_slice](runs/img/wou_slice_place.png)
+![Routed wou_slice](runs/img/wou_slice_route.png)
 
-Both levels are synthesized at full size, placed, and have clock trees with
-timing repair. The slice's global routing overflows in the channel between
-its payload RAMs, so neither level has been routed in detail or streamed to
-GDS yet, and nothing here is signed off. The RTL is not frozen.
+The slice is routed and streamed to GDS, and has had one full run of the
+sign-off command: it fails on setup and hold slack, on the slew of its scan
+enable nets and on the clock-pin slew of 22 registers, and passes the other
+24 checks, DRC and LVS among them. The top has its clock tree, but its
+global routing overflows over the slice column, so it has no GDS yet and
+its sign-off run fails on every layout check. Nothing here is signed off.
+
+The RTL is frozen at commit `319c50d`. Later RTL changes need a reason from
+a report, a review or a failing test. The slice outline is fixed at
+311.472 x 51.84 um (16,146.7 um2 of die), at 53.9% utilization after
+routing.
 
 ## Targets and measured figures
 
 Figures come from the runs in `runs/index.rst`. Slack is at SS with 5% OCV,
-10% on the SRAMs and 30 ps uncertainty, with placement parasitics, so it is an
-estimate until routing and extraction exist. Placement figures use ideal
-clocks; clock tree figures use the built trees.
+10% on the SRAMs and 30 ps uncertainty. Sign-off figures use extracted
+parasitics; clock tree and flat figures use placement estimates, so they are
+estimates. Every figure that involves a RAM rests on the kit's typical-only
+views and is an estimate too.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock, slice | 1.0 GHz, slack >= 0 | -33.9 ps WNS after placement | wou_slice placement 6, `319c50d` |
-| core clock, slice, after the clock tree | 1.0 GHz, slack >= 0 | -42.4 ps WNS; hold -3.9 ps at FF | wou_slice clock tree, `23a5402` |
-| core clock, unit top | 1.0 GHz, slack >= 0 | -55.1 ps WNS after placement | wou_top placement 3, `bf57f75` (slice views of an earlier slice tree) |
-| core clock, unit top, after the clock tree | 1.0 GHz, slack >= 0 | -148.9 ps WNS; hold -9.0 ps at FF | wou_top clock tree, `b77f141` (slice views of an earlier slice tree) |
-| core clock, flat unit | 1.0 GHz, slack >= 0 | -182.0 ps at SS, -29.9 ps at FF; hold -1.9 ps; shift mode passes | flat timing on the clock tree databases of `23a5402` and `b77f141` |
-| hold at FF, slice | >= 0 | -6.2 ps after placement | wou_slice placement 5, `d866377` |
-| write rate per port | 1.0 beat per cycle | 1.0 | bench `test=workload`, `0303fc7` |
-| acknowledgments | 16 per cycle | 16.0 (9.76 with uniform ports) | bench `test=workload`, `0303fc7` |
-| release spacing | 3 cycles | 3.0 | bench `test=workload`, `0303fc7` |
+| core clock, slice, signed off | 1.0 GHz, slack >= 0 | setup -129.2 ps at SS; hold -29.7 ps at FF | slice sign-off run, `bfedfe7` |
+| core clock, slice, after the clock tree | 1.0 GHz, slack >= 0 | -75.7 ps WNS; hold 2.3 ps at FF | wou_slice clock tree 2, `bfedfe7` |
+| core clock, unit top, after the clock tree | 1.0 GHz, slack >= 0 | -73.8 ps WNS; hold 6.8 ps at FF | wou_top clock tree 2, `bfedfe7` (slice views of its clock tree stage) |
+| core clock, flat unit | 1.0 GHz, slack >= 0 | -165.8 ps at SS, -1.0 ps at FF; hold -3.4 ps at FF; shift mode passes | flat timing on the clock tree databases of `bfedfe7` |
+| write rate per port | 1.0 beat per cycle | 1.0 | slice sign-off run (bench), `bfedfe7` |
+| acknowledgments | 16 per cycle | 16.0 (9.76 with uniform ports) | slice sign-off run (bench), `bfedfe7` |
+| release spacing | 3 cycles | 3.0 | slice sign-off run (bench), `bfedfe7` |
 | request to tag | at most 4 cycles | 2 | bench `dr12_latency`, `0303fc7` |
 | acknowledgment to release | at most 12 cycles | 10 | bench `dr12_latency`, `0303fc7` |
-| slice cells | about 23,000 | 26,333 synthesized at STREAMS 16; 27,280 placed | synthesis `f53c106`, wou_slice placement 5 `d866377` |
-| top cells | about 14,000 | 27,953 synthesized (LVT and RVT only); 44,929 placed with port buffers and channel repeaters | synthesis `7618470`, wou_top placement 2 `d866377` |
-| slice utilization | 54% | 54.1% | wou_slice placement 5, `d866377` |
-| channels between slices | at most 12 um | 8.64 um (60.48 um pitch) | wou_top placement 1, `de7e4ed` |
-| SLVT share | at most 28% | 12.1% slice, 0% top | wou_slice placement 5, wou_top placement 2, `d866377` |
+| slice cells | about 23,000 | 26,475 synthesized at STREAMS 16; 31,277 routed | synthesis `319c50d`, wou_slice route 2 `bfedfe7` |
+| top cells | about 14,000 | 27,953 synthesized (LVT and RVT only); 44,353 after the clock tree with port buffers and channel repeaters | synthesis `7618470`, wou_top clock tree 2 `bfedfe7` |
+| slice utilization | 54% | 53.9% routed (311.472 x 51.84 um) | cell check on the routed slice, `bfedfe7` |
+| channels between slices | at most 12 um | 8.64 um (60.48 um pitch) | cell check on the top's clock tree database, `bfedfe7` |
+| SLVT share | at most 28% | 13.6% slice (routed), 0% top | cell check, `bfedfe7` |
 | mutants caught | 85% all, 70% control | slice 29 of 30 and 19 of 20; top 28 of 30 and 18 of 20 | mutation runs on `319c50d` with the bench of `a46c352` |
-| coverage, lines and branches | 90% each | 100% and 100% at both levels | coverage runs on `319c50d` with the bench of `a46c352` |
-| insertion delay | at most 595 ps | 708.7 ps at SS, flat, placement estimates | flat check on the clock tree databases of `23a5402` and `b77f141` |
-| skew, flat domain | at most 100 ps | 278 ps at SS, flat | same flat check |
-| clock-pin slew at TT | at most 60 ps | 150.6 ps, flat, 13,248 pins over | same flat check |
-| hold buffers | under 10% of cell area | 5.24% slice, 1.53% top | cell check on the clock tree databases of `23a5402` and `b77f141` |
-| static IR drop | 3% per rail | not measured: no power analysis yet | |
+| coverage, lines and branches | 90% each | 100% and 100% at both levels | coverage runs on `319c50d` with the bench of `a46c352`, in CI |
+| insertion delay | at most 595 ps | 634.6 ps at SS, flat, placement estimates | flat clock check on the clock tree databases of `bfedfe7` |
+| skew, flat domain | at most 100 ps | 107.3 ps at SS, 99.0 ps at FF, 101.8 ps at TT | same flat check |
+| clock-pin slew at TT | at most 60 ps | 66.9 ps flat (136 pins over); 69.8 ps on the routed slice (22 pins) | same flat check; slice sign-off run |
+| hold buffers | under 10% of cell area | 5.99% slice (routed), 2.33% top | cell check, `bfedfe7` |
+| static IR drop | 1.0% slice, 2.0% top (3% per rail) | slice 0.50% (3.5 mV), an estimate on the specification's RAM power; top not run | slice sign-off run, `bfedfe7` |
+| DRC and LVS | clean | slice clean; top not routed | slice sign-off run, `bfedfe7` |
 
 ## Documents
 
@@ -87,13 +94,13 @@ on the synthesized top. CI runs it through `.ci/run`.
 | `make model` | runs the Murphi models and the reference model's self-test (outside CI) |
 | `make synth-wou_slice`, `make synth-wou_top` | synthesis |
 | `make place-wou_slice`, `make place-wou_top` | floorplan, scan swap, power grid, placement, scan stitch and the placed timing report |
-| `make cts-<level>`, `make route-<level>`, `make final-<level>` | clock tree with timing repair, global and detailed routing, extraction with the final database, netlist and GDS |
-| `make views-wou_slice` | the slice's LEF abstract and its timing view at SS, FF and TT, one corner a session, from the slice's clock tree stage (`VIEW_STAGE=final` for the routed slice's) |
+| `make cts-<level>`, `make global-route-<level>`, `make route-<level>`, `make final-<level>` | clock tree with timing repair, global routing with repair, fill and detailed routing, extraction with the final database, netlist and GDS |
+| `make views-wou_slice` | the slice's LEF abstract and its timing view at SS, FF and TT, one corner a session, from the routed slice (`VIEW_STAGE=cts` for early views from its clock tree stage) |
 | `make check-wou_slice`, `make test-checks` | the floorplan and scan check, and its bad-input test |
 | `make check-scan-wou_slice`, `make check-scan-wou_top` | the scan shift flush of every chain on the placed netlists (with its bad-input test at the slice) |
 | `make flat-timing`, `make flat-timing-cts` | flat timing of the unit and its flat clock tree check, on the final views or on the clock tree databases |
 | `make check-cells`, `make test-flat-checks` | hold-buffer share, SLVT share, slice utilization and channel widths, and the bad-input tests of the flat checks |
-| `make signoff` | every level to GDS, the sign-off command on each, then the project's own checks (no level reaches GDS yet) |
+| `make signoff` | every level to GDS, the sign-off command on each, then the scan flush of both final netlists and the flat checks; fails unless every level gives SIGNOFF PASS and every check passes (the top does not reach GDS yet) |
 
 `build/` holds every result. It may be a link to a cache folder, and `make`
 rebuilds everything in it from the committed files.
