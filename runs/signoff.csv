@@ -15,3 +15,8 @@ wou_slice,setup_slack_ns,-0.129174
 wou_slice,synth_cells,26475
 wou_slice,timed_endpoints,23352
 wou_slice,wire_length_um,232983
+wou_top,bench_ack_rate,16
+wou_top,bench_ack_rate_uniform,9.755
+wou_top,bench_release_cycles,3
+wou_top,bench_write_rate,1
+wou_top,synth_cells,27953

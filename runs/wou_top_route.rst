@@ -25,36 +25,35 @@ gcells with no capacity at all (M2 to M6 inside a slice), where the router
 had nowhere else to go. M7, the only layer that crosses the slices, is 9%
 used.
 
-Every slice is the same abstract placed R0, so the eight request and tag
-pin fields (286 pins in 30 um, at x = 140.5 to 170.5 um of each slice) lie
-one above the other. Each slice's bus must reach its field from the south
-strip, so the router takes all of them straight up the same 30 um of M7:
-seven buses of 286 wires over ``u_slice_0`` against about 320 usable M7
-tracks in that width. The channels between the slices (8.64 um) cannot
-spread them sideways either.
+The first diagnosis was the pin plan. Every slice is the same abstract
+placed R0, so the eight request and tag pin fields (286 pins in 30 um, at
+x = 140.5 to 170.5 um of each slice) lie one above the other, and if the
+router took every bus straight up to its field, seven buses of 286 wires
+would cross ``u_slice_0`` in the same 30 um, against about 320 usable M7
+tracks in that width.
 
 Pin field trial
 ---------------
 
-A wider field was tried first, on a copy of the flow: the slice's request
+The diagnosis was tested on a copy of the flow with a wider field: the slice's request
 and tag pins 18 tracks apart instead of 2 (245 um of the south edge instead
 of 30 um), the slice floorplan and its abstract rewritten, the top placed
 again (no clock tree), and two extra iterations of global routing. The
 overflow rose from 399,335 to 468,818, and M7 usage fell to 5%. Spreading
 the buses did not help, so the field width is not the cause.
 
-The router's own resource table points elsewhere. M7 has 1,552,382 track
-units against M5's 2,009,106, which is the ratio of their pitches (0.048 to
-0.064 um). M5 is blocked over every slice by its abstract, and M7 is not, so
-M7 should have more than twice M5's resources. The global router
-therefore counts M7 as blocked over the slices, although the abstract's
-obstructions stop at M6, and every wire that must cross a slice overflows
-on a layer with no capacity. Of the guides of 301 nets that join repeaters
-in different channels, 53% (by extent) lie on M3 and M5 and 13% on M7.
+Most of the overflow lies on gcells inside the slices' outlines, on M2 to
+M6, which the abstract blocks, while M7, the only layer that crosses a
+slice, is 5 to 9% used. Of the guides of 301 nets that join repeaters in
+different channels, 53% (by extent) lie on M3 and M5 and 13% on M7. The
+router therefore sends wires that cross a slice through blocked layers
+instead of up to M7.
 
-Why the router blocks M7 is not found yet. The next runs check the
-router's capacity on M7 over one slice directly, and try the abstract
-with its M6 obstruction cut back, before any change to the pin plan.
+Why is not found yet. The resource table does not show it: removing the
+abstract's M6 obstruction from the database left every layer's resources
+unchanged, so the table counts tracks before obstructions. The next runs
+look at the router's capacity on M7 over one slice and at the guides of a
+single crossing net, before any change to the pin plan.
 
 Not run: repair at global route, detailed routing, extraction, GDS and the
 sign-off command on the routed top.

@@ -18,8 +18,7 @@ set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 
 # route globally
 # Congestion is allowed so that a run that overflows still saves its
-# report. The top overflows over the slice column, where the router counts
-# M7 as blocked.
+# report. The top still overflows over the slice column.
 pin_access
 global_route -congestion_iterations 20 -allow_congestion \
   -congestion_report_file [file join $report_dir congestion.rpt] -verbose
