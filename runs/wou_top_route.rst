@@ -19,11 +19,10 @@ stopped before repair and detailed routing. The top has no GDS yet.
 
 A shorter run with two extra iterations, on a copy of the same database,
 ended at 399,335 and wrote its congestion report, so the extra iterations
-made it worse. Its overflowing gcells lie over the slice column between
-x = 120 and 320 um, at every slice's height, and most of them are on
-gcells with no capacity at all (M2 to M6 inside a slice), where the router
-had nowhere else to go. M7, the only layer that crosses the slices, is 9%
-used.
+made it worse. Its overflowing gcells lie in the slice column between
+x = 120 and 320 um, at every slice's height, and hardly any in the south
+strip, the hub or the spine. M7, the only layer that crosses the slices,
+is 9% used.
 
 The first diagnosis was the pin plan. Every slice is the same abstract
 placed R0, so the eight request and tag pin fields (286 pins in 30 um, at
@@ -32,28 +31,39 @@ router took every bus straight up to its field, seven buses of 286 wires
 would cross ``u_slice_0`` in the same 30 um, against about 320 usable M7
 tracks in that width.
 
-Pin field trial
----------------
+Trials at global route
+----------------------
 
-The diagnosis was tested on a copy of the flow with a wider field: the slice's request
-and tag pins 18 tracks apart instead of 2 (245 um of the south edge instead
-of 30 um), the slice floorplan and its abstract rewritten, the top placed
-again (no clock tree), and two extra iterations of global routing. The
-overflow rose from 399,335 to 468,818, and M7 usage fell to 5%. Spreading
-the buses did not help, so the field width is not the cause.
+Each trial below placed the top again on a copy of the flow (no clock
+tree) and ran two extra iterations of global routing, against the same run
+on the committed placement 4.
 
-Most of the overflow lies on gcells inside the slices' outlines, on M2 to
-M6, which the abstract blocks, while M7, the only layer that crosses a
-slice, is 5 to 9% used. Of the guides of 301 nets that join repeaters in
-different channels, 53% (by extent) lie on M3 and M5 and 13% on M7. The
-router therefore sends wires that cross a slice through blocked layers
-instead of up to M7.
+=================================================  ==========  =======  ========
+Placement                                          Overflow    M3 use   M7 use
+=================================================  ==========  =======  ========
+placement 4, as committed                          548,970     51.2%    2.9%
+request and tag pins 18 tracks apart (245 um)      468,818     48.8%    5.1%
+=================================================  ==========  =======  ========
 
-Why is not found yet. The resource table does not show it: removing the
-abstract's M6 obstruction from the database left every layer's resources
-unchanged, so the table counts tracks before obstructions. The next runs
-look at the router's capacity on M7 over one slice and at the guides of a
-single crossing net, before any change to the pin plan.
+Spreading the field gains 15% and leaves the overflow where it was: on M3,
+while M7, the only layer that crosses a slice, stays almost unused.
+
+A single net was then routed alone on the clock tree database (every other
+net disconnected). It joins a repeater in the channel above ``u_slice_2``
+(x = 247 um) to one in the south strip (x = 328 um). The router ran it along
+the channel on M2 to the column's east edge (x = 320.3 um), down M3 in the
+gap between the slices and the spine, and along the strip, instead of down
+M7 over the slices. Both routes have the same length, and the one on the
+lower layers needs no via stack to M7, so the router takes it. With every
+net, all the buses that cross the column take that 34 um corridor or turn
+through the 8.64 um channels on M2 and M3, where each repeater also needs a
+via stack to M7. That is the overflow. M7 is not blocked: the single net
+routed without overflow and had M7 free.
+
+The next runs move the buses onto M7 by their structure, not by settings:
+fewer repeaters inside the column (so that fewer wires climb through the
+channels), and the corridor east of the slices kept for the spine. A trial
+with repeaters every third channel is recorded below when it has run.
 
 Not run: repair at global route, detailed routing, extraction, GDS and the
 sign-off command on the routed top.
