@@ -281,7 +281,18 @@ of each level, written by ``signoff run --record``.
      - -98.7 (placement)
      - -40,530
      - 5.7 (FF)
-     - 468,818 (399,335 without the change)
+     - 468,818 (548,970 without the change)
+     - not run
+     -
+     -
+     - wou_top_route
+   * - wou_top repeater trial
+     - working tree after ``bfedfe7``, repeaters every third channel
+     - global route, 2 iterations, no clock tree
+     - -7.1 (placement)
+     - -32
+     - 5.7 (FF)
+     - 534,203 (548,970 without the change)
      - not run
      -
      -

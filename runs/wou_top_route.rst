@@ -43,6 +43,7 @@ Placement                                          Overflow    M3 use   M7 use
 =================================================  ==========  =======  ========
 placement 4, as committed                          548,970     51.2%    2.9%
 request and tag pins 18 tracks apart (245 um)      468,818     48.8%    5.1%
+repeaters every third channel (181.44 um of wire)   534,203     48.9%    3.5%
 =================================================  ==========  =======  ========
 
 Spreading the field gains 15% and leaves the overflow where it was: on M3,
@@ -53,17 +54,30 @@ net disconnected). It joins a repeater in the channel above ``u_slice_2``
 (x = 247 um) to one in the south strip (x = 328 um). The router ran it along
 the channel on M2 to the column's east edge (x = 320.3 um), down M3 in the
 gap between the slices and the spine, and along the strip, instead of down
-M7 over the slices. Both routes have the same length, and the one on the
-lower layers needs no via stack to M7, so the router takes it. With every
-net, all the buses that cross the column take that 34 um corridor or turn
-through the 8.64 um channels on M2 and M3, where each repeater also needs a
-via stack to M7. That is the overflow. M7 is not blocked: the single net
-routed without overflow and had M7 free.
+M7 over the slices. Both routes have the same length, so this alone does
+not tell whether M7 over a slice is merely dearer or has no capacity.
 
-The next runs move the buses onto M7 by their structure, not by settings:
-fewer repeaters inside the column (so that fewer wires climb through the
-channels), and the corridor east of the slices kept for the spine. A trial
-with repeaters every third channel is recorded below when it has run.
+The congestion report of the placement 4 trial points to the second. Of its
+50,623 units of overflow, 42,658 lie on gcells inside the slices' outlines
+(29,873 vertical, 12,785 horizontal), and those gcells report a capacity of
+0 in both directions, although M7 crosses every slice. 7,937 lie in the
+channels, 25 in the corridor east of the slices and 3 in the strip and the
+hub. So the router appears to give M7 no capacity over the slices. The
+abstract's obstructions stop at M6, and removing its M6 obstruction from
+the database changed none of the router's resource figures, so the source
+of the blockage is not found yet.
+
+Fewer repeaters inside the column did not help either (534,203), so the
+repeaters' via stacks are not the cause. That trial used the routed
+slice's views, and its placed setup slack was -7.1 ps against -65.4 ps on
+placement 4, which used the clock tree stage's views, so the two timing
+figures do not compare.
+
+The overflow stays inside the slices' outlines in every trial. The next
+runs read the router's capacity per layer over one slice, to find what
+takes M7 there (the abstract's power pins on M6, the top's grid over the
+slices, or the router's handling of a hardened block), before a full
+global route is tried again.
 
 Not run: repair at global route, detailed routing, extraction, GDS and the
 sign-off command on the routed top.
