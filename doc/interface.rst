@@ -19,15 +19,15 @@ every cycle.
 Sizes
 -----
 
-=================  =====  ==============================================
-Name               Value  Meaning
-=================  =====  ==============================================
-``STREAMS``        16     ordering streams per port (``wou_pkg``)
-epoch slots        16     per stream, ``epoch[3:0]``
-epoch sequence     7 bit  slot in ``[3:0]``, wrap count in ``[6:4]``
-staging slots      64     per port, one per staged flag
-outstanding count  16 bit per epoch, at most 65,535
-=================  =====  ==============================================
+=================  ======  ==============================================
+Name               Value   Meaning
+=================  ======  ==============================================
+``STREAMS``        16      ordering streams per port (``wou_pkg``)
+epoch slots        16      per stream, ``epoch[3:0]``
+epoch sequence     7 bit   slot in ``[3:0]``, wrap count in ``[6:4]``
+staging slots      64      per port, one per staged flag
+outstanding count  16 bit  per epoch, at most 65,535
+=================  ======  ==============================================
 
 Unit ports
 ----------

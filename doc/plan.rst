@@ -124,13 +124,13 @@ cycle.
 Memories
 --------
 
-=====================  ======================  ========  ============================
-Role                   Macro                   Per slice Access per cycle
-=====================  ======================  ========  ============================
-counter bank           ``fakeregfile_128x64``  2         one read, one masked write
-payload store          ``fakeram7_64x256``     2         one access
-header store           ``fakeram7_128x64``     1         one access
-=====================  ======================  ========  ============================
+=====================  ======================  =========  ============================
+Role                   Macro                   Per slice  Access per cycle
+=====================  ======================  =========  ============================
+counter bank           ``fakeregfile_128x64``  2          one read, one masked write
+payload store          ``fakeram7_64x256``     2          one access
+header store           ``fakeram7_128x64``     1          one access
+=====================  ======================  =========  ============================
 
 The kit's views of these macros are typical only, so their delays carry a
 10% derate in every corner. The kit ships no behavioural model that matches

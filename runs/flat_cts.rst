@@ -52,13 +52,13 @@ Second trees
 clock check alone) on the clock tree databases of commit ``bfedfe7``: the
 slice's second tree with ICGx5 gates, and the top's balanced spine.
 
-======  ======  =========  ====  ===============  =======
-Corner  Sinks   Insertion  Skew  Clock-pin slew   Verdict
-======  ======  =========  ====  ===============  =======
-SS      42,726  634.6      107.3  93.0            fail
-FF      42,726  412.4      99.0   55.0            pass
-TT      42,726  491.6      101.8  66.9 (136 over) fail
-======  ======  =========  ====  ===============  =======
+======  ======  =========  =====  ===============  =======
+Corner  Sinks   Insertion  Skew   Clock-pin slew   Verdict
+======  ======  =========  =====  ===============  =======
+SS      42,726  634.6      107.3  93.0             fail
+FF      42,726  412.4      99.0   55.0             pass
+TT      42,726  491.6      101.8  66.9 (136 over)  fail
+======  ======  =========  =====  ===============  =======
 
 Skew fell from 278 to 107 ps and the pins over the slew limit from 13,248
 to 136. The latest sink is a release buffer register of ``u_slice_0``

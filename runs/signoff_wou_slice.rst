@@ -22,16 +22,15 @@ with the RAMs' figures estimates.
 
 Failed items:
 
-=========================  ==========================================  ===========================================
-Check and item             Figure                                      Cause
-=========================  ==========================================  ===========================================
-slack setup/func/SS        -129.2 ps, 174 of 11,511 endpoints           ``rel_ready`` to the release beat register
-slack output_setup/func/SS -3.2 ps, 2 of 165 endpoints                  ``tag_data[20]``
-slack hold, every corner   -29.7 ps at FF, 82 endpoints                 scan inputs of the release registers, found
-                                                                        after routing
-electrical slew            294 pins at SS, worst 631 ps against 320 ps  the scan enable nets to the clock gates
-clocks slew/TT             69.8 ps against 60 ps, 22 of 5,070 pins      registers of the staging beat gates
-=========================  ==========================================  ===========================================
+============================  ==========================================  ============================================
+Check and item                Figure                                      Cause
+============================  ==========================================  ============================================
+slack setup/func/SS           -129.2 ps, 174 of 11,511 endpoints          ``rel_ready`` to the release beat register
+slack output_setup/func/SS    -3.2 ps, 2 of 165 endpoints                 ``tag_data[20]``
+slack hold, every corner      -29.7 ps at FF, 82 endpoints                scan inputs of the release registers
+electrical slew               294 pins at SS, worst 631 ps (limit 320)    the scan enable nets to the clock gates
+clocks slew/TT                69.8 ps (limit 60), 22 of 5,070 pins        registers of the staging beat gates
+============================  ==========================================  ============================================
 
 The first run, before the ``[[allow]]`` entry, also failed ``structure``:
 ``cfg_window[4]`` and ``cfg_window[9]`` are read by nothing, because the

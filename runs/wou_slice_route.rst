@@ -92,16 +92,16 @@ detailed stage restarts from the saved global route.
 Detailed routing ended with no violation after 46 minutes on 8 threads. The
 final stage (extraction, netlist, DEF, GDS through KLayout) took 30 s.
 
-==========================  ===============  ===============
-Figure                      Global route     Final
-==========================  ===============  ===============
-setup WNS at SS             -175.9 ps        -146.8 ps
-setup TNS at SS             -18,370 ps       -13,590 ps
-hold WNS at FF              -9.3 ps          -29.9 ps
-routing violations          (not routed)     0
-cells (fill and taps apart) 31,277           31,277
-utilization                 53.9%            53.93%
-==========================  ===============  ===============
+============================  ===============  ===============
+Figure                        Global route     Final
+============================  ===============  ===============
+setup WNS at SS               -175.9 ps        -146.8 ps
+setup TNS at SS               -18,370 ps       -13,590 ps
+hold WNS at FF                -9.3 ps          -29.9 ps
+routing violations            (not routed)     0
+cells (fill and taps apart)   31,277           31,277
+utilization                   53.9%            53.93%
+============================  ===============  ===============
 
 The utilization is that of ``scripts/run_check_cells.sh --stage final:cts``.
 The final stage's own cell report counts fill and decap as cells (92%), and

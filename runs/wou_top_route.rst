@@ -43,11 +43,15 @@ Placement                                          Overflow    M3 use   M7 use
 =================================================  ==========  =======  ========
 placement 4, as committed                          548,970     51.2%    2.9%
 request and tag pins 18 tracks apart (245 um)      468,818     48.8%    5.1%
-repeaters every third channel (181.44 um of wire)   534,203     48.9%    3.5%
+repeaters every third channel (181.44 um)          534,203     48.9%    3.5%
 =================================================  ==========  =======  ========
 
 Spreading the field gains 15% and leaves the overflow where it was: on M3,
-while M7, the only layer that crosses a slice, stays almost unused.
+while M7, the only layer that crosses a slice, stays almost unused. Fewer
+repeaters inside the column gain 3%. That trial used the routed slice's
+views, and its placed setup slack was -7.1 ps against -65.4 ps on
+placement 4, which used the clock tree stage's views, so the two timing
+figures do not compare.
 
 A single net was then routed alone on the clock tree database (every other
 net disconnected). It joins a repeater in the channel above ``u_slice_2``
@@ -57,27 +61,54 @@ gap between the slices and the spine, and along the strip, instead of down
 M7 over the slices. Both routes have the same length, so this alone does
 not tell whether M7 over a slice is merely dearer or has no capacity.
 
-The congestion report of the placement 4 trial points to the second. Of its
+The congestion report of the placement 4 trial shows where the overflow
+lies. Of its
 50,623 units of overflow, 42,658 lie on gcells inside the slices' outlines
-(29,873 vertical, 12,785 horizontal), and those gcells report a capacity of
-0 in both directions, although M7 crosses every slice. 7,937 lie in the
-channels, 25 in the corridor east of the slices and 3 in the strip and the
-hub. So the router appears to give M7 no capacity over the slices. The
-abstract's obstructions stop at M6, and removing its M6 obstruction from
-the database changed none of the router's resource figures, so the source
-of the blockage is not found yet.
+(29,873 vertical, 12,785 horizontal), on layers that the abstract blocks,
+7,937 in the channels, 25 in the corridor east of the slices and 3 in the
+strip and the hub.
 
-Fewer repeaters inside the column did not help either (534,203), so the
-repeaters' via stacks are not the cause. That trial used the routed
-slice's views, and its placed setup slack was -7.1 ps against -65.4 ps on
-placement 4, which used the clock tree stage's views, so the two timing
-figures do not compare.
+A second net routed alone settles it. It joins two repeaters 56 um apart
+straight across ``u_slice_3`` (x = 173 and 169 um). The default router put
+it on M3 across the slice, on gcells with no capacity (91 units of
+overflow), with M7 free above. With ``global_route -use_cugr`` the same net
+climbs to M7 at both ends and crosses the slice on M7 with no overflow:
 
-The overflow stays inside the slices' outlines in every trial. The next
-runs read the router's capacity per layer over one slice, to find what
-takes M7 there (the abstract's power pins on M6, the top's grid over the
-slices, or the router's handling of a hardened block), before a full
-global route is tried again.
+.. code-block:: text
+
+   M7 173.28 195.51 173.85 251.94
+
+So the default router's layer assignment does not lift a wire over a
+hardened block to the one layer left free above it, and CUGR does.
+
+Global routing with CUGR
+------------------------
+
+``global_route -use_cugr`` (no extra options, a quarter of each layer
+reserved) on the same databases. CUGR reports its overflow in its own
+units (wire overflow summed over gcell edges), so these figures compare
+only with each other. Each run took under two minutes after pin access.
+
+===================================================  ==============  ==============  ===================
+Database                                             Wire overflow   Nets over       Worst gcell
+===================================================  ==============  ==============  ===================
+placement 4, as committed                            221,305         16,802          M4, x 140, y 71 um
+clock tree 2 (hold buffers, balanced spine)          190,235         14,562          M4, x 140, y 71 um
+request and tag pins 18 tracks apart, placed         125,041         17,413          M4, x 257, y 132 um
+===================================================  ==============  ==============  ===================
+
+With the crossings on M7, the worst gcells move to M4 in the channels below
+the slices (y = 71 um is the channel under ``u_slice_1``, at its 30 um pin
+field). That is where each bus turns from its M7 lane to its pins, as the
+plan's request route section estimates (286 horizontal tracks in an 8.64 um
+channel). Spreading the field takes 43% off, and the rest lies in the same
+channels. Whether the repeaters that placement legalizes there add turns of
+their own was not checked.
+
+The next rebuild therefore uses CUGR for the top's global routing, a wide
+request and tag field on the slice, and repeaters for each bus on its own
+M7 lane, with the south strip, not the channels, taking the turn from the
+port order of the unit's pins to the slice's field order.
 
 Not run: repair at global route, detailed routing, extraction, GDS and the
 sign-off command on the routed top.

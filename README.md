@@ -16,7 +16,11 @@ sign-off command: it fails on setup and hold slack, on the slew of its scan
 enable nets and on the clock-pin slew of 22 registers, and passes the other
 24 checks, DRC and LVS among them. The top has its clock tree, but its
 global routing overflows over the slice column, so it has no GDS yet and
-its sign-off run fails on every layout check. Nothing here is signed off.
+its sign-off run fails on every layout check. The stock global router
+keeps the wires that cross a slice on its blocked layers instead of M7;
+the CUGR router lifts them, and the remaining overflow lies where each bus
+turns to its slice's pins (see `runs/wou_top_route.rst`). Nothing here is
+signed off.
 
 The RTL is frozen at commit `319c50d`. Later RTL changes need a reason from
 a report, a review or a failing test. The slice outline is fixed at
