@@ -124,3 +124,22 @@ register, which on the wider floorplan lies further from the west pins, and
 whose gated clock arrives 51 ps before the mean arrival that the port budget
 counts from. The stage's log was overwritten by a restarted run that was
 stopped, so the hold buffer count of this tree is not recorded here.
+
+Third run, with the scan enable free during repair
+--------------------------------------------------
+
+Sign-off found the scan enable nets of the split clock gates at 631 ps of
+slew (limit 320 ps), because the flow's constraints hold ``scan_en`` at 0
+and ``repair_design`` skips a net under case analysis. The tree stage now
+frees ``scan_en`` around its ``repair_design`` (as the top's placement
+already did), and the global-route stage does the same. Rerun from the
+floorplan on the flow of the last commit, the stage repaired three nets
+that the second run had left (7 buffers) and otherwise gave the same
+figures: -75.7 ps setup at SS, 2.3 ps hold at FF, 3,048 hold buffers.
+
+A probe with ``scan_en`` free and placement estimates reads the worst scan
+enable slew at 252.8 ps with no pin over 320 ps, against 349.3 ps and 18
+pins on the routed slice of the second run. Sign-off's extracted figure on
+that slice was 631 ps, 1.8 times the estimate, so whether this is enough
+is known only once the slice is routed and signed off again. That has not
+been run.

@@ -34,7 +34,13 @@ set_wire_rc -clock -layer M5
 split_clock_gates $max_gate_sinks $gate_master
 detailed_placement
 estimate_parasitics -placement
+
+# Free scan_en while repairing: under its case analysis repair skips the
+# enable nets, and the gate copies on one buffer reached 631 ps of slew at
+# sign-off against 320 ps.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # build the register tree, then hang the RAMs on it
 set detached [detach_macro_clocks $platform_macros {clk rclk wclk}]

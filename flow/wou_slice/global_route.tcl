@@ -25,8 +25,10 @@ global_route -congestion_iterations 20 -allow_congestion \
 estimate_parasitics -global_routing
 report_stage_timing global_route_before_repair none
 
-# repair on global-route parasitics
+# repair on global-route parasitics, with scan_en free for the slew repair
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 40
 global_route -start_incremental

@@ -16,11 +16,13 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_la
 # router in overflow after 20 extra iterations.
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 
-# route globally
-# Congestion is allowed so that a run that overflows still saves its
-# report. The top still overflows over the slice column.
+# route globally with CUGR
+# The stock router kept a wire that crosses a slice on the slice's blocked
+# M3 even when routed alone, while CUGR lifted it to M7, the one layer that
+# crosses the slices. Congestion is allowed so that a run that overflows
+# still saves its report.
 pin_access
-global_route -congestion_iterations 20 -allow_congestion \
+global_route -use_cugr -allow_congestion \
   -congestion_report_file [file join $report_dir congestion.rpt] -verbose
 estimate_parasitics -global_routing
 report_stage_timing global_route_before_repair none
