@@ -80,7 +80,7 @@ $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.sum
 
 $(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/floorplan.odb FORCE
 	$$(call checksum,$$< $$(SDC_FUNC_$(1)) $$(SCAN_STITCH_TCL) $(FLOW_LIB) flow/$(1)/setup.tcl \
-	  flow/$(1)/place.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl $$(FLOORPLAN_INPUTS_$(1)),$(OPENROAD_VERSION))
+	  flow/$(1)/place.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl $$(wildcard flow/$(1)/lanes.tcl) $$(FLOORPLAN_INPUTS_$(1)),$(OPENROAD_VERSION))
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sum
 	$$(call openroad,$(1),flow/$(1)/place.tcl,$(BUILD)/$(1)/place.log)

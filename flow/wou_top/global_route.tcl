@@ -11,10 +11,12 @@ read_constraints $::env(SDC_FUNC)
 set_platform_dont_use $repair_vts
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
-# Reserve a quarter of each layer's tracks for the detailed router, as the
-# kit's platform does. Reserving 45% of M2 and 30% of M3 left the global
-# router in overflow after 20 extra iterations.
-set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+# Reserve a quarter of M2 and M3 for the detailed router, as the kit's
+# platform does, and none of M4 to M7. The top uses M4 and M6 only for the
+# bus turns in the channels and strips, 286 wires in an 8.64 um channel, and
+# M7 only for straight lanes, so these need every track in global routing.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-$max_layer 0.0
 
 # route globally with CUGR
 # The stock router kept a wire that crosses a slice on the slice's blocked
@@ -22,8 +24,7 @@ set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 # crosses the slices. Congestion is allowed so that a run that overflows
 # still saves its report.
 pin_access
-global_route -use_cugr -allow_congestion \
-  -congestion_report_file [file join $report_dir congestion.rpt] -verbose
+global_route -use_cugr -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_stage_timing global_route_before_repair none
 
@@ -31,12 +32,12 @@ report_stage_timing global_route_before_repair none
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 40
-global_route -start_incremental
 detailed_placement -max_displacement {2000 190}
-global_route -end_incremental -allow_congestion -congestion_report_file [file join $report_dir congestion_repair.rpt]
-estimate_parasitics -global_routing
 check_placement -verbose
+
+# The repaired design is routed again in the detailed routing stage, in a
+# session of its own, because a second CUGR run in one session counts the
+# first run's wires against the capacity.
 save_stage global_route
-write_guides [file join $build_dir route.guide]
 report_cells global_route
 report_stage_timing global_route none

@@ -53,6 +53,9 @@ buffer_ports -buffer_cell BUFx4f_ASAP7_75t_L
 repair_design -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports scan_en]
 
+# move the bus repeaters onto their lanes
+source flow/wou_top/lanes.tcl
+
 # legalize
 detailed_placement
 source flow/wou_top/eco.tcl

@@ -23,6 +23,13 @@ filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
+# route globally again with CUGR, with the settings of the global routing stage
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-$max_layer 0.0
+pin_access
+global_route -use_cugr -allow_congestion -verbose
+write_guides [file join $build_dir route.guide]
+
 # route in detail
 detailed_route -output_drc [file join $report_dir route_drc.rpt] -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
