@@ -28,7 +28,12 @@ global_route -use_cugr -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_stage_timing global_route_before_repair none
 
-# repair on global-route parasitics
+# repair on placement estimates
+# The turns still overflow, so CUGR detours some bus wires around the column,
+# and the resizer cannot rebuild every net from its routes (RSZ-0074). The
+# detours are left to the detailed router, and repair works on the placed
+# wires.
+estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 40
