@@ -32,7 +32,9 @@ report_stage_timing global_route_before_repair none
 # The turns still overflow, so CUGR detours some bus wires around the column,
 # and the resizer cannot rebuild every net from its routes (RSZ-0074). The
 # detours are left to the detailed router, and repair works on the placed
-# wires.
+# wires, estimated on the layers of the clock tree stage.
+set_wire_rc -clock -layer M5
+set_wire_rc -signal -layer M7
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
