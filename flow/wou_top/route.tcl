@@ -31,9 +31,10 @@ global_route -use_cugr -allow_congestion -verbose
 write_guides [file join $build_dir route.guide]
 
 # route in detail
-# The overflowing turns leave violations that more passes do not clear, so
-# the router stops after 20.
-detailed_route -output_drc [file join $report_dir route_drc.rpt] -droute_end_iter 20 -verbose 1
+# Global routing still overflows in the channel turns. The router stops
+# after 10 passes to bound the stage's time, and what it leaves is counted
+# below.
+detailed_route -output_drc [file join $report_dir route_drc.rpt] -droute_end_iter 10 -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed routing"
 
