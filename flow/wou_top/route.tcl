@@ -32,9 +32,9 @@ write_guides [file join $build_dir route.guide]
 
 # route in detail
 # Global routing still overflows in the channel turns. The router stops
-# after 10 passes to bound the stage's time, and what it leaves is counted
+# after 3 passes to bound the stage's time, and what it leaves is counted
 # below.
-detailed_route -output_drc [file join $report_dir route_drc.rpt] -droute_end_iter 10 -verbose 1
+detailed_route -output_drc [file join $report_dir route_drc.rpt] -droute_end_iter 3 -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed routing"
 
