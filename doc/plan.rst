@@ -229,14 +229,23 @@ Request and tag routes
 
 Each slice has 286 request and tag wires (two ports of 128 data bits, valid,
 ready and a 13-bit tag channel). Every slice is the same, so their pin
-fields lie at the same x. Each slice's bus turns in the channel below it to
-its own lane of vertical M7 tracks, and the lanes run down over the lower
-slices in port order, west to east, to the south strip and the request pins.
-Eight lanes of 286 wires at the M7 pitch of 0.064 um take 8 x 286 x 0.064 =
-146 um, about half the column's width. The turn needs 286 horizontal tracks
-in an 8.64 um channel, where M2, M4 and M6 give 8.64 / 0.036 + 8.64 / 0.048 +
-8.64 / 0.064 = 555 tracks, so about half of them. ``u_slice_7``'s tag route
-is the longest, about 7 x 60.48 = 423 um of M7 plus the turn and the strip.
+fields lie at the same x. Each wire runs straight north on M7 from its unit
+pin, so the lanes keep the port order of the south edge, and it turns to
+its slice's field only in the channel just below that slice
+(``u_slice_0``'s wires turn in the south strip). The repeaters sit on the
+lane, in the channels and the strip. A repeater of a bus that only passes a
+channel stays out of the span in which the bus of the slice above turns,
+because its via stack would cut through the turning wires. The placement
+stage moves the repeaters there (``flow/wou_top/lanes.tcl``).
+
+Over ``u_slice_0`` the lanes of seven buses, 2,002 wires at the unit pin
+pitch of 0.144 um, use about 44% of the M7 tracks. The turn needs 286
+horizontal tracks in an 8.64 um channel. M4 and M6 give 8.64 / 0.048 +
+8.64 / 0.064 = 315 tracks, less the M6 straps, and the global router puts
+no long wire on M2, so the turning channels are at their capacity and no
+track on M4 to M7 is reserved in global routing. ``u_slice_7``'s tag route
+is the longest, about 7 x 60.48 = 423 um of M7 plus a turn of 150 um and
+the strip.
 
 Layers and power
 ~~~~~~~~~~~~~~~~

@@ -81,3 +81,33 @@ branch has the same wire length and the estimates follow length. The
 slice's published latency rose from 279.4 ps (clock tree views) to
 296.3 ps at SS on the routed and extracted slice. The same check on the
 final views of both levels needs the routed top, so DR-18 stays open.
+
+Routed build
+------------
+
+The same findings on the routed levels: the slice's third route
+(``6828f67``) and the top's second route (``5f0c296``), with the flat runs
+of the flat timing record.
+
+DR-11. The request and tag wires now turn only in the channel below their
+slice, and ``u_slice_0``'s in the south strip. CUGR's worst gcells after
+the top's clock tree lie in the channel above ``u_slice_0`` (M4 at x = 97,
+y = 73 um), where ``u_slice_1``'s bus turns, not in the strip. The turns of
+``u_slice_1`` and ``u_slice_2`` are the worst: their detoured wires give the
+top's worst setup paths after extraction (``req_data[361]`` to
+``u_slice_1``, -2,189.8 ps, and ``tag_data[35]``, -1,439.5 ps). The tag
+outputs of ``u_slice_7`` miss by up to 395.3 ps (``tag_data[188]``), and
+are no longer the worst. DR-11 stays open: the budget is not met, and the
+turns, not the strip, are what limit it.
+
+DR-16. Every channel is 8.640 um, and the top's grid check passed in the
+top's sign-off run (see the top sign-off record for LVS).
+
+DR-18. In the flat clock check on the extracted views, the eight slice
+clock pins no longer arrive together: the earliest sink of ``u_slice_0``
+is at 502.9 ps and that of ``u_slice_4`` at 529.7 ps at SS, 26.8 ps apart,
+because the spine's branches were routed differently. Inside each copy the
+sinks spread over 148 ps. The published latency of the slice's views is
+305 ps at SS (``clock_tree: block pins 342 ps plus 305 ps inside``). DR-18
+stays open.
+

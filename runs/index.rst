@@ -264,6 +264,39 @@ of each level, written by ``signoff run --record``.
      - 31,277
      - 4,518 cells
      - signoff_wou_slice
+   * - wou_slice route 3
+     - ``6828f67``
+     - global route and repair
+     - -156.9
+     - -79,632
+     - -16.5 (FF)
+     - 0
+     - not run
+     - 31,044
+     - 53.6%
+     - wou_slice_route
+   * - wou_slice route 3
+     - ``6828f67``
+     - detailed route and extraction (GDS)
+     - -166.1
+     - -38,406
+     - -13.6 (FF)
+     - 0
+     - 0 router violations
+     - 31,044
+     - 53.6%
+     - wou_slice_route
+   * - wou_slice sign-off 2
+     - ``6828f67``
+     - sign-off command, full
+     - -153.0
+     - -33,540
+     - -12.3 (FF)
+     - 0
+     - clean (39 of 192 windows)
+     - 31,044
+     - 4,524 cells
+     - signoff_wou_slice
    * - wou_top route 1
      - ``bfedfe7``
      - global route, stopped
@@ -308,6 +341,61 @@ of each level, written by ``signoff run --record``.
      -
      -
      - signoff_wou_top
+   * - wou_top lane trials
+     - ``7e45991``
+     - global route (CUGR) on placement 4
+     -
+     -
+     -
+     - 17,229 to 221,305 (wire)
+     - not run
+     -
+     -
+     - wou_top_route
+   * - wou_top placement 5 (lanes)
+     - ``5f0c296``
+     - detailed placement
+     - -86.5
+     - -5,246
+     - 5.7 (FF)
+     - not routed
+     - not run
+     - 45,638
+     - 60.2%
+     - wou_top_route
+   * - wou_top clock tree 3
+     - ``5f0c296``
+     - clock tree and repair
+     - -87.7
+     - -457
+     - -14.2 (FF)
+     - not routed
+     - not run
+     - 44,179
+     - 60.1%
+     - wou_top_route
+   * - wou_top route 2
+     - ``5f0c296``
+     - global route (CUGR) and repair
+     - -26.1
+     - -86
+     - -16.0 (FF)
+     - 13,991 (wire)
+     - not run
+     - 44,207
+     - 60.1%
+     - wou_top_route
+   * - wou_top route 2
+     - ``5f0c296``
+     - detailed route (4 passes) and extraction (GDS)
+     - -2,189.8
+     - -134,852
+     - -50.4 (FF)
+     - 13,125 (wire, second CUGR run)
+     - 114 router violations
+     - 44,207
+     - 60.1%
+     - wou_top_route
    * - wou_slice mutants
      - ``0303fc7``
      - bench

@@ -46,3 +46,40 @@ the west pins or clocked later, and the hold misses need repair on
 extracted parasitics. Each stands in ``signoff/pending``.
 
 The unit top's run is in the top sign-off record.
+
+Second full run
+---------------
+
+The same command on the slice rebuilt from its clock tree stage by the flow
+of ``6828f67``, in which the tree and global-route stages repair slew with
+``scan_en`` free. The slice routed with 0 router violations in 42 minutes
+(8 threads). The run took 28 minutes.
+
+.. code-block:: text
+
+   SIGNOFF OPEN wou_slice (not signed off): 24 passed; open: slack, clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The same 24 checks pass. DRC again ran on 39 of 192 windows, and power is
+38.4 mW (an estimate, as before). The three failing checks are now listed in
+``signoff/pending``, so the verdict reads open.
+
+============================  =================================  =================================
+Check and item                First run (``bfedfe7``)            Second run (``6828f67``)
+============================  =================================  =================================
+setup/func/SS                 -129.2 ps, 174 endpoints           -153.0 ps, 1,329 endpoints
+output_setup/func/SS          -3.2 ps, 2 endpoints               -6.4 ps, 3 endpoints
+hold/func/FF                  -29.7 ps, 82 endpoints             -12.3 ps, 65 endpoints
+slew/func/SS                  294 pins, worst 631 ps             56 pins, worst 364 ps
+clock-pin slew at TT          69.8 ps, 22 pins                   72.2 ps, 19 pins
+port skew at SS               within 50 ps                       61.4 ps, 24 of 750 port registers
+============================  =================================  =================================
+
+Freeing ``scan_en`` took the slew misses from 294 pins to 56, and the worst
+from 631 to 364 ps, now on the beat registers' SE pins and on ordinary
+signal pins. The hold miss moved from the scan inputs to the release payload
+registers' D pins, and shrank. Setup got worse: ``rel_ready`` still reaches
+the release beat registers 153 ps late. The port skew miss is on the
+``rel_data`` registers, whose gated clock arrives 61 ps after the mean of
+the port registers.
+

@@ -123,3 +123,30 @@ violations, so the stage was stopped and is not in the flow. The enable
 nets and the hold margin belong in the flow before routing: its
 constraints hold ``scan_en`` at 0 from placement on, so no repair stage
 sees those nets.
+
+Third route
+-----------
+
+``make views-wou_slice`` on the flow of ``6828f67``: the clock tree and
+global-route stages now run ``repair_design`` with ``scan_en`` free. A hold
+margin of 15 ps at global route was tried first and stopped: the repair
+found 2,921 endpoints under the margin and had printed nothing after 24
+minutes. With the committed 5 ps it found 288 and inserted 336 hold
+buffers.
+
+==============================  =================  =================
+Figure                          Route 2            Route 3
+==============================  =================  =================
+global route, setup WNS at SS   -175.9 ps          -156.9 ps
+global route, hold WNS at FF    -9.3 ps            -16.5 ps
+global-route overflow           0                  0
+router violations               0                  0
+detailed routing time           46 min             42 min
+final, setup WNS at SS          -146.8 ps          -166.1 ps
+final, hold WNS at FF           -29.9 ps           -13.6 ps
+cells                           31,277             31,044
+utilization                     53.9%              53.6%
+==============================  =================  =================
+
+Its sign-off run is the second one in the slice sign-off record.
+

@@ -112,3 +112,128 @@ port order of the unit's pins to the slice's field order.
 
 Not run: repair at global route, detailed routing, extraction, GDS and the
 sign-off command on the routed top.
+
+Bus lanes
+---------
+
+The guides of the CUGR run on placement 4 showed what fills the channels.
+The repeaters that ``repair_design`` puts on a bus follow the Steiner route
+from the unit pin to the slice pin, a diagonal, so every channel that a bus
+crosses takes part of its sideways move, and each channel carries a share of
+every bus that passes it. The flow now moves those repeaters onto a fixed
+path for each wire (``flow/wou_top/lanes.tcl``, run in the placement
+stage): straight north on M7 from the unit pin, and across to the pin field
+only in the channel below its slice, or in the south strip for
+``u_slice_0``. The unit pins and the slice fields are both in port and bit
+order, so the wires of one bus do not cross in the turn.
+
+Each trial below ran CUGR on placement 4 with the repeaters moved (14,692
+of them, on all 2,288 request, ready and tag ports).
+
+=================================================================  ==============  ==========
+Trial                                                              Wire overflow   Nets over
+=================================================================  ==============  ==========
+placement 4, as committed                                          221,305         16,802
+repeaters on lanes                                                 56,965          10,168
+same, 15% reserved on M4 to M6 and 5% on M7                        31,441          5,946
+same, passing repeaters kept out of the turn spans                 27,124          5,588
+same, M2 not reserved                                              40,328          6,281
+same as the fourth, nothing reserved on M4 to M7                   17,229          3,815
+=================================================================  ==============  ==========
+
+In the second trial 96 nets of ``u_slice_2``'s bus, whose lanes cross the
+span in which ``u_slice_1``'s bus turns in the channel above ``u_slice_0``,
+left the column: up the gap east of the slices and back along the channel.
+Their repeaters in that channel needed a via stack through the turning
+wires. The lane script now puts a passing bus's repeater in another channel
+when its lane lies inside the span of the turn there.
+
+What is left is the turn itself. In the channel above ``u_slice_0``, the
+286 wires of ``u_slice_1``'s bus cross x = 100 um on M4 and M6 (184 and 82
+guides), against 16 gcells of 11.9 M4 and 8.9 M6 tracks. CUGR routes no
+long wire on M2. A turn of one bus needs about 286 horizontal tracks in an
+8.64 um channel whatever the lanes, because its lanes lie beside the field
+and not over it, so the channels have no room to reserve.
+
+Lanes from placement on
+-----------------------
+
+The lane script then ran in the placement stage of a trial build, on the
+slice views of ``bfedfe7`` (the routed slice of the first slice sign-off
+run), and the build went on through the clock tree and global routing.
+
+.. code-block:: text
+
+   lanes: moved 15375 repeaters onto the request and tag lanes, 0 ports without a plain chain
+   lanes: u_slice_1 turns from 53.7 to 179.1 um
+   lanes: u_slice_7 turns from 149.1 to 365.6 um
+
+=====================================  =================  ==================
+Stage of the trial                     Setup WNS at SS    Hold WNS at FF
+=====================================  =================  ==================
+placement                              -80.9 ps           5.7 ps
+clock tree, after repair               -87.8 ps           -17.8 ps
+global route, before repair            -1,285.2 ps        -5.7 ps
+global route, after repair             -21.1 ps           -17.3 ps
+=====================================  =================  ==================
+
+After the clock tree, CUGR left 13,459 wire overflow. Its routes detour some
+of the turning wires around the column: the worst path before repair runs
+from ``req_data[371]`` to ``u_slice_1`` through a net of 132.5 fF with
+850 ps of wire delay. The resizer then stopped on a net that it could not
+rebuild from the routes:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_51798_/Y' and net
+   'u_ack_hub.g_input\[5\].u_skid.refill\[21\]' at grid (397005, 62415): found route to 1 pins, expected 2
+
+The global-route stage therefore repairs on placement estimates, with the
+wires estimated on M7 and the clock on M5 as in the clock tree stage
+(without them the kit's average layer put the trial at -329 ps). A second
+CUGR run in the same session counted the first run's wires against the
+capacity (91,667 wire overflow against 17,229 on the same placement), so
+the detailed routing stage routes globally again in a session of its own.
+The hold miss after repair is on the ``rel_ready`` inputs: they also limit
+the slice's setup, so hold repair leaves them.
+
+The trial's detailed routing reached 15,000 violations at 40% of its first
+pass after 18 minutes (7 threads) and was stopped, so that the build of the
+committed flow on the new slice views could have the machine.
+
+Full run to GDS
+---------------
+
+``make final-wou_top`` on commit ``5f0c296``, on the views of the slice's
+third route (``6828f67``). Placement, clock tree and global routing ran at
+8 threads and detailed routing at 15. The detailed router was first given
+20 and then 10 passes, and each time stopped in its first pass to leave
+time for extraction and sign-off; the committed flow stops it after pass 3
+(``-droute_end_iter 3``, four passes counting pass 0).
+
+==============================  =================  ==================  ==========
+Stage                           Setup WNS at SS    Hold WNS at FF      Cells
+==============================  =================  ==================  ==========
+placement (lanes)               -86.5 ps           5.7 ps              45,638
+clock tree, after repair        -87.7 ps           -14.2 ps            44,179
+global route, after repair      -26.1 ps           -16.0 ps            44,207
+==============================  =================  ==================  ==========
+
+CUGR left 13,991 wire overflow (3,688 nets) in the global-route stage and
+13,125 (3,404 nets) when the routing stage routed again. The detailed
+router cleared most of it:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 16975.
+   [INFO DRT-0199]   Number of violations = 2236.
+   [INFO DRT-0199]   Number of violations = 1148.
+   [INFO DRT-0199]   Number of violations = 114.
+   [INFO DRT-0267] cpu time = 14:59:26, elapsed time = 01:09:28, memory = 22257.39 (MB), peak = 27322.39 (MB)
+
+The 114 left are 81 metal spacing, 26 shorts, 5 end-of-line keep-outs and 2
+cut spacings, 75 of them on M5, 19 on M4 and 18 on M6, spread over the
+channels and the strip. The count was still falling by a factor of ten a
+pass, so more passes are the next step, and the turn's overflow is what
+makes the first passes long.
+

@@ -55,3 +55,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after floorplan by the flow's own odb scripts"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[16]", "cfg_data[17]", "cfg_data[18]", "cfg_data[19]", "cfg_data[20]", "cfg_data[21]", "cfg_data[22]", "cfg_data[23]", "cfg_data[24]", "cfg_data[25]"]
+reason = "bits 25 to 16 of a configuration packet are a reserved field that the decoder ignores (interface specification, Configuration)"

@@ -38,10 +38,13 @@ styles = {
     "M4.OBS": (0x8fb8de, 0),
     "M5": (0x2e8b57, 0),
     "M6": (0xe08a1e, 0),
+    "M3.OBS": (0xd9d9d9, 0),
+    "M4": (0xc0392b, 0),
+    "M7": (0x1f4e9a, 0),
     "M4.PIN": (0xd62728, 0),
     "M5.PIN": (0xd62728, 0),
 }
-shown = args.show or list(styles)
+shown = args.show or ["OUTLINE", "M4.OBS", "M5", "M6", "M4.PIN", "M5.PIN"]
 layout = view.cellview(index).layout()
 layers = view.begin_layers()
 while not layers.at_end():

@@ -9,22 +9,24 @@ slice (`wou_slice`, two ports, five SRAM macros) placed eight times, with the
 acknowledgment network, the configuration decoder and the port buffers in the
 top level: 40 macros in all.
 
-![Routed wou_slice](runs/img/wou_slice_route.png)
+![Routed wou_top: M7 lanes (blue) over the eight slices, M4 turns (red) in the channels](runs/img/wou_top_route.png)
 
-The slice is routed and streamed to GDS, and has had one full run of the
-sign-off command: it fails on setup and hold slack, on the slew of its scan
-enable nets and on the clock-pin slew of 22 registers, and passes the other
-24 checks, DRC and LVS among them. The top has its clock tree, but its
-global routing overflows over the slice column, so it has no GDS yet and
-its sign-off run fails on every layout check. The stock global router
-keeps the wires that cross a slice on its blocked layers instead of M7;
-the CUGR router lifts them, and the remaining overflow lies where each bus
-turns to its slice's pins (see `runs/wou_top_route.rst`). Nothing here is
-signed off.
+Both levels are routed and streamed to GDS (the unit GDS holds the slice
+GDS), and each has had a full run of the sign-off command. Nothing here is
+signed off. The slice's second run fails on setup and hold slack, on the
+slew of 56 pins, and on clock-pin slew and port skew, and passes the other
+24 checks, DRC and LVS among them. In the top, each request, ready and tag
+wire runs straight north on M7 from its unit pin and turns to its slice's
+pins in the 8.64 um channel below that slice (`runs/wou_top_route.rst`).
+Those turns fill the channels: global routing still overflows there, the
+detailed router leaves 114 violations after four passes, and the wires that
+it took around the column miss setup by up to 2.5 ns in flat timing. The
+top's sign-off run and its open items are in `runs/signoff_wou_top.rst` and
+`signoff/pending`.
 
 The RTL is frozen at commit `319c50d`. Later RTL changes need a reason from
 a report, a review or a failing test. The slice outline is fixed at
-311.472 x 51.84 um (16,146.7 um2 of die), at 53.9% utilization after
+311.472 x 51.84 um (16,146.7 um2 of die), at 53.6% utilization after
 routing.
 
 ## Targets and measured figures
@@ -37,28 +39,29 @@ views and is an estimate too.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock, slice, signed off | 1.0 GHz, slack >= 0 | setup -129.2 ps at SS; hold -29.7 ps at FF | slice sign-off run, `bfedfe7` |
+| core clock, slice, signed off | 1.0 GHz, slack >= 0 | setup -153.0 ps at SS; hold -12.3 ps at FF | slice sign-off run 2, `6828f67` |
 | core clock, slice, after the clock tree | 1.0 GHz, slack >= 0 | -75.7 ps WNS; hold 2.3 ps at FF | wou_slice clock tree 2, `bfedfe7` |
-| core clock, unit top, after the clock tree | 1.0 GHz, slack >= 0 | -73.8 ps WNS; hold 6.8 ps at FF | wou_top clock tree 2, `bfedfe7` (slice views of its clock tree stage) |
-| core clock, flat unit | 1.0 GHz, slack >= 0 | -165.8 ps at SS, -1.0 ps at FF; hold -3.4 ps at FF; shift mode passes | flat timing on the clock tree databases of `bfedfe7` |
-| write rate per port | 1.0 beat per cycle | 1.0 | slice sign-off run (bench), `bfedfe7` |
-| acknowledgments | 16 per cycle | 16.0 (9.76 with uniform ports) | slice sign-off run (bench), `bfedfe7` |
-| release spacing | 3 cycles | 3.0 | slice sign-off run (bench), `bfedfe7` |
+| core clock, unit top, routed and extracted | 1.0 GHz, slack >= 0 | setup -2,189.8 ps at SS (detoured turns); hold -50.4 ps at FF | wou_top route 2, `5f0c296` |
+| core clock, unit top, after the clock tree | 1.0 GHz, slack >= 0 | -87.7 ps WNS; hold -14.2 ps at FF | wou_top clock tree 3, `5f0c296` |
+| core clock, flat unit | 1.0 GHz, slack >= 0 | func: -2,491.1 ps at SS (TNS -532,360 ps), -2,070.3 ps at FF; hold -12.3 ps at FF. shift: setup passes, hold -10.7 ps at FF | flat timing on the final views (slice `6828f67`, top `5f0c296`) |
+| write rate per port | 1.0 beat per cycle | 1.0 | slice sign-off run 2 (bench), `6828f67` |
+| acknowledgments | 16 per cycle | 16.0 (9.76 with uniform ports) | slice sign-off run 2 (bench), `6828f67` |
+| release spacing | 3 cycles | 3.0 | slice sign-off run 2 (bench), `6828f67` |
 | request to tag | at most 4 cycles | 2 | bench `dr12_latency`, `0303fc7` |
 | acknowledgment to release | at most 12 cycles | 10 | bench `dr12_latency`, `0303fc7` |
-| slice cells | about 23,000 | 26,475 synthesized at STREAMS 16; 31,277 routed | synthesis `319c50d`, wou_slice route 2 `bfedfe7` |
-| top cells | about 14,000 | 27,953 synthesized (LVT and RVT only); 44,353 after the clock tree with port buffers and channel repeaters | synthesis `7618470`, wou_top clock tree 2 `bfedfe7` |
-| slice utilization | 54% | 53.9% routed (311.472 x 51.84 um) | cell check on the routed slice, `bfedfe7` |
-| channels between slices | at most 12 um | 8.64 um (60.48 um pitch) | cell check on the top's clock tree database, `bfedfe7` |
-| SLVT share | at most 28% | 13.6% slice (routed), 0% top | cell check, `bfedfe7` |
+| slice cells | about 23,000 | 26,475 synthesized at STREAMS 16; 31,044 routed | synthesis `319c50d`, wou_slice route 3 `6828f67` |
+| top cells | about 14,000 | 27,953 synthesized (LVT and RVT only); 44,207 routed with port buffers and channel repeaters | synthesis `7618470`, wou_top route 2 `5f0c296` |
+| slice utilization | 54% | 53.6% routed (311.472 x 51.84 um) | cell check on the routed slice, `6828f67` |
+| channels between slices | at most 12 um | 8.64 um (60.48 um pitch) | cell check on the routed top, `5f0c296` |
+| SLVT share | at most 28% | 13.1% slice, 0% top (both routed) | cell check on the final views |
 | mutants caught | 85% all, 70% control | slice 29 of 30 and 19 of 20; top 28 of 30 and 18 of 20 | mutation runs on `319c50d` with the bench of `a46c352` |
 | coverage, lines and branches | 90% each | 100% and 100% at both levels | coverage runs on `319c50d` with the bench of `a46c352`, in CI |
-| insertion delay | at most 595 ps | 634.6 ps at SS, flat, placement estimates | flat clock check on the clock tree databases of `bfedfe7` |
-| skew, flat domain | at most 100 ps | 107.3 ps at SS, 99.0 ps at FF, 101.8 ps at TT | same flat check |
-| clock-pin slew at TT | at most 60 ps | 66.9 ps flat (136 pins over); 69.8 ps on the routed slice (22 pins) | same flat check; slice sign-off run |
-| hold buffers | under 10% of cell area | 5.99% slice (routed), 2.33% top | cell check, `bfedfe7` |
-| static IR drop | 1.0% slice, 2.0% top (3% per rail) | slice 0.50% (3.5 mV), an estimate on the specification's RAM power; top not run | slice sign-off run, `bfedfe7` |
-| DRC and LVS | clean | slice clean; top not routed | slice sign-off run, `bfedfe7` |
+| insertion delay | at most 595 ps | 677.9 ps at SS, flat, extracted | flat clock check on the final views (slice `6828f67`, top `5f0c296`) |
+| skew, flat domain | at most 100 ps | 175.0 ps at SS, 142.8 ps at FF, 150.9 ps at TT | same flat check |
+| clock-pin slew at TT | at most 60 ps | 72.2 ps flat (152 pins over); 72.2 ps in the slice (19 pins) | same flat check; slice sign-off run 2 |
+| hold buffers | under 10% of cell area | 5.52% slice, 1.55% top (both routed) | cell check on the final views |
+| static IR drop | 1.0% slice, 2.0% top (3% per rail) | slice 0.50% (3.5 mV), an estimate on the specification's RAM power; top TOPIR | slice sign-off run 2, `6828f67`; top sign-off run 2, `5f0c296` |
+| DRC and LVS | clean | slice clean (39 of 192 windows); top TOPDRC | slice sign-off run 2, `6828f67`; top sign-off run 2, `5f0c296` |
 
 ## Documents
 
@@ -98,13 +101,13 @@ on the synthesized top. CI runs it through `.ci/run`.
 | `make model` | runs the Murphi models and the reference model's self-test (outside CI) |
 | `make synth-wou_slice`, `make synth-wou_top` | synthesis |
 | `make place-wou_slice`, `make place-wou_top` | floorplan, scan swap, power grid, placement, scan stitch and the placed timing report |
-| `make cts-<level>`, `make global-route-<level>`, `make route-<level>`, `make final-<level>` | clock tree with timing repair, global routing with repair, fill and detailed routing, extraction with the final database, netlist and GDS |
+| `make cts-<level>`, `make global-route-<level>`, `make route-<level>`, `make final-<level>` | clock tree with timing repair, global routing with repair, fill and detailed routing (the top routes globally again with CUGR first), extraction with the final database, netlist and GDS |
 | `make views-wou_slice` | the slice's LEF abstract and its timing view at SS, FF and TT, one corner a session, from the routed slice (`VIEW_STAGE=cts` for early views from its clock tree stage) |
 | `make check-wou_slice`, `make test-checks` | the floorplan and scan check, and its bad-input test |
 | `make check-scan-wou_slice`, `make check-scan-wou_top` | the scan shift flush of every chain on the placed netlists (with its bad-input test at the slice) |
 | `make flat-timing`, `make flat-timing-cts` | flat timing of the unit and its flat clock tree check, on the final views or on the clock tree databases |
 | `make check-cells`, `make test-flat-checks` | hold-buffer share, SLVT share, slice utilization and channel widths, and the bad-input tests of the flat checks |
-| `make signoff` | every level to GDS, the sign-off command on each, then the scan flush of both final netlists and the flat checks; fails unless every level gives SIGNOFF PASS and every check passes (the top does not reach GDS yet) |
+| `make signoff` | every level to GDS, the sign-off command on each, then the scan flush of both final netlists and the flat checks; fails unless every level gives SIGNOFF PASS and every check passes |
 
 `build/` holds every result. It may be a link to a cache folder, and `make`
 rebuilds everything in it from the committed files.
