@@ -396,6 +396,28 @@ of each level, written by ``signoff run --record``.
      - 44,207
      - 60.1%
      - wou_top_route
+   * - flat timing, final views
+     - slice ``6828f67``, top ``5f0c296``
+     - flat timing and clock check, extracted
+     - -2,491.1
+     - -532,360
+     - -12.3 (FF)
+     -
+     -
+     - 292,607 instances
+     -
+     - flat_final
+   * - wou_top sign-off 2
+     - ``5f0c296``
+     - sign-off command, full
+     - -2,191
+     - -115,200
+     - -41.2 (FF)
+     -
+     - 14 markers (459 of 2,295 windows)
+     - 44,207
+     -
+     - signoff_wou_top
    * - wou_slice mutants
      - ``0303fc7``
      - bench

@@ -21,3 +21,53 @@ failed for the same reason (``files.odb: there is no file
 build/wou_top/final.odb``) and stands in ``signoff/pending`` under that
 reason until the top is routed. Gate-level simulation passed 10 of its 11
 items, those that need only the synthesized netlist.
+
+Second full run, routed top
+---------------------------
+
+``signoff run signoff/wou_top.toml -j 11 --record`` on the routed top of
+``5f0c296`` (second route) with the views and GDS of the slice's third
+route (``6828f67``). The run took 69 minutes, most of it in DRC (459 of the
+die's 2,295 windows, the command's sample) and routing.
+
+.. code-block:: text
+
+   SIGNOFF FAIL wou_top (not signed off): 7 passed; failed: gatesim, equiv, rtl, crossings,
+   placement, macros, grid, antenna, power, corners, parasitics, clocks, sdc, constrained,
+   exceptions; open: structure, routing, ir, drc, lvs, slack, electrical, levels;
+   not applicable: frozen, rebuilt, faults, record
+
+The fifteen checks under "failed" failed only on their ``signoff/pending``
+rows of the first run, which said the top had no routed database: every
+other item of those checks passed, among them equivalence, gate-level
+simulation, the RTL checks, crossings, placement, macros, the grid
+(DR-16), antennas and the parasitics and corner checks. Those rows are now
+removed. Power is 345.3 mW, of which 306.9 mW are the 40 RAMs' estimates.
+
+``structure`` failed on ten unread inputs, ``cfg_data[25:16]``, the
+reserved field of a configuration packet. They are now listed under
+``[[allow]]`` with that reason, and a run of ``--only structure`` after the
+change passed every item but the stale pending row.
+
+Open items:
+
+===================  =====================================================  ==========================================
+Check and item       Figure                                                 Cause
+===================  =====================================================  ==========================================
+slack setup          -2,191 ps at SS, 1,005 of 6,812 endpoints              bus wires detoured around the turns
+slack output setup   -1,439 ps at SS (``tag_data[35]``), 129 endpoints      same
+slack hold           -41.2 ps at FF, ``rel_ready[5]`` to ``u_slice_5``      hold repair would break the slice's setup
+electrical           696 pins over 320 ps (worst 3,868 ps), 12 over 92 fF   the detoured wires
+routing              114 violations (81 spacing, 26 shorts)                 four passes of the detailed router
+drc                  14 markers in 4 rules (M4.S.1, M4.AUX.3, M5.S.2,       the router violations left
+                     M6.S.1)
+lvs                  5 shorts, no opens                                     the router shorts left
+ir                   7.63% on VDD (53.4 mV), 7.26% on VSS, limit 2.0%       drop inside ``u_slice_2`` from the M9 pins
+levels               the slice is open                                      the slice's own open items
+===================  =====================================================  ==========================================
+
+The DRC markers and the LVS shorts sit at the router's violations, in the
+channel turns (x = 176 to 180 um) and at the column's east edge
+(x = 320 um). The drop figure is the first for the top, with the supplies
+taken at its 13 M9 pin shapes. It was not analysed further.
+

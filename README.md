@@ -60,8 +60,8 @@ views and is an estimate too.
 | skew, flat domain | at most 100 ps | 175.0 ps at SS, 142.8 ps at FF, 150.9 ps at TT | same flat check |
 | clock-pin slew at TT | at most 60 ps | 72.2 ps flat (152 pins over); 72.2 ps in the slice (19 pins) | same flat check; slice sign-off run 2 |
 | hold buffers | under 10% of cell area | 5.52% slice, 1.55% top (both routed) | cell check on the final views |
-| static IR drop | 1.0% slice, 2.0% top (3% per rail) | slice 0.50% (3.5 mV), an estimate on the specification's RAM power; top TOPIR | slice sign-off run 2, `6828f67`; top sign-off run 2, `5f0c296` |
-| DRC and LVS | clean | slice clean (39 of 192 windows); top TOPDRC | slice sign-off run 2, `6828f67`; top sign-off run 2, `5f0c296` |
+| static IR drop | 1.0% slice, 2.0% top (3% per rail) | slice 0.50% (3.5 mV), an estimate on the specification's RAM power; top 7.63% (53.4 mV), an estimate on the same RAM power | slice sign-off run 2, `6828f67`; top sign-off run 2, `5f0c296` |
+| DRC and LVS | clean | slice clean (39 of 192 windows); top 14 markers in 4 rules (459 of 2,295 windows) and 5 shorts, at the router's 114 violations | slice sign-off run 2, `6828f67`; top sign-off run 2, `5f0c296` |
 
 ## Documents
 
