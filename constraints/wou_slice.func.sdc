@@ -57,7 +57,9 @@ foreach port {0 1} {
 }
 set_input_delay {*}$outside -max 820 [get_ports $data_bits]
 set_input_delay {*}$outside -max 790 [get_ports [concat $control_bits {req_valid[*]}]]
-set_input_delay {*}$outside -min 0 [get_ports {req_valid[*] req_data[*]}]
+# The request inputs count on 25 ps from the top's port buffer and lane repeaters, which the
+# top's hold check against this slice's timing model enforces at every copy.
+set_input_delay {*}$outside -min 25 [get_ports {req_valid[*] req_data[*]}]
 set_output_delay {*}$outside -max 810 [get_ports {req_ready[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {req_ready[*]}]
 set_output_delay {*}$outside -max 830 [get_ports {tag_valid[*] tag_data[*]}]

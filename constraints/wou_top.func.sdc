@@ -57,10 +57,11 @@ set_input_delay {*}$outside -max 350 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan ports
-# They carry nothing in this mode. The budget keeps them constrained and is loose enough that
-# it never steers repair.
+# They carry nothing in this mode. The budgets keep them constrained and are loose enough that
+# they never steer repair. scan_out gets 100 ps because u_slice_7's chain ends cross the whole
+# column to the south pins.
 set_input_delay {*}$outside -max 300 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max 300 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 

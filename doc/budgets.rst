@@ -123,7 +123,7 @@ bits 0 to 121
 ``cfg_*``            in    0      263    80       627    580     390
 ``rst_n``            in    0      281    80       609    590     380
 ``scan_in``          in    300    272    100      298    720     250
-``scan_out``         out   300    272    100      298    720     250
+``scan_out``         out   100    551    100      219    720     250
 ``scan_en``          in    300    322    250      98     670     300
 ===================  ====  =====  =====  =======  =====  ======  ==========
 
@@ -147,9 +147,12 @@ Each E_slice assumes the following structure behind the port:
 * ``scan_in`` and ``scan_out`` meet the chain ends, which the stitch keeps near
   their pins where it can (100 ps).
 
-The unit's functional budget for the scan ports (300 ps in and out) is the
-project's own. Scan ports carry nothing in functional mode, but a port
-without a delay leaves its paths unconstrained.
+The unit's functional budgets for the scan ports (300 ps in, 100 ps out)
+are the project's own. Scan ports carry nothing in functional mode, but a
+port without a delay leaves its paths unconstrained. The ``scan_out`` row's
+E_top is the route from ``u_slice_7`` down the column to the south pins, as
+the routed top of top route 3 gave it (551 ps), so the unit keeps 100 ps
+there.
 
 ``scan_en`` is held by case analysis in both modes, so sign-off never times
 it. Its budget serves a flow that leaves it free to repair the shift paths,
@@ -167,11 +170,19 @@ functional mode: the slice repairs hold at its own registers as if data
 moved 40 ps before its clock. The margin costs hold buffers at those
 ports but no setup, because their budgets leave the slice 250 ps or more.
 
-The request and tag ports keep a minimum delay of 0 ps. Their routes at the
-top pass the port buffer and at least one repeater, so their shortest
-path outside the slice is longer than the margin, and the data bits' 150 ps
-of setup inside the slice leave no room for 40 ps of hold buffers (at FF a
-path is about half as long as at SS).
+The request inputs take a minimum delay of +25 ps instead. A request data
+bit reaches two input buffer entries whose clocks differ, and the 180 ps
+between the budget and the cycle must hold the port driver, the input
+buffer, the select, setup, uncertainty and the derates at both corners. The
+routed slice of slice route 4 showed that no data-path delay fits: the
+second entry of ``req_data[33]`` missed hold by 20.8 ps at FF with 37.6 ps
+of setup at SS, and a hold buffer costs about 2.3 times its FF delay at SS.
+The top's routes pass the port buffer and at least one lane repeater, so
+the top supplies those 25 ps. The slice's timing model then asks for them
+as a hold time at its pins, and the top's hold check and its repair on the
+short lanes of the lower slices hold the top to it.
+
+The tag and ready outputs keep a minimum delay of 0 ps.
 
 The scan chain ends keep 0 ps in shift mode. The flow repairs hold with the
 functional constraints only, where the scan paths are held still, so it

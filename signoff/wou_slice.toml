@@ -22,11 +22,11 @@ load_ff = 10
 [[timing.port]]
 name = "req_valid"
 modes = ["func"]
-input_ns = [0.0, 0.79]
+input_ns = [0.025, 0.79]
 [[timing.port]]
 name = "req_data"
 modes = ["func"]
-input_ns = [0.0, 0.79]
+input_ns = [0.025, 0.79]
 [[timing.port]]
 name = "req_ready"
 modes = ["func"]

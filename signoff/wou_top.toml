@@ -24,7 +24,7 @@ input_ns = [0.0, 0.35]
 name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.3]
-output_ns = [0.0, 0.3]
+output_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = "*"
