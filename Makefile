@@ -49,7 +49,7 @@ endef
 # $(call openroad,design,script,log): run one stage in OpenROAD, showing the log tail on failure
 define openroad
 @echo "$(1): $(notdir $(basename $(3))) started"
-@env BUILD_DIR=$(BUILD)/$(1) NETLIST=$(NETLIST_$(1)) SDC_FUNC=$(SDC_FUNC_$(1)) VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=$(VIEW_CORNER) \
+@env DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(NETLIST_$(1)) SDC_FUNC=$(SDC_FUNC_$(1)) VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=$(VIEW_CORNER) \
   $(OPENROAD) -exit -no_init -threads $(NUM_THREADS) $(2) > $(3) 2>&1 \
   || { tail -40 $(3); echo "$(1): $(notdir $(basename $(3))) failed, log $(3)"; exit 1; }
 @echo "$(1): $(notdir $(basename $(3))) done"
@@ -108,7 +108,15 @@ $(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/global_route.odb FORCE
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sum
 	$$(call openroad,$(1),flow/$(1)/route.tcl,$(BUILD)/$(1)/route.log)
 
-$(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/route.odb $$(GDS_INPUTS_$(1)) FORCE
+$(BUILD)/$(1)/route_eco.sum: $(BUILD)/$(1)/route.odb FORCE
+	$$(call checksum,$$< $$(SDC_FUNC_$(1)) $(FLOW_LIB) flow/finish/report.tcl flow/finish/route_spef.tcl \
+	  flow/finish/route_eco.tcl flow/$(1)/setup.tcl $$(FLOORPLAN_INPUTS_$(1)),$(OPENROAD_VERSION))
+
+$(BUILD)/$(1)/route_eco.odb: $(BUILD)/$(1)/route_eco.sum
+	$$(call openroad,$(1),flow/finish/route_spef.tcl,$(BUILD)/$(1)/route_spef.log)
+	$$(call openroad,$(1),flow/finish/route_eco.tcl,$(BUILD)/$(1)/route_eco.log)
+
+$(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/route_eco.odb $$(GDS_INPUTS_$(1)) FORCE
 	$$(call checksum,$$< $$(SDC_FUNC_$(1)) $(FLOW_LIB) flow/finish/report.tcl flow/finish/stream_gds.py \
 	  flow/$(1)/setup.tcl flow/$(1)/final.tcl $$(FLOORPLAN_INPUTS_$(1)) $$(GDS_INPUTS_$(1)),$(OPENROAD_VERSION))
 
@@ -121,12 +129,14 @@ $(BUILD)/$(1)/image.sum: $(BUILD)/$(1)/place.odb FORCE
 $(BUILD)/$(1)/reports/place.png: $(BUILD)/$(1)/image.sum
 	$$(call openroad,$(1),flow/lib/image.tcl,$(BUILD)/$(1)/image.log)
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) global-route-$(1) route-$(1) final-$(1) clean-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) global-route-$(1) route-$(1) route-eco-$(1) final-$(1) clean-$(1)
 cts-$(1): $(BUILD)/$(1)/cts.odb
 	@cat $(BUILD)/$(1)/reports/cts.timing.rpt $(BUILD)/$(1)/reports/cts.cells.rpt
 global-route-$(1): $(BUILD)/$(1)/global_route.odb
 	@cat $(BUILD)/$(1)/reports/global_route.timing.rpt $(BUILD)/$(1)/reports/global_route.cells.rpt
 route-$(1): $(BUILD)/$(1)/route.odb
+route-eco-$(1): $(BUILD)/$(1)/route_eco.odb
+	@cat $(BUILD)/$(1)/reports/route_eco_before.timing.rpt $(BUILD)/$(1)/reports/route_eco.violations.rpt
 final-$(1): $(BUILD)/$(1)/final.gds
 	@cat $(BUILD)/$(1)/reports/final.timing.rpt $(BUILD)/$(1)/reports/final.cells.rpt
 synth-$(1): $(BUILD)/$(1)/synth/synth.v
@@ -145,8 +155,8 @@ GDS_INPUTS_wou_top := $(BUILD)/wou_slice/final.gds $(BUILD)/wou_top/clock_trim.m
 
 $(foreach design,$(DESIGNS),$(eval $(call design_rules,$(design))))
 
-# the top's clock trim on the routed database, ahead of its final stage
-$(BUILD)/wou_top/clock_trim.sum: $(BUILD)/wou_top/route.odb FORCE
+# the top's clock trim on the repaired database, ahead of its final stage
+$(BUILD)/wou_top/clock_trim.sum: $(BUILD)/wou_top/route_eco.odb FORCE
 	$(call checksum,$< $(SDC_FUNC_wou_top) $(FLOW_LIB) $(CLOCK_LIB_wou_top) flow/wou_top/setup.tcl \
 	  flow/wou_top/clock_trim.tcl $(SLICE_VIEWS),$(OPENROAD_VERSION))
 

@@ -73,6 +73,26 @@ proc set_platform_rc {} {
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
+# Extract the routed wires with the kit's via resistances
+# The technology LEF gives the cuts no resistance, so without them the
+# extracted delays and slews come out low. The values are the kit's own
+# set_layer_rc -via figures, in kilohms.
+proc extract_routed {spef} {
+  global platform_dir
+  set file [open [file join $platform_dir setRC.tcl]]
+  set text [read $file]
+  close $file
+  set cuts 0
+  foreach {- via kilohms} [regexp -all -inline -line {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $text] {
+    [[ord::get_db_tech] findLayer $via] setResistance [expr {1000.0 * $kilohms}]
+    incr cuts
+  }
+  if {$cuts == 0} { error "no via resistance found in the kit's setRC.tcl" }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+  write_spef $spef
+}
+
 # Cells the repair steps must not pick
 proc set_platform_dont_use {vts} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

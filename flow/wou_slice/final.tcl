@@ -5,7 +5,7 @@ source flow/lib/stage.tcl
 source flow/finish/report.tcl
 source flow/wou_slice/setup.tcl
 
-open_stage route
+open_stage route_eco
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 
@@ -16,9 +16,7 @@ write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} [file join $build_dir fina
 write_def [file join $build_dir final.def]
 
 # extract and time the routed slice
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-write_spef [file join $build_dir final.spef]
+extract_routed [file join $build_dir final.spef]
 read_spef [file join $build_dir final.spef]
 report_stage_timing final none
 report_cells final

@@ -5,6 +5,12 @@ set corners {ss ff}
 set extra_lefs {}
 set extra_libs {}
 set repair_vts {R L}
+# The repair on the routed slice may also pick SLVT, for the request data
+# bits that reach the input buffer's head entry near the end of the cycle.
+set timing_repair_vts {R L SL}
+# The repair on the routed slice may add and move cells, and its touched nets
+# are routed again in about 20 minutes.
+set eco_reroute 1
 
 # routing layers
 set min_layer M2

@@ -17,7 +17,7 @@ file delete $trim_report
 set corners {ss ff tt}
 dict set extra_libs tt [list [file join $slice_dir wou_slice_tt.lib]]
 read_platform_libs $corners $extra_libs
-read_db [file join $build_dir route.odb]
+read_db [file join $build_dir route_eco.odb]
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 set_platform_rc
@@ -28,10 +28,8 @@ set_platform_rc
 if {[info exists ::env(TRIM_SPEF)]} {
   set spef $::env(TRIM_SPEF)
 } else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
   set spef [file join $trim_dir clock_trim.spef]
-  write_spef $spef
+  extract_routed $spef
 }
 foreach corner $corners {
   read_spef -corner $corner $spef

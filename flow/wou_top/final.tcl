@@ -5,7 +5,7 @@ source flow/lib/stage.tcl
 source flow/finish/report.tcl
 source flow/wou_top/setup.tcl
 
-open_stage route
+open_stage route_eco
 
 # apply the clock trim's flavours to the branch buffers
 set file [open [file join $build_dir clock_trim.masters]]
@@ -32,9 +32,7 @@ write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} [file join $build_dir fina
 write_def [file join $build_dir final.def]
 
 # extract and time the routed unit
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-write_spef [file join $build_dir final.spef]
+extract_routed [file join $build_dir final.spef]
 read_spef [file join $build_dir final.spef]
 report_stage_timing final none
 report_cells final

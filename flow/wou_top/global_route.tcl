@@ -8,7 +8,7 @@ source flow/wou_top/setup.tcl
 open_stage cts
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
-set_platform_dont_use $repair_vts
+set_platform_dont_use $timing_repair_vts
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
 # Reserve a quarter of M2 and M3 for the detailed router, as the kit's
@@ -31,12 +31,14 @@ report_stage_timing global_route_before_repair none
 # repair on placement estimates
 # The resizer cannot rebuild every net from CUGR's routes (RSZ-0074), so
 # repair works on the placed wires, estimated on the layers of the clock
-# tree stage.
+# tree stage. Those are M7's, which is right for the lanes but not for the
+# hub's short wires on M2 to M4: its paths met with 10 ps here and missed by
+# 58 ps once extracted, so setup is repaired with a 40 ps margin.
 set_wire_rc -clock -layer M5
 set_wire_rc -signal -layer M7
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
+repair_timing -setup -setup_margin 40 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 40
 detailed_placement -max_displacement {2000 190}
 check_placement -verbose

@@ -6,6 +6,13 @@ set slice_dir [file join [file dirname $::env(BUILD_DIR)] wou_slice]
 set extra_lefs [list [file join $slice_dir wou_slice.lef]]
 set extra_libs [dict create ss [list [file join $slice_dir wou_slice_ss.lib]] ff [list [file join $slice_dir wou_slice_ff.lib]]]
 set repair_vts {R L}
+# Timing repair after the clock tree may also pick SLVT. The hub's
+# arbitration paths missed by up to 58 ps once routed with LVT and RVT only.
+set timing_repair_vts {R L SL}
+# The repair on the routed top only swaps flavours. Routing 777 nets again
+# on a routed top had done a tenth of the router's first pass after 16
+# minutes (4 threads), because the router visits the whole unit.
+set eco_reroute 0
 
 # routing layers
 set min_layer M2

@@ -1,0 +1,136 @@
+# Repair on the routed database
+
+source flow/lib/platform.tcl
+source flow/lib/stage.tcl
+source flow/finish/report.tcl
+source flow/$::env(DESIGN)/setup.tcl
+
+read_platform_libs $corners $extra_libs
+read_db [file join $build_dir route.odb]
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_platform_rc
+set_platform_dont_use $timing_repair_vts
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+
+# time the routed wires at each corner
+# Placement estimates cannot be mixed with a SPEF (EST-0104), so the nets
+# that the repair changes are timed without wires until the final stage
+# extracts them (EST-0027).
+foreach corner $corners {
+  read_spef -corner $corner [file join $build_dir route.spef]
+}
+report_stage_timing route_eco_before none
+
+# swap flavours only where the routes must stay
+# A level whose detailed routing takes hours even for a few nets keeps every
+# cell's footprint, so that its wires stay as they are.
+if {!$eco_reroute} {
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap
+  save_stage route_eco
+  report_cells route_eco
+  set file [open [file join $report_dir route_eco.violations.rpt] w]
+  puts $file "routing_violations not rerouted"
+  puts $file "nets_rerouted 0"
+  close $file
+  return
+}
+
+# note every cell's master and location
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+# repair slew with scan_en free, then setup and hold
+remove_fillers
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75
+repair_timing -hold -hold_margin 5 -max_utilization 75 -max_buffer_percent 10
+
+# legalize only the new and resized cells
+# Cells that kept their master and location are locked, so that the detailed
+# placer moves nothing that is already routed.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  lassign [dict get $before $name] master location status
+  if {$status ne "PLACED" || $master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# fill the rows again ahead of routing, so that the router sees the fill
+set fill_masters {}
+foreach vt $platform_vts {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+# drop the wires of every net that has a new, resized or moved cell on it
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+set removed 0
+dict for {name before_values} $before {
+  if {[$block findInst $name] eq "NULL"} { incr removed }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "route_eco: [dict size $touched] nets to route again, $removed cells removed"
+
+# route the touched nets
+# The detailed router can stop on an untouched pin that a moved neighbour
+# left without an access point (DRT-1231). Those pins' nets lose their wires
+# too, and the router runs again.
+global_route -end_incremental -allow_congestion
+set attempt 1
+while {1} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc [file join $report_dir route_eco_drc.rpt] -droute_end_iter 64 -verbose 1} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} "$text\n$message"]
+  if {$attempt == 3 || [llength $pins] == 0} { error "route_eco: detailed routing failed: $message" }
+  foreach {- pin_name} $pins {
+    set pin [get_pins [string map {\\ {}} $pin_name]]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    puts "route_eco: routing [$net getName] again for [string map {\\ {}} $pin_name]"
+  }
+  incr attempt
+}
+set violations [detailed_route_num_drvs]
+puts "route_eco: $violations violations after detailed routing"
+
+save_stage route_eco
+report_cells route_eco
+set file [open [file join $report_dir route_eco.violations.rpt] w]
+puts $file "routing_violations $violations"
+puts $file "nets_rerouted [dict size $touched]"
+close $file

@@ -115,6 +115,7 @@ on the synthesized top. CI runs it through `.ci/run`.
 | `make synth-wou_slice`, `make synth-wou_top` | synthesis |
 | `make place-wou_slice`, `make place-wou_top` | floorplan, scan swap, power grid, placement, scan stitch and the placed timing report |
 | `make cts-<level>`, `make global-route-<level>`, `make route-<level>`, `make final-<level>` | clock tree with timing repair, global routing with repair, fill and detailed routing (the top routes globally again with CUGR first), extraction with the final database, netlist and GDS |
+| `make route-eco-<level>` | the scripted repair on the routed database ahead of the final stage: extraction in a session of its own, then slew, setup and hold repair with incremental routing in the slice, and flavour swaps only in the top |
 | `make views-wou_slice` | the slice's LEF abstract and its timing view at SS, FF and TT, one corner a session, from the routed slice (`VIEW_STAGE=cts` for early views from its clock tree stage) |
 | `make check-wou_slice`, `make test-checks` | the floorplan and scan check, and its bad-input test |
 | `make check-scan-wou_slice`, `make check-scan-wou_top` | the scan shift flush of every chain on the placed netlists (with its bad-input test at the slice) |
