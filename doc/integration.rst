@@ -1,0 +1,358 @@
+Germander-WOU integration notes
+===============================
+
+The unit (``wou_top``) orders the peer writes of one quadrant, 16 of the
+switch's 64 ports, on a 1.0 GHz core clock. It contains eight placed copies
+of the hardened ordering slice (``u_slice_0`` to ``u_slice_7``, two ports
+and five SRAM macros each, so 40 macros in all) and, in its own cells, the
+acknowledgment network, the configuration decoder, the port buffers, the
+bus repeaters and the clock branch. The unit is an L of 449.28 x 535.68 um
+around a notch of 95.04 x 423.36 um at its northeast corner (x = 354.24 to
+449.28 um, y = 112.32 to 535.68 um). The notch holds the quadrant's
+routing-table block and is not part of the unit, so the L covers
+200,434 um2. Coordinates in these notes are in um from the unit's southwest
+corner, with the unit as built (R0, notch to the northeast).
+
+The slices stand R0 in a west column at x = 8.64 um and y = 51.84 +
+60.48 k um (``u_slice_k``, 311.472 x 51.84 um each). Below them, a south
+strip 51.84 um tall holds the request and tag buffers and the turn of every
+bus to its M7 lane. An 8.64 um west strip holds the release buffers, the
+east spine (x = 328.32 to 354.24 um) the clock trunk, and the hub in the
+east arm under the notch the acknowledgment network and the configuration
+decoder.
+
+The unit routes its signals on M1 to M7 (the slices on M1 to M6). M8 and M9
+carry its supply grid only, and its supply pins are M9 straps. No layer over
+the L is left for your signals, and you connect to the unit only at its
+edge pins and on its M9 supply pins. The notch is free on every layer. The
+flow delivers the routed database, GDS, netlist and extracted parasitics of
+the unit. It writes no abstract or timing model of the unit itself.
+
+Figures below name the run that made them, as listed in the project's runs
+table. Pin positions, outline and grid come from the final database of
+wou_top route 3 (commit ``9fb702b``).
+
+Pin map
+-------
+
+The unit has 3,887 signal pins. Every pin is 0.024 x 0.168 um on M5 on an
+edge that runs east and west, or 0.168 x 0.024 um on M4 on an edge that runs
+north and south, and touches the unit's boundary. The positions below are
+pin centres. Where an M5 pin would fall on one of the unit's M5 supply
+straps (every 4.32 um), its row skips ahead to the next free track.
+
+South edge
+~~~~~~~~~~
+
+The request and tag pins of port ``p`` stand together on M5, going east in
+this order: ``req_valid[p]``, ``req_data[128p]`` to ``req_data[128p+127]``,
+``req_ready[p]``, ``tag_valid[p]``, ``tag_data[12p]`` to
+``tag_data[12p+11]``. They stand 0.096 um apart (two M5 tracks).
+
+=======  =========  =========  =======  =========  =========
+Port     First x    Last x     Port     First x    Last x
+=======  =========  =========  =======  =========  =========
+0        8.652      23.436     8        129.228    144.012
+1        23.532     38.700     9        144.108    159.276
+2        38.796     53.580     10       159.372    174.156
+3        53.676     68.844     11       174.252    189.420
+4        68.940     83.724     12       189.516    204.300
+5        83.820     98.988     13       204.396    219.564
+6        99.084     113.868    14       219.660    234.444
+7        113.964    129.132    15       234.540    249.708
+=======  =========  =========  =======  =========  =========
+
+East of port 15 the scan pins stand 0.144 um apart (three M5 tracks):
+``scan_en`` at x = 251.724 um, ``scan_in[0]`` to ``scan_in[67]`` from
+251.868 to 262.476 um, then ``scan_out[0]`` to ``scan_out[67]`` from
+262.620 to 272.844 um.
+
+West edge
+~~~~~~~~~
+
+Each slice's release channel leaves on M4 beside that slice, going north
+at 0.144 um (three M4 tracks): ``rel_valid[k]``, ``rel_ready[k]``, then
+``rel_data[128k]`` to ``rel_data[128k+127]``. The pins of slice ``k`` span
+y = 53.82 + 60.48 k to 72.396 + 60.48 k um, starting 1.98 um above the
+slice's south edge.
+
+Notch edges
+~~~~~~~~~~~
+
+The clock enters at the notch's inner corner (354.24, 112.32). The pins on
+the notch's south edge (y = 112.32 um) are on M5 and go east from the
+corner at 0.144 um. Those on the notch's west edge (x = 354.24 um) are on
+M4 and go north from the corner at 0.144 um.
+
+=================================  =========  ====================
+Pins                               Edge       Span (um)
+=================================  =========  ====================
+``clk``                            south      x = 354.732
+``rst_n``                          south      x = 354.876
+``ack_valid[0]`` to ``[15]``       south      x = 355.020 to 357.516
+``ack_ready[0]`` to ``[15]``       south      x = 357.660 to 359.820
+``ack_data[0]`` to ``[351]``       south      x = 359.964 to 414.684
+``cfg_data[0]`` to ``[33]``        west       y = 112.812 to 117.564
+``cfg_ready``                      west       y = 117.708
+``cfg_valid``                      west       y = 117.852
+=================================  =========  ====================
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` each have 26 pin shapes, the M9 straps of the unit's
+grid. They stand in pairs, ``VSS`` west of ``VDD``. The M8 and M7 straps
+below them are not pins.
+
+=====  ======  ========  =====  ==============================================
+Layer  Width   Gap       Pitch  Position (um)
+=====  ======  ========  =====  ==============================================
+M9     1.6     0.8       17.28  vertical pairs centred at x = 8.856 + 17.28 k,
+                                k = 0 to 25
+M8     1.16    1.0       4.32   horizontal, centred at y = 1.206 + 4.32 k
+                                (``VSS``) and 3.366 + 4.32 k (``VDD``)
+M7     0.288   0.096     8.64   vertical pairs centred at x = 17.496 + 8.64 k,
+                                k = 0 to 34, and at 4.536, 337.176, 371.736,
+                                406.296 and 440.856
+=====  ======  ========  =====  ==============================================
+
+The 20 M9 pairs west of the notch (k up to 19) run from y = 0.261 to
+535.419 um. The six pairs over the hub stop at y = 111.32 um, below the
+notch. Every M9 pair centre lies 0.216 um (the core margin) east of a
+multiple of 8.64 um, the grid on which the slices and the column's M7 pairs
+stand.
+
+Your grid must meet the M9 pins at their 17.28 um pitch, with ``VSS`` west
+of ``VDD``, and feed them from above along their whole length. The unit's
+drop figures assume that every M9 pin is held at its rail along its length,
+as the sign-off command feeds it, so M9 itself drops nothing in them. A grid
+that feeds the pins only at their ends adds the drop along up to 535 um of
+M9, which no run has analysed. The unit uses no layer above M9.
+
+The specification allows a static drop of 3% per rail, and the
+implementation plan (section Layers and power) splits it into 1.0% for the
+slice and 2.0% for the top. Your grid's own drop comes on top of these.
+
+=====  ======  ==========================================
+Level  Limit   Worst static drop
+=====  ======  ==========================================
+slice  1.0%    0.62% (4.37 mV)
+top    2.0%    0.73% (5.11 mV) on VDD, 0.83% (5.83 mV) on
+               VSS
+=====  ======  ==========================================
+
+The slice figure, recorded as one figure for both rails, comes from
+wou_slice sign-off 3 (``6c017cf``), and the top figures from the partial
+sign-off run of wou_top route 3 (routing, lvs and ir). Both rest on
+estimates of the RAMs' power. The unit drew 345.3 mW in wou_top sign-off 2
+(``5f0c296``, before the floorplan rework), 306.9 mW of it the RAMs'
+estimates. No power figure was recorded for route 3.
+
+Clock
+-----
+
+``clk`` is the only clock. It is timed as ``core_clk`` at 1.0 GHz in
+functional mode and as ``scan_clk`` at 100 MHz in scan shift. Inside the
+unit, a strong branch runs from the clock port up the east spine to a leaf
+buffer beside each slice's ``clk`` pin, and a tap from that branch feeds
+the top's own registers. Nothing in the unit is asynchronous.
+
+The unit's constraints drive every input, ``clk`` included, from a
+``BUFx4_ASAP7_75t_R`` and load every port with 10 fF. They set no input
+transition. That driver accounts for 25 ps of the branch at SS (wou_top
+route 3, clock trim stage), and a weaker drive or a longer wire at the pin
+delays every sink. Both modes were built with 30 ps of setup and 8 ps
+of hold uncertainty, a 5% derate on cells and nets and 10% on the SRAMs.
+
+=======================================  ========  ========  ========  =======
+Figure                                   SS        FF        TT        Limit
+=======================================  ========  ========  ========  =======
+insertion delay, latest of 42,726 sinks  567.7 ps  394.8 ps  452.8 ps  595 ps
+skew across the flat domain              36.2 ps   42.6 ps   35.8 ps   100 ps
+clock-pin slew                           45.2 ps   29.3 ps   34.2 ps   60 ps
+                                                                       (TT)
+spread of the eight slice ``clk`` pins   3.4 ps    8.1 ps    3.7 ps
+=======================================  ========  ========  ========  =======
+
+The first three rows come from the flat clock check on the final views
+(slice ``6c017cf``, top ``9fb702b``), with extracted parasitics. The last
+comes from wou_top route 3, clock trim stage, where the slice pins arrive
+310 to 314 ps after the clock edge at SS. The flat skew already includes
+the balance of the top's registers against the slice's early latency
+(240.9 ps at SS) instead of the routed slice's 258.5 ps.
+
+Port budgets
+------------
+
+The budgets count from the mean clock arrival at the unit's own registers,
+not from the ``clk`` pin. Every budget assumes a ``BUFx4_ASAP7_75t_R``
+driving each input and 10 fF on each port. The minimum delay is 0 ps on
+every port in both modes, so the unit's hold checks assume that your side
+adds no delay.
+
+Functional mode
+~~~~~~~~~~~~~~~
+
+=====================================  ===========  ============
+Ports                                  Input (ps)   Output (ps)
+=====================================  ===========  ============
+``req_valid``, ``req_data``            450
+``req_ready``                                       450
+``tag_valid``, ``tag_data``                         500
+``rel_ready``                          400
+``rel_valid``, ``rel_data``                         400
+``ack_valid``, ``ack_data``            550
+``ack_ready``                                       550
+``cfg_valid``, ``cfg_data``            350
+``cfg_ready``                                       350
+``rst_n``                              350
+``scan_en``, ``scan_in``               300
+``scan_out``                                        100
+=====================================  ===========  ============
+
+The channel budgets are those of the implementation plan, section Port
+budgets. The budgets of ``rst_n`` and of the scan ports are the project's
+choice and stand in the unit's functional constraints. The scan ports carry
+nothing in this mode and are constrained only so that no path is left
+untimed.
+
+Scan shift mode
+~~~~~~~~~~~~~~~
+
+Every port has 2,000 ps in and out against the 10 ns period, which leaves a
+tester a fifth of the period for its own skew. The functional ports must be
+held still during shift.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous to the rising edge of ``clk``. It
+resets the whole core clock domain, and you must reset the requesters,
+destinations and release receivers that share it at the same time. Hold it
+low for at least two rising edges of ``clk``, because the top registers
+``rst_n`` and each slice registers it again.
+
+A reset clears every stream, close buffer, staging hold and slot pool, the
+release channels and the acknowledgment buffers, and restores the
+configuration registers. Beats, acknowledgments and releases in flight are
+dropped, and a release cut by reset is not completed. The memories are not
+cleared. The interface specification, section Reset, gives the full
+behaviour at the ports.
+
+==================================  ==========================================
+Event                               Effect at the ports
+==================================  ==========================================
+``rst_n`` sampled low               the top is in reset from the next cycle,
+                                    the slices one cycle later
+in reset                            every ready output, ``tag_valid`` and
+                                    ``rel_valid`` low
+``rst_n`` first sampled high        ``ack_ready`` and ``cfg_ready`` rise in
+                                    the next cycle, ``req_ready`` one cycle
+                                    after them
+==================================  ==========================================
+
+A transfer in the cycle in which ``rst_n`` is first sampled low may be
+taken and then dropped.
+
+Configuration
+-------------
+
+Configuration packets are write-only. A packet is accepted on ``cfg_valid``
+and ``cfg_ready``, and ``cfg_ready`` is high whenever the top is out of
+reset. A packet accepted in cycle ``t`` acts on the slices from cycle
+``t+3``. Beats that reach a slice's input buffer or stream lookup in cycles
+``t+1`` and ``t+2`` may see either setting. The full rules are in the
+interface specification, section Configuration. A packet carries the
+register address in ``cfg_data[33:26]`` and the value in ``cfg_data[15:0]``,
+and bits 25 to 16 are reserved and ignored.
+
+============  ==============  =======  ========================================
+Address       Register        Reset    Meaning
+============  ==============  =======  ========================================
+0x00          PORT_ENABLE     0xFFFF   bit ``p`` enables port ``p``
+0x10 + ``p``  EPOCH_WINDOW    16       ``data[4:0]``, epochs in use per stream
+                                       of port ``p``, 2 to 16
+other         none                     accepted and ignored
+============  ==============  =======  ========================================
+
+A window of 0 or 1 is taken as 2 and a window above 16 as 16. A disabled
+port completes the flag write that it is in, and then holds ``req_ready``
+low, while its acknowledgments and releases go on.
+
+Scan
+----
+
+The unit has 68 full-scan chains, each with its own ``scan_in`` and
+``scan_out`` bit. Chains ``8k`` to ``8k+7`` run through ``u_slice_k`` and
+chains 64 to 67 through the top's own registers. Shift runs at 100 MHz with
+``scan_en`` high, which also opens every clock gate. In functional mode
+``scan_en`` must be held at 0, and ``scan_out`` has no meaning.
+
+=============  ======  ==========
+Level          Chains  Scan flops
+=============  ======  ==========
+each slice     8       5,070
+top            4       2,110
+unit           68      42,670
+=============  ======  ==========
+
+These counts come from the scan shift flush on the first final views (slice
+``6828f67``, top ``5f0c296``). The flush was not run on the final netlists
+of the reworked unit. The flow cuts the chains of one level to within one
+flop of each other, so a slice chain holds 633 or 634 flops and a top chain
+527 or 528. The length of each chain is not recorded.
+
+The scan flops are SDFH cells, whose only output is ``QN``, so every flop
+inverts. A pattern shifted through a chain of odd length comes out
+inverted. Because chain lengths within a level differ by one, both cases
+occur, and you must take each chain's parity from the unit's netlist.
+
+Both modes hold ``scan_en`` by case analysis, so no run times a change of
+``scan_en``, and the unit gives no figure for how soon the clock may run
+after it changes.
+
+Open items
+----------
+
+The unit is not signed off, and every figure in these notes comes from the
+run named beside it. The sign-off command lists these items as open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Item
+     - State
+     - Effect on you
+   * - slice and top after placement and the clock tree
+     - setup misses of -21.7 ps (slice) and -3.3 ps (top) after placement,
+       and -30.8 ps in the slice after its clock tree
+     - none, since these are stage figures that sign-off replaces
+   * - slice slack
+     - setup -41.9 ps at SS on the request data bits, hold -18.1 ps at FF
+       on the same registers (wou_slice sign-off 3)
+     - the paths from the request data pins into the slices do not yet
+       close
+   * - slice electrical
+     - 41 pins over the slew limit at SS
+     - none at the pins, but repair may shift the slice's timing
+   * - flat setup
+     - -152.3 ps at SS in functional mode, on a port 14 data bit into
+       ``u_slice_7``, hub registers and scan outputs, and -4.5 ps of hold
+       at FF inside the hub (flat timing on the final views)
+     - the unit does not yet run at 1.0 GHz at SS with the budgets above
+   * - top route
+     - wou_top route 3 routed with 0 violations and passed LVS, the
+       routing check and ir in a partial sign-off run, and its full
+       sign-off run is still to come
+     - the database is complete, but not all of its checks have run
+   * - top DRC, slack and electrical
+     - the figures on record (14 DRC markers, setup -2,191 ps, 696 pins
+       over the slew limit) are from the earlier route ``5f0c296``. DRC has
+       not run on route 3, whose final stage reads -101.4 ps at SS and
+       -3.8 ps of hold at FF
+     - the GDS has not been checked against the kit's rules, and the
+       timing is as for flat setup
+   * - top levels
+     - the slice level is open
+     - the unit cannot pass until the slice does
