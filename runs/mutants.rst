@@ -105,6 +105,75 @@ equivalence proof exists yet. ``tests/formal/run_equiv.sh header_turn`` makes
 a bounded check only. It found no difference in the first 12 cycles from
 reset (15 minutes with ``abc bmc3``), which is no proof.
 
+An induction with SymbiYosys (``smtbmc`` with z3, over one cycle) was tried
+on 2026-12-26 and did not close. Its relation is not kept in the repository,
+and the runner and the relation are as they were before the attempt. The
+relation asserted these invariants beside the comparison of the twins, all
+from the first cycle after the start. None of them was proved in the pair.
+
+* A count of cycles since each port's last flag head was taken, from 1 to
+  4, bounds every waiting hold in both copies to three cycles. A hold that
+  has waited two cycles with a read picked leaves the other port without a
+  hold, a hold in its third cycle is granted, and both ports hold at once
+  only when both took a flag head in the same cycle or a read was picked in
+  the cycle before. The invariant has the same form in both copies, whatever
+  the turn. Each port's next hold can then be taken only after its last one
+  is written, so ``hold_ready`` is alike in both copies wherever a flag head
+  waits. These states were checked only on a model of the two ports' holds,
+  both copies' turns, the pick spacing and the read register, with flag
+  heads at most once in three cycles. Every state reached from reset in that
+  model met them, and they were closed under every step of it. The script
+  that did this is not kept in the repository.
+* A flag is received for at least two cycles, and a hold that is still
+  waiting after that is covered by the staged payload on the same stream
+  and slot, so the drain trackers of both copies block the stream alike.
+* A record of the stream and epoch of every staging slot in use, with the
+  heads, tails and links of every list consistent with it, no slot in use in
+  the free map or offered by the pool, and no two slots in use with the
+  same stream and epoch.
+* An eligible stream has a flag in its list while the pick spacing is 0,
+  and the slot of a flag taken in the last three cycles is no eligible
+  stream's head, so no release reads a header that is still waiting.
+* The input buffer's three-beat order, as in the head gate proof.
+
+The relation also assumed that each port's ``cfg_window`` stays within 2 to
+16, as the interface gives it, because a window limit of 15 lets a stream
+close a sixteenth epoch, which reads as an empty list.
+
+=====  ================  ==========================  ===================
+Run    Group             Result                      Time
+=====  ================  ==========================  ===================
+1      ``rest``          induction failed            249 s
+2      ``rest``          induction failed            1,202 s
+2      ``stream_state``  undecided, stopped          46 min
+3      ``rest``          undecided, stopped          55 min
+3      ``stream_state``  undecided, stopped          36 min
+=====  ================  ==========================  ===================
+
+The groups ``drain_tracker`` and ``counter_bank`` were never run, and the
+base cases of all runs above passed. In run 1 the twin assertion of port
+1's ``newest_stream`` in the staging failed. Its counterexample starts in
+the cycle before the start, where the holds of the two copies are free, so
+port 1 took a flag head in the design and not in the mutant. Run 2 added
+the assertion that both copies' holds and turns agree before the start. In
+run 2 the assertion that a slot in use is neither in the free map nor
+offered failed, because the counterexample has the pool's offered slot also
+in its free map. Run 3 added the assertion that the pool keeps its offered
+slot out of the map. A bounded check with the relation of run 3 was
+stopped after 15 minutes with 4 of its 12 steps done, against 15 minutes
+for all 12 steps with the short relation.
+
+The slot record seems to be what the solver cannot decide. A harness with one
+stream state, picks only on non-empty streams and the slot record's
+invariants was undecided after 20 minutes with z3, and after 15 minutes
+with Yices, which would not have counted. That harness is not kept in the
+repository either. A proof probably needs a cheaper form of the slot
+record, or a separate proof of it on one copy of the slice whose result the
+pair then takes as an assumption. Whether the other invariants are enough
+is not known, because no run got past the slot record. Neither the drain
+tracker mutant nor a wrong relation line was run against this relation,
+because it proved nothing.
+
 Hand mutants
 ------------
 
@@ -143,7 +212,7 @@ wou_slice  17      ``written_valid`` stuck at 1 in the counter bank    written a
 wou_slice  94      ``flag_accept`` stuck at 1 in the link enable       written argument, as before
 wou_top    18      ``!reset_n_q`` stuck at 0 in the link enable        written argument, as before
 wou_top    95      ``ready_q`` stuck at 1 in the head gate enable      proved equivalent at the ports
-wou_top    106     ``header_port`` stuck at 0 in the header turn       open, no proof
+wou_top    106     ``header_port`` stuck at 0 in the header turn       open, induction not closed
 =========  ======  ==================================================  =================================
 
 The written arguments for numbers 17, 94 and 18 are those of the earlier
@@ -176,9 +245,9 @@ Open items
 
 * The header turn mutant has neither a failing test nor a proof. The
   interface leaves the order of header writes free, so a test cannot fail
-  it. A proof would need invariants that bound how long a header waits,
-  across the release's pick spacing and the other port's headers, and that
-  no release reads a staging slot whose header is still waiting.
+  it. The induction tried here (Header turn) was not decided by the
+  solver in 55 minutes, and its record of the staging slot lists alone was
+  not decided in 20.
 * The head gate proof starts with the slice's reset register low, so the
   cycle in which both copies run on their power-up state before the reset
   reaches them is not covered. It is a proof at the slice, and the step to
