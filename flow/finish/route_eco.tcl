@@ -51,7 +51,39 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75
-repair_timing -hold -hold_margin 5 -max_utilization 75 -max_buffer_percent 10
+
+# pad each hold miss at its own register pin
+# The resizer puts its hold buffers where a request bit forks to both input
+# buffer entries, and there the head entry loses its setup. A buffer in
+# front of the missing pin alone delays nothing else. A pin gets one more
+# buffer each round while its setup keeps room for it. The room is what a
+# buffer took at SS once routed (26 to 38 ps), since the resizer times a
+# new net without wires.
+set hold_margin 3
+set hold_cell BUFx2_ASAP7_75t_R
+set hold_setup_room 45
+set padded 0
+for {set round 1} {$round <= 4} {incr round} {
+  set misses {}
+  foreach path [find_timing_paths -path_delay min -corner ff -group_path_count 5000 -endpoint_path_count 1 \
+      -slack_max $hold_margin] {
+    lappend misses [get_full_name [get_property $path endpoint]]
+  }
+  set inserted 0
+  set skipped 0
+  foreach name $misses {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin slack_max] < $hold_setup_room} {
+      incr skipped
+      continue
+    }
+    insert_buffer -buffer_cell $hold_cell -load_pins $name -buffer_name eco_hold -net_name eco_hold_net
+    incr inserted
+  }
+  incr padded $inserted
+  puts "route_eco: hold round $round, [llength $misses] pins under $hold_margin ps, $inserted padded, $skipped without setup room"
+  if {$inserted == 0} break
+}
 
 # legalize only the new and resized cells
 # Cells that kept their master and location are locked, so that the detailed
