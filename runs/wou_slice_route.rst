@@ -183,3 +183,51 @@ acknowledgment inputs still 40 ps short at FF (RSZ-0064 came only at
 global route), and the global-route stage then inserted the rest. What is
 left, and the setup misses on the request data entries, are read in the
 slice's third sign-off run.
+
+
+Route 5: request minimum delay, repair stage
+--------------------------------------------
+
+The slice was rebuilt from its floorplan by ``make final-wou_slice`` at 8
+threads with the budget change of ``2e93587`` (25 ps of minimum delay on
+the request inputs) and the repair stage of ``ac4c6bc``, whose extraction
+gives the cuts the kit's resistances. The repair stage then ran twice more
+on the same routed database as its hold step changed (``make -o
+build/wou_slice/route.odb final-wou_slice``).
+
+=================================  ========  ========  ============  ========
+Stage                              WNS (ps)  TNS (ps)  Hold FF (ps)  Cells
+=================================  ========  ========  ============  ========
+placement                          -21.7     -111      -32.0         27,740
+clock tree                         -30.8     -653      -40.4
+global route (repaired)            -53.1     -851      -17.0
+routed, extracted (before repair)  -72.9     -735      -12.9
+repair, resizer hold repair        -31.4     -622      -2.0
+repair, hold padding, 15 ps room   -27.6     -1,337    -0.7
+repair, hold padding, 45 ps room   -20.4     -219      -12.0         31,184
+=================================  ========  ========  ============  ========
+
+Detailed routing went from 9,238 violations to 0 in seven passes (27
+minutes). The last repair routed 315 nets again, from 1,489 violations to
+0, in 18 minutes, and the slice is 53.76% full with 15.4% SLVT.
+
+The extracted figures before repair are worse than route 4's because the
+cuts now have resistance, and because the input buffer's second entries
+(``u_second_gate``) are clocked 50 ps after the mean arrival at FF, against
+27 ps in route 4: the tree buffer above that gate took 58 ps at FF. That
+late clock gives those entries setup room and takes their hold, and the
+head entries on ``u_head_gate`` sit up to 25 ps before the mean at SS.
+Each repair trades one against the other:
+
+* The resizer's own hold repair put its buffers where a request bit forks
+  to both entries, so the head entry lost up to 51 ps of setup.
+* Padding each missing pin alone with 15 ps of setup room put a second
+  buffer on many pins, because a new net is timed without wires; each
+  buffer took 26 to 38 ps at SS once routed.
+* With 45 ps of room, 136 pins were left unpadded, and hold stays 12 ps
+  short at FF on the second entries.
+
+The cause is the spread of the input buffer's gates around the mean, and the
+fix belongs in the clock tree (the gate branches balanced to the mean at
+both corners), which this run did not change. The sign-off run on this
+slice is the fourth in the slice sign-off record.

@@ -26,143 +26,203 @@ report_stage_timing route_eco_before none
 # A level whose detailed routing takes hours even for a few nets keeps every
 # cell's footprint, so that its wires stay as they are.
 if {!$eco_reroute} {
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap
+
+  # speed up the cells of each setup miss by flavour, RVT to LVT to SLVT
+  # repair_timing with its flavour move alone stopped on a crash (signal 11)
+  # on the routed top, so the swaps are made here. Registers keep their
+  # flavour, so that no hold path gets faster at its source.
+  set faster {R L L SL}
+  for {set round 1} {$round <= 4} {incr round} {
+    set cells {}
+    foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 5000 -endpoint_path_count 1 \
+        -slack_max 0] {
+      foreach point [get_property $path points] {
+        set iterm [sta::sta_to_db_pin [get_property $point pin]]
+        if {$iterm eq "NULL"} continue
+        set inst [$iterm getInst]
+        dict set cells [$inst getName] $inst
+      }
+    }
+    set swapped 0
+    dict for {name inst} $cells {
+      set present [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $present]} continue
+      if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $present -> base flavour]} continue
+      $inst swapMaster [[ord::get_db] findMaster $base[dict get $faster $flavour]]
+      incr swapped
+    }
+    puts [format "route_eco: setup round %d, %d cells on failing paths, %d swapped, WNS %.1f ps" \
+      $round [dict size $cells] $swapped [worst_slack -corner ss -max]]
+    if {$swapped == 0} break
+  }
+
+  # slow the buffers in front of each hold miss to RVT
+  # Each miss's driving chain of buffers (port buffers, lane repeaters, hold
+  # buffers) goes to RVT while the endpoint keeps 20 ps of setup.
+  for {set round 1} {$round <= 3} {incr round} {
+    set misses {}
+    foreach path [find_timing_paths -path_delay min -corner ff -group_path_count 5000 -endpoint_path_count 1 \
+        -slack_max 0] {
+      lappend misses [get_full_name [get_property $path endpoint]]
+    }
+    set swapped 0
+    foreach name $misses {
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || [get_property $pin slack_max] < 20} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} continue
+      set net [$iterm getNet]
+      while {$net ne "NULL"} {
+        set driver [$net getFirstDriverInst]
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+        set present [[$driver getMaster] getName]
+        if {[regexp {^(.*_ASAP7_75t_)(L|SL)$} $present -> base]} {
+          $driver swapMaster [[ord::get_db] findMaster ${base}R]
+          incr swapped
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+    }
+    puts [format "route_eco: hold round %d, %d misses, %d buffers to RVT, hold %.1f ps" \
+      $round [llength $misses] $swapped [worst_slack -corner ff -min]]
+    if {$swapped == 0} break
+  }
   save_stage route_eco
   report_cells route_eco
   set file [open [file join $report_dir route_eco.violations.rpt] w]
   puts $file "routing_violations not rerouted"
   puts $file "nets_rerouted 0"
   close $file
-  return
-}
+} else {
 
-# note every cell's master and location
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
-
-# repair slew with scan_en free, then setup and hold
-remove_fillers
-global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75
-
-# pad each hold miss at its own register pin
-# The resizer puts its hold buffers where a request bit forks to both input
-# buffer entries, and there the head entry loses its setup. A buffer in
-# front of the missing pin alone delays nothing else. A pin gets one more
-# buffer each round while its setup keeps room for it. The room is what a
-# buffer took at SS once routed (26 to 38 ps), since the resizer times a
-# new net without wires.
-set hold_margin 3
-set hold_cell BUFx2_ASAP7_75t_R
-set hold_setup_room 45
-set padded 0
-for {set round 1} {$round <= 4} {incr round} {
-  set misses {}
-  foreach path [find_timing_paths -path_delay min -corner ff -group_path_count 5000 -endpoint_path_count 1 \
-      -slack_max $hold_margin] {
-    lappend misses [get_full_name [get_property $path endpoint]]
+  # note every cell's master and location
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
   }
-  set inserted 0
-  set skipped 0
-  foreach name $misses {
-    set pin [get_pins -quiet $name]
-    if {$pin eq "" || [get_property $pin slack_max] < $hold_setup_room} {
-      incr skipped
-      continue
+
+  # repair slew with scan_en free, then setup and hold
+  remove_fillers
+  global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75
+
+  # pad each hold miss at its own register pin
+  # The resizer puts its hold buffers where a request bit forks to both input
+  # buffer entries, and there the head entry loses its setup. A buffer in
+  # front of the missing pin alone delays nothing else. A pin gets one more
+  # buffer each round while its setup keeps room for it. The room is what a
+  # buffer took at SS once routed (26 to 38 ps), since the resizer times a
+  # new net without wires.
+  set hold_margin 3
+  set hold_cell BUFx2_ASAP7_75t_R
+  set hold_setup_room 45
+  set padded 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set misses {}
+    foreach path [find_timing_paths -path_delay min -corner ff -group_path_count 5000 -endpoint_path_count 1 \
+        -slack_max $hold_margin] {
+      lappend misses [get_full_name [get_property $path endpoint]]
     }
-    insert_buffer -buffer_cell $hold_cell -load_pins $name -buffer_name eco_hold -net_name eco_hold_net
-    incr inserted
+    set inserted 0
+    set skipped 0
+    foreach name $misses {
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || [get_property $pin slack_max] < $hold_setup_room} {
+        incr skipped
+        continue
+      }
+      insert_buffer -buffer_cell $hold_cell -load_pins $name -buffer_name eco_hold -net_name eco_hold_net
+      incr inserted
+    }
+    incr padded $inserted
+    puts "route_eco: hold round $round, [llength $misses] pins under $hold_margin ps, $inserted padded, $skipped without setup room"
+    if {$inserted == 0} break
   }
-  incr padded $inserted
-  puts "route_eco: hold round $round, [llength $misses] pins under $hold_margin ps, $inserted padded, $skipped without setup room"
-  if {$inserted == 0} break
-}
 
-# legalize only the new and resized cells
-# Cells that kept their master and location are locked, so that the detailed
-# placer moves nothing that is already routed.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  lassign [dict get $before $name] master location status
-  if {$status ne "PLACED" || $master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-
-# fill the rows again ahead of routing, so that the router sees the fill
-set fill_masters {}
-foreach vt $platform_vts {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_masters ${cell}_ASAP7_75t_$vt
+  # legalize only the new and resized cells
+  # Cells that kept their master and location are locked, so that the detailed
+  # placer moves nothing that is already routed.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    lassign [dict get $before $name] master location status
+    if {$status ne "PLACED" || $master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
-}
-filler_placement $fill_masters
-global_connect
-check_placement -verbose
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
 
-# drop the wires of every net that has a new, resized or moved cell on it
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master location
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+  # fill the rows again ahead of routing, so that the router sees the fill
+  set fill_masters {}
+  foreach vt $platform_vts {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fill_masters ${cell}_ASAP7_75t_$vt
+    }
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched [$net getName] $net
-  }
-}
-set removed 0
-dict for {name before_values} $before {
-  if {[$block findInst $name] eq "NULL"} { incr removed }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "route_eco: [dict size $touched] nets to route again, $removed cells removed"
+  filler_placement $fill_masters
+  global_connect
+  check_placement -verbose
 
-# route the touched nets
-# The detailed router can stop on an untouched pin that a moved neighbour
-# left without an access point (DRT-1231). Those pins' nets lose their wires
-# too, and the router runs again.
-global_route -end_incremental -allow_congestion
-set attempt 1
-while {1} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc [file join $report_dir route_eco_drc.rpt] -droute_end_iter 64 -verbose 1} message]
-  set text [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} "$text\n$message"]
-  if {$attempt == 3 || [llength $pins] == 0} { error "route_eco: detailed routing failed: $message" }
-  foreach {- pin_name} $pins {
-    set pin [get_pins [string map {\\ {}} $pin_name]]
-    set net [[sta::sta_to_db_pin $pin] getNet]
+  # drop the wires of every net that has a new, resized or moved cell on it
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master location
+      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  set removed 0
+  dict for {name before_values} $before {
+    if {[$block findInst $name] eq "NULL"} { incr removed }
+  }
+  dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    puts "route_eco: routing [$net getName] again for [string map {\\ {}} $pin_name]"
   }
-  incr attempt
-}
-set violations [detailed_route_num_drvs]
-puts "route_eco: $violations violations after detailed routing"
+  puts "route_eco: [dict size $touched] nets to route again, $removed cells removed"
 
-save_stage route_eco
-report_cells route_eco
-set file [open [file join $report_dir route_eco.violations.rpt] w]
-puts $file "routing_violations $violations"
-puts $file "nets_rerouted [dict size $touched]"
-close $file
+  # route the touched nets
+  # The detailed router can stop on an untouched pin that a moved neighbour
+  # left without an access point (DRT-1231). Those pins' nets lose their wires
+  # too, and the router runs again.
+  global_route -end_incremental -allow_congestion
+  set attempt 1
+  while {1} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc [file join $report_dir route_eco_drc.rpt] -droute_end_iter 64 -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} "$text\n$message"]
+    if {$attempt == 3 || [llength $pins] == 0} { error "route_eco: detailed routing failed: $message" }
+    foreach {- pin_name} $pins {
+      set pin [get_pins [string map {\\ {}} $pin_name]]
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      puts "route_eco: routing [$net getName] again for [string map {\\ {}} $pin_name]"
+    }
+    incr attempt
+  }
+  set violations [detailed_route_num_drvs]
+  puts "route_eco: $violations violations after detailed routing"
+
+  save_stage route_eco
+  report_cells route_eco
+  set file [open [file join $report_dir route_eco.violations.rpt] w]
+  puts $file "routing_violations $violations"
+  puts $file "nets_rerouted [dict size $touched]"
+  close $file
+}
