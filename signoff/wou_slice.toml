@@ -71,6 +71,15 @@ input_ns = [0.0, 0.72]
 name = "scan_out"
 modes = ["func"]
 output_ns = [0.0, 0.72]
+# the request inputs' shift entries stand ahead of the catch-all, which binds the rest
+[[timing.port]]
+name = "req_valid"
+modes = ["shift"]
+input_ns = [0.025, 2.4]
+[[timing.port]]
+name = "req_data"
+modes = ["shift"]
+input_ns = [0.025, 2.4]
 [[timing.port]]
 name = "*"
 modes = ["shift"]
