@@ -97,8 +97,12 @@ echo "scan_flush: reading cell functions from ${#libs[@]} Liberty files"
   echo "write_verilog -noattr $out/cells.v"
 } > "$out/cells.ys"
 yosys -q -l "$out/cells.log" -s "$out/cells.ys" > /dev/null 2>&1 || fail "yosys could not read the Liberty files, log $out/cells.log"
-models=("$out/cells.v" tests/scan/clock_gates.v tb/models/fakeram7_64x256.v
-  tb/models/fakeram7_128x64.v tb/models/fakeregfile_128x64.v)
+# The clock tree uses the gates in every threshold flavour, which share one model.
+for flavour in L SL; do
+  sed "s/_ASAP7_75t_R /_ASAP7_75t_$flavour /" tests/scan/clock_gates.v > "$out/clock_gates_$flavour.v"
+done
+models=("$out/cells.v" tests/scan/clock_gates.v "$out/clock_gates_L.v" "$out/clock_gates_SL.v"
+  tb/models/fakeram7_64x256.v tb/models/fakeram7_128x64.v tb/models/fakeregfile_128x64.v)
 for model in "${models[@]}"; do
   [ -s "$model" ] || fail "missing model $model"
 done
