@@ -495,3 +495,58 @@ of each level, written by ``signoff run --record``.
      - 39,548
      - 56.4%
      - wou_top_route
+   * - wou_slice repair trial
+     - working tree on ``ac4c6bc``, slice route 4
+     - repair on the routed database, extracted again
+     - -19.2
+     - -225
+     - -18.3 (FF)
+     -
+     - 0 router violations
+     - 31,384
+     - 53.9%
+     - route_eco
+   * - wou_top repair trial
+     - working tree on ``ac4c6bc``, top route 3
+     - repair on the routed database (stopped in routing)
+     - -88.8 (before routing, estimate)
+     - -9,970
+     -
+     -
+     - not routed
+     -
+     -
+     - route_eco
+   * - wou_slice route 5
+     - ``909a36c``
+     - detailed route, repair stage and extraction (GDS)
+     - -20.4
+     - -219
+     - -12.0 (FF)
+     - 0
+     - 0 router violations
+     - 31,184
+     - 53.76%
+     - wou_slice_route
+   * - wou_slice sign-off 4 and 5
+     - ``909a36c`` (run 5 with the shift constraints of ``3de80a8``)
+     - sign-off command, full
+     - -24.0
+     - -316
+     - -5.6 (FF, func); -3.3 (FF, shift; -28.3 in run 4)
+     -
+     - 0 (39 of 192 windows)
+     - 31,184
+     -
+     - signoff_wou_slice
+   * - wou_top route 4
+     - ``e8d884e``, final slice views
+     - detailed route, repair stage, clock trim and extraction (GDS)
+     - -18.9
+     - -62
+     - +1.5 (FF)
+     - 4 (wire)
+     - 0 router violations
+     - 39,278
+     - 56.38%
+     - wou_top_route

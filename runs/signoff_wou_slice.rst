@@ -144,3 +144,54 @@ The slew misses are on the scan enable's SE pins of the link registers and
 on a few signal pins. Repair at global route with a 20% margin did not
 cover the extracted slew, which reads up to 30% above the global-route
 estimate on these nets. They need repair on the routed database.
+
+
+Fourth and fifth full runs
+--------------------------
+
+The same command (``-j 6``, ``--record``) on slice route 5 (``909a36c``):
+the request inputs' 25 ps minimum delay, extraction with the cuts'
+resistances and the repair stage on the routed database. The fourth run
+(28 minutes) failed ``electrical`` only on its pending row, since no pin
+is over a limit any more, and missed shift hold on the request data bits,
+whose repair counted on the functional minimum delay. The shift
+constraints then gave those inputs the same 25 ps (``3de80a8``), and the
+fifth run used them.
+
+.. code-block:: text
+
+   SIGNOFF OPEN wou_slice (not signed off): 27 passed; open: slack;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+================================  ============================  ===============================
+Figure                            Third run (``6c017cf``)       Fifth run (``909a36c``)
+================================  ============================  ===============================
+setup/func/SS                     -41.9 ps, 295 endpoints       -24.0 ps, 33 endpoints
+worst setup path                  ``req_data[70]`` to           ``req_data[180]`` to
+                                  ``beat_data[70]_reg``         ``beat_data[180]_reg``
+hold/func/FF                      -18.1 ps, 178 endpoints       -5.6 ps, 18 endpoints
+                                                                (``rel_ready`` to ``rel_data``)
+hold/shift/FF                     -43.1 ps, 184 endpoints       -3.3 ps, 14 endpoints
+                                                                (-28.3 ps in the fourth run)
+slew/func/SS                      41 pins, worst 381 ps         none over
+clock latency at SS               258.5 ps                      260.8 ps
+clock skew at SS                  26.8 ps                       47.4 ps
+port skew                         12.1 ps                       20.8 ps
+clock-pin slew                    34.2 ps                       34.7 ps
+IR drop, VDD and VSS              0.62%                         0.62% (4.37 mV) and 0.45%
+power (RAMs estimated)            38.8 mW                       38.8 mW
+mutants, all and control          29 of 30, 19 of 20            29 of 30, 19 of 20
+================================  ============================  ===============================
+
+Every other check passed, DRC (on the command's sample of 39 windows)
+and LVS among them. The clock skew grew from 26.8 to 47.4 ps with the same
+tree script: in this build the tree buffer above the input buffer's second
+entries takes 58 ps at FF, and those entries are clocked 50 ps after the
+mean there. That spread is the cause of what is left in ``slack``, as the
+slice route record explains.
+
+The mutant run has a new control survivor, number 94 (``flag_accept``
+stuck at 1 in ``flag_accept & !list_empty``, in the logic of the stream
+state's ``next_enable``), beside number 17 (``written_valid`` stuck at 1,
+explained in Mutation runs). Number 94 has no test or argument yet and is
+open.

@@ -322,3 +322,46 @@ buffers' flavours, and the final stage applies them to the routed
 database (4 buffers). The rebuilt final stage gave the same timing, and
 ``--only routing`` on it then passed every rule item (its only failure was
 the stale pending row, now removed).
+
+
+Route 4: margin at global route, repair stage, final slice views
+----------------------------------------------------------------
+
+The top was rebuilt from its floorplan by ``make route-wou_top`` at 8
+threads with the flow of ``ac4c6bc`` on the final views of slice route 4,
+and finished with ``make final-wou_top`` (repair stage, clock trim and final
+stage) on the views of slice route 5. The slice views differ between the
+two in their timing only; the abstract is the same. Global route now
+repairs setup with a 40 ps margin and may use SLVT, because the M7 wire
+estimate had hidden 68 ps on the hub's short wires in route 3, and the
+functional budget of ``scan_out`` is 100 ps.
+
+===========================================  ========  ========  ============  ========
+Stage                                        WNS (ps)  TNS (ps)  Hold FF (ps)  Cells
+===========================================  ========  ========  ============  ========
+placement                                    -2.0      -3        +8.9          37,455
+clock tree                                   +7.0      0         +7.8
+global route (repaired, M7 estimate)         +41.5     0         +7.8          39,278
+routed, extracted (before repair)            -57.3     -2,136    +1.5
+repair stage (677 cells to a faster flavour) -18.9     -62       +1.5          39,278
+final, after the clock trim                  -18.9     -62       +1.5          39,278
+===========================================  ========  ========  ============  ========
+
+CUGR left 4 units of wire overflow. Detailed routing went from 6,627
+violations after the first pass to 528, 367, 64 and then 16, and the last
+one cleared in the 38th pass, 2 h 54 min at 8 threads (3 h 2 min for the
+stage), most of it in the first two passes. The repair stage found no hold miss at
+FF, the slice pins of the lower slices included, so the 25 ps minimum delay
+that the slice now takes on its request inputs is met by the routes as
+built.
+
+The trim swapped 2 branch buffers and took the slice clock pins from a
+spread of 9.3 ps to 5.0 ps at SS (275.9 to 280.9 ps), 4.8 ps at FF and
+1.1 ps at TT. The top's own registers arrive 11.4 ps after the median slice
+pin at SS.
+
+The seven endpoints left are low data bits of ``u_slice_7`` (``req_data[22]``
+-18.9 ps, ``req_data[1]`` -14.4 ps, five more down to -0.5 ps), the longest
+turns of the strip. The hub and the scan outputs, which missed by up to
+58 and 97 ps in route 3, now meet. SLVT is 1.5% of the top's cells. The
+sign-off run on this top is the fourth in the top sign-off record.
