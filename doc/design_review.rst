@@ -284,8 +284,9 @@ marked open.
      - The slice's field is spread over its south edge, each wire has an
        M7 lane interleaved beside its pin, and every turn is taken in a
        south strip of 51.84 um.
-     - top route 3: CUGR overflow 13 (was 13,125), detailed routing with
-       0 violations; global route with no overflow at all (open)
+     - top route 4: CUGR overflow 4 (was 13,125), detailed routing with
+       0 violations, sign-off routing check passes; global route with no
+       overflow at all (open)
    * - R-2
      - With the field spread, a control pin at the far end of
        ``u_slice_7``'s field is about 770 um from its unit pin and misses
@@ -295,8 +296,9 @@ marked open.
        field's east end, the data bits take the long runs into input
        registers at their pins, repeaters stand about every second
        channel, and the slice's budgets are derived from these routes.
-     - flat timing of the reworked unit: the longest data wire to
-       ``u_slice_7`` misses by 152.3 ps over a slow turn segment (open)
+     - flat timing of top route 4 and slice route 5: the low data bits of
+       ``u_slice_7`` behind the longest turns miss by up to 26.4 ps (was
+       152.3 ps); control and tag wires meet (open)
    * - R-3
      - Restacking the slices so that the end ports' slices are lowest
        moves a slice's release route from about 15 um to about 440 um and
@@ -312,10 +314,11 @@ marked open.
      - About 270 ps for a balanced slice tree with at most 40 ps of
        spread, and about 270 ps for the top's branch with its routed
        mismatch, trimmed after routing.
-     - slice tree: 258.5 ps latency, 26.8 ps skew, clock-pin slew and
-       port skew pass (slice sign-off run 3); all eight ``clk`` pins within
-       3.4 ps at SS after the trim; flat insertion 567.7 ps and skew
-       36.2/42.6/35.8 ps at SS/FF/TT (flat check on the reworked unit)
+     - slice tree: 260.8 ps latency, 47.4 ps skew (over the 40 ps
+       target), clock-pin slew and port skew pass (slice sign-off run 5);
+       all eight ``clk`` pins within 5.0 ps at SS after the trim (top
+       route 4); flat insertion 555.2 ps and skew 58.0/48.7/47.3 ps at
+       SS/FF/TT (flat check of top route 4 and slice route 5)
    * - R-5
      - The slice missed setup by 153 ps from ``rel_ready`` to the release
        beat registers while the top missed hold by 41 ps at FF on the same
@@ -324,9 +327,10 @@ marked open.
      - ``rel_ready`` reaches only the final select of the release output
        registers beside the west pins, and every slice port keeps 40 ps of
        hold at its own registers.
-     - slice sign-off run 3 has no ``rel_ready`` miss; flat timing of the
-       reworked unit has none among its setup misses at SS or its ten
-       worst hold misses at FF (hold TNS -30.7 ps)
+     - no ``rel_ready`` setup miss in slice sign-off run 5 or in flat
+       timing; the slice's own hold at FF misses by 5.6 ps from
+       ``rel_ready`` into 18 release data registers with its 40 ps margin
+       (open), and flat hold on it passes
    * - R-6
      - The top dropped 7.6% against 2.0%, worst inside a slice.
      - serious
@@ -334,9 +338,9 @@ marked open.
        the sparse stacks and their midpoints. M7 pairs on every 8.64 um
        grid line (one at each pin midpoint), 1.16 um M8 and M9 every
        17.28 um.
-     - drop maps before and after (top drop record); ir of the rebuilt
-       top 0.73% VDD and 0.83% VSS (partial sign-off run on route 3) and
-       of the slice 0.62% (slice sign-off run 3)
+     - drop maps before and after (top drop record); ir of top route 4
+       0.72% VDD and 0.67% VSS (top sign-off run 4) and of the slice
+       0.62% and 0.45% (slice sign-off run 5)
    * - R-7
      - Three mutant survivors had a written argument only.
      - minor
@@ -344,7 +348,8 @@ marked open.
        tell.
      - bench ``release_beside_payload`` kills the ``pending_stream``
        mutant; ``make formal`` proves the head gate mutant equivalent at
-       the slice's ports; the header-turn mutant has neither (open)
+       the slice's ports; the header-turn mutant has neither, and an
+       induction attempt did not close (open)
    * - R-8
      - The top routed at 15 threads against the Makefile's 8, and
        ``make signoff`` never ran from a clean checkout.

@@ -121,3 +121,43 @@ among them.
 Not run here: the bad-input tests of these scripts and the scan flush of
 the new final netlists. The top was balanced to the slice's early
 published latency (240.9 ps) rather than the routed slice's (258.5 ps).
+
+
+Slice route 5 and top route 4
+-----------------------------
+
+``scripts/run_flat_timing.sh`` (4 threads) on the final netlists and SPEF
+of slice route 5 (``909a36c``) and top route 4 (``e8d884e``), eight slice
+copies, with extracted parasitics.
+
+==========================  ======================  ======================
+Figure                      Previous flat run       This run
+==========================  ======================  ======================
+func setup, SS              -152.3 ps (TNS -12,671) -26.4 ps (TNS -232.1)
+func setup, FF              +14.0 ps                +88.8 ps
+func hold, SS / FF          passes / -4.5 ps        +11.0 ps / +1.1 ps
+shift setup, SS / FF        passes                  passes
+shift hold, SS / FF         passes / -4.5 ps        +18.2 ps / -0.1 ps
+insertion, SS / FF / TT     567.7 ps at SS          555.2 / 391.1 / 445.3 ps
+skew, SS / FF / TT          36.2 / 42.6 / 35.8 ps   58.0 / 48.7 / 47.3 ps
+clock-pin slew, worst       34.2 ps at TT           45.5 ps at SS, 34.7 ps
+                                                    at TT
+==========================  ======================  ======================
+
+Every clock figure meets its limit. The worst setup paths are the request
+data entries of ``u_slice_7`` behind the longest turns of the strip
+(``second_data[22]`` -26.4 ps, ``beat_data[22]`` -23.5 ps,
+``beat_data[1]`` -20.3 ps), a head entry of ``u_slice_1`` (-13.9 ps) and
+two scan inputs inside ``u_slice_7`` and ``u_slice_6`` (-11.7 and
+-9.2 ps). The one hold miss, -0.1 ps at FF in shift mode, runs from
+``ack_data[277]`` into a skid register of the hub. The earliest sink
+is now a release register inside ``u_slice_7``, and the slice's own skew
+grew from 26.8 to 47.4 ps in its sign-off runs; insertion is 12.5 ps
+lower at SS.
+
+The cell check on the same databases passes: hold buffers 3.05% of the
+slice's cell area and 1.90% of the top's, SLVT 15.4% and 1.5% of cells,
+slice utilization 53.76% within its 53-55% band, channels 8.64 um. The
+scan shift flush of the slice's final netlist passes on its 8 chains
+(5,070 flops); the flush of the top's final netlist and the bad-input
+tests of these scripts were not run.

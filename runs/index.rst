@@ -550,3 +550,25 @@ of each level, written by ``signoff run --record``.
      - 39,278
      - 56.38%
      - wou_top_route
+   * - wou_top sign-off 4
+     - ``e8d884e``
+     - sign-off command, stopped in DRC
+     - -17.8
+     -
+     - passes
+     -
+     - no result (stopped)
+     - 39,278
+     -
+     - signoff_wou_top
+   * - flat timing, slice route 5 and top route 4
+     - ``909a36c`` and ``e8d884e``
+     - flat timing and clock check, extracted
+     - -26.4
+     - -232
+     - +1.1 (FF, func); -0.1 (FF, shift)
+     -
+     -
+     - 288,798 instances
+     -
+     - flat_final

@@ -71,3 +71,45 @@ channel turns (x = 176 to 180 um) and at the column's east edge
 (x = 320 um). The drop figure is the first for the top, with the supplies
 taken at its 13 M9 pin shapes. It was not analysed further.
 
+
+
+Fourth run
+----------
+
+``signoff run signoff/wou_top.toml --record -j 8`` on top route 4
+(``e8d884e``, the slice views of slice route 5). The run was still in its
+DRC check when the work of the day ended: after about 40 minutes the deck
+had finished 40 of the 486 windows that the command cuts from the die, so
+the run was stopped, it wrote no verdict and no figures to
+``runs/signoff.csv``, and DRC has no result for this top. The finished
+windows hold thousands of markers, most of them ``V5.M6.AUX.2``; whether
+these are a class that stock blocks also break is what the check decides,
+and that was not read.
+
+Every check that had finished:
+
+==============  ======  =========================================================
+Check           Result  Figure
+==============  ======  =========================================================
+slack           open    setup -17.8 ps at SS, ``req_data[1814]`` to
+                        ``u_slice_7/req_data[22]``, 6 of 6,812 endpoints; every
+                        hold item passes
+electrical      open    429 pins over the 320 ps slew limit at SS (worst
+                        425 ps), 125 at TT, 162 at FF; capacitance and fanout pass
+lvs             pass    metal and vias traced to the cells' and slices' pins
+ir              pass    0.72% on VDD (5.02 mV), 0.67% on VSS (4.67 mV), limit 2.0%
+routing         pass    every rule item
+others          pass    lock, size, design, structure, placement, equiv, bench,
+                        rtl, crossings, parasitics, corners, grid, coverage,
+                        macros, power, gatesim
+==============  ======  =========================================================
+
+The setup misses are the low data bits of ``u_slice_7``, behind the
+longest turns in the strip. The slew misses are the hub's logic inputs
+(``AN`` and ``BN`` pins of 188 gates) and the scan enable pins of the hub's
+skid, sum and acknowledgment registers. The top's repair at global route
+estimates every wire as M7 and keeps ``scan_en`` under case analysis, and
+its repair after routing only swaps flavours, so neither sees these nets as
+routed. The next top build should repair slew at global route with
+``scan_en`` free and a margin, as the slice does. That change was not made
+or run here.

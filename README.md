@@ -9,34 +9,38 @@ slice (`wou_slice`, two ports, five SRAM macros) placed eight times, with the
 acknowledgment network, the configuration decoder and the port buffers in the
 top level: 40 macros in all.
 
-![Routed wou_top: M7 lanes (blue) over the eight slices, M4 turns (red) in the channels](runs/img/wou_top_route.png)
+![Routed wou_top, top route 4: M7 bus lanes (blue) over the eight slices, the notch (white) at the northeast](runs/img/wou_top_route.png)
 
-Nothing here is signed off. The floorplan was reworked after the first full
-pass. Each slice's request and tag field now spans its whole south edge,
+Nothing here is signed off. After the first full pass the floorplan was
+reworked: each slice's request and tag field spans its whole south edge,
 every bus wire turns from port order to its own M7 lane in a 51.84 um south
 strip and runs straight north on it, and M7 supply pairs feed every slice
 pin midpoint (`runs/wou_top_strip.rst`, `runs/wou_top_ir.rst`). The slice
 has a hand-built balanced clock tree and the top a branch of few strong
-stages with a scripted trim after routing. Global routing of the top fell
-from 13,125 units of overflow to about 10.
+stages with a scripted trim after routing. Both levels now end with a
+scripted repair on the routed database (`runs/route_eco.rst`).
 
-The slice's third sign-off run passes 25 checks, its clock checks, IR drop,
-DRC and LVS among them. It is open on setup (-41.9 ps at SS on the request
-data bits), hold (-18.1 ps at FF on the same registers; a shift-mode miss
-came from a hold margin since removed) and the slew of 41 pins
-(`runs/signoff_wou_slice.rst`). The reworked top, built on the slice's
-early views, routed with 0 violations; flat timing of the two final
-netlists misses setup by 152.3 ps at SS and hold by 4.5 ps at FF, and every
-flat clock figure meets its limit (`runs/wou_top_route.rst`,
-`runs/flat_final.rst`). The top has not had a full sign-off run since the
-rework. Open items stand in `signoff/pending`.
+The slice's fifth sign-off run passes 27 checks and is open on slack only:
+setup -24.0 ps at SS on 33 request data entries, hold -5.6 ps at FF on
+`rel_ready` into 18 release data registers, and -3.3 ps of hold at FF in
+shift mode (`runs/signoff_wou_slice.rst`). The input buffer's clock gate
+branches sit up to 50 ps from the mean clock arrival, so repair can only
+trade those entries' setup against their hold; the fix belongs in the
+slice's clock tree. The top, rebuilt on the slice's final views, routed
+with 0 violations and misses setup by 17.8 ps at SS on six data bits of
+`u_slice_7` in its sign-off run, and the slew limit on 429 pins
+(`runs/wou_top_route.rst`, `runs/signoff_wou_top.rst`). Flat timing of the
+two final netlists misses setup by 26.4 ps at SS and hold by 0.1 ps at FF
+in shift mode (`runs/flat_final.rst`). `make signoff` has not yet run
+from a clean checkout; the figures below come from the stage builds that
+the table names. Open items stand in `signoff/pending`.
 
 The RTL was frozen at commit `319c50d`. Two changes came after it, each
 with a timing report as its reason and a sequential equivalence proof
 against the frozen module: the release registers and the input buffer's
 control registers now take `rel_ready`, `req_valid` and the flag bit only
 at their final select (`runs/release_ready.rst`). The slice outline is
-fixed at 311.472 x 51.84 um (16,146.7 um2 of die), at 53.75% utilization
+fixed at 311.472 x 51.84 um (16,146.7 um2 of die), at 53.76% utilization
 after routing.
 
 ## Targets and measured figures
@@ -49,31 +53,31 @@ views and is an estimate too.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock, slice, signed off | 1.0 GHz, slack >= 0 | setup -41.9 ps at SS; hold -18.1 ps at FF (func), -43.1 ps at FF (shift, margin since removed) | slice sign-off run 3, `6c017cf` |
-| core clock, slice, after the clock tree | 1.0 GHz, slack >= 0 | -30.8 ps WNS; hold -40.4 ps at FF (repaired at global route to -17.8 ps) | wou_slice route 4, clock tree stage, `6c017cf` |
-| core clock, unit top, routed and extracted | 1.0 GHz, slack >= 0 | setup -101.4 ps at SS (a turn segment to `u_slice_7`, hub registers); hold -3.8 ps at FF; 0 router violations | wou_top route 3 (slice views from the clock tree stage), `9fb702b` |
-| core clock, unit top, after the clock tree | 1.0 GHz, slack >= 0 | +10.3 ps WNS; hold +8.8 ps at FF (placement estimates, slice views from the slice's clock tree stage) | wou_top route 3, clock tree stage, `9fb702b` |
-| core clock, flat unit | 1.0 GHz, slack >= 0 | func: -152.3 ps at SS (TNS -12,671 ps), +14.0 ps at FF; hold -4.5 ps at FF. shift: setup passes, hold -4.5 ps at FF | flat timing on the final views (slice `6c017cf`, top `9fb702b`) |
-| write rate per port | 1.0 beat per cycle | 1.0 | slice sign-off run 3 (bench), `6c017cf` |
-| acknowledgments | 16 per cycle | 16.0 (9.76 with uniform ports) | slice sign-off run 3 (bench), `6c017cf` |
-| release spacing | 3 cycles | 3.0 | slice sign-off run 3 (bench), `6c017cf` |
+| core clock, slice, signed off | 1.0 GHz, slack >= 0 | setup -24.0 ps at SS (33 endpoints); hold -5.6 ps at FF (func, 18 endpoints), -3.3 ps at FF (shift, 14 endpoints) | slice sign-off run 5 on slice route 5, `909a36c` (shift constraints `3de80a8`) |
+| core clock, slice, after the clock tree | 1.0 GHz, slack >= 0 | -30.8 ps WNS; hold -40.4 ps at FF (repaired at global route to -17.0 ps) | wou_slice route 5, clock tree stage, `909a36c` |
+| core clock, unit top, signed off | 1.0 GHz, slack >= 0 | setup -17.8 ps at SS (6 endpoints, data bits of `u_slice_7`); hold passes | top sign-off run 4 on top route 4, `e8d884e` |
+| core clock, unit top, after the clock tree | 1.0 GHz, slack >= 0 | +7.0 ps WNS; hold +7.8 ps at FF (placement estimates) | wou_top route 4, clock tree stage, `e8d884e` |
+| core clock, flat unit | 1.0 GHz, slack >= 0 | func: -26.4 ps at SS (TNS -232.1 ps), +88.8 ps at FF; hold +11.0 ps at SS, +1.1 ps at FF. shift: setup passes, hold +18.2 ps at SS, -0.1 ps at FF | flat timing on the final views (slice `909a36c`, top `e8d884e`) |
+| write rate per port | 1.0 beat per cycle | 1.0 | slice sign-off run 5, `909a36c` (bench) |
+| acknowledgments | 16 per cycle | 16.0 (9.76 with uniform ports) | slice sign-off run 5, `909a36c` (bench) |
+| release spacing | 3 cycles | 3.0 | slice sign-off run 5, `909a36c` (bench) |
 | request to tag | at most 4 cycles | 2 | bench `dr12_latency`, `0303fc7` |
 | acknowledgment to release | at most 12 cycles | 10 | bench `dr12_latency`, `0303fc7` |
-| slice cells | about 23,000 | 27,366 synthesized at STREAMS 16; 31,232 routed | synthesis and wou_slice route 4, `6c017cf` |
-| top cells | about 28,000 synthesized | 27,953 synthesized (LVT and RVT only); 39,548 after global route with port buffers and bus repeaters | synthesis `7618470`, wou_top route 3 `9fb702b` |
-| slice utilization | 54% | 53.75% routed (311.472 x 51.84 um) | wou_slice route 4, `6c017cf` |
+| slice cells | about 23,000 | 27,366 synthesized at STREAMS 16; 31,184 routed | synthesis and wou_slice route 5, `909a36c` |
+| top cells | about 28,000 synthesized | 27,953 synthesized (LVT and RVT only); 39,278 routed with port buffers and bus repeaters | synthesis `7618470`, wou_top route 4 `e8d884e` |
+| slice utilization | 54% | 53.76% routed (311.472 x 51.84 um) | cell check on the final views (slice `909a36c`, top `e8d884e`) |
 | channels between slices | at most 12 um | 8.64 um (60.48 um pitch) | same cell check |
-| SLVT share | at most 28% | 15.1% slice (clock tree cells are SLVT), 0.0% top (5 of 39,548 cells) | same cell check |
-| mutants caught | 85% all, 70% control | slice 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | slice sign-off run 3, `6c017cf`; top mutation run on `fdaebe2` (mutants record) |
-| coverage, lines and branches | 90% each | 100% and 100% at both levels | slice sign-off run 3, `6c017cf`; CI |
-| slice clock tree | about 270 ps, 40 ps of spread | 258.5 ps latency, 26.8 ps skew at SS; clock-pin slew and port skew pass | slice sign-off run 3, `6c017cf` |
-| top clock branch | about 270 ps to each slice clk pin | 310 to 314 ps at SS after the trim (spread 3.4 ps; 16.3 ps before it), with 25 ps of the port driver | wou_top route 3, clock trim stage, `9fb702b` |
-| insertion delay | at most 595 ps | 567.7 ps at SS, flat, extracted | flat clock check on the final views (slice `6c017cf`, top `9fb702b`) |
-| skew, flat domain | at most 100 ps | 36.2 ps at SS, 42.6 ps at FF, 35.8 ps at TT | same flat check |
-| clock-pin slew at TT | at most 60 ps | 34.2 ps flat, none over; the slice passes in sign-off | same flat check; slice sign-off run 3 |
-| hold buffers | under 10% of cell area | 3.24% slice, 2.15% top (both routed) | cell check on the final views (slice `6c017cf`, top `9fb702b`) |
-| static IR drop | 1.0% slice, 2.0% top (3% per rail) | slice 0.62% (4.37 mV); top 0.73% VDD (5.11 mV) and 0.83% VSS (5.83 mV), was 7.63%; both estimates on the specification's RAM power | slice sign-off run 3, `6c017cf`; top partial sign-off run (routing, lvs, ir), `9fb702b` |
-| DRC and LVS | clean | slice clean (sign-off run 3); top LVS and routing checks pass on route 3 (after a fix to the clock trim stage); top DRC not run on it | slice sign-off run 3, `6c017cf`; top partial sign-off run, `9fb702b` |
+| SLVT share | at most 28% | 15.4% slice (clock tree cells are SLVT), 1.5% top | same cell check |
+| mutants caught | 85% all, 70% control | slice 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | slice sign-off run 5, `909a36c`; top mutation run on `fdaebe2` (mutants record) |
+| coverage, lines and branches | 90% each | 100% and 100% at both levels | slice sign-off run 5, `909a36c`; top sign-off run 4; CI |
+| slice clock tree | about 270 ps, 40 ps of spread | 260.8 ps latency, 47.4 ps skew at SS; clock-pin slew 34.7 ps and port skew 20.8 ps pass | slice sign-off run 5, `909a36c` |
+| top clock branch | about 270 ps to each slice clk pin | 275.9 to 280.9 ps at SS after the trim (spread 5.0 ps; 9.3 ps before it), with 25 ps of the port driver | wou_top route 4, clock trim stage, `e8d884e` |
+| insertion delay | at most 595 ps | 555.2 ps at SS, flat, extracted | flat clock check on the final views (slice `909a36c`, top `e8d884e`) |
+| skew, flat domain | at most 100 ps | 58.0 ps at SS, 48.7 ps at FF, 47.3 ps at TT | same flat check |
+| clock-pin slew at TT | at most 60 ps | 34.7 ps flat, none over; the slice passes in sign-off | same flat check; slice sign-off run 5, `909a36c` |
+| hold buffers | under 10% of cell area | 3.05% slice, 1.90% top (both routed) | cell check on the final views |
+| static IR drop | 1.0% slice, 2.0% top (3% per rail) | slice 0.62% VDD (4.37 mV), 0.45% VSS; top 0.72% VDD (5.02 mV), 0.67% VSS (4.67 mV); estimates on the specification's RAM power | slice sign-off run 5, `909a36c`; top sign-off run 4, `e8d884e` |
+| DRC and LVS | clean | slice clean (DRC on the command's 39 of 192 windows); top LVS and routing checks pass; top DRC has no result (its run was stopped unfinished) | slice sign-off run 5, `909a36c`; top sign-off run 4, `e8d884e` |
 
 ## Documents
 
@@ -82,6 +86,7 @@ views and is an estimate too.
 | `doc/interface.rst` | ports, fields, registers, stalls, reset, and every place where requests meet |
 | `doc/plan.rst` | architecture, pipeline and latency, memories, clocks, floorplan and derived sizes |
 | `doc/budgets.rst` | the slice's port budgets, derived from its worst placement |
+| `doc/integration.rst` | outline, pin map, supplies, clock, budgets, reset, configuration and scan for the team that places the unit |
 | `doc/design_review.rst` | review findings with their fixes and the tests that cover them |
 | `runs/` | the table of runs and a record of each run that decided something |
 
