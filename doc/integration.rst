@@ -296,16 +296,16 @@ top            4       2,110
 unit           68      42,670
 =============  ======  ==========
 
-These counts come from the scan shift flush on the first final views (slice
-``6828f67``, top ``5f0c296``). The flush was not run on the final netlists
-of the reworked unit. The flow cuts the chains of one level to within one
-flop of each other, so a slice chain holds 633 or 634 flops and a top chain
-527 or 528. The length of each chain is not recorded.
+These counts come from the scan shift flush on the final netlists of
+slice route 5 and top route 4, which traced all 68 chains. A slice chain
+holds 633 or 634 flops and a top chain 527 or 528.
 
 The scan flops are SDFH cells, whose only output is ``QN``, so every flop
 inverts. A pattern shifted through a chain of odd length comes out
-inverted. Because chain lengths within a level differ by one, both cases
-occur, and you must take each chain's parity from the unit's netlist.
+inverted. In the unit, 16 slice chains of 633 flops and 2 top chains of
+527 flops invert, and the other 50 chains do not. Take each chain's
+parity from the unit's netlist, since a rebuild may move a flop between
+chains.
 
 Both modes hold ``scan_en`` by case analysis, so no run times a change of
 ``scan_en``, and the unit gives no figure for how soon the clock may run

@@ -158,6 +158,8 @@ lower at SS.
 The cell check on the same databases passes: hold buffers 3.05% of the
 slice's cell area and 1.90% of the top's, SLVT 15.4% and 1.5% of cells,
 slice utilization 53.76% within its 53-55% band, channels 8.64 um. The
-scan shift flush of the slice's final netlist passes on its 8 chains
-(5,070 flops); the flush of the top's final netlist and the bad-input
-tests of these scripts were not run.
+scan shift flush passes on the final netlists: the slice's 8 chains (5,070
+flops) and the unit's 68 chains (42,670 flops). Of the unit's chains, 16
+slice chains of 633 flops and 2 top chains of 527 flops invert, and the
+rest (634 and 528 flops) do not. The bad-input tests of these scripts were
+not run on these netlists.
