@@ -324,35 +324,21 @@ run named beside it. The sign-off command lists these items as open.
    * - Item
      - State
      - Effect on you
-   * - slice and top after placement and the clock tree
-     - setup misses of -21.7 ps (slice) and -3.3 ps (top) after placement,
-       and -30.8 ps in the slice after its clock tree
-     - none, since these are stage figures that sign-off replaces
    * - slice slack
-     - setup -41.9 ps at SS on the request data bits, hold -18.1 ps at FF
-       on the same registers (wou_slice sign-off 3)
-     - the paths from the request data pins into the slices do not yet
-       close
-   * - slice electrical
-     - 41 pins over the slew limit at SS
-     - none at the pins, but repair may shift the slice's timing
-   * - flat setup
-     - -152.3 ps at SS in functional mode, on a port 14 data bit into
-       ``u_slice_7``, hub registers and scan outputs, and -4.5 ps of hold
-       at FF inside the hub (flat timing on the final views)
+     - setup -24.0 ps at SS on 33 request data entries, hold -5.6 ps at
+       FF from ``rel_ready`` into 18 release data registers, and -3.3 ps
+       of hold at FF in shift mode (wou_slice sign-off 5)
+     - the request data paths into the slices do not yet close at SS
+   * - top slack and electrical
+     - setup -17.8 ps at SS on six data bits of ``u_slice_7``, and 429
+       pins over the slew limit in the hub (wou_top sign-off 4); DRC, LVS
+       and IR drop pass there
+     - the unit does not yet meet its request budget on those bits at SS
+   * - flat timing
+     - -26.4 ps at SS in functional mode on the same request entries, and
+       -0.1 ps of hold at FF in shift mode from ``ack_data[277]`` (flat
+       timing of slice route 5 and top route 4)
      - the unit does not yet run at 1.0 GHz at SS with the budgets above
-   * - top route
-     - wou_top route 3 routed with 0 violations and passed LVS, the
-       routing check and ir in a partial sign-off run, and its full
-       sign-off run is still to come
-     - the database is complete, but not all of its checks have run
-   * - top DRC, slack and electrical
-     - the figures on record (14 DRC markers, setup -2,191 ps, 696 pins
-       over the slew limit) are from the earlier route ``5f0c296``. DRC has
-       not run on route 3, whose final stage reads -101.4 ps at SS and
-       -3.8 ps of hold at FF
-     - the GDS has not been checked against the kit's rules, and the
-       timing is as for flat setup
    * - top levels
      - the slice level is open
      - the unit cannot pass until the slice does

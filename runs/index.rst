@@ -552,12 +552,12 @@ of each level, written by ``signoff run --record``.
      - wou_top_route
    * - wou_top sign-off 4
      - ``e8d884e``
-     - sign-off command, stopped in DRC
+     - sign-off command, full
      - -17.8
      -
      - passes
      -
-     - no result (stopped)
+     - 0 (486 windows)
      - 39,278
      -
      - signoff_wou_top
