@@ -282,3 +282,6 @@ check-xcheck:
 check-early: $(BUILD)/wou_slice/place.odb $(BUILD)/wou_top/synth/synth.v
 	$(SIGNOFF) run signoff/wou_slice.toml --early $(BUILD)/wou_slice/place.odb
 	$(SIGNOFF) run signoff/wou_top.toml --early $(BUILD)/wou_top/synth/synth.v
+
+# hand-off views and their read-back test
+include flow/handoff/handoff.mk

@@ -30,14 +30,31 @@ report_stage_timing global_route_before_repair none
 
 # repair on placement estimates
 # The resizer cannot rebuild every net from CUGR's routes (RSZ-0074), so
-# repair works on the placed wires, estimated on the layers of the clock
-# tree stage. Those are M7's, which is right for the lanes but not for the
-# hub's short wires on M2 to M4: its paths met with 10 ps here and missed by
-# 58 ps once extracted, so setup is repaired with a 40 ps margin.
+# repair works on the placed wires.
 set_wire_rc -clock -layer M5
+
+# repair slew on M2 estimates, with scan_en free and the lanes kept
+# The hub's short wires route on M2 and M3. Once extracted, a register
+# driving 17 hub gates gave 425 ps of slew against 308 ps on the M7
+# estimate and 419 ps on the M2 one. The scan enable nets of about 100
+# registers routed at twice their estimated length (419 ps against 234 ps
+# on M2), so fanout is held to 32. The lanes keep their own repeaters.
+set lane_nets [get_nets -of_objects [get_pins -of_objects [get_cells lane_*]]]
+set_dont_touch $lane_nets
+set_wire_rc -signal -layer M2
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+set_max_fanout 32 [current_design]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
+unset_dont_touch $lane_nets
+
+# repair setup and hold on M7 estimates
+# M7 is right for the lanes but not for the hub's short wires on M2 to M4:
+# its paths met with 10 ps here and missed by 58 ps once extracted, so setup
+# is repaired with a 40 ps margin.
 set_wire_rc -signal -layer M7
 estimate_parasitics -placement
-repair_design
 repair_timing -setup -setup_margin 40 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 40
 detailed_placement -max_displacement {2000 190}

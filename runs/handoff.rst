@@ -1,0 +1,179 @@
+Hand-off views, trial run
+=========================
+
+The hand-off trial built every view of the hand-off folder from the final
+database of top route 4 and from a copy of slice route 5's final views
+(database, netlist, GDS, SPEF, abstract and Liberty), taken before the
+slice's rebuild began. Each script of ``make handoff`` was called directly with
+its recipe's settings, because the stage checksums were stale and make would
+have rebuilt both levels from their floorplans. The fragment itself was
+checked with ``make -n``, every final input marked old. The scripts were not yet committed, and the tree stood at
+``345defa`` with other uncommitted changes, as the manifest lists.
+
+The trial wrote 22 files (329.4 MB), listed with their SHA-256 in the
+hand-off manifest in this folder. The unit's three Liberty files and its
+abstract took 74 s with one thread a corner, the four resolved constraint
+files 3 min 6 s, two at a time with one thread each, and the scan chain
+files 9 s.
+
+Views
+-----
+
+========================  ===================================================
+View                      Made by
+========================  ===================================================
+GDS, netlist, SPEF        copies of each level's final files
+slice LEF and Liberty     copies of the slice's views of slice route 5
+unit Liberty              one OpenROAD session a corner, on the unit's SPEF
+                          with the slice's Liberty of that corner and the
+                          functional SDC less its driving cells
+unit LEF                  ``write_abstract_lef`` in the SS session, then cut
+                          to the L
+constraints               each project SDC read on the final database with
+                          its SPEF and SS and FF loaded, then ``write_sdc``
+slice budgets             table from the slice's two resolved SDC files
+scan chains               traced in the final netlists
+========================  ===================================================
+
+The raw abstract obstructed the whole bounding rectangle on every layer,
+Pad included, because the floorplan blocks the notch on every layer. The
+cut leaves 30 obstruction shapes, two for each of M1 to M9 and the six
+implant layers, and drops the Pad layer, which the unit does not use. The
+kit's technology LEF has its ``OVERLAP`` layer commented out, so a
+``LAYER OVERLAP`` polygon would not read, and the L is stated by the
+obstructions and a comment in the LEF.
+
+Each level has one SPEF file for all three corners. The kit's extraction
+rules hold a single process model (``DensityRate 1 0``), and the flow
+extracts each level once, so the corners could only have been copies of one
+extraction.
+
+The budgets of the top count from
+``u_ack_hub.g_input[0].u_skid.head_data[20]_reg/CLK`` in both modes. Those of
+the slice count from ``g_port[0].u_counter_bank.written_key[0]_reg/CLK`` in
+functional mode and ``g_port[1].u_drain_tracker.g_stream[2].drained[15]_reg/CLK``
+in shift mode. The chain files agree with the scan shift flush's figures in
+the integration notes: 8 slice chains of 633 or 634 flops (2 invert), and 68
+unit chains of 527 to 634 flops, 42,670 scan flops, of which 18 chains
+invert. The flush itself was not run again.
+
+Read-back
+---------
+
+``tests/handoff/run_readback.sh`` ran on the trial's views at 4 threads in
+9 min 32 s, reusing flat figures that ``tests/handoff/port_timing.tcl`` had made
+in three one-thread sessions of 6 to 7 min each. It closed with
+``13 passed, 1 failed``.
+
+===================================  ======  ===============================
+Check                                Result  Note
+===================================  ======  ===============================
+abstract, unit                       pass    3,889 pins match the DEF
+abstract, slice                      pass    495 pins match the DEF
+bad abstract, pin removed            pass    rejected
+bad abstract, notch obstructed       pass    rejected
+constraints, 4 files                 pass    worst slacks equal
+bad constraints, reference renamed   pass    rejected
+bad constraints, project file        pass    rejected
+wrapper                              pass    25 unit pins timed, 3 corners
+bad model, arc removed               pass    rejected
+model against flat                   fail    10,169 port checks beyond
+                                             10 ps
+bad model, setup moved               pass    rejected, -290.7 ps
+===================================  ======  ===============================
+
+The unit's signal pins by edge, the same in the LEF and the DEF:
+
+.. code-block:: text
+
+   edge         layer     LEF    DEF
+   notch south  M5        386    386
+   notch west   M4         36     36
+   south        M5       2425   2425
+   west         M4       1040   1040
+   check_lef: VDD POWER, shapes 26 on M9
+   check_lef: VSS GROUND, shapes 26 on M9
+
+Each resolved file gave the worst slacks of the project SDC in a fresh
+session, for example::
+
+   sdc_readback: wou_top wou_top.func.sdc at SS, setup -17.89 ps (project -17.89), hold 23.46 ps (project 23.46)
+   sdc_readback: wou_slice wou_slice.func.sdc at FF, setup 41.72 ps (project 41.72), hold -7.44 ps (project -7.44)
+
+The wrapper read, linked, placed, routed globally (52 nets, no overflow)
+and timed without a warning, with the kit RAM in the notch clear of every
+obstruction. Its clock is ideal, so OpenSTA took the unit's clock latency off
+the model's arcs as macro clock tree delay, and the wrapper's slacks (593.3
+ps setup and 232.9 ps hold at worst at SS) are not figures of the unit. The
+detailed placer moved the flops meant for the notch's pins out of the
+unit's bounding rectangle, up to 94.5 um away.
+
+Model against flat
+------------------
+
+The comparison timed the flat unit and the model with the same plain
+constraints (propagated clock at ``clk``, every port 0 ps from its edge) and
+took each port's worst slack. Model less flat, without derates, at SS:
+
+==============================  =====  ===============  ===============
+Ports                           Count  Setup (ps)       Hold (ps)
+==============================  =====  ===============  ===============
+inputs to the top's registers   404    0.0              0.0
+``req_data`` data bits          1952   +2.0 to +70.1    -50.8 to -1.2
+``req_data`` flag, stream       96     +5.1 to +26.3    -17.7 to -3.1
+``req_valid``                   16     +5.9 to +17.6    -10.1 to -3.5
+``rel_ready``                   8      +7.7 to +9.3     -7.6 to -6.5
+``scan_in``                     68     0.0 to +39.4     -37.4 to 0.0
+``ack_ready``                   16     -14.0 to -11.9   +81.6 to +129.7
+``cfg_ready``                   1      -14.0            +41.4
+``rel_data``, ``rel_valid``     1032   -10.4 to +1.0    +22.4 to +39.8
+``req_ready``, ``tag_*``        224    -2.0 to -0.2     +28.5 to +32.4
+``scan_out``                    68     -14.5 to +0.7    +26.1 to +43.8
+==============================  =====  ===============  ===============
+
+A positive figure means that the model is optimistic. FF and TT show the
+same pattern, smaller: the request data bits reach +56.6 and +64.4 ps of
+setup, and ``ack_ready`` +67.9 and +89.5 ps of hold. With the project's 5%
+derates in both sessions, the inputs move a further +28 to +48 ps at SS in
+setup and hold alike (the request data bits reach +111.1 ps of setup), while
+the outputs move by at most 0.7 ps in setup and 6.5 ps in hold.
+
+The inputs that end at the top's own registers (the acknowledgment,
+configuration and reset inputs) match exactly. Three causes make the rest:
+
+* Hold at the outputs. Each output of the model has one delay per edge, and
+  the hold check uses it, so the unit's short paths to its outputs are lost.
+  Every output's hold is optimistic, the acknowledgment ready bits most.
+* The slices' scalar input constraints. The slice's Liberty is written with
+  its ports driven at an ideal slew, but the top's lanes reach the slices
+  with slow edges. In a probe session on the unit's SPEF at SS, the
+  lane of ``req_data[404]`` reaches ``u_slice_1/req_data[148]`` with a
+  588.3 ps slew. A probe that wrote the
+  slice model again with that input transition moved the pin's setup from
+  -150.4 to -101.5 ps (rise) and from -149.9 to -77.7 ps (fall), and its
+  hold by -43.9 and -67.8 ps, the size of that bit's +70.1 and -50.8 ps.
+* Derates. ``write_timing_model`` sets the derates aside while it measures,
+  so the model holds none. A derate in the integrator's constraints acts on
+  the model's delay arcs only, which covers the outputs and not the inputs.
+
+Not done or failing
+-------------------
+
+* The model against flat check fails, and the model is optimistic by up to
+  +70.1 ps of setup on the request inputs and +129.7 ps of hold on the
+  outputs at SS. A fix needs the slice's views written with a realistic input
+  transition on the request ports, in the slice's own views script, and a
+  way to carry the unit's short output paths into the model, which this
+  trial did not find in ``write_timing_model``.
+* ``make handoff`` and ``make handoff-test`` were not run through make, and
+  the trial's slice views were a copy outside the build folder.
+* The GDS files were copied and not read back. The wrapper was routed
+  globally only, with an ideal clock. The comparison used plain constraints
+  in functional mode, not the project's budgets and not shift mode.
+* The unit's supply pins are the 26 M9 straps of each net, as the
+  integration notes give them. The M8 straps are not pins.
+* The integration notes still say, in their opening section, that the flow
+  writes no abstract or timing model of the unit.
+* The top's timing model session, without the port driving cells, read a
+  hold miss of -10.4 ps at FF, which the unit's sign-off constraints with
+  their BUFx4 drivers do not show. It was not traced further.
