@@ -109,7 +109,7 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sum
 	$$(call openroad,$(1),flow/$(1)/route.tcl,$(BUILD)/$(1)/route.log)
 
 $(BUILD)/$(1)/route_eco.sum: $(BUILD)/$(1)/route.odb FORCE
-	$$(call checksum,$$< $$(SDC_FUNC_$(1)) $(FLOW_LIB) flow/finish/report.tcl flow/finish/route_spef.tcl \
+	$$(call checksum,$$< $$(SDC_FUNC_$(1)) $(FLOW_LIB) $$(CLOCK_LIB_$(1)) flow/finish/report.tcl flow/finish/route_spef.tcl \
 	  flow/finish/route_eco.tcl flow/$(1)/setup.tcl $$(FLOORPLAN_INPUTS_$(1)),$(OPENROAD_VERSION))
 
 $(BUILD)/$(1)/route_eco.odb: $(BUILD)/$(1)/route_eco.sum

@@ -36,9 +36,10 @@ set outside [at_mean_arrival core_clk]
 # Hold margin on the ports with short routes at the top
 # The top's clock reaches its own registers and the near slices before the far slices, so a
 # short path between the top and a slice can see the slice's clock late by up to the flat skew.
-# The release, acknowledgment, configuration and reset ports keep 40 ps of hold at the slice's
-# registers. The request and tag ports do not: their routes through the strip and the lanes
-# pass at least two repeaters, and the data bits' 150 ps of setup leave no room for the margin.
+# The release outputs and the acknowledgment, configuration and reset ports keep 40 ps of hold
+# at the slice's registers. The request and tag ports do not: their routes through the strip
+# and the lanes pass at least two repeaters, and the data bits' 150 ps of setup leave no room
+# for the margin.
 set hold_margin -40
 
 # Request and tag channels: south edge, the turn in the south strip and up to seven slices on M7
@@ -57,17 +58,21 @@ foreach port {0 1} {
 }
 set_input_delay {*}$outside -max 820 [get_ports $data_bits]
 set_input_delay {*}$outside -max 790 [get_ports [concat $control_bits {req_valid[*]}]]
-# The request inputs count on 25 ps from the top's port buffer and lane repeaters, which the
-# top's hold check against this slice's timing model enforces at every copy.
-set_input_delay {*}$outside -min 25 [get_ports {req_valid[*] req_data[*]}]
-set_output_delay {*}$outside -max 810 [get_ports {req_ready[*]}]
+# The request inputs count on 35 ps from the top's port buffer and lane repeaters, and the valid,
+# flag and stream bits on 70 ps, which the top's hold check against this slice's timing model
+# enforces at every copy.
+set_input_delay {*}$outside -min 35 [get_ports $data_bits]
+set_input_delay {*}$outside -min 70 [get_ports [concat $control_bits {req_valid[*]}]]
+set_output_delay {*}$outside -max 755 [get_ports {req_ready[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {req_ready[*]}]
 set_output_delay {*}$outside -max 830 [get_ports {tag_valid[*] tag_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {tag_valid[*] tag_data[*]}]
 
 # Release channel: west edge, next to its buffers in the west strip
 set_input_delay {*}$outside -max 560 [get_ports rel_ready]
-set_input_delay {*}$outside -min $hold_margin [get_ports rel_ready]
+# rel_ready comes from the unit's pin through one west strip buffer, with no top register, so it
+# keeps 20 ps of hold margin.
+set_input_delay {*}$outside -min -20 [get_ports rel_ready]
 set_output_delay {*}$outside -max 660 [get_ports {rel_valid rel_data[*]}]
 set_output_delay {*}$outside -min $hold_margin [get_ports {rel_valid rel_data[*]}]
 

@@ -114,7 +114,7 @@ bits 0 to 121
 ``req_valid``,       in    450    300    150      70     790     180
 ``req_data`` bits
 122 to 127
-``req_ready``        out   450    300    100      120    810     160
+``req_ready``        out   450    300    100      120    755     215
 ``tag_*``            out   500    300    100      70     830     140
 ``rel_ready``        in    400    81     330      159    560     410
 ``rel_valid``,       out   400    81     125      364    660     310
@@ -134,6 +134,13 @@ covers.
 
 The sign-off configuration holds ``req_data`` at the control bits' 790 ps,
 which the data bits' 820 ps in the functional constraints exceeds.
+
+``req_ready`` was derived again from the routed levels. With 810 ps the
+slice kept 9.8 ps after its repair stage (slice route 5), between the
+``req_valid`` input and this output of the same register, while the top
+kept 120.7 ps at ``u_slice_5`` (top sign-off run 4). Moving the budget to
+755 ps leaves each side about 65 ps and lets the slice delay the clock of
+the ready and position registers.
 
 Each E_slice assumes the following structure behind the port:
 
@@ -164,13 +171,23 @@ Hold margin
 The unit's minimum delays are 0 ps. Inside the unit, the clock reaches the
 top's registers and the near slices before the far slices, so a short path
 from the top into a slice, or out of a slice into the top, can see a clock
-difference of up to the flat skew. The release, acknowledgment,
-configuration and reset ports therefore take a minimum delay of -40 ps in
-functional mode: the slice repairs hold at its own registers as if data
-moved 40 ps before its clock. The margin costs hold buffers at those
+difference of up to the flat skew. The release outputs and the
+acknowledgment, configuration and reset ports therefore take a minimum delay
+of -40 ps in functional mode: the slice repairs hold at its own registers as
+if data moved 40 ps before its clock. The margin costs hold buffers at those
 ports but no setup, because their budgets leave the slice 250 ps or more.
 
-The request inputs take a minimum delay of +25 ps instead. A request data
+``rel_ready`` takes -20 ps. It comes from the unit's pin through one west
+strip buffer and no top register, and its 560 ps budget feeds the select of
+every release beat register, so its setup cannot pay for 40 ps of hold
+buffers. With -40 ps the routed slice of slice route 5 missed hold by
+5.6 ps at FF into ``rel_data[14]``, while the top's hold check at the
+slices' ``rel_ready`` pins kept at least 37.2 ps over the slice's timing
+model (``u_slice_4``, top sign-off run 4). The top therefore delivers
+``rel_ready`` about 3 ps after the mean clock arrival at the worst copy, and
+-20 ps leaves it more than 20 ps.
+
+The request data bits take a minimum delay of +35 ps instead. A request data
 bit reaches two input buffer entries whose clocks differ, and the 180 ps
 between the budget and the cycle must hold the port driver, the input
 buffer, the select, setup, uncertainty and the derates at both corners. The
@@ -178,9 +195,18 @@ routed slice of slice route 4 showed that no data-path delay fits: the
 second entry of ``req_data[33]`` missed hold by 20.8 ps at FF with 37.6 ps
 of setup at SS, and a hold buffer costs about 2.3 times its FF delay at SS.
 The top's routes pass the port buffer and at least one lane repeater, so
-the top supplies those 25 ps. The slice's timing model then asks for them
-as a hold time at its pins, and the top's hold check and its repair on the
-short lanes of the lower slices hold the top to it.
+the top supplies the minimum delay. The figure was 25 ps until slice route
+5, whose second entries then missed hold by up to 3.3 ps at FF in shift
+mode, while the top's hold check at the slices' request pins kept at least
+14.7 ps over the slice's timing model (``u_slice_0/req_data[70]``, top
+sign-off run 4). With 35 ps the top keeps about 8 ps. ``req_valid`` and the
+flag and stream bits take 70 ps, because the top kept at least 108.4 ps and
+90.9 ps over the model on them (``u_slice_0``, top sign-off run 4), and the
+ready and position registers that they feed need the hold to take a later
+clock. The slice's timing
+model asks for the minimum delay as a hold time at its pins, and the top's
+hold check and its repair on the short lanes of the lower slices hold the
+top to it.
 
 The tag and ready outputs keep a minimum delay of 0 ps.
 

@@ -25,8 +25,13 @@ The unit routes its signals on M1 to M7 (the slices on M1 to M6). M8 and M9
 carry its supply grid only, and its supply pins are M9 straps. No layer over
 the L is left for your signals, and you connect to the unit only at its
 edge pins and on its M9 supply pins. The notch is free on every layer. The
-flow delivers the routed database, GDS, netlist and extracted parasitics of
-the unit. It writes no abstract or timing model of the unit itself.
+hand-off views (``make handoff``) give the unit's GDS, its LEF abstract cut
+to the L, a Liberty timing model at SS, FF and TT with its clock latency,
+the final netlist, the extracted parasitics, the resolved constraints of
+both modes and its scan chains, and the same views of the slice with its
+port budgets. The guide that comes with them says what the timing model
+leaves out, and the record Hand-off views, trial run compares the model with
+the flat unit.
 
 Figures below name the run that made them, as listed in the project's runs
 table. Pin positions, outline and grid come from the final database of

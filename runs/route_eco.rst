@@ -66,3 +66,84 @@ setup margin and may use SLVT cells.
 What was not checked: neither trial's result went through the sign-off
 command, and the slice trial used the constraints of before the budget
 change.
+
+Clock skew in the slice's repair stage
+--------------------------------------
+
+Slice route 5 signed off open on slack alone: setup -24.0 ps at SS on the
+request entries, hold -5.6 ps at FF from ``rel_ready`` into the release data
+registers and -3.3 ps at FF in shift mode on the second entries. Read on
+its extracted final database, the tree's 198 branches spread their mean
+arrivals from 256.0 to 307.7 ps at SS. The staging and release branches in
+the west part, farthest from the clock pin, came 25 ps after the mean, and
+the input buffer's branches up to 18 ps before it. A budget counts from the
+mean arrival with the late derate, while its register's own clock comes
+with the early derate, so every input register sees about 25 ps of OCV on
+top of its position in the tree::
+
+   790.0 1065.6 ^ input external delay
+   ...
+         1238.2 ^ g_port[1].u_input_buffer.ready_q_reg/CLK (SDFHx1_ASAP7_75t_L)
+          -30.0 1208.2   clock uncertainty
+          -18.0   slack (VIOLATED)
+
+Per branch, the worst setup at the registers' inputs, the worst hold there
+and the worst setup on the paths out of them show where the clock may move.
+The input buffer's head entries missed setup by 20.4 ps with more than
+600 ps on the paths out and about 35 ps of hold, so a later clock fits
+them. The ready and position registers missed by 18.0 and 15.1 ps with
+9.7 and 17.6 ps on the paths out (``req_ready`` and the head gate's
+enable), so they have nowhere to go.
+
+Four trials ran the repair stage's script on the routed slice of slice
+route 5 at 4 threads outside the build folder, and the chosen one then ran
+in the build at 8 threads (``make route-eco-wou_slice``, repair stage 6).
+The final stage's figures read one SPEF for both corners and come out a
+few ps worse in hold than the sign-off command's.
+
+====================================  ============  ==============  =========
+Trial                                 Setup, SS     Hold, FF        Nets
+                                      (TNS)         (TNS)           routed
+====================================  ============  ==============  =========
+slice route 5 as signed off           -20.4 (-219)  -12.0           315
+each tree level delayed to its        -26.4         -7.6 (-332)     1,289
+latest member (216 pads)              (-1,748)
+request port buffers removed (258)    -41.0 (-621)  -12.5 (-303)    713
+control port buffers removed (14),    -12.8 (-20)   -17.0 (-454)    331
+branches skewed
+branches skewed, new minimum delays   -18.3 (-66)   -1.6 (-11)      386
+====================================  ============  ==============  =========
+
+Delaying every level of the tree to its latest member balanced the
+branches but moved the mean, and so every budget, 27 ps later: the request
+entries then missed by more, and the published latency went from 257.6 to
+285.3 ps, which the top's branch would have had to give back. Removing the
+request port buffers let the SDC's driving cell (BUFx4) drive each pin's
+wire and both entries directly, which was no faster, and cost hold on every
+data bit. ``remove_buffers`` given the 258 buffers' names removed 5,704
+buffers of the slice, which the stage's own count caught; the stage now
+moves the loads by hand where it removes a buffer.
+
+The stage now delays a branch by one SLVT pad buffer (18 ps at SS) a round,
+at most twice, where its registers miss setup at their inputs, the paths
+out of them keep more than they then would, and the hold of their inputs
+from outside the branch keeps 13 ps. In the chosen run it delayed the head
+gates of both input buffers, a second-entry branch, the release data gate
+and a stream's count gate, 12 pads in all. The hold misses that were left
+sit on ports whose minimum delays were tighter than the top delivers, so
+the port budgets moved (Germander-WOU slice port budgets, section Hold
+margin): the request data bits to 35 ps, ``req_valid`` and the flag and
+stream bits to 70 ps, ``rel_ready`` to -20 ps, and ``req_ready``'s output
+budget from 810 to 755 ps. Each move leaves the top the margin that its
+fourth sign-off run measured at the slices' pins.
+
+Repair stage 6 (8 threads, 19 min) ended with 0 router violations, 31,264
+cells and 53.8% utilization. The published latency moved from 257.6 to
+259.2 ps at SS. The misses left at SS are the ready and position registers
+of the input buffers (-18.3 and -15.4 ps at port 1) and four head entries
+(up to -7.5 ps); at FF, staging registers into five release data registers
+(-1.6 ps), behind the delayed release data gate.
+
+What was not checked: the trials did not go through the sign-off command.
+Removing only the control ports' buffers took ``ready_q`` from -18.3 to
+-3.1 ps in its trial but was not combined with the new budgets.

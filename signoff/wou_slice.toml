@@ -22,15 +22,15 @@ load_ff = 10
 [[timing.port]]
 name = "req_valid"
 modes = ["func"]
-input_ns = [0.025, 0.79]
+input_ns = [0.07, 0.79]
 [[timing.port]]
 name = "req_data"
 modes = ["func"]
-input_ns = [0.025, 0.79]
+input_ns = [0.035, 0.79]
 [[timing.port]]
 name = "req_ready"
 modes = ["func"]
-output_ns = [0.0, 0.81]
+output_ns = [0.0, 0.755]
 [[timing.port]]
 name = "tag_*"
 modes = ["func"]
@@ -75,11 +75,11 @@ output_ns = [0.0, 0.72]
 [[timing.port]]
 name = "req_valid"
 modes = ["shift"]
-input_ns = [0.025, 2.4]
+input_ns = [0.07, 2.4]
 [[timing.port]]
 name = "req_data"
 modes = ["shift"]
-input_ns = [0.025, 2.4]
+input_ns = [0.035, 2.4]
 [[timing.port]]
 name = "*"
 modes = ["shift"]

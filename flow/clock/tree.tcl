@@ -510,19 +510,98 @@ proc pad_clock_branches {branches master stage_delay} {
     incr index
     set stages [expr {int(floor(($target - $mean) / $stage_delay + 0.5))}]
     if {$stages <= 0} continue
-    set input [expr {[string match ICG* [[$branch getMaster] getName]] ? [$branch findITerm CLK] : [$branch findITerm A]}]
-    set net [$input getNet]
-    $input disconnect
-    lassign [$branch getLocation] x y
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      set name clkbuf_pad_${index}_$stage
-      while {[$block findInst $name] ne "NULL"} { append name _1 }
-      set pad [clock_cell $master $name $x $y Y]
-      [$pad findITerm A] connect $net
-      set net [[$pad findITerm Y] getNet]
-      incr pads
-    }
-    $input connect $net
+    pad_clock_input $branch $master $stages clkbuf_pad_$index
+    incr pads $stages
   }
   puts [format "clock_tree: branches from %.0f to %.0f ps, %d pad buffers" [tcl::mathfunc::min {*}$means] $target $pads]
+}
+
+# Put a chain of pad buffers in front of a branch's clock input
+proc pad_clock_input {branch master stages prefix} {
+  set block [ord::get_db_block]
+  set input [expr {[string match ICG* [[$branch getMaster] getName]] ? [$branch findITerm CLK] : [$branch findITerm A]}]
+  set net [$input getNet]
+  $input disconnect
+  lassign [$branch getLocation] x y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set name ${prefix}_$stage
+    while {[$block findInst $name] ne "NULL"} { append name _1 }
+    set pad [clock_cell $master $name $x $y Y]
+    [$pad findITerm A] connect $net
+    set net [[$pad findITerm Y] getNet]
+  }
+  $input connect $net
+}
+
+# Branches of the balanced tree: the branch buffers, and the gates that a
+# tree buffer drives (a gate below a branch buffer is a leaf)
+proc clock_branches {} {
+  set branches {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf_branch_* [$inst getName]]} {
+      lappend branches $inst
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+      set driver [[[$inst findITerm CLK] getNet] getFirstDriverInst]
+      if {$driver ne "NULL" && ![string match clkbuf_branch_* [$driver getName]]} { lappend branches $inst }
+    }
+  }
+  return $branches
+}
+
+# Worst slacks around the registers and macros below a branch, as
+# {capture_setup capture_hold launch_setup}: setup and hold at their data
+# inputs and at a gate's own enable, and setup at their outputs. Scan inputs
+# are left out, because a pad at the pin mends their hold at no cost. Hold
+# under hold_floor counts only on paths that start outside the branch, since
+# a pad above the branch moves both ends of the others.
+proc branch_slacks {branch {hold_floor 13}} {
+  set capture_setup 1e9
+  set capture_hold 1e9
+  set launch_setup 1e9
+  set sinks {}
+  set queue [list $branch]
+  while {[llength $queue]} {
+    set cell [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach out [$cell getITerms] {
+      if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+      foreach load [[$out getNet] getITerms] {
+        if {[$load isOutputSignal]} continue
+        set inst [$load getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(SDF|DFF)} [$master getName]]} {
+          lappend sinks $inst
+        } else {
+          lappend queue $inst
+        }
+      }
+    }
+  }
+  if {[string match ICG* [[$branch getMaster] getName]]} { lappend sinks $branch }
+  foreach sink $sinks {
+    foreach iterm [$sink getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      if {[[$iterm getMTerm] getName] in {CLK GCLK SE SI clk rclk wclk}} continue
+      set pin [get_pins -quiet "[$sink getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} continue
+      if {[$iterm isOutputSignal]} {
+        set launch_setup [expr {min($launch_setup, [get_property $pin slack_max])}]
+        continue
+      }
+      set capture_setup [expr {min($capture_setup, [get_property $pin slack_max])}]
+      set hold [get_property $pin slack_min]
+      if {$hold < $hold_floor} {
+        set hold 1e9
+        foreach path [find_timing_paths -to $pin -path_delay min -corner ff -group_path_count 20 \
+            -endpoint_path_count 20 -slack_max $hold_floor] {
+          set start [sta::sta_to_db_pin [get_property $path startpoint]]
+          if {$start ne "NULL" && [$start getInst] in $sinks} continue
+          set hold [expr {min($hold, [get_property $path slack])}]
+        }
+      }
+      set capture_hold [expr {min($capture_hold, $hold)}]
+    }
+  }
+  return [list $capture_setup $capture_hold $launch_setup]
 }

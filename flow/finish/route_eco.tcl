@@ -3,6 +3,7 @@
 source flow/lib/platform.tcl
 source flow/lib/stage.tcl
 source flow/finish/report.tcl
+source flow/clock/tree.tcl
 source flow/$::env(DESIGN)/setup.tcl
 
 read_platform_libs $corners $extra_libs
@@ -103,9 +104,33 @@ if {!$eco_reroute} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
   }
 
-  # repair slew with scan_en free, then setup and hold
   remove_fillers
   global_route -start_incremental
+
+  # skew each clock branch toward its slack
+  # Budgets count from the mean clock arrival, while a register's own clock
+  # comes with the early derate, so a balanced register sees its input
+  # budgets about 25 ps late at SS. A branch whose registers miss setup at
+  # their inputs is delayed one pad at a time while the paths out of them
+  # keep more than that after the pad's 18 ps and 5 ps for its wires, and
+  # their inputs' hold keeps the pad's 10 ps at FF and 3 ps more.
+  if {$clock_skew_rounds} {
+    set branches [clock_branches]
+    for {set round 1} {$round <= $clock_skew_rounds} {incr round} {
+      set padded 0
+      foreach branch $branches {
+        lassign [branch_slacks $branch] capture_setup capture_hold launch_setup
+        if {$capture_setup >= 0 || $launch_setup - 23 <= $capture_setup || $capture_hold < 13} continue
+        pad_clock_input $branch BUFx4f_ASAP7_75t_SL 1 clkbuf_skew_${round}_[incr padded]
+        puts [format "route_eco: skew round %d, %s setup %.1f ps, hold %.1f ps, paths out %.1f ps" \
+          $round [$branch getName] $capture_setup $capture_hold $launch_setup]
+      }
+      puts "route_eco: skew round $round, $padded of [llength $branches] branches delayed"
+      if {$padded == 0} break
+    }
+  }
+
+  # repair slew with scan_en free, then setup and hold
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports scan_en]

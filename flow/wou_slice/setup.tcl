@@ -11,6 +11,9 @@ set timing_repair_vts {R L SL}
 # The repair on the routed slice may add and move cells, and its touched nets
 # are routed again in about 20 minutes.
 set eco_reroute 1
+# The repair stage skews the clock branches toward their slack, at most
+# two pads deep.
+set clock_skew_rounds 2
 
 # routing layers
 set min_layer M2

@@ -13,6 +13,7 @@ set timing_repair_vts {R L SL}
 # on a routed top had done a tenth of the router's first pass after 16
 # minutes (4 threads), because the router visits the whole unit.
 set eco_reroute 0
+set clock_skew_rounds 0
 
 # routing layers
 set min_layer M2
