@@ -58,11 +58,10 @@ foreach port {0 1} {
 }
 set_input_delay {*}$outside -max 820 [get_ports $data_bits]
 set_input_delay {*}$outside -max 790 [get_ports [concat $control_bits {req_valid[*]}]]
-# The request inputs count on 35 ps from the top's port buffer and lane repeaters, and the valid,
-# flag and stream bits on 70 ps, which the top's hold check against this slice's timing model
-# enforces at every copy.
-set_input_delay {*}$outside -min 35 [get_ports $data_bits]
-set_input_delay {*}$outside -min 70 [get_ports [concat $control_bits {req_valid[*]}]]
+# The request inputs count on 35 ps from the top's port buffer and lane repeaters, and req_valid
+# on 70 ps, which the top's hold check against this slice's timing model enforces at every copy.
+set_input_delay {*}$outside -min 35 [get_ports {req_data[*]}]
+set_input_delay {*}$outside -min 70 [get_ports {req_valid[*]}]
 set_output_delay {*}$outside -max 755 [get_ports {req_ready[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {req_ready[*]}]
 set_output_delay {*}$outside -max 830 [get_ports {tag_valid[*] tag_data[*]}]

@@ -46,9 +46,7 @@ set_input_delay {*}$outside -max 2400 $functional_inputs
 set_input_delay {*}$outside -min 0 $functional_inputs
 # The request inputs keep the minimum delays of the functional constraints, because the top's
 # port buffers and lane repeaters are the same in both modes.
-set_input_delay {*}$outside -min 35 [get_ports {req_valid[*] req_data[*]}]
-set control_bits [get_ports {req_valid[*] req_data[122] req_data[123] req_data[124] req_data[125] req_data[126]
-  req_data[127] req_data[250] req_data[251] req_data[252] req_data[253] req_data[254] req_data[255]}]
-set_input_delay {*}$outside -min 70 $control_bits
+set_input_delay {*}$outside -min 35 [get_ports {req_data[*]}]
+set_input_delay {*}$outside -min 70 [get_ports {req_valid[*]}]
 set_output_delay {*}$outside -max 2400 $functional_outputs
 set_output_delay {*}$outside -min 0 $functional_outputs

@@ -199,11 +199,10 @@ the top supplies the minimum delay. The figure was 25 ps until slice route
 5, whose second entries then missed hold by up to 3.3 ps at FF in shift
 mode, while the top's hold check at the slices' request pins kept at least
 14.7 ps over the slice's timing model (``u_slice_0/req_data[70]``, top
-sign-off run 4). With 35 ps the top keeps about 8 ps. ``req_valid`` and the
-flag and stream bits take 70 ps, because the top kept at least 108.4 ps and
-90.9 ps over the model on them (``u_slice_0``, top sign-off run 4), and the
-ready and position registers that they feed need the hold to take a later
-clock. The slice's timing
+sign-off run 4). With 35 ps the top keeps about 8 ps. ``req_valid`` takes
+70 ps, because the top kept at least 108.4 ps over the model on it
+(``u_slice_0``, top sign-off run 4), and the ready and position registers
+that it feeds need the hold to take a later clock. The slice's timing
 model asks for the minimum delay as a hold time at its pins, and the top's
 hold check and its repair on the short lanes of the lower slices hold the
 top to it.

@@ -132,9 +132,9 @@ gates of both input buffers, a second-entry branch, the release data gate
 and a stream's count gate, 12 pads in all. The hold misses that were left
 sit on ports whose minimum delays were tighter than the top delivers, so
 the port budgets moved (Germander-WOU slice port budgets, section Hold
-margin): the request data bits to 35 ps, ``req_valid`` and the flag and
-stream bits to 70 ps, ``rel_ready`` to -20 ps, and ``req_ready``'s output
-budget from 810 to 755 ps. Each move leaves the top the margin that its
+margin): the request data bits to 35 ps, ``req_valid`` to 70 ps,
+``rel_ready`` to -20 ps, and ``req_ready``'s output budget from 810 to
+755 ps. Each move leaves the top the margin that its
 fourth sign-off run measured at the slices' pins.
 
 Repair stage 6 (8 threads, 19 min) ended with 0 router violations, 31,264

@@ -142,8 +142,9 @@ if {!$eco_reroute} {
   # front of the missing pin alone delays nothing else. A pin gets one more
   # buffer each round while its setup keeps room for it. The room is what a
   # buffer took at SS once routed (26 to 38 ps), since the resizer times a
-  # new net without wires.
-  set hold_margin 3
+  # new net without wires. The 8 ps margin covers what extraction of the new
+  # nets took from hold at FF (up to 5 ps in repair stage 6, on scan inputs).
+  set hold_margin 8
   set hold_cell BUFx2_ASAP7_75t_R
   set hold_setup_room 45
   set padded 0
