@@ -572,3 +572,47 @@ of each level, written by ``signoff run --record``.
      - 288,798 instances
      -
      - flat_final
+   * - wou_slice repair stage 6 (slice route 5)
+     - ``4f29346``
+     - clock branches skewed, new hold budgets, final stage
+     - -18.3
+     - -66
+     - -1.6 (FF)
+     -
+     - 0 router violations
+     - 31,264
+     - 53.8%
+     - route_eco
+   * - wou_slice sign-off 6
+     - ``4f29346``
+     - sign-off command, full
+     - -22.7
+     -
+     - -1.4 (FF, func and shift)
+     -
+     - 0 (39 windows)
+     - 31,264
+     -
+     - signoff_wou_slice
+   * - wou_slice repair stage 7 (slice route 5)
+     - ``ed4af0c``
+     - as stage 6, hold padded to 8 ps
+     - -18.1
+     - -69
+     - +3.2 (FF)
+     -
+     - 0 router violations
+     - 31,834
+     - 54.06%
+     - route_eco
+   * - wou_top route 5
+     - ``68d807c`` (final stages on the slice views of ``ed4af0c``)
+     - global route to final, slew repaired on M2 estimates
+     - -50.8
+     - -172
+     - +1.7 (FF)
+     - 3 (wire)
+     - 0 router violations
+     - 40,051
+     - 56.42%
+     - wou_top_route

@@ -144,6 +144,20 @@ of the input buffers (-18.3 and -15.4 ps at port 1) and four head entries
 (up to -7.5 ps); at FF, staging registers into five release data registers
 (-1.6 ps), behind the delayed release data gate.
 
+Slice sign-off run 6 on this stage missed hold by 1.4 ps at FF on 11 scan
+inputs of release data registers, which the stage had left under 3 ps
+before their new nets were extracted, and failed the constraint check,
+because the flag and stream bits had taken 70 ps in the constraints but
+35 ps in the sign-off configuration. Repair stage 7 (``ed4af0c``) keeps
+70 ps for ``req_valid`` alone and pads hold to 8 ps: 679 hold buffers
+instead of 109, 1,521 nets routed again in 20 min with 0 router
+violations, 31,834 cells and 54.06% utilization. Its final stage read
+-18.1 ps at SS (TNS -69) and +3.2 ps of hold at FF, and slice sign-off
+run 7 passes hold in both modes.
+
 What was not checked: the trials did not go through the sign-off command.
-Removing only the control ports' buffers took ``ready_q`` from -18.3 to
--3.1 ps in its trial but was not combined with the new budgets.
+A fifth trial took out the port buffers of ``req_valid`` and the flag and
+stream bits as well as padding hold to 8 ps. It took ``ready_q`` from -18.3
+to -11.6 ps but ``position[0]`` from -15.4 to -21.3 ps, because the
+constraints' BUFx4 driving cell then drives each pin's four loads itself,
+so it was not kept.

@@ -195,3 +195,52 @@ stuck at 1 in ``flag_accept & !list_empty``, in the logic of the stream
 state's ``next_enable``), beside number 17 (``written_valid`` stuck at 1,
 explained in Mutation runs). Number 94 has no test or argument yet and is
 open.
+
+Sixth and seventh runs: repair stages 6 and 7
+---------------------------------------------
+
+Both runs judged slice route 5 after the repair stage that skews clock
+branches toward their slack, with the port budgets derived again from the
+top's routes (``runs/route_eco.rst``). The sixth run (``4f29346``, 28 min
+at 6 cores) failed ``sdc``: the flag and stream bits had taken a 70 ps
+minimum delay while the configuration's ``req_data`` entry allows at most
+35 ps::
+
+   fail input_delay/func: req_data[122], req_data[123], req_data[124] and 9 more:
+   [0.07, 0.79] ns against the mean clock arrival at SS (min at most 0.035, max at least 0.79)
+
+It also missed hold by 1.4 ps at FF on 11 scan inputs of release data
+registers. The seventh run (``ed4af0c``, 26 min) judged repair stage 7,
+which keeps 70 ps for ``req_valid`` alone and pads hold to 8 ps.
+
+.. code-block:: text
+
+   SIGNOFF OPEN wou_slice (not signed off): 27 passed; open: slack;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+================================  ============================  ===============================
+Figure                            Fifth run (``909a36c``)       Seventh run (``ed4af0c``)
+================================  ============================  ===============================
+setup/func/SS                     -24.0 ps, 33 endpoints        -22.6 ps, 19 endpoints
+                                                                (TNS -128.1 ps)
+worst setup path                  ``req_data[180]`` to          ``req_valid[1]`` to
+                                  ``beat_data[180]_reg``        ``ready_q_reg`` (port 1)
+hold/func/FF                      -5.6 ps, 18 endpoints         +4.1 ps
+hold/shift/FF                     -3.3 ps, 14 endpoints         +4.1 ps
+clock latency at SS               260.8 ps                      261.7 ps
+clock skew at SS                  47.4 ps                       48.8 ps
+port skew                         20.8 ps                       26.1 ps
+clock-pin slew                    34.7 ps                       34.7 ps
+IR drop, VDD and VSS              0.62% (4.37 mV) and 0.45%     0.62% (4.37 mV) and 0.45%
+power (RAMs estimated)            38.8 mW                       38.8 mW
+mutants, all and control          29 of 30, 19 of 20            29 of 30, 19 of 20
+================================  ============================  ===============================
+
+Every other check passed, DRC (on the command's sample of 39 windows),
+LVS, electrical and the constraint check among them. The 19 setup misses
+are the ready and position registers of both input buffers and a few
+head entries, all behind ``req_valid`` and the request data bits at their
+budgets. The ready register sits between ``req_valid`` (790 ps), the
+``req_ready`` output (755 ps) and the configuration enables' 40 ps of hold
+margin, so the repair stage finds no clock position for its branch. Mutant
+94 is still a control survivor.

@@ -365,3 +365,60 @@ The seven endpoints left are low data bits of ``u_slice_7`` (``req_data[22]``
 turns of the strip. The hub and the scan outputs, which missed by up to
 58 and 97 ps in route 3, now meet. SLVT is 1.5% of the top's cells. The
 sign-off run on this top is the fourth in the top sign-off record.
+
+Top route 5: slew repaired on M2 estimates
+------------------------------------------
+
+Top sign-off run 4 failed the slew limit at 429 pins at SS, worst 425 ps.
+Two kinds of net made them. The hub's registers drive up to 17 gates over
+short M2 and M3 wires, and the extracted slew of such a net (425 ps at
+``_44360_/B2``) matched an M2 estimate (419 ps) rather than the M7 one that
+the repair at global route used (308 ps). The scan enable nets of about 100
+registers each reached 419 ps, while even the M2 estimate gave 234 ps,
+because their routes ran at about twice the Steiner length. Global route
+now repairs slew and capacitance on M2 estimates with 20% margins,
+``scan_en`` free and fanout held to 32, with the lanes' nets kept as they
+are, and then repairs setup and hold on M7 estimates as before.
+
+The top was routed again from the clock tree database of top route 4
+(``make`` at 8 threads, flow ``68d807c``, slice views of slice route 5),
+and its repair stage, clock trim and final stage ran on the views of the
+slice's repair stage 7 (``ed4af0c``).
+
+===========================================  ========  ========  ============  ========
+Stage                                        WNS (ps)  TNS (ps)  Hold FF (ps)  Cells
+===========================================  ========  ========  ============  ========
+global route (repaired)                      +43.0     0         +5.1          40,051
+routed, extracted (before repair)            -77.2     -2,097    +1.6
+repair stage (716 cells to a faster flavour) -57.8               +1.6          40,051
+final, after the clock trim                  -50.8     -172      +1.7          40,051
+===========================================  ========  ========  ============  ========
+
+The slew repair took 141 slew and 105 fanout violations with 422 buffers.
+CUGR left 3 units of wire overflow, and detailed routing went from 6,186
+violations after the first pass to 0 after the fourth optimization pass,
+2 h 46 min at 8 threads. Extracted, 4 pins are over the slew limit instead
+of 429, all inputs of lane repeaters (689, 542, 355 and 321 ps).
+
+Setup got worse, for two reasons that the M7 estimate hid at global route:
+
+* The repair rebuilt the reset's long nets up the spine with RVT wire
+  buffers, so ``rst_n`` reaches ``u_slice_7`` 75.4 ps late and ``u_slice_5``
+  and ``u_slice_6`` 33.4 and 63.4 ps late. Route 4 met there.
+* Three lane segments were detoured by the router. The segment of
+  ``req_data[711]`` to ``u_slice_2`` loads its repeater with 58.6 fF and
+  arrives with 681 ps of slew and 227 ps of wire delay::
+
+     1   58.6   19.2   39.9 1114.7 v lane_req_data_711__1/Y (BUFx12f_ASAP7_75t_L)
+                681.1  226.6 1341.3 v lane_req_data_711__2/A (BUFx12f_ASAP7_75t_L)
+
+  Route 4 had such detours too, on the 12 slice request pins that arrived
+  with more than 320 ps of slew (598 ps worst, at ``u_slice_1``), which the
+  sign-off command does not judge because the slice's timing model sets no
+  slew limit on its pins.
+
+The next change follows from both: the slew repair on M2 estimates should
+keep to the hub's short nets and leave the spine's long nets to the M7
+repair, and the lanes whose segments were detoured need a route guide or a
+repeater at the drop. Neither was made in this session. The sign-off run on
+this top is the fifth in the top sign-off record.

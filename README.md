@@ -20,21 +20,24 @@ has a hand-built balanced clock tree and the top a branch of few strong
 stages with a scripted trim after routing. Both levels now end with a
 scripted repair on the routed database (`runs/route_eco.rst`).
 
-The slice's fifth sign-off run passes 27 checks and is open on slack only:
-setup -24.0 ps at SS on 33 request data entries, hold -5.6 ps at FF on
-`rel_ready` into 18 release data registers, and -3.3 ps of hold at FF in
-shift mode (`runs/signoff_wou_slice.rst`). The input buffer's clock gate
-branches sit up to 50 ps from the mean clock arrival, so repair can only
-trade those entries' setup against their hold; the fix belongs in the
-slice's clock tree. The top, rebuilt on the slice's final views, routed
-with 0 violations. Its fourth sign-off run passes 25 checks, DRC, LVS and
-IR drop among them, and is open on setup (-17.8 ps at SS on six data bits
-of `u_slice_7`), on the slew limit at 429 pins and on the slice level
-(`runs/wou_top_route.rst`, `runs/signoff_wou_top.rst`). Flat timing of the
-two final netlists misses setup by 26.4 ps at SS and hold by 0.1 ps at FF
-in shift mode (`runs/flat_final.rst`). `make signoff` has not yet run
-from a clean checkout; the figures below come from the stage builds that
-the table names. Open items stand in `signoff/pending`.
+The slice's seventh sign-off run is open on setup alone: -22.6 ps at SS on
+19 endpoints, all the input buffer's ready, position and head registers
+behind `req_valid` and the request data bits. Hold passes in both modes,
+because the repair stage now moves clock branches toward their slack and
+the request and release minimum delays were derived again from the top's
+routes (`runs/route_eco.rst`, `doc/budgets.rst`). The ready and position
+registers sit between the `req_valid` input, the `req_ready` output and
+the configuration enables' hold margin, so no clock position fits them.
+The top was routed again with its slew repaired on M2 estimates (top route
+5): 4 pins are over the slew limit instead of 429, but setup got worse
+(-50.8 ps at SS on the reset up the spine and on three detoured lanes), and
+its fifth sign-off run was not finished when these figures were written
+(`runs/wou_top_route.rst`). The figures of the top's fourth sign-off run and
+of the flat run below are those of top route 4 with slice route 5.
+`make signoff` has not yet run from a clean checkout; the figures below
+come from the stage builds that the table names. Open items stand in
+`signoff/pending`. `make handoff` writes the hand-off views and `make
+handoff-test` reads them back (`runs/handoff.rst`).
 
 The RTL was frozen at commit `319c50d`. Two changes came after it, each
 with a timing report as its reason and a sequential equivalence proof
@@ -54,31 +57,32 @@ views and is an estimate too.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock, slice, signed off | 1.0 GHz, slack >= 0 | setup -24.0 ps at SS (33 endpoints); hold -5.6 ps at FF (func, 18 endpoints), -3.3 ps at FF (shift, 14 endpoints) | slice sign-off run 5 on slice route 5, `909a36c` (shift constraints `3de80a8`) |
+| core clock, slice, signed off | 1.0 GHz, slack >= 0 | setup -22.6 ps at SS (19 endpoints); hold passes at FF in both modes | slice sign-off run 7 on slice repair stage 7, `ed4af0c` |
 | core clock, slice, after the clock tree | 1.0 GHz, slack >= 0 | -30.8 ps WNS; hold -40.4 ps at FF (repaired at global route to -17.0 ps) | wou_slice route 5, clock tree stage, `909a36c` |
 | core clock, unit top, signed off | 1.0 GHz, slack >= 0 | setup -17.8 ps at SS (6 endpoints, data bits of `u_slice_7`); hold passes | top sign-off run 4 on top route 4, `e8d884e` |
+| core clock, unit top, routed | 1.0 GHz, slack >= 0 | -50.8 ps at SS (TNS -172) after the repair stage and trim; hold +1.7 ps at FF; 4 pins over the slew limit | wou_top route 5, final stage, `68d807c` (slice views `ed4af0c`) |
 | core clock, unit top, after the clock tree | 1.0 GHz, slack >= 0 | +7.0 ps WNS; hold +7.8 ps at FF (placement estimates) | wou_top route 4, clock tree stage, `e8d884e` |
 | core clock, flat unit | 1.0 GHz, slack >= 0 | func: -26.4 ps at SS (TNS -232.1 ps), +88.8 ps at FF; hold +11.0 ps at SS, +1.1 ps at FF. shift: setup passes, hold +18.2 ps at SS, -0.1 ps at FF | flat timing on the final views (slice `909a36c`, top `e8d884e`) |
-| write rate per port | 1.0 beat per cycle | 1.0 | slice sign-off run 5, `909a36c` (bench) |
-| acknowledgments | 16 per cycle | 16.0 (9.76 with uniform ports) | slice sign-off run 5, `909a36c` (bench) |
-| release spacing | 3 cycles | 3.0 | slice sign-off run 5, `909a36c` (bench) |
+| write rate per port | 1.0 beat per cycle | 1.0 | slice sign-off run 7, `ed4af0c` (bench) |
+| acknowledgments | 16 per cycle | 16.0 (9.76 with uniform ports) | slice sign-off run 7, `ed4af0c` (bench) |
+| release spacing | 3 cycles | 3.0 | slice sign-off run 7, `ed4af0c` (bench) |
 | request to tag | at most 4 cycles | 2 | bench `dr12_latency`, `0303fc7` |
 | acknowledgment to release | at most 12 cycles | 10 | bench `dr12_latency`, `0303fc7` |
-| slice cells | about 23,000 | 27,366 synthesized at STREAMS 16; 31,184 routed | synthesis and wou_slice route 5, `909a36c` |
-| top cells | about 28,000 synthesized | 27,953 synthesized (LVT and RVT only); 39,278 routed with port buffers and bus repeaters | synthesis `7618470`, wou_top route 4 `e8d884e` |
-| slice utilization | 54% | 53.76% routed (311.472 x 51.84 um) | cell check on the final views (slice `909a36c`, top `e8d884e`) |
+| slice cells | about 23,000 | 27,366 synthesized at STREAMS 16; 31,834 routed | synthesis, and wou_slice route 5 with repair stage 7, `ed4af0c` |
+| top cells | about 28,000 synthesized | 27,953 synthesized (LVT and RVT only); 40,051 routed with port buffers and bus repeaters | synthesis `7618470`, wou_top route 5 `68d807c` |
+| slice utilization | 54% | 54.06% routed (311.472 x 51.84 um) | cell check on the final views (slice `ed4af0c`, top route 5 `68d807c`) |
 | channels between slices | at most 12 um | 8.64 um (60.48 um pitch) | same cell check |
-| SLVT share | at most 28% | 15.4% slice (clock tree cells are SLVT), 1.5% top | same cell check |
-| mutants caught | 85% all, 70% control | slice 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | slice sign-off run 5, `909a36c`; top sign-off run 4, `e8d884e` |
-| coverage, lines and branches | 90% each | 100% and 100% at both levels | slice sign-off run 5, `909a36c`; top sign-off run 4; CI |
-| slice clock tree | about 270 ps, 40 ps of spread | 260.8 ps latency, 47.4 ps skew at SS; clock-pin slew 34.7 ps and port skew 20.8 ps pass | slice sign-off run 5, `909a36c` |
+| SLVT share | at most 28% | 15.0% slice (clock tree cells are SLVT), 1.5% top | same cell check |
+| mutants caught | 85% all, 70% control | slice 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | slice sign-off run 7, `ed4af0c`; top sign-off run 4, `e8d884e` |
+| coverage, lines and branches | 90% each | 100% and 100% at both levels | slice sign-off run 7, `ed4af0c`; top sign-off run 4; CI |
+| slice clock tree | about 270 ps, 40 ps of spread | 261.7 ps latency, 48.8 ps skew at SS; clock-pin slew 34.7 ps and port skew 26.1 ps pass | slice sign-off run 7, `ed4af0c` |
 | top clock branch | about 270 ps to each slice clk pin | 275.9 to 280.9 ps at SS after the trim (spread 5.0 ps; 9.3 ps before it), with 25 ps of the port driver | wou_top route 4, clock trim stage, `e8d884e` |
 | insertion delay | at most 595 ps | 555.2 ps at SS, flat, extracted | flat clock check on the final views (slice `909a36c`, top `e8d884e`) |
 | skew, flat domain | at most 100 ps | 58.0 ps at SS, 48.7 ps at FF, 47.3 ps at TT | same flat check |
 | clock-pin slew at TT | at most 60 ps | 34.7 ps flat, none over; the slice passes in sign-off | same flat check; slice sign-off run 5, `909a36c` |
-| hold buffers | under 10% of cell area | 3.05% slice, 1.90% top (both routed) | cell check on the final views |
-| static IR drop | 1.0% slice, 2.0% top (3% per rail) | slice 0.62% VDD (4.37 mV), 0.45% VSS; top 0.72% VDD (5.02 mV), 0.67% VSS (4.67 mV); estimates on the specification's RAM power | slice sign-off run 5, `909a36c`; top sign-off run 4, `e8d884e` |
-| DRC and LVS | clean | slice clean (DRC on the command's 39 of 192 windows); top clean (DRC on the command's 486 windows, LVS and routing pass) | slice sign-off run 5, `909a36c`; top sign-off run 4, `e8d884e` |
+| hold buffers | under 10% of cell area | 3.02% slice, 2.30% top (both routed) | cell check on the final views (slice `ed4af0c`, top route 5 `68d807c`) |
+| static IR drop | 1.0% slice, 2.0% top (3% per rail) | slice 0.62% VDD (4.37 mV), 0.45% VSS; top 0.72% VDD (5.02 mV), 0.67% VSS (4.67 mV); estimates on the specification's RAM power | slice sign-off run 7, `ed4af0c`; top sign-off run 4, `e8d884e` |
+| DRC and LVS | clean | slice clean (DRC on the command's 39 of 192 windows); top clean (DRC on the command's 486 windows, LVS and routing pass) | slice sign-off run 7, `ed4af0c`; top sign-off run 4, `e8d884e` |
 
 ## Documents
 
