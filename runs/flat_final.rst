@@ -163,3 +163,37 @@ flops) and the unit's 68 chains (42,670 flops). Of the unit's chains, 16
 slice chains of 633 flops and 2 top chains of 527 flops invert, and the
 rest (634 and 528 flops) do not. The bad-input tests of these scripts were
 not run on these netlists.
+
+Slice repair stage 7 with top route 5
+-------------------------------------
+
+The same script ran on the final views of slice repair stage 7
+(``ed4af0c``) and top route 5 (``68d807c``), 4 threads, 35 minutes.
+
+==========================  ======================  ======================
+Figure                      Slice route 5,          Slice stage 7,
+                            top route 4             top route 5
+==========================  ======================  ======================
+func setup, SS              -26.4 ps (TNS -232.1)   -57.9 ps (TNS -743.3)
+func setup, FF              +88.8 ps                +51.1 ps
+func hold, SS / FF          +11.0 ps / +1.1 ps      +22.3 ps / +1.6 ps
+shift setup, SS / FF        passes                  passes
+shift hold, SS / FF         +18.2 ps / -0.1 ps      +22.8 ps / +1.6 ps
+insertion, SS / FF / TT     555.2 / 391.1 / 445.3   556.0 / 392.9 / 447.1
+skew, SS / FF / TT          58.0 / 48.7 / 47.3 ps   59.8 / 51.2 / 49.9 ps
+clock-pin slew, SS / TT     45.5 / 34.7 ps          45.5 / 34.7 ps
+==========================  ======================  ======================
+
+Hold now passes in both modes at both corners, and every clock figure
+meets its limit. Setup got worse with the top: the worst entries sit
+behind the lane segments that the router detoured in top route 5
+(``u_slice_2/beat_data[199]`` -57.9 ps, ``u_slice_2/beat_data[157]``
+-47.6 ps, ``u_slice_6/beat_data[63]`` -44.8 ps) and in route 4
+(``u_slice_1/beat_data[161]`` -32.5 ps), then the low data bits of
+``u_slice_7`` behind the longest turns (-35.0 to -20.1 ps). 52 endpoints
+miss. The reset paths that the top's own sign-off reads as late do not
+miss here, since the slice's own reset paths leave room beyond their
+budget. The cell check on these databases passes (hold buffers 3.02% and
+2.30% of cell area, SLVT 15.0% and 1.5% of cells, slice utilization
+54.06%, channels 8.64 um). The scan shift flush was not run on these
+netlists.

@@ -616,3 +616,14 @@ of each level, written by ``signoff run --record``.
      - 40,051
      - 56.42%
      - wou_top_route
+   * - flat timing, slice repair stage 7 and top route 5
+     - ``ed4af0c`` and ``68d807c``
+     - flat timing and clock check, extracted
+     - -57.9
+     - -743
+     - +1.6 (FF, func and shift)
+     -
+     -
+     -
+     -
+     - flat_final

@@ -29,12 +29,14 @@ routes (`runs/route_eco.rst`, `doc/budgets.rst`). The ready and position
 registers sit between the `req_valid` input, the `req_ready` output and
 the configuration enables' hold margin, so no clock position fits them.
 The top was routed again with its slew repaired on M2 estimates (top route
-5): 4 pins are over the slew limit instead of 429, but setup got worse
-(-50.8 ps at SS on the reset up the spine and on three detoured lanes), and
-its fifth sign-off run was not finished when these figures were written
-(`runs/wou_top_route.rst`). The figures of the top's fourth sign-off run and
-of the flat run below are those of top route 4 with slice route 5.
-`make signoff` has not yet run from a clean checkout; the figures below
+5). Its fifth sign-off run finds 3 pins over the slew limit instead of 429,
+all inputs of lane repeaters whose segments the router detoured, but setup
+got worse: -49.6 ps at SS on those lanes and on the reset up the spine,
+which the slew repair rebuilt with RVT wire buffers. Hold passes. The
+run's DRC and mutant checks were still running when these figures were
+written (`runs/wou_top_route.rst`). Flat timing of the new finals misses
+setup by 57.9 ps at SS behind the detoured lanes and passes hold in both
+modes (`runs/flat_final.rst`). `make signoff` has not yet run from a clean checkout; the figures below
 come from the stage builds that the table names. Open items stand in
 `signoff/pending`. `make handoff` writes the hand-off views and `make
 handoff-test` reads them back (`runs/handoff.rst`).
@@ -59,10 +61,10 @@ views and is an estimate too.
 |---|---|---|---|
 | core clock, slice, signed off | 1.0 GHz, slack >= 0 | setup -22.6 ps at SS (19 endpoints); hold passes at FF in both modes | slice sign-off run 7 on slice repair stage 7, `ed4af0c` |
 | core clock, slice, after the clock tree | 1.0 GHz, slack >= 0 | -30.8 ps WNS; hold -40.4 ps at FF (repaired at global route to -17.0 ps) | wou_slice route 5, clock tree stage, `909a36c` |
-| core clock, unit top, signed off | 1.0 GHz, slack >= 0 | setup -17.8 ps at SS (6 endpoints, data bits of `u_slice_7`); hold passes | top sign-off run 4 on top route 4, `e8d884e` |
+| core clock, unit top, signed off | 1.0 GHz, slack >= 0 | setup -49.6 ps at SS (8 endpoints, detoured lanes and the reset to the upper slices); hold passes; was -17.8 ps on top route 4 (run 4, `e8d884e`) | top sign-off run 5 on top route 5, `68d807c` |
 | core clock, unit top, routed | 1.0 GHz, slack >= 0 | -50.8 ps at SS (TNS -172) after the repair stage and trim; hold +1.7 ps at FF; 4 pins over the slew limit | wou_top route 5, final stage, `68d807c` (slice views `ed4af0c`) |
 | core clock, unit top, after the clock tree | 1.0 GHz, slack >= 0 | +7.0 ps WNS; hold +7.8 ps at FF (placement estimates) | wou_top route 4, clock tree stage, `e8d884e` |
-| core clock, flat unit | 1.0 GHz, slack >= 0 | func: -26.4 ps at SS (TNS -232.1 ps), +88.8 ps at FF; hold +11.0 ps at SS, +1.1 ps at FF. shift: setup passes, hold +18.2 ps at SS, -0.1 ps at FF | flat timing on the final views (slice `909a36c`, top `e8d884e`) |
+| core clock, flat unit | 1.0 GHz, slack >= 0 | func: -57.9 ps at SS (TNS -743.3 ps), +51.1 ps at FF; hold +22.3 ps at SS, +1.6 ps at FF. shift: setup passes, hold +22.8 ps at SS, +1.6 ps at FF | flat timing on the final views (slice `ed4af0c`, top route 5 `68d807c`) |
 | write rate per port | 1.0 beat per cycle | 1.0 | slice sign-off run 7, `ed4af0c` (bench) |
 | acknowledgments | 16 per cycle | 16.0 (9.76 with uniform ports) | slice sign-off run 7, `ed4af0c` (bench) |
 | release spacing | 3 cycles | 3.0 | slice sign-off run 7, `ed4af0c` (bench) |
@@ -77,9 +79,9 @@ views and is an estimate too.
 | coverage, lines and branches | 90% each | 100% and 100% at both levels | slice sign-off run 7, `ed4af0c`; top sign-off run 4; CI |
 | slice clock tree | about 270 ps, 40 ps of spread | 261.7 ps latency, 48.8 ps skew at SS; clock-pin slew 34.7 ps and port skew 26.1 ps pass | slice sign-off run 7, `ed4af0c` |
 | top clock branch | about 270 ps to each slice clk pin | 275.9 to 280.9 ps at SS after the trim (spread 5.0 ps; 9.3 ps before it), with 25 ps of the port driver | wou_top route 4, clock trim stage, `e8d884e` |
-| insertion delay | at most 595 ps | 555.2 ps at SS, flat, extracted | flat clock check on the final views (slice `909a36c`, top `e8d884e`) |
-| skew, flat domain | at most 100 ps | 58.0 ps at SS, 48.7 ps at FF, 47.3 ps at TT | same flat check |
-| clock-pin slew at TT | at most 60 ps | 34.7 ps flat, none over; the slice passes in sign-off | same flat check; slice sign-off run 5, `909a36c` |
+| insertion delay | at most 595 ps | 556.0 ps at SS, flat, extracted | flat clock check on the final views (slice `ed4af0c`, top route 5 `68d807c`) |
+| skew, flat domain | at most 100 ps | 59.8 ps at SS, 51.2 ps at FF, 49.9 ps at TT | same flat check |
+| clock-pin slew at TT | at most 60 ps | 34.7 ps flat, none over; the slice passes in sign-off | same flat check; slice sign-off run 7, `ed4af0c` |
 | hold buffers | under 10% of cell area | 3.02% slice, 2.30% top (both routed) | cell check on the final views (slice `ed4af0c`, top route 5 `68d807c`) |
 | static IR drop | 1.0% slice, 2.0% top (3% per rail) | slice 0.62% VDD (4.37 mV), 0.45% VSS; top 0.72% VDD (5.02 mV), 0.67% VSS (4.67 mV); estimates on the specification's RAM power | slice sign-off run 7, `ed4af0c`; top sign-off run 4, `e8d884e` |
 | DRC and LVS | clean | slice clean (DRC on the command's 39 of 192 windows); top clean (DRC on the command's 486 windows, LVS and routing pass) | slice sign-off run 7, `ed4af0c`; top sign-off run 4, `e8d884e` |
@@ -131,6 +133,7 @@ on the synthesized top. CI runs it through `.ci/run`.
 | `make check-scan-wou_slice`, `make check-scan-wou_top` | the scan shift flush of every chain on the placed netlists (with its bad-input test at the slice) |
 | `make flat-timing`, `make flat-timing-cts` | flat timing of the unit and its flat clock tree check, on the final views or on the clock tree databases |
 | `make check-cells`, `make test-flat-checks` | hold-buffer share, SLVT share, slice utilization and channel widths, and the bad-input tests of the flat checks |
+| `make handoff`, `make handoff-test` | the hand-off views of both levels in `build/handoff` with their manifest, and their read-back test (abstract against the DEF, resolved constraints, a wrapper that places and times the unit, the timing model against the flat unit) |
 | `make signoff` | every level to GDS, the sign-off command on each, then the scan flush of both final netlists and the flat checks; fails unless every level gives SIGNOFF PASS and every check passes |
 
 `build/` holds every result. It may be a link to a cache folder, and `make`
