@@ -195,5 +195,7 @@ miss. The reset paths that the top's own sign-off reads as late do not
 miss here, since the slice's own reset paths leave room beyond their
 budget. The cell check on these databases passes (hold buffers 3.02% and
 2.30% of cell area, SLVT 15.0% and 1.5% of cells, slice utilization
-54.06%, channels 8.64 um). The scan shift flush was not run on these
-netlists.
+54.06%, channels 8.64 um). The scan shift flush passes on both final
+netlists: the slice's 8 chains and the unit's 68 chains (42,670 flops, 18
+of them inverting). The bad-input tests of these scripts were not run on
+these netlists.
