@@ -627,3 +627,14 @@ of each level, written by ``signoff run --record``.
      -
      -
      - flat_final
+   * - wou_top sign-off 5
+     - ``68d807c``
+     - sign-off command, full
+     - -49.6
+     - -162
+     - passes
+     -
+     - 0 (486 windows)
+     - 40,051
+     -
+     - signoff_wou_top

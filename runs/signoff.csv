@@ -19,15 +19,15 @@ wou_top,bench_ack_rate,16
 wou_top,bench_ack_rate_uniform,9.755
 wou_top,bench_release_cycles,3
 wou_top,bench_write_rate,1
-wou_top,cell_area_um2,5914.79
+wou_top,cell_area_um2,5996.32
 wou_top,core_area_um2,240197
 wou_top,die_area_um2,240670
 wou_top,excepted_endpoints,0
 wou_top,exceptions,2
-wou_top,hold_slack_ns,0.001493
+wou_top,hold_slack_ns,0.001566
 wou_top,period_ns,1
-wou_top,power_mw,41.0537
-wou_top,setup_slack_ns,-0.017789
+wou_top,power_mw,41.3415
+wou_top,setup_slack_ns,-0.049586
 wou_top,synth_cells,27953
 wou_top,timed_endpoints,16306
-wou_top,wire_length_um,1.19721e+06
+wou_top,wire_length_um,1.20164e+06

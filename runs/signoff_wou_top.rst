@@ -121,3 +121,48 @@ its repair after routing only swaps flavours, so neither sees these nets as
 routed. The next top build should repair slew at global route with
 ``scan_en`` free and a margin, as the slice does. That change was not made
 or run here.
+
+Fifth run: top route 5
+----------------------
+
+The fifth run (``-j 8``, 1 h 54 min) judged top route 5 (``68d807c``) with
+the slice views of slice repair stage 7 (``ed4af0c``).
+
+.. code-block:: text
+
+   SIGNOFF OPEN wou_top (not signed off): 26 passed; open: slack, electrical, levels;
+   not applicable: frozen, antenna, rebuilt, faults, record
+
+==============  ======  =========================================================
+Check           Result  Figure
+==============  ======  =========================================================
+slack           open    setup -49.6 ps at SS, ``req_data[711]`` to
+                        ``u_slice_2/req_data[199]``, 8 of 6,812 endpoints (TNS
+                        -162 ps); every hold item passes (+1.6 ps at FF)
+electrical      open    3 pins over the 320 ps slew limit at SS, TT and FF
+                        (worst 685 ps at ``lane_req_data_711__2/A``), was 429
+levels          open    the slice level is open
+drc             pass    every deck item, 486 windows
+lvs             pass    metal and vias traced to the cells' and slices' pins
+ir              pass    0.73% on VDD (5.08 mV), 0.67% on VSS (4.68 mV), limit 2.0%
+routing         pass    every rule item
+mutants         pass    29 of 30 and 18 of 20; survivors 18 (all), 95 and 106
+                        (control)
+others          pass    lock, size, design, structure, placement, equiv, bench,
+                        rtl, crossings, parasitics, corners, grid, coverage,
+                        macros, power, gatesim, exceptions, clocks, constrained,
+                        sdc, goals
+==============  ======  =========================================================
+
+The slew repair on M2 estimates cleared the hub's logic inputs and scan
+enable pins. The three pins left, and the worst setup paths, sit behind
+lane segments that the router detoured, and the reset reaches
+``u_slice_5`` to ``u_slice_7`` late through the wire buffers that the same
+repair put on its long nets (``runs/wou_top_route.rst``). Clock latency is
+508.6 ps at SS, skew 22.6 ps and port skew 10.8 ps; power is 41.3 mW with
+the RAMs estimated.
+
+The run's levels check ran at its start, while slice sign-off run 7 was
+still running, and read that no run of the slice had judged its GDS. A
+``--only levels`` run made after the slice's run had ended reads its
+report as OPEN, which is the item's pending reason.

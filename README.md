@@ -32,9 +32,9 @@ The top was routed again with its slew repaired on M2 estimates (top route
 5). Its fifth sign-off run finds 3 pins over the slew limit instead of 429,
 all inputs of lane repeaters whose segments the router detoured, but setup
 got worse: -49.6 ps at SS on those lanes and on the reset up the spine,
-which the slew repair rebuilt with RVT wire buffers. Hold passes. The
-run's DRC and mutant checks were still running when these figures were
-written (`runs/wou_top_route.rst`). Flat timing of the new finals misses
+which the slew repair rebuilt with RVT wire buffers. Hold passes, and the
+run is open on slack, slew and the slice level; DRC, LVS, IR drop and the
+mutants pass (`runs/wou_top_route.rst`, `runs/signoff_wou_top.rst`). Flat timing of the new finals misses
 setup by 57.9 ps at SS behind the detoured lanes and passes hold in both
 modes (`runs/flat_final.rst`). `make signoff` has not yet run from a clean checkout; the figures below
 come from the stage builds that the table names. Open items stand in
@@ -75,16 +75,16 @@ views and is an estimate too.
 | slice utilization | 54% | 54.06% routed (311.472 x 51.84 um) | cell check on the final views (slice `ed4af0c`, top route 5 `68d807c`) |
 | channels between slices | at most 12 um | 8.64 um (60.48 um pitch) | same cell check |
 | SLVT share | at most 28% | 15.0% slice (clock tree cells are SLVT), 1.5% top | same cell check |
-| mutants caught | 85% all, 70% control | slice 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | slice sign-off run 7, `ed4af0c`; top sign-off run 4, `e8d884e` |
-| coverage, lines and branches | 90% each | 100% and 100% at both levels | slice sign-off run 7, `ed4af0c`; top sign-off run 4; CI |
+| mutants caught | 85% all, 70% control | slice 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | slice sign-off run 7, `ed4af0c`; top sign-off run 5, `68d807c` |
+| coverage, lines and branches | 90% each | 100% and 100% at both levels | slice sign-off run 7, `ed4af0c`; top sign-off run 5, `68d807c`; CI |
 | slice clock tree | about 270 ps, 40 ps of spread | 261.7 ps latency, 48.8 ps skew at SS; clock-pin slew 34.7 ps and port skew 26.1 ps pass | slice sign-off run 7, `ed4af0c` |
 | top clock branch | about 270 ps to each slice clk pin | 275.9 to 280.9 ps at SS after the trim (spread 5.0 ps; 9.3 ps before it), with 25 ps of the port driver | wou_top route 4, clock trim stage, `e8d884e` |
 | insertion delay | at most 595 ps | 556.0 ps at SS, flat, extracted | flat clock check on the final views (slice `ed4af0c`, top route 5 `68d807c`) |
 | skew, flat domain | at most 100 ps | 59.8 ps at SS, 51.2 ps at FF, 49.9 ps at TT | same flat check |
 | clock-pin slew at TT | at most 60 ps | 34.7 ps flat, none over; the slice passes in sign-off | same flat check; slice sign-off run 7, `ed4af0c` |
 | hold buffers | under 10% of cell area | 3.02% slice, 2.30% top (both routed) | cell check on the final views (slice `ed4af0c`, top route 5 `68d807c`) |
-| static IR drop | 1.0% slice, 2.0% top (3% per rail) | slice 0.62% VDD (4.37 mV), 0.45% VSS; top 0.72% VDD (5.02 mV), 0.67% VSS (4.67 mV); estimates on the specification's RAM power | slice sign-off run 7, `ed4af0c`; top sign-off run 4, `e8d884e` |
-| DRC and LVS | clean | slice clean (DRC on the command's 39 of 192 windows); top clean (DRC on the command's 486 windows, LVS and routing pass) | slice sign-off run 7, `ed4af0c`; top sign-off run 4, `e8d884e` |
+| static IR drop | 1.0% slice, 2.0% top (3% per rail) | slice 0.62% VDD (4.37 mV), 0.45% VSS; top 0.73% VDD (5.08 mV), 0.67% VSS (4.68 mV); estimates on the specification's RAM power | slice sign-off run 7, `ed4af0c`; top sign-off run 5, `68d807c` |
+| DRC and LVS | clean | slice clean (DRC on the command's 39 of 192 windows); top clean (DRC on the command's 486 windows, LVS and routing pass) | slice sign-off run 7, `ed4af0c`; top sign-off run 5, `68d807c` |
 
 ## Documents
 
