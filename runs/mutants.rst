@@ -174,6 +174,138 @@ is not known, because no run got past the slot record. Neither the drain
 tracker mutant nor a wrong relation line was run against this relation,
 because it proved nothing.
 
+Tail link mutant
+----------------
+
+Mutant 94 of the slice's draw survived the slice's fifth sign-off run and a
+rerun of the mutation check on the working tree on top of ``d8f4da1``,
+whose RTL is that of ``fdaebe2``. It holds ``flag_accept`` at 1 in
+``flag_accept & !list_empty`` of port 1's staging link enable
+(``next_enable``). Yosys splits the tail compare of that enable by slot, and
+the mutated netlist of the run carries the mutant in the enable of slot 9
+only.
+
+The link of slot 9 is then also loaded with the pool's offered slot in every
+cycle in which slot 9 is the tail of a list that holds a staged flag, for
+the stream of the beat at the head of port 1's input buffer, valid or not.
+The design loads that link only when a flag is appended behind slot 9, and
+the mutant loads the same value in that cycle, so both copies agree while
+slot 9 has a successor. A tail's link is read only by the release that
+takes the tail's flag, and that release empties the list: the value read
+goes to the head register of an empty list. Nothing reads that head. A
+stream with no staged flag is never picked, its next flag loads the head
+with the flag's own slot, and a flag taken in the cycle of the release
+itself loads it through ``pick_empties``. The earlier written argument,
+that the link is rewritten before it is read, holds only while the list
+grows.
+
+The cases that a test could try all come back to this. With one flag
+staged, its release empties the list. With two, the first release reads
+slot 9's link only if slot 9 holds the first flag, and that flag then has a
+successor. Port 0 has no mutant. Writes of the same stream change no link,
+and the stream field of another beat at the head of the buffer, a payload
+beat included, only moves the extra load to the tail of another list. With
+``rel_ready`` low the flags stay staged longer, which adds cycles of the
+extra load and nothing else. No test at the ports can therefore tell the
+mutant from the design while each window is 2 to 16, as the interface
+gives it. Above 16, which the top's decoder never passes on, a stream with
+16 closed epochs would read as empty.
+
+No bench case was added. The mutant was given to the equivalence flow
+instead, as ``tests/formal/run_equiv.sh tail_link`` (Mutant equivalence
+proofs). The runner applies the mutant to slot 9 of port 1 only, through a
+``PORT`` parameter of the mutated module. The relation keeps a record of
+port 1's staging slots in the design, each slot in use with its stream and
+its rank (the number of flags ahead of it), and asserts:
+
+* each stream's count of closed epochs is at most 15, its head has rank 0
+  and its tail the last rank, and both are in use by that stream
+* every slot in use has a rank below its stream's count, is neither in the
+  free map nor offered, and, unless it is the tail, links to a slot in use
+  by the same stream with the next rank
+* no two slots in use share a stream and a rank, and the offered slot is
+  not in the free map
+* the window register is at most 14, a pick is followed by a spacing of 2,
+  and a stream is eligible or picked only with a staged flag
+* the link of slot 9 agrees in both copies unless only the mutant has
+  loaded it, and such a link belongs to a free slot or to a tail
+* heads agree for streams with a staged flag, and the release sidebands
+  and beat register agree while they are valid
+
+The induction did not close. These runs were made, by induction over one
+cycle where the table does not say otherwise. The runs on a one-copy
+harness of the stream state used the record alone, with picks only on
+streams that hold a flag. The bad inputs ran in a copy of the runner with
+two more entries. Neither the harness nor that copy is kept in the
+repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - Solver
+     - Result
+   * - pair, first relation (an epoch and the slot before it for each slot,
+       no pair assertion), relation group
+     - z3
+     - undecided, stopped after 15 minutes
+   * - harness, first record, whole and by fact
+     - Yices, z3
+     - pool and window facts proved in 28 s and 121 s; the whole record
+       and every other fact undecided, stopped after 8 to 40 minutes
+   * - harness, record of the final relation, reduced package (1 stream,
+       16 slots, windows up to 4)
+     - Yices
+     - BMC to depth 10 passes; the whole record undecided after 7 minutes;
+       every fact but the links proved in 2 to 88 s; the links of all
+       slots undecided after 400 s, the link of slot 5 alone proved in 4 s
+   * - harness, record of the final relation, full size
+     - Yices
+     - slot 9's link and rank and stream 3's facts each undecided after
+       400 s; the whole link and pair families after 600 s
+   * - ``run_equiv.sh tail_link``
+     - z3
+     - ``FAIL`` after 61 minutes: drain tracker and counter bank groups
+       proved in 30 s each; stream state, relation and remainder groups
+       stopped at 20 minutes without a result
+   * - bad input: the whole term ``flag_accept & !list_empty`` held at 1
+       for slot 9 of port 1, the kind of mutant that ``stale_tails`` caught
+       in the earlier record, relation group only
+     - z3
+     - ``FAIL``, but only because the group was stopped at 20 minutes
+   * - bad input: the same term held at 1 for slot 0 of port 1,
+       ``--bounded``
+     - ``abc bmc3``
+     - ``FAIL`` after 19 minutes: the twin of port 1's links differs at
+       step 6
+
+The second bad input shows that the runner mutates port 1 and that the
+pair sees its links differ. The first was meant to fail the relation with a
+counterexample, and it gave none in the time, so the relation itself has
+not been seen to fail on a bad input.
+
+The first record had no pair assertion, so the solver probably had to show
+along a whole list that no two slots held one epoch of a stream. Its
+harness run also found a width error in one of its assertions after 7
+minutes. Harnesses at reduced sizes gave each counterexample of a wrong
+harness within seconds, and gave none for the final record. At the reduced
+size the final record is proved fact by fact except for the links, of which
+only one slot's was tried alone, and at full size no single fact was
+decided. A proof probably needs the record split into many small groups on
+the one-copy harness, whose result the pair then takes as an assumption,
+and a faster way to decide each group than the 400 s and more seen here.
+
+The mutation check gave the same counts before and after this work, because
+the bench did not change:
+
+=============================================  ========  ========  ===============
+Run                                            All       Control   Mutant 94
+=============================================  ========  ========  ===============
+slice sign-off run 5                           29 of 30  19 of 20  survived
+rerun on ``d8f4da1``, 308 s                    29 of 30  19 of 20  survived
+=============================================  ========  ========  ===============
+
 Hand mutants
 ------------
 
@@ -209,14 +341,15 @@ Survivors
 Level      Number  Mutant                                              Status
 =========  ======  ==================================================  =================================
 wou_slice  17      ``written_valid`` stuck at 1 in the counter bank    written argument, as before
-wou_slice  94      ``flag_accept`` stuck at 1 in the link enable       written argument, as before
+wou_slice  94      ``flag_accept`` stuck at 1 in the link enable       argued anew, induction not closed
 wou_top    18      ``!reset_n_q`` stuck at 0 in the link enable        written argument, as before
 wou_top    95      ``ready_q`` stuck at 1 in the head gate enable      proved equivalent at the ports
 wou_top    106     ``header_port`` stuck at 0 in the header turn       open, induction not closed
 =========  ======  ==================================================  =================================
 
-The written arguments for numbers 17, 94 and 18 are those of the earlier
-record below. They were not revisited here.
+The written arguments for numbers 17 and 18 are those of the earlier
+record below. They were not revisited here. Number 94 is argued anew in
+Tail link mutant.
 
 Before and after
 ----------------
@@ -254,6 +387,9 @@ Open items
   the top, whose tag and release outputs are the slice's, is argued.
 * The mutation check still counts the head gate mutant as a survivor,
   because it compares ``tag_data`` in every cycle.
+* The tail link mutant has an argument from the RTL and no proof. Its
+  induction (Tail link mutant) was not decided, and no test at the ports
+  can fail it.
 * ``release_beside_payload`` reads the interface's 10 cycles as exact when
   the only other traffic on the port is a payload beat of another stream.
   If the interface meant only the limit of 12, the case checks more than it

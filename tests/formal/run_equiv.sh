@@ -12,10 +12,12 @@ mutant=${1:-}
 out=${FORMAL_BUILD:-build/formal}/$mutant
 here=tests/formal
 
-# mutated module, the line to change, its replacement, what may differ, and
-# the tasks to run
+# mutated module, the line to change, its replacement, what may differ, the
+# tasks to run and the time limit of each
 tasks="stream_state drain_tracker counter_bank rest"
 defines=""
+port_parameter=""
+limit=""
 case "$mutant" in
   ready_gate)
     module=wou_input_buffer
@@ -34,6 +36,19 @@ case "$mutant" in
     relation=none
     differ=""
     ;;
+  tail_link)
+    # The mutant sits in one slot of one port, so the mutated module takes
+    # the port number from the slice.
+    module=wou_stream_state
+    line="(flag_accept & !list_empty & (request_tail"
+    change="((flag_accept | (PORT == 1 && x == 9)) & !list_empty & (request_tail"
+    port_parameter=PORT
+    relation=tail_link.svh
+    differ="g_port[[]1].u_stream_state.g_link[[]9].next_slot g_port[[]1].u_stream_state.g_stream[[]*].head
+            u_release.staged_sideband u_release.buffer_sideband u_release.out_data"
+    tasks="stream_state drain_tracker counter_bank relation remainder"
+    limit=1200
+    ;;
   header_turn)
     # The mutant moves header writes, so only the reads of the header
     # memory are compared, and only a bounded check is made.
@@ -46,7 +61,7 @@ case "$mutant" in
     defines="-DWOU_HEADER_WRITES_MOVE"
     ;;
   *)
-    echo "usage: $0 [--bounded] ready_gate | header_turn | pending_stream"
+    echo "usage: $0 [--bounded] ready_gate | tail_link | header_turn | pending_stream"
     exit 2
     ;;
 esac
@@ -58,18 +73,28 @@ fi
 echo "formal: $mutant, mutating $module in $out"
 rm -rf "$out"
 mkdir -p "$out/mutant"
-MODULE=$module LINE=$line CHANGE=$change python3 - "rtl/$module.sv" "$out/mutant/${module}_mutant.sv" <<'PATCH' || exit 1
+MODULE=$module LINE=$line CHANGE=$change PARAMETER=$port_parameter python3 - "rtl/$module.sv" "$out/mutant/${module}_mutant.sv" <<'PATCH' || exit 1
 import os, sys
 text = open(sys.argv[1]).read()
 if text.count(os.environ["LINE"]) != 1:
     sys.exit("formal: FAIL, the mutant does not apply to %s" % sys.argv[1])
 text = text.replace(os.environ["LINE"], os.environ["CHANGE"])
+head = "module %s\n  import wou_pkg::*;\n" % os.environ["MODULE"]
+if os.environ["PARAMETER"]:
+    if text.count(head) != 1:
+        sys.exit("formal: FAIL, no header to take the port number in %s" % sys.argv[1])
+    text = text.replace(head, head + "#(parameter int %s = 0)\n" % os.environ["PARAMETER"])
 text = text.replace("module %s\n" % os.environ["MODULE"], "module %s_mutant\n" % os.environ["MODULE"], 1)
 open(sys.argv[2], "w").write(text)
 PATCH
-sed "s/^module wou_slice\$/module wou_slice_mutant/; s/^\( *\)$module u_/\1${module}_mutant u_/" rtl/wou_slice.sv \
+# pass the slice's port number where the mutant needs it
+instance="${module}_mutant"
+if [ -n "$port_parameter" ]; then
+  instance="$instance #(.$port_parameter(p))"
+fi
+sed "s/^module wou_slice\$/module wou_slice_mutant/; s/^\( *\)$module u_/\1$instance u_/" rtl/wou_slice.sv \
   > "$out/mutant/wou_slice_mutant.sv"
-if ! grep -q "${module}_mutant u_" "$out/mutant/wou_slice_mutant.sv"; then
+if ! grep -qF "$instance u_" "$out/mutant/wou_slice_mutant.sv"; then
   echo "formal: FAIL, the slice does not use $module"
   exit 1
 fi
@@ -92,14 +117,16 @@ sources="$sources $out/mutant/${module}_mutant.sv $out/mutant/wou_slice_mutant.s
 yosys -q -l "$out/read.log" -p "read_slang $defines -I$out --top wou_slice_pair $sources; proc; flatten; opt_clean; write_json $out/read.json" \
   > /dev/null || { tail -20 "$out/read.log"; echo "formal: FAIL, reading"; exit 1; }
 
-# pair the registers of the two copies
+# pair the registers of the two copies, with the brackets of the names unexpanded
 args=""
+set -f
 for name in $differ; do
   args="$args --differ $name"
 done
 # shellcheck disable=SC2086
 python3 "$here/twin.py" --top wou_slice_pair $args "$out/read.json" "$out/twin.json" > "$out/twin.txt" 2>&1 \
   || { cat "$out/twin.txt"; echo "formal: FAIL, pairing"; exit 1; }
+set +f
 sed 's/^/formal: /' "$out/twin.txt"
 yosys -q -l "$out/twin.log" -p "read_json $out/twin.json; hierarchy -top wou_slice_pair; setundef -undriven -anyseq; opt_clean; write_rtlil $out/pair.il" \
   > /dev/null || { tail -20 "$out/twin.log"; echo "formal: FAIL, pairing"; exit 1; }
@@ -110,7 +137,11 @@ cp "$here/equiv.sby" "$out/equiv.sby"
 start=$(date +%s)
 failed=0
 for task in $tasks; do
-  (cd "$out" && sby -f equiv.sby "$task" > "sby_$task.log" 2>&1) || true
+  if [ -n "$limit" ]; then
+    (cd "$out" && timeout "$limit" sby -f equiv.sby "$task" > "sby_$task.log" 2>&1) || true
+  else
+    (cd "$out" && sby -f equiv.sby "$task" > "sby_$task.log" 2>&1) || true
+  fi
   status=$(cat "$out/equiv_$task/status" 2> /dev/null || echo "NO RESULT")
   echo "formal: $mutant, $task: $status after $(( $(date +%s) - start )) s"
   case "$status" in
