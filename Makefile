@@ -49,7 +49,7 @@ endef
 # $(call openroad,design,script,log): run one stage in OpenROAD, showing the log tail on failure
 define openroad
 @echo "$(1): $(notdir $(basename $(3))) started"
-@env DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(NETLIST_$(1)) SDC_FUNC=$(SDC_FUNC_$(1)) VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=$(VIEW_CORNER) \
+@env DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(NETLIST_$(1)) SDC_FUNC=$(SDC_FUNC_$(1)) VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=$(VIEW_CORNER) SPEF_STAGE=$(SPEF_STAGE) \
   $(OPENROAD) -exit -no_init -threads $(NUM_THREADS) $(2) > $(3) 2>&1 \
   || { tail -40 $(3); echo "$(1): $(notdir $(basename $(3))) failed, log $(3)"; exit 1; }
 @echo "$(1): $(notdir $(basename $(3))) done"
@@ -116,7 +116,17 @@ $(BUILD)/$(1)/route_eco.odb: $(BUILD)/$(1)/route_eco.sum
 	$$(call openroad,$(1),flow/finish/route_spef.tcl,$(BUILD)/$(1)/route_spef.log)
 	$$(call openroad,$(1),flow/finish/route_eco.tcl,$(BUILD)/$(1)/route_eco.log)
 
-$(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/route_eco.odb $$(GDS_INPUTS_$(1)) FORCE
+# flavour swaps on the extracted repair stage, for a level that routes its repairs again
+$(BUILD)/$(1)/route_swap.sum: $(BUILD)/$(1)/route_eco.odb FORCE
+	$$(call checksum,$$< $$(SDC_FUNC_$(1)) $(FLOW_LIB) flow/finish/report.tcl flow/finish/route_spef.tcl \
+	  flow/finish/route_swap.tcl flow/$(1)/setup.tcl $$(FLOORPLAN_INPUTS_$(1)),$(OPENROAD_VERSION))
+
+$(BUILD)/$(1)/route_swap.odb: SPEF_STAGE = route_eco
+$(BUILD)/$(1)/route_swap.odb: $(BUILD)/$(1)/route_swap.sum
+	$$(call openroad,$(1),flow/finish/route_spef.tcl,$(BUILD)/$(1)/route_eco_spef.log)
+	$$(call openroad,$(1),flow/finish/route_swap.tcl,$(BUILD)/$(1)/route_swap.log)
+
+$(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/$(REPAIRED_$(1)).odb $$(GDS_INPUTS_$(1)) FORCE
 	$$(call checksum,$$< $$(SDC_FUNC_$(1)) $(FLOW_LIB) flow/finish/report.tcl flow/finish/stream_gds.py \
 	  flow/$(1)/setup.tcl flow/$(1)/final.tcl $$(FLOORPLAN_INPUTS_$(1)) $$(GDS_INPUTS_$(1)),$(OPENROAD_VERSION))
 
@@ -147,6 +157,10 @@ place-$(1): $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/reports/place.png
 clean-$(1):
 	rm -rf $(BUILD)/$(1)
 endef
+
+# the stage that each level's final stage starts from
+REPAIRED_wou_slice := route_swap
+REPAIRED_wou_top := route_eco
 
 # the top places the slices by their abstract and timing views
 SLICE_VIEWS := $(BUILD)/wou_slice/wou_slice.lef $(foreach corner,ss ff tt,$(BUILD)/wou_slice/wou_slice_$(corner).lib)

@@ -519,7 +519,7 @@ proc pad_clock_branches {branches master stage_delay} {
 # Put a chain of pad buffers in front of a branch's clock input
 proc pad_clock_input {branch master stages prefix} {
   set block [ord::get_db_block]
-  set input [expr {[string match ICG* [[$branch getMaster] getName]] ? [$branch findITerm CLK] : [$branch findITerm A]}]
+  set input [expr {[regexp {^(ICG|SDF|DFF)} [[$branch getMaster] getName]] ? [$branch findITerm CLK] : [$branch findITerm A]}]
   set net [$input getNet]
   $input disconnect
   lassign [$branch getLocation] x y
@@ -604,4 +604,100 @@ proc branch_slacks {branch {hold_floor 13}} {
     }
   }
   return [list $capture_setup $capture_hold $launch_setup]
+}
+
+# Worst slacks around one register, as {capture_setup hold_fixable
+# launch_setup}. A hold miss under hold_floor from another register counts
+# as fixable when a pin ahead of the register on its worst path keeps setup
+# room for a hold buffer.
+proc register_slacks {register hold_floor room} {
+  set capture_setup 1e9
+  set launch_setup 1e9
+  set fixable 1
+  foreach iterm [$register getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[[$iterm getMTerm] getName] in {CLK SE SI}} continue
+    set pin [get_pins -quiet "[$register getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} continue
+    if {[$iterm isOutputSignal]} {
+      set launch_setup [expr {min($launch_setup, [get_property $pin slack_max])}]
+      continue
+    }
+    set capture_setup [expr {min($capture_setup, [get_property $pin slack_max])}]
+    if {[get_property $pin slack_min] >= $hold_floor} continue
+    set path [find_timing_paths -to $pin -path_delay min -corner ff -group_path_count 1 -endpoint_path_count 1]
+    set start [sta::sta_to_db_pin [get_property $path startpoint]]
+    if {$start ne "NULL" && [$start getInst] eq $register} continue
+    if {[hold_pad_pin $pin $room] eq ""} { set fixable 0 }
+  }
+  return [list $capture_setup $fixable $launch_setup]
+}
+
+# The pin nearest a register input, on its worst hold path and ahead of the
+# register, whose setup slack keeps room for a hold buffer, or "" when none
+# has. The path is followed gate by gate through the input with the worst
+# hold slack, because expanding a path's points after the clock pads went
+# in stopped the tool (signal 11).
+proc hold_pad_pin {pin room} {
+  set iterm [sta::sta_to_db_pin $pin]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [[$iterm getNet] getFirstDriverInst]
+    if {$driver eq "NULL" || [[$driver getMaster] isBlock] || [regexp {^(SDF|DFF|ICG)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set worst ""
+    set worst_hold 1e9
+    foreach input [$driver getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+      set candidate [get_pins -quiet "[$driver getName]/[[$input getMTerm] getName]"]
+      if {$candidate eq ""} continue
+      set hold [get_property $candidate slack_min]
+      if {$hold < $worst_hold} {
+        set worst $candidate
+        set worst_hold $hold
+        set iterm $input
+      }
+    }
+    if {$worst eq ""} { return "" }
+    if {[get_property $worst slack_max] >= $room} { return [get_full_name $worst] }
+  }
+  return ""
+}
+
+# Pad the clock pin of each register that keeps less than margin of setup
+# at its inputs, where the paths out of it keep the pad's 23 ps, its hold
+# under floor is fixable with the given room, and its clock comes at most 35 ps after
+# the mean arrival. A register on a port path must stay within 50 ps of
+# the mean (the sign-off command's port skew), and a pad takes about 12 ps.
+# Paths are all read before the first pad goes in. Returns the count.
+proc skew_registers {round margin room floor} {
+  set arrivals {}
+  foreach clock_pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == CLK"] {
+    lappend arrivals [get_property $clock_pin arrival_max_rise]
+  }
+  set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set registers [dict create]
+  foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $margin] {
+    set end [sta::sta_to_db_pin [get_property $path endpoint]]
+    if {$end eq "NULL" || [[$end getMTerm] getName] in {SE SI}} continue
+    set inst [$end getInst]
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} { dict set registers [$inst getName] $inst }
+  }
+  set chosen {}
+  dict for {name register} $registers {
+    lassign [register_slacks $register $floor $room] capture_setup fixable launch_setup
+    if {$capture_setup >= $margin || $launch_setup - 23 <= $capture_setup || !$fixable} continue
+    if {[get_property [get_pins "$name/CLK"] arrival_max_rise] - $mean_arrival > 35} continue
+    lappend chosen $register
+    puts [format "route_eco: register round %s, %s setup %.1f ps, paths out %.1f ps" \
+      $round $name $capture_setup $launch_setup]
+  }
+  set padded 0
+  foreach register $chosen {
+    pad_clock_input $register BUFx4f_ASAP7_75t_SL 1 clkbuf_skew_register_${round}_[incr padded]
+  }
+  puts "route_eco: register round $round, $padded of [dict size $registers] registers delayed"
+  return $padded
 }

@@ -28,34 +28,10 @@ report_stage_timing route_eco_before none
 # cell's footprint, so that its wires stay as they are.
 if {!$eco_reroute} {
 
-  # speed up the cells of each setup miss by flavour, RVT to LVT to SLVT
+  # speed up the cells of each setup miss by flavour
   # repair_timing with its flavour move alone stopped on a crash (signal 11)
-  # on the routed top, so the swaps are made here. Registers keep their
-  # flavour, so that no hold path gets faster at its source.
-  set faster {R L L SL}
-  for {set round 1} {$round <= 4} {incr round} {
-    set cells {}
-    foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 5000 -endpoint_path_count 1 \
-        -slack_max 0] {
-      foreach point [get_property $path points] {
-        set iterm [sta::sta_to_db_pin [get_property $point pin]]
-        if {$iterm eq "NULL"} continue
-        set inst [$iterm getInst]
-        dict set cells [$inst getName] $inst
-      }
-    }
-    set swapped 0
-    dict for {name inst} $cells {
-      set present [[$inst getMaster] getName]
-      if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $present]} continue
-      if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $present -> base flavour]} continue
-      $inst swapMaster [[ord::get_db] findMaster $base[dict get $faster $flavour]]
-      incr swapped
-    }
-    puts [format "route_eco: setup round %d, %d cells on failing paths, %d swapped, WNS %.1f ps" \
-      $round [dict size $cells] $swapped [worst_slack -corner ss -max]]
-    if {$swapped == 0} break
-  }
+  # on the routed top, so the swaps are made here.
+  swap_faster_flavours route_eco 0
 
   # slow the buffers in front of each hold miss to RVT
   # Each miss's driving chain of buffers (port buffers, lane repeaters, hold
@@ -107,6 +83,18 @@ if {!$eco_reroute} {
   remove_fillers
   global_route -start_incremental
 
+  # A hold buffer took 26 to 38 ps of setup at SS once routed, while the
+  # resizer times its new net without wires, so it goes only where setup
+  # keeps this room.
+  set hold_setup_room 45
+
+  # The sign-off command's extraction read the request entries up to 5 ps
+  # worse than the final stage did (slice sign-off run 8), so a branch or a
+  # register is skewed until its inputs keep 6 ps. With 12 ps, 121 registers
+  # took pads instead of 64 and the final stage read -1.8 ps instead of
+  # -0.4 ps (repair stages 10 and 9).
+  set skew_margin 6
+
   # skew each clock branch toward its slack
   # Budgets count from the mean clock arrival, while a register's own clock
   # comes with the early derate, so a balanced register sees its input
@@ -120,13 +108,22 @@ if {!$eco_reroute} {
       set padded 0
       foreach branch $branches {
         lassign [branch_slacks $branch] capture_setup capture_hold launch_setup
-        if {$capture_setup >= 0 || $launch_setup - 23 <= $capture_setup || $capture_hold < 13} continue
+        if {$capture_setup >= $skew_margin || $launch_setup - 23 <= $capture_setup || $capture_hold < 13} continue
         pad_clock_input $branch BUFx4f_ASAP7_75t_SL 1 clkbuf_skew_${round}_[incr padded]
         puts [format "route_eco: skew round %d, %s setup %.1f ps, hold %.1f ps, paths out %.1f ps" \
           $round [$branch getName] $capture_setup $capture_hold $launch_setup]
       }
       puts "route_eco: skew round $round, $padded of [llength $branches] branches delayed"
       if {$padded == 0} break
+    }
+
+    # skew single registers that their branch could not follow
+    # A branch also clocks registers whose inputs have no setup to give, so
+    # a register that still misses gets a pad at its own clock pin. Its hold
+    # misses from other registers are then padded ahead of it, on a pin that
+    # keeps setup room, so each such path must have one.
+    for {set round 1} {$round <= $clock_skew_rounds} {incr round} {
+      if {[skew_registers $round $skew_margin $hold_setup_room 13] == 0} break
     }
   }
 
@@ -136,17 +133,15 @@ if {!$eco_reroute} {
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75
 
-  # pad each hold miss at its own register pin
+  # pad each hold miss at its own register pin, or else ahead of it
   # The resizer puts its hold buffers where a request bit forks to both input
   # buffer entries, and there the head entry loses its setup. A buffer in
   # front of the missing pin alone delays nothing else. A pin gets one more
-  # buffer each round while its setup keeps room for it. The room is what a
-  # buffer took at SS once routed (26 to 38 ps), since the resizer times a
-  # new net without wires. The 8 ps margin covers what extraction of the new
-  # nets took from hold at FF (up to 5 ps in repair stage 6, on scan inputs).
+  # buffer each round while its setup keeps room for it. The 8 ps margin
+  # covers what extraction of the new nets took from hold at FF (up to 5 ps
+  # in repair stage 6, on scan inputs).
   set hold_margin 8
   set hold_cell BUFx2_ASAP7_75t_R
-  set hold_setup_room 45
   set padded 0
   for {set round 1} {$round <= 4} {incr round} {
     set misses {}
@@ -154,14 +149,27 @@ if {!$eco_reroute} {
         -slack_max $hold_margin] {
       lappend misses [get_full_name [get_property $path endpoint]]
     }
-    set inserted 0
+    set targets {}
     set skipped 0
     foreach name $misses {
       set pin [get_pins -quiet $name]
-      if {$pin eq "" || [get_property $pin slack_max] < $hold_setup_room} {
+      if {$pin eq ""} {
         incr skipped
         continue
       }
+      if {[get_property $pin slack_max] < $hold_setup_room} {
+
+        # pad ahead of the register, on the worst path's first pin with room
+        set name [hold_pad_pin $pin $hold_setup_room]
+        if {$name eq ""} {
+          incr skipped
+          continue
+        }
+      }
+      if {$name ni $targets} { lappend targets $name }
+    }
+    set inserted 0
+    foreach name $targets {
       insert_buffer -buffer_cell $hold_cell -load_pins $name -buffer_name eco_hold -net_name eco_hold_net
       incr inserted
     }

@@ -178,3 +178,34 @@ proc report_cells {stage} {
   close $file
   puts [format "cells %d, taps %d, utilization %.1f%%" $cells $taps [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 }
+
+# Swap the cells of each path with less than margin of setup at SS to a
+# faster flavour, RVT to LVT to SLVT, up to four rounds. Registers keep their
+# flavour, so that no hold path gets faster at its source. A flavour has the
+# same footprint, so the wires and their parasitics stay as they are.
+proc swap_faster_flavours {stage margin} {
+  set faster {R L L SL}
+  for {set round 1} {$round <= 4} {incr round} {
+    set cells {}
+    foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 5000 -endpoint_path_count 1 \
+        -slack_max $margin] {
+      foreach point [get_property $path points] {
+        set iterm [sta::sta_to_db_pin [get_property $point pin]]
+        if {$iterm eq "NULL"} continue
+        set inst [$iterm getInst]
+        dict set cells [$inst getName] $inst
+      }
+    }
+    set swapped 0
+    dict for {name inst} $cells {
+      set present [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $present]} continue
+      if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $present -> base flavour]} continue
+      $inst swapMaster [[ord::get_db] findMaster $base[dict get $faster $flavour]]
+      incr swapped
+    }
+    puts [format "%s: setup round %d, %d cells on paths under %.0f ps, %d swapped, WNS %.1f ps" \
+      $stage $round [dict size $cells] $margin $swapped [worst_slack -corner ss -max]]
+    if {$swapped == 0} break
+  }
+}
