@@ -638,3 +638,80 @@ of each level, written by ``signoff run --record``.
      - 40,051
      -
      - signoff_wou_top
+   * - wou_slice repair stage 8 (slice route 5)
+     - uncommitted trial of ``5d5839b``'s repair stage
+     - single registers skewed, no margin
+     - +1.1
+     - 0
+     - -1.3 (FF)
+     -
+     - 0 router violations
+     - 31,887
+     - 54.09%
+     - route_eco
+   * - wou_slice sign-off 8
+     - as repair stage 8
+     - sign-off command, full
+     - -3.7
+     - -10.9
+     - +4.1 (FF, func and shift)
+     -
+     - 0 (39 windows)
+     - 31,887
+     -
+     - signoff_wou_slice
+   * - wou_slice repair stage 9 (slice route 5)
+     - uncommitted trial of ``5d5839b``'s repair stage
+     - registers kept within 35 ps of the mean, margin 6 ps
+     - -0.4
+     - -1.1
+     - +1.4 (FF)
+     -
+     - 0 router violations
+     - 31,924
+     - 54.12%
+     - route_eco
+   * - wou_slice sign-off 9
+     - as repair stage 9
+     - sign-off command, full
+     - -2.0
+     - -6.0
+     - +3.8 (FF, func and shift)
+     -
+     - 0 (39 windows)
+     - 31,924
+     -
+     - signoff_wou_slice
+   * - wou_slice repair stage 10 (slice route 5)
+     - uncommitted trial of ``5d5839b``'s repair stage
+     - margin 12 ps, final stage only
+     - -1.8
+     - -6.7
+     - +2.7 (FF)
+     -
+     - 0 router violations
+     - 32,097
+     - 54.21%
+     - route_eco
+   * - wou_slice repair stage 11 (slice route 5)
+     - ``5d5839b``
+     - as stage 9, then flavour swaps on the extracted stage
+     - +4.9
+     - 0
+     - +1.4 (FF)
+     -
+     - 0 router violations
+     - 31,924
+     - 54.12%
+     - route_eco
+   * - wou_slice sign-off 11, SIGNOFF PASS
+     - ``5d5839b``
+     - sign-off command, full
+     - +3.3
+     - 0
+     - +3.8 (FF, func and shift)
+     -
+     - 0 (39 windows)
+     - 31,924
+     -
+     - signoff_wou_slice

@@ -161,3 +161,71 @@ stream bits as well as padding hold to 8 ps. It took ``ready_q`` from -18.3
 to -11.6 ps but ``position[0]`` from -15.4 to -21.3 ps, because the
 constraints' BUFx4 driving cell then drives each pin's four loads itself,
 so it was not kept.
+
+Single registers skewed, and flavour swaps on the extracted stage
+-----------------------------------------------------------------
+
+Slice sign-off run 7 left the input buffers' ready and position registers
+at -22.6 ps. Their clock came 24 ps ahead of the mean arrival, which the
+input budgets count from, while ``req_ready`` still kept 65 ps after them::
+
+   0.7900    1.0702 ^ input external delay
+   ...
+   1.2382 ^ g_port[1].u_input_buffer.ready_q_reg/CLK (SDFHx1_ASAP7_75t_L)
+   -0.0226   slack (VIOLATED)
+
+Their branch could not move, because it also clocks registers whose inputs
+have no setup to give, and the register's own hold from ``cfg_enable``
+(14 ps at FF) was under the 13 ps floor once padded. The stage now also
+pads single registers at their clock pin, at most twice, where their
+inputs still miss setup, the paths out of them keep the pad, and each hold
+path under 13 ps from another register has a pin ahead of the register
+with 45 ps of setup room. The hold step then pads such a miss on that pin,
+following the path gate by gate through the input with the worst hold,
+instead of at the register. Reading a path's points after the clock pads
+went in stopped OpenROAD with signal 11 twice, which is why the path is
+followed by pin slacks.
+
+=======================  ===========  ===========  ===========  ===========
+Repair stage             8            9            10           11
+=======================  ===========  ===========  ===========  ===========
+skew margin              0            6            12           6
+register pads            33           64           119          64
+hold buffers             699          704          804          704
+nets routed again        1,597        1,555        1,830        1,555
+flavour swaps            none         none         none         33
+cells                    31,887       31,924       32,097       31,924
+utilization              54.09%       54.12%       54.21%       54.12%
+final stage, setup SS    +1.1         -0.4 (-1.1)  -1.8 (-6.7)  +4.9
+(TNS)
+final stage, hold FF     -1.3 (-1.9)  +1.4         +2.7         +1.4
+sign-off setup SS        -3.7         -2.0         not run      +3.3
+(endpoints, TNS)         (6, -10.9)   (4, -6.0)
+sign-off port skew       53.4 (fail)  47.7         not run      47.7
+=======================  ===========  ===========  ===========  ===========
+
+All figures are in ps; every stage routed its nets again with 0 router
+violations in about 20 min at 8 threads, and ``ready_q`` and
+``position`` met in each. Repair stage 8 padded ``rel_data[36]_reg``
+twice, and sign-off run 8 failed the port skew of that register (53.4 ps
+after the mean arrival against 50 ps). From stage 9 on, a register whose
+clock already comes 35 ps after the mean gets no pad. Stage 9 skewed
+branches and registers until their inputs kept 6 ps, because the sign-off
+command had read the request entries up to 5 ps worse than the final stage.
+What was left in sign-off run 9 were request entries whose port buffer had
+since taken the load of the other entry's hold buffers, and which the
+stage had seen with room (``req_data[81]`` to ``beat_data[81]``, -2.0 ps).
+A margin of 12 ps (stage 10) padded 119 registers, gave 100 more hold
+buffers and moved the misses to other entries, so it was not kept.
+
+The stage is now followed by ``route_swap``: the repaired slice is
+extracted in a session of its own, and the cells of every path under 5 ps
+at SS move to a faster flavour, as the top's repair stage does on its
+routed wires. A flavour keeps the footprint, so no wire changes. Repair
+stage 11 (``5d5839b``) is stage 9 built again by ``make`` with the swap
+stage after it: its repair log and its timing before the swaps equal stage
+9's, and 33 swapped cells (16 of them port buffers of request bits, the
+rest their selects and hold buffers) took the final stage from -0.4 to
++4.9 ps. Slice sign-off run 11 passes on it
+(``runs/signoff_wou_slice.rst``). Stage 10 went through its final stage
+only.

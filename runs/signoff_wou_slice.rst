@@ -244,3 +244,51 @@ budgets. The ready register sits between ``req_valid`` (790 ps), the
 ``req_ready`` output (755 ps) and the configuration enables' 40 ps of hold
 margin, so the repair stage finds no clock position for its branch. Mutant
 94 is still a control survivor.
+
+Eighth to eleventh runs: single registers skewed, SIGNOFF PASS
+--------------------------------------------------------------
+
+These runs judged the repair stages that also pad single registers at
+their clock pins (``runs/route_eco.rst``), each in about 26 min at 6 cores.
+Run 8 (repair stage 8) missed setup by 3.7 ps on six request entries and
+failed the port skew of one release register that the stage had padded
+twice::
+
+   fail port_skew/func/SS/core_clk: 0.053423 ns (at most 0.05), rel_data[36]_reg/CLK at 0.3153, mean 0.2619
+
+Run 9 (repair stage 9, no pad past 35 ps after the mean) passed the port
+skew and missed setup by 2.0 ps on four request entries. Run 10 judged
+repair stage 11, which adds the flavour swaps on the extracted stage; its
+slack items all passed and the check failed only because
+``signoff/pending`` still held a row for them::
+
+   fail pending/*: nothing fails under the pending row wou_slice:slack: remove the row
+
+It was stopped there, the row was removed, and run 11 judged the same
+database (``5d5839b``):
+
+.. code-block:: text
+
+   SIGNOFF PASS wou_slice: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+================================  ============================  ===============================
+Figure                            Seventh run (``ed4af0c``)     Eleventh run (``5d5839b``)
+================================  ============================  ===============================
+setup/func/SS                     -22.6 ps, 19 endpoints        +3.3 ps
+hold/func/FF and hold/shift/FF    +4.1 ps                       +3.8 ps
+clock latency at SS               261.7 ps                      262.2 ps
+clock skew at SS                  48.8 ps                       70.6 ps
+port skew                         26.1 ps                       47.7 ps (limit 50)
+clock-pin slew                    34.7 ps                       34.7 ps
+IR drop, VDD and VSS              0.62% and 0.45%               0.62% (4.37 mV) and 0.45%
+power (RAMs estimated)            38.8 mW                       39.0 mW
+placed cells, utilization         31,834, 54.06%                31,924, 54.12%
+mutants, all and control          29 of 30, 19 of 20            29 of 30, 19 of 20
+================================  ============================  ===============================
+
+The clock skew within the slice rose from 48.8 to 70.6 ps and the port
+skew to within 2.3 ps of its limit, because the pads delay single
+registers on purpose. The plan's 40 ps of spread for the slice tree is no
+longer met, and the flat skew takes the difference. Mutants 17 and 94 still
+survive, as in earlier runs. DRC ran on the command's sample of windows.

@@ -422,3 +422,29 @@ keep to the hub's short nets and leave the spine's long nets to the M7
 repair, and the lanes whose segments were detoured need a route guide or a
 repeater at the drop. Neither was made in this session. The sign-off run on
 this top is the fifth in the top sign-off record.
+
+Top route 6: lane segments held to their lanes
+----------------------------------------------
+
+Twenty-five lane segments of top route 5 were routed 130 to 307 um longer
+than the distance between their pins. Their global routes went round the
+slice column: ``req_data[669]``'s segment from its repeater in the channel
+under ``u_slice_1`` to ``u_slice_2``'s pin ran east along the channel on
+M4 to the spine, north on M3, and back west along the next channel::
+
+   lane_req_data_669__net_2
+   171570 165300 325470 165870 M4
+   324900 108300 325470 165870 M3
+   172710 108300 325470 108870 M4
+
+The M7 tracks over the column beside these segments were not full once
+routed: at mid-height of ``u_slice_0`` no 0.57 um column of the global
+routing grid held more than 7 routed M7 wires of its 8 tracks, and at
+``req_data[669]``'s column five tracks stood free. CUGR's first pattern
+routing overflowed 8,690 nets and its maze stage sent the last 264 round
+the column. The route stage now writes CUGR's guides, replaces the guide
+of every lane segment that leaves its pins' box by more than 20 um with
+the planned one (a jog on M6 in the lower pin's row, the upper pin's column
+on M7, and via stacks at both pins), and reads the guides back before
+detailed routing. On the guides of top route 5 this found exactly the 25
+detoured segments.
