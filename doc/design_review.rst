@@ -284,10 +284,11 @@ marked open.
      - The slice's field is spread over its south edge, each wire has an
        M7 lane interleaved beside its pin, and every turn is taken in a
        south strip of 51.84 um.
-     - top routes 4 and 5: CUGR overflow 4 and 3 (was 13,125), detailed
-       routing with 0 violations, sign-off routing check passes; global
-       route with no overflow at all, and three lane segments that the
-       router detoured in route 5 (open)
+     - top routes 4 to 6: CUGR overflow 4, 3 and 3 (was 13,125),
+       detailed routing with 0 violations, sign-off routing check passes;
+       the 25 lane segments that CUGR sent round the column in route 5 run
+       on their lanes in route 6 (none over 30 um longer than its pins'
+       distance); global route with no overflow at all (open)
    * - R-2
      - With the field spread, a control pin at the far end of
        ``u_slice_7``'s field is about 770 um from its unit pin and misses
@@ -297,10 +298,10 @@ marked open.
        field's east end, the data bits take the long runs into input
        registers at their pins, repeaters stand about every second
        channel, and the slice's budgets are derived from these routes.
-     - flat timing of top route 5 and slice repair stage 7: entries
-       behind the detoured lane segments miss by up to 57.9 ps and the low
-       data bits of ``u_slice_7`` by up to 35.0 ps (26.4 ps with top route
-       4, 152.3 ps before the strip); control and tag wires meet (open)
+     - flat timing of top route 6 and slice repair stage 11: the low
+       data bits of ``u_slice_7`` and ``u_slice_6`` behind the longest
+       turns miss by up to 34.6 ps (57.9 ps with top route 5, 152.3 ps
+       before the strip); control and tag wires meet (open)
    * - R-3
      - Restacking the slices so that the end ports' slices are lowest
        moves a slice's release route from about 15 um to about 440 um and
@@ -316,11 +317,12 @@ marked open.
      - About 270 ps for a balanced slice tree with at most 40 ps of
        spread, and about 270 ps for the top's branch with its routed
        mismatch, trimmed after routing.
-     - slice tree: 261.7 ps latency, 48.8 ps skew (over the 40 ps
-       target), clock-pin slew and port skew pass (slice sign-off run 7);
-       all eight ``clk`` pins within 5.0 ps at SS after the trim (top
-       routes 4 and 5); flat insertion 556.0 ps and skew 59.8/51.2/49.9 ps
-       at SS/FF/TT (flat check of top route 5 and slice repair stage 7)
+     - slice tree: 262.2 ps latency, 70.6 ps skew (over the 40 ps
+       target, because the repair stage delays single registers),
+       clock-pin slew and port skew pass (slice sign-off run 11); all
+       eight ``clk`` pins within 5.0 ps at SS after the trim (top routes 4
+       to 6); flat insertion 579.2 ps and skew 82.9/65.3/67.4 ps at
+       SS/FF/TT (flat check of top route 6 and slice repair stage 11)
    * - R-5
      - The slice missed setup by 153 ps from ``rel_ready`` to the release
        beat registers while the top missed hold by 41 ps at FF on the same
@@ -330,9 +332,9 @@ marked open.
        registers beside the west pins. It keeps 20 ps of hold at the
        slice's registers, derived from the top's routes (the other ports
        from the top's registers keep 40 ps).
-     - no ``rel_ready`` setup miss in slice sign-off run 7 or in flat
-       timing; slice hold passes in sign-off run 7 (with the 40 ps margin
-       it missed by 5.6 ps in run 5), and flat hold on it passes
+     - no ``rel_ready`` setup miss in slice sign-off runs 7 to 11 or in
+       flat timing; slice hold passes in sign-off run 11 (with the 40 ps
+       margin it missed by 5.6 ps in run 5), and flat hold on it passes
    * - R-6
      - The top dropped 7.6% against 2.0%, worst inside a slice.
      - serious

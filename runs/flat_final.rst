@@ -199,3 +199,42 @@ budget. The cell check on these databases passes (hold buffers 3.02% and
 netlists: the slice's 8 chains and the unit's 68 chains (42,670 flops, 18
 of them inverting). The bad-input tests of these scripts were not run on
 these netlists.
+
+Slice repair stage 11 with top route 6
+--------------------------------------
+
+The same script ran on the final views of slice repair stage 11 and top
+route 6 (both ``5d5839b``), 4 threads, 31 minutes.
+
+==========================  ======================  ======================
+Figure                      Slice stage 7,          Slice stage 11,
+                            top route 5             top route 6
+==========================  ======================  ======================
+func setup, SS              -57.9 ps (TNS -743.3)   -34.6 ps (TNS -331.4)
+func setup, FF              +51.1 ps                +109.5 ps
+func hold, SS / FF          +22.3 ps / +1.6 ps      +23.1 ps / +2.2 ps
+shift setup, SS / FF        passes                  passes
+shift hold, SS / FF         +22.8 ps / +1.6 ps      +23.1 ps / +2.2 ps
+insertion, SS / FF / TT     556.0 / 392.9 / 447.1   579.2 / 407.1 / 464.7
+skew, SS / FF / TT          59.8 / 51.2 / 49.9 ps   82.9 / 65.3 / 67.4 ps
+clock-pin slew, SS / TT     45.5 / 34.7 ps          45.5 / 34.7 ps
+==========================  ======================  ======================
+
+The entries behind the detoured lane segments no longer miss. The 35
+endpoints left are low data bits of ``u_slice_7`` and ``u_slice_6``
+behind the longest turns of the strip (``u_slice_7/beat_data[15]``
+-34.6 ps, ``second_data[22]`` -34.2 ps, ``beat_data[22]`` -31.2 ps, then
+-17.2 ps and less), and two scan inputs timed in functional mode
+(``u_slice_7/tag_data[23]_reg/SI`` -34.3 ps, ``u_slice_6``'s
+``count_space[59]_reg/SI`` -8.5 ps). The slice's repair stage delays single
+registers now, which moved the latest sink 23 ps later (a release data
+register, ``rel_data[115]_reg``) and the skew from 59.8 to 82.9 ps at SS;
+both stay within their limits of 595 and 100 ps. Hold passes in both
+modes at both corners.
+
+The cell check on these databases passes (hold buffers 3.02% and 2.30% of
+cell area, SLVT 15.1% and 1.4% of cells, slice utilization 54.12%,
+channels 8.64 um). The scan shift flush passes on both final netlists:
+the slice's 8 chains (5,070 flops) and the unit's 68 chains (42,670
+flops). The bad-input tests of these scripts were not run on these
+netlists.

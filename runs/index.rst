@@ -715,3 +715,25 @@ of each level, written by ``signoff run --record``.
      - 31,924
      -
      - signoff_wou_slice
+   * - wou_top route 6
+     - ``5d5839b`` (global route of top route 5)
+     - detailed routing with lane guides to final
+     - -24.8
+     - -57
+     - +2.2 (FF)
+     - 3 (wire)
+     - 0 router violations
+     - 40,051
+     - 56.42%
+     - wou_top_route
+   * - flat timing, slice repair stage 11 and top route 6
+     - ``5d5839b``
+     - flat timing and clock check, extracted
+     - -34.6
+     - -331
+     - +2.2 (FF, func and shift)
+     -
+     -
+     -
+     -
+     - flat_final

@@ -448,3 +448,31 @@ the planned one (a jog on M6 in the lower pin's row, the upper pin's column
 on M7, and via stacks at both pins), and reads the guides back before
 detailed routing. On the guides of top route 5 this found exactly the 25
 detoured segments.
+
+The top was routed again from the global route database of top route 5
+(``5d5839b``, 8 threads, 3 h 4 min for the stage, which shared the
+machine with the slice's repair runs), and its repair stage, clock trim
+and final stage ran on the views of slice repair stage 11.
+
+===========================================  ===========  ===========
+Figure                                       Route 5      Route 6
+===========================================  ===========  ===========
+lane segments over 30 um longer than their   25 (up to    0 (30.0)
+pins' distance (longest extra, um)           306.5)
+detailed routing, violations after pass 0    6,186        5,919
+detailed routing, final violations           0            0
+extracted, before the repair stage (SS)      -77.2        -61.3
+                                             (-2,097)     (-2,004)
+cells swapped to a faster flavour            716          695
+final, after the clock trim (SS, TNS)        -50.8 (-172) -24.8 (-57)
+hold at FF                                   +1.7         +2.2
+pins over the slew limit (final stage, SS)   3            0
+slice clock pins after the trim (SS)         5.0 ps       5.0 ps
+                                             spread       spread
+===========================================  ===========  ===========
+
+The five endpoints left are low data bits of ``u_slice_7``, the longest
+turns of the strip (``req_data[15]`` -24.8 ps, ``req_data[22]`` -23.0 ps,
+then -6.1 ps and less). The first segment of ``req_data[1807]``, from its
+port buffer across the turn, arrives with 157 ps of slew and 51.8 ps of
+wire delay, so a repeater more on the longest turns is the next change.

@@ -62,27 +62,27 @@ views and is an estimate too.
 | core clock, slice, signed off | 1.0 GHz, slack >= 0 | SIGNOFF PASS: setup +3.3 ps at SS, hold +3.8 ps at FF in both modes (was -22.6 ps on run 7) | slice sign-off run 11 on slice repair stage 11, `5d5839b` |
 | core clock, slice, after the clock tree | 1.0 GHz, slack >= 0 | -30.8 ps WNS; hold -40.4 ps at FF (repaired at global route to -17.0 ps) | wou_slice route 5, clock tree stage, `909a36c` |
 | core clock, unit top, signed off | 1.0 GHz, slack >= 0 | setup -49.6 ps at SS (8 endpoints, detoured lanes and the reset to the upper slices); hold passes; was -17.8 ps on top route 4 (run 4, `e8d884e`) | top sign-off run 5 on top route 5, `68d807c` |
-| core clock, unit top, routed | 1.0 GHz, slack >= 0 | -50.8 ps at SS (TNS -172) after the repair stage and trim; hold +1.7 ps at FF; 4 pins over the slew limit | wou_top route 5, final stage, `68d807c` (slice views `ed4af0c`) |
+| core clock, unit top, routed | 1.0 GHz, slack >= 0 | -24.8 ps at SS (TNS -57.4) after the repair stage and trim; hold +2.2 ps at FF; no pin over the slew limit | wou_top route 6, final stage, `5d5839b` |
 | core clock, unit top, after the clock tree | 1.0 GHz, slack >= 0 | +7.0 ps WNS; hold +7.8 ps at FF (placement estimates) | wou_top route 4, clock tree stage, `e8d884e` |
-| core clock, flat unit | 1.0 GHz, slack >= 0 | func: -57.9 ps at SS (TNS -743.3 ps), +51.1 ps at FF; hold +22.3 ps at SS, +1.6 ps at FF. shift: setup passes, hold +22.8 ps at SS, +1.6 ps at FF | flat timing on the final views (slice `ed4af0c`, top route 5 `68d807c`) |
+| core clock, flat unit | 1.0 GHz, slack >= 0 | func: -34.6 ps at SS (TNS -331.4 ps, 35 endpoints), +109.5 ps at FF; hold +23.1 ps at SS, +2.2 ps at FF. shift: setup passes, hold +23.1 ps at SS, +2.2 ps at FF | flat timing on the final views (slice repair stage 11 and top route 6, `5d5839b`) |
 | write rate per port | 1.0 beat per cycle | 1.0 | slice sign-off run 11, `5d5839b` (bench) |
 | acknowledgments | 16 per cycle | 16.0 (9.76 with uniform ports) | slice sign-off run 11, `5d5839b` (bench) |
 | release spacing | 3 cycles | 3.0 | slice sign-off run 11, `5d5839b` (bench) |
 | request to tag | at most 4 cycles | 2 | bench `dr12_latency`, `0303fc7` |
 | acknowledgment to release | at most 12 cycles | 10 | bench `dr12_latency`, `0303fc7` |
 | slice cells | about 23,000 | 27,366 synthesized at STREAMS 16; 31,924 routed | synthesis, and wou_slice route 5 with repair stage 11, `5d5839b` |
-| top cells | about 28,000 synthesized | 27,953 synthesized (LVT and RVT only); 40,051 routed with port buffers and bus repeaters | synthesis `7618470`, wou_top route 5 `68d807c` |
-| slice utilization | 54% | 54.06% routed (311.472 x 51.84 um) | cell check on the final views (slice `ed4af0c`, top route 5 `68d807c`) |
+| top cells | about 28,000 synthesized | 27,953 synthesized (LVT and RVT only); 40,051 routed with port buffers and bus repeaters | synthesis `7618470`, wou_top route 6 `5d5839b` |
+| slice utilization | 54% | 54.12% routed (311.472 x 51.84 um) | cell check on the final views (slice repair stage 11, top route 6, `5d5839b`) |
 | channels between slices | at most 12 um | 8.64 um (60.48 um pitch) | same cell check |
-| SLVT share | at most 28% | 15.0% slice (clock tree cells are SLVT), 1.5% top | same cell check |
+| SLVT share | at most 28% | 15.1% slice (clock tree cells are SLVT), 1.4% top | same cell check |
 | mutants caught | 85% all, 70% control | slice 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | slice sign-off run 11, `5d5839b`; top sign-off run 5, `68d807c` |
 | coverage, lines and branches | 90% each | 100% and 100% at both levels | slice sign-off run 11, `5d5839b`; top sign-off run 5, `68d807c`; CI |
 | slice clock tree | about 270 ps, 40 ps of spread | 262.2 ps latency at SS; skew 70.6 ps, over the plan's 40 ps because the repair stage delays single registers; clock-pin slew 34.7 ps and port skew 47.7 ps (limit 50) pass | slice sign-off run 11, `5d5839b` |
-| top clock branch | about 270 ps to each slice clk pin | 275.9 to 280.9 ps at SS after the trim (spread 5.0 ps; 9.3 ps before it), with 25 ps of the port driver | wou_top route 4, clock trim stage, `e8d884e` |
-| insertion delay | at most 595 ps | 556.0 ps at SS, flat, extracted | flat clock check on the final views (slice `ed4af0c`, top route 5 `68d807c`) |
-| skew, flat domain | at most 100 ps | 59.8 ps at SS, 51.2 ps at FF, 49.9 ps at TT | same flat check |
-| clock-pin slew at TT | at most 60 ps | 34.7 ps flat, none over; the slice passes in sign-off | same flat check; slice sign-off run 7, `ed4af0c` |
-| hold buffers | under 10% of cell area | 3.02% slice, 2.30% top (both routed) | cell check on the final views (slice `ed4af0c`, top route 5 `68d807c`) |
+| top clock branch | about 270 ps to each slice clk pin | 275.0 to 280.0 ps at SS after the trim (spread 5.0 ps), with 25 ps of the port driver | wou_top route 6, clock trim stage, `5d5839b` |
+| insertion delay | at most 595 ps | 579.2 ps at SS, flat, extracted | flat clock check on the final views (slice repair stage 11, top route 6, `5d5839b`) |
+| skew, flat domain | at most 100 ps | 82.9 ps at SS, 65.3 ps at FF, 67.4 ps at TT | same flat check |
+| clock-pin slew at TT | at most 60 ps | 34.7 ps flat, none over; the slice passes in sign-off | same flat check; slice sign-off run 11, `5d5839b` |
+| hold buffers | under 10% of cell area | 3.02% slice, 2.30% top (both routed) | cell check on the final views (slice repair stage 11, top route 6, `5d5839b`) |
 | static IR drop | 1.0% slice, 2.0% top (3% per rail) | slice 0.62% VDD (4.37 mV), 0.45% VSS; top 0.73% VDD (5.08 mV), 0.67% VSS (4.68 mV); estimates on the specification's RAM power | slice sign-off run 11, `5d5839b`; top sign-off run 5, `68d807c` |
 | DRC and LVS | clean | slice clean (DRC on the command's 39 of 192 windows); top clean (DRC on the command's 486 windows, LVS and routing pass) | slice sign-off run 11, `5d5839b`; top sign-off run 5, `68d807c` |
 
