@@ -343,8 +343,8 @@ marked open.
        grid line (one at each pin midpoint), 1.16 um M8 and M9 every
        17.28 um.
      - drop maps before and after (top drop record); ir of top route 4
-       0.72% VDD and 0.67% VSS (top sign-off run 4) and of the slice
-       0.62% and 0.45% (slice sign-off run 7)
+       0.73% VDD and 0.84% VSS (top sign-off run 6) and of the slice
+       0.62% and 0.45% (slice sign-off run 11)
    * - R-7
      - Three mutant survivors had a written argument only.
      - minor

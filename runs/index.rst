@@ -737,3 +737,14 @@ of each level, written by ``signoff run --record``.
      -
      -
      - flat_final
+   * - wou_top sign-off 6
+     - ``5d5839b``
+     - sign-off command, full
+     - -23.2
+     - -51
+     - passes
+     -
+     - 0 (486 windows)
+     - 40,051
+     -
+     - signoff_wou_top

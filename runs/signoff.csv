@@ -24,10 +24,10 @@ wou_top,core_area_um2,240197
 wou_top,die_area_um2,240670
 wou_top,excepted_endpoints,0
 wou_top,exceptions,2
-wou_top,hold_slack_ns,0.001566
+wou_top,hold_slack_ns,0.002155
 wou_top,period_ns,1
-wou_top,power_mw,41.3415
-wou_top,setup_slack_ns,-0.049586
+wou_top,power_mw,353.078
+wou_top,setup_slack_ns,-0.023202
 wou_top,synth_cells,27953
 wou_top,timed_endpoints,16306
-wou_top,wire_length_um,1.20164e+06
+wou_top,wire_length_um,1.19624e+06

@@ -166,3 +166,48 @@ The run's levels check ran at its start, while slice sign-off run 7 was
 still running, and read that no run of the slice had judged its GDS. A
 ``--only levels`` run made after the slice's run had ended reads its
 report as OPEN, which is the item's pending reason.
+
+Sixth run: top route 6
+----------------------
+
+The sixth run (``5d5839b``, 1 h 38 min at 8 cores) judged top route 6,
+whose lane segments follow their planned guides, on the views of slice
+repair stage 11, after slice sign-off run 11 had passed.
+
+.. code-block:: text
+
+   SIGNOFF OPEN wou_top (not signed off): 28 passed; open: slack;
+   not applicable: frozen, antenna, rebuilt, faults, record
+
+==============  ======  =========================================================
+Check           Result  Figure
+==============  ======  =========================================================
+slack           open    setup -23.2 ps at SS, ``req_data[1807]`` to
+                        ``u_slice_7/req_data[15]``, 4 of 6,812 endpoints (TNS
+                        -50.7 ps); every hold item passes (+2.2 ps at FF)
+electrical      pass    no pin over a limit (3 in run 5)
+levels          pass    the slice's report says PASS (slice sign-off run 11)
+drc             pass    every deck item, 486 of 2,430 windows
+lvs             pass    metal and vias traced to the cells' and slices' pins
+ir              pass    0.73% on VDD (5.08 mV), 0.84% on VSS (5.87 mV, in
+                        ``u_slice_1``), limit 2.0%
+routing         pass    every rule item
+mutants         pass    29 of 30 and 18 of 20; survivors 18 (all), 95 and 106
+                        (control)
+others          pass    lock, size, design, structure, placement, equiv, bench,
+                        rtl, crossings, parasitics, corners, grid, coverage,
+                        macros, power, gatesim, exceptions, clocks, constrained,
+                        sdc
+==============  ======  =========================================================
+
+The four setup misses are the low data bits of ``u_slice_7`` at the end of
+the longest turns of the south strip. Their lanes carry six repeaters at
+110 to 140 um spacing, set for M7, and the first segments run on M4 and
+M6 across the strip: ``req_data[1807]``'s first segment arrives with
+157 ps of slew and 51.8 ps of wire delay. The reset paths to ``u_slice_5``
+to ``u_slice_7`` that the record of run 5 names did not miss there: that
+run's report gives them +61 to +103 ps, later than in route 4 but with
+room, and run 6 lists no reset path among its misses. Clock latency is
+508.3 ps at SS, skew 22.6 ps and port skew 10.3 ps. Power is 353.1 mW,
+which now counts each slice with the 39.0 mW of its own run, RAMs
+estimated.

@@ -11,7 +11,7 @@ top level: 40 macros in all.
 
 ![Routed wou_top, top route 4: M7 bus lanes (blue) over the eight slices, the notch (white) at the northeast](runs/img/wou_top_route.png)
 
-Nothing here is signed off. After the first full pass the floorplan was
+The slice is signed off and the unit is not. After the first full pass the floorplan was
 reworked: each slice's request and tag field spans its whole south edge,
 every bus wire turns from port order to its own M7 lane in a 51.84 um south
 strip and runs straight north on it, and M7 supply pairs feed every slice
@@ -28,15 +28,18 @@ ahead of a register where its own pin has no setup to give, and ends with
 flavour swaps on the extracted database (`runs/route_eco.rst`,
 `runs/signoff_wou_slice.rst`). The price is skew: 70.6 ps inside the slice
 against the plan's 40 ps, and port skew 2.3 ps inside its limit.
-The top was routed again with its slew repaired on M2 estimates (top route
-5). Its fifth sign-off run finds 3 pins over the slew limit instead of 429,
-all inputs of lane repeaters whose segments the router detoured, but setup
-got worse: -49.6 ps at SS on those lanes and on the reset up the spine,
-which the slew repair rebuilt with RVT wire buffers. Hold passes, and the
-run is open on slack, slew and the slice level; DRC, LVS, IR drop and the
-mutants pass (`runs/wou_top_route.rst`, `runs/signoff_wou_top.rst`). Flat timing of the new finals misses
-setup by 57.9 ps at SS behind the detoured lanes and passes hold in both
-modes (`runs/flat_final.rst`). `make signoff` has not yet run from a clean checkout; the figures below
+
+The top is not signed off. Its sixth route keeps every lane segment on
+its planned guide, where CUGR had sent 25 of them round the slice column,
+and its sixth sign-off run is open on setup alone: -23.2 ps at SS on four
+low data bits of `u_slice_7` at the end of the longest turns of the south
+strip. Every other check passes, the slice level, slew, DRC, LVS, IR drop
+and the mutants among them (`runs/wou_top_route.rst`,
+`runs/signoff_wou_top.rst`). Flat timing misses setup by 34.6 ps at SS on
+the same bits and passes hold in both modes; flat insertion (579.2 ps) and
+skew (82.9 ps) meet their limits (`runs/flat_final.rst`).
+
+`make signoff` has not yet run from a clean checkout; the figures below
 come from the stage builds that the table names. Open items stand in
 `signoff/pending`. `make handoff` writes the hand-off views and `make
 handoff-test` reads them back (`runs/handoff.rst`).
@@ -61,7 +64,7 @@ views and is an estimate too.
 |---|---|---|---|
 | core clock, slice, signed off | 1.0 GHz, slack >= 0 | SIGNOFF PASS: setup +3.3 ps at SS, hold +3.8 ps at FF in both modes (was -22.6 ps on run 7) | slice sign-off run 11 on slice repair stage 11, `5d5839b` |
 | core clock, slice, after the clock tree | 1.0 GHz, slack >= 0 | -30.8 ps WNS; hold -40.4 ps at FF (repaired at global route to -17.0 ps) | wou_slice route 5, clock tree stage, `909a36c` |
-| core clock, unit top, signed off | 1.0 GHz, slack >= 0 | setup -49.6 ps at SS (8 endpoints, detoured lanes and the reset to the upper slices); hold passes; was -17.8 ps on top route 4 (run 4, `e8d884e`) | top sign-off run 5 on top route 5, `68d807c` |
+| core clock, unit top, signed off | 1.0 GHz, slack >= 0 | SIGNOFF OPEN on setup alone: -23.2 ps at SS (4 endpoints, TNS -50.7 ps, low data bits of `u_slice_7`); hold passes; was -49.6 ps on run 5 | top sign-off run 6 on top route 6, `5d5839b` |
 | core clock, unit top, routed | 1.0 GHz, slack >= 0 | -24.8 ps at SS (TNS -57.4) after the repair stage and trim; hold +2.2 ps at FF; no pin over the slew limit | wou_top route 6, final stage, `5d5839b` |
 | core clock, unit top, after the clock tree | 1.0 GHz, slack >= 0 | +7.0 ps WNS; hold +7.8 ps at FF (placement estimates) | wou_top route 4, clock tree stage, `e8d884e` |
 | core clock, flat unit | 1.0 GHz, slack >= 0 | func: -34.6 ps at SS (TNS -331.4 ps, 35 endpoints), +109.5 ps at FF; hold +23.1 ps at SS, +2.2 ps at FF. shift: setup passes, hold +23.1 ps at SS, +2.2 ps at FF | flat timing on the final views (slice repair stage 11 and top route 6, `5d5839b`) |
@@ -75,16 +78,16 @@ views and is an estimate too.
 | slice utilization | 54% | 54.12% routed (311.472 x 51.84 um) | cell check on the final views (slice repair stage 11, top route 6, `5d5839b`) |
 | channels between slices | at most 12 um | 8.64 um (60.48 um pitch) | same cell check |
 | SLVT share | at most 28% | 15.1% slice (clock tree cells are SLVT), 1.4% top | same cell check |
-| mutants caught | 85% all, 70% control | slice 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | slice sign-off run 11, `5d5839b`; top sign-off run 5, `68d807c` |
-| coverage, lines and branches | 90% each | 100% and 100% at both levels | slice sign-off run 11, `5d5839b`; top sign-off run 5, `68d807c`; CI |
+| mutants caught | 85% all, 70% control | slice 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | slice sign-off run 11, `5d5839b`; top sign-off run 6, `5d5839b` |
+| coverage, lines and branches | 90% each | 100% and 100% at both levels | slice sign-off run 11, `5d5839b`; top sign-off run 6, `5d5839b`; CI |
 | slice clock tree | about 270 ps, 40 ps of spread | 262.2 ps latency at SS; skew 70.6 ps, over the plan's 40 ps because the repair stage delays single registers; clock-pin slew 34.7 ps and port skew 47.7 ps (limit 50) pass | slice sign-off run 11, `5d5839b` |
 | top clock branch | about 270 ps to each slice clk pin | 275.0 to 280.0 ps at SS after the trim (spread 5.0 ps), with 25 ps of the port driver | wou_top route 6, clock trim stage, `5d5839b` |
 | insertion delay | at most 595 ps | 579.2 ps at SS, flat, extracted | flat clock check on the final views (slice repair stage 11, top route 6, `5d5839b`) |
 | skew, flat domain | at most 100 ps | 82.9 ps at SS, 65.3 ps at FF, 67.4 ps at TT | same flat check |
 | clock-pin slew at TT | at most 60 ps | 34.7 ps flat, none over; the slice passes in sign-off | same flat check; slice sign-off run 11, `5d5839b` |
 | hold buffers | under 10% of cell area | 3.02% slice, 2.30% top (both routed) | cell check on the final views (slice repair stage 11, top route 6, `5d5839b`) |
-| static IR drop | 1.0% slice, 2.0% top (3% per rail) | slice 0.62% VDD (4.37 mV), 0.45% VSS; top 0.73% VDD (5.08 mV), 0.67% VSS (4.68 mV); estimates on the specification's RAM power | slice sign-off run 11, `5d5839b`; top sign-off run 5, `68d807c` |
-| DRC and LVS | clean | slice clean (DRC on the command's 39 of 192 windows); top clean (DRC on the command's 486 windows, LVS and routing pass) | slice sign-off run 11, `5d5839b`; top sign-off run 5, `68d807c` |
+| static IR drop | 1.0% slice, 2.0% top (3% per rail) | slice 0.62% VDD (4.37 mV), 0.45% VSS; top 0.73% VDD (5.08 mV), 0.84% VSS (5.87 mV); estimates on the specification's RAM power | slice sign-off run 11, `5d5839b`; top sign-off run 6, `5d5839b` |
+| DRC and LVS | clean | slice clean (DRC on the command's 39 of 192 windows); top clean (DRC on the command's 486 windows, LVS and routing pass) | slice sign-off run 11, `5d5839b`; top sign-off run 6, `5d5839b` |
 
 ## Documents
 
@@ -127,7 +130,7 @@ on the synthesized top. CI runs it through `.ci/run`.
 | `make synth-wou_slice`, `make synth-wou_top` | synthesis |
 | `make place-wou_slice`, `make place-wou_top` | floorplan, scan swap, power grid, placement, scan stitch and the placed timing report |
 | `make cts-<level>`, `make global-route-<level>`, `make route-<level>`, `make final-<level>` | clock tree with timing repair, global routing with repair, fill and detailed routing (the top routes globally again with CUGR first), extraction with the final database, netlist and GDS |
-| `make route-eco-<level>` | the scripted repair on the routed database ahead of the final stage: extraction in a session of its own, then slew, setup and hold repair with incremental routing in the slice, and flavour swaps only in the top |
+| `make route-eco-<level>` | the scripted repair on the routed database ahead of the final stage: extraction in a session of its own, then clock skew toward slack, slew, setup and hold repair with incremental routing in the slice, and flavour swaps only in the top; the slice's repaired database is then extracted again and its paths under 5 ps get faster flavours (`route_swap`) |
 | `make views-wou_slice` | the slice's LEF abstract and its timing view at SS, FF and TT, one corner a session, from the routed slice (`VIEW_STAGE=cts` for early views from its clock tree stage) |
 | `make check-wou_slice`, `make test-checks` | the floorplan and scan check, and its bad-input test |
 | `make check-scan-wou_slice`, `make check-scan-wou_top` | the scan shift flush of every chain on the placed netlists (with its bad-input test at the slice) |
