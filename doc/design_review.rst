@@ -342,7 +342,7 @@ marked open.
        the sparse stacks and their midpoints. M7 pairs on every 8.64 um
        grid line (one at each pin midpoint), 1.16 um M8 and M9 every
        17.28 um.
-     - drop maps before and after (top drop record); ir of top route 4
+     - drop maps before and after (top drop record); ir of top route 6
        0.73% VDD and 0.84% VSS (top sign-off run 6) and of the slice
        0.62% and 0.45% (slice sign-off run 11)
    * - R-7
