@@ -96,6 +96,128 @@ dict for {name body} $guides {
   dict set guides $name [join [lmap rect $rects {join $rect " "}] \n]
   incr straightened
 }
+
+# move the turns of the longest request lanes onto M6
+# The turns run on M4 and M3 in the strip, at up to three times M7's
+# resistance per um. Lanes whose path from port to slice pin exceeds
+# promote_length held 85 of the 87 request lanes within 30 ps of their setup
+# limit in top route 6, the worst -24.8 ps with 52 ps of wire in one turn
+# segment. Each of their turn segments longer than promote_span gets a guide
+# with its run on M6, in the row between its pins that has the fewest M6
+# guides so far, and M5 at the pins' columns.
+set promote_length 500.0
+set promote_span 40.0
+set dbu [$block getDbUnitsPerMicron]
+set tech [ord::get_db_tech]
+set strip_rows [expr {int($south_strip * $dbu) / $gcell}]
+set m6_tracks [expr {$gcell / [[$tech findLayer M6] getPitch]}]
+
+# count the M6 guides and straps in each gcell of the strip
+array set m6_use {}
+dict for {name body} $guides {
+  foreach {x0 y0 x1 y1 layer} $body {
+    if {$layer ne "M6" || $y0 >= $strip_rows * $gcell} continue
+    for {set row [expr {$y0 / $gcell}]} {$row < $y1 / $gcell && $row < $strip_rows} {incr row} {
+      for {set column [expr {$x0 / $gcell}]} {$column < $x1 / $gcell} {incr column} {
+        incr m6_use($row,$column)
+      }
+    }
+  }
+}
+set strap_rows {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M6"} continue
+      if {[$box yMin] >= $strip_rows * $gcell} continue
+      for {set row [expr {[$box yMin] / $gcell}]} {$row <= ([$box yMax] - 1) / $gcell} {incr row} {
+        if {$row ni $strap_rows} { lappend strap_rows $row }
+      }
+    }
+  }
+}
+
+# find the turn segments of the longest request lanes
+set turns {}
+foreach bterm [$block getBTerms] {
+  if {![string match req_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} continue
+  set port [$bterm getBBox]
+  set net [$bterm getNet]
+  set segments {}
+  set slice_pin {}
+  for {set step 0} {$step < 30 && $slice_pin eq ""} {incr step} {
+    set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+    if {[llength $loads] != 1} break
+    set load [lindex $loads 0]
+    if {[[[$load getInst] getMaster] isBlock]} {
+      set slice_pin $load
+      break
+    }
+    set net [[[$load getInst] findITerm Y] getNet]
+    lappend segments $net
+  }
+  if {$slice_pin eq ""} continue
+  set pin [$slice_pin getBBox]
+  set length [expr {(abs(([$pin xMin] + [$pin xMax]) / 2 - ([$port xMin] + [$port xMax]) / 2) + ([$pin yMin] + [$pin yMax]) / 2) / double($dbu)}]
+  if {$length <= $promote_length} continue
+  foreach net $segments {
+    set pins [lmap iterm [$net getITerms] {list [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}] \
+      [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]}]
+    if {[llength $pins] != 2} continue
+    lassign $pins first second
+    if {max([lindex $first 1], [lindex $second 1]) >= $strip_rows * $gcell} continue
+    set span [expr {(abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])) / double($dbu)}]
+    if {$span > $promote_span} { lappend turns [list $length [$net getName] $first $second] }
+  }
+}
+
+# guide each turn on its least used M6 row, longest lanes first
+# A row up to six gcells beyond the pins' rows may be taken, at the cost of
+# 7 um of M5 at most. A row whose M6 gcells along the turn are on average
+# full is not taken.
+set promoted 0
+foreach turn [lsort -real -decreasing -index 0 $turns] {
+  lassign $turn length name first second
+  lassign [lsort -integer -index 0 [list $first $second]] west east
+  set west_column [expr {[lindex $west 0] / $gcell}]
+  set east_column [expr {[lindex $east 0] / $gcell}]
+  set west_row [expr {[lindex $west 1] / $gcell}]
+  set east_row [expr {[lindex $east 1] / $gcell}]
+  set low_row [expr {max(0, min($west_row, $east_row) - 6)}]
+  set high_row [expr {min($strip_rows - 1, max($west_row, $east_row) + 6)}]
+  set best_row {}
+  set best_use {}
+  for {set row $low_row} {$row <= $high_row} {incr row} {
+    if {$row in $strap_rows} continue
+    set use 0.0
+    for {set column $west_column} {$column <= $east_column} {incr column} {
+      if {[info exists m6_use($row,$column)]} { set use [expr {$use + $m6_use($row,$column)}] }
+    }
+    set use [expr {$use / ($east_column - $west_column + 1)}]
+    if {$best_use eq "" || $use < $best_use} {
+      set best_use $use
+      set best_row $row
+    }
+  }
+  if {$best_row eq "" || $best_use >= $m6_tracks - 1} continue
+  for {set column $west_column} {$column <= $east_column} {incr column} { incr m6_use($best_row,$column) }
+  set rects {}
+  foreach pin [list [list $west_column $west_row] [list $east_column $east_row]] {
+    lassign $pin column row
+    foreach layer {M1 M2 M3 M4 M5 M6} {
+      lappend rects [list [expr {$column * $gcell}] [expr {$row * $gcell}] [expr {($column + 1) * $gcell}] [expr {($row + 1) * $gcell}] $layer]
+    }
+    lappend rects [list [expr {$column * $gcell}] [expr {min($row, $best_row) * $gcell}] [expr {($column + 1) * $gcell}] \
+      [expr {(max($row, $best_row) + 1) * $gcell}] M5]
+  }
+  lappend rects [list [expr {$west_column * $gcell}] [expr {$best_row * $gcell}] [expr {($east_column + 1) * $gcell}] \
+    [expr {($best_row + 1) * $gcell}] M6]
+  dict set guides $name [join [lmap rect $rects {join $rect " "}] \n]
+  incr promoted
+}
+puts "route: [llength $turns] turn segments on request lanes over $promote_length um, $promoted guided on M6"
+
 set file [open [file join $build_dir route.guide] w]
 dict for {name body} $guides {
   puts $file "$name\n(\n$body\n)"
