@@ -59,11 +59,8 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 # Scan ports
 # They carry nothing in this mode. The budgets keep them constrained and are loose enough that
 # they never steer repair. scan_out gets 100 ps because u_slice_7's chain ends cross the whole
-# column to the south pins, and scan_in 150 ps because the chain heads of u_slice_6 and
-# u_slice_7 lie up the spine on wires spaced for shift mode (with 300 ps, flat timing of top
-# route 6 missed by 34.3 ps at u_slice_7's first scan flop).
-set_input_delay {*}$outside -max 300 [get_ports scan_en]
-set_input_delay {*}$outside -max 150 [get_ports {scan_in[*]}]
+# column to the south pins.
+set_input_delay {*}$outside -max 300 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

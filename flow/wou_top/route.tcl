@@ -154,7 +154,9 @@ foreach bterm [$block getBTerms] {
       set slice_pin $load
       break
     }
-    set net [[[$load getInst] findITerm Y] getNet]
+    set output [[$load getInst] findITerm Y]
+    if {$output eq "NULL"} break
+    set net [$output getNet]
     lappend segments $net
   }
   if {$slice_pin eq ""} continue
@@ -217,6 +219,75 @@ foreach turn [lsort -real -decreasing -index 0 $turns] {
   incr promoted
 }
 puts "route: [llength $turns] turn segments on request lanes over $promote_length um, $promoted guided on M6"
+
+# put the long scan input wires to the upper slices on M7
+# Repair spaces the scan inputs' buffers about 100 um apart for shift mode,
+# and CUGR ran those wires on M3 up the spine. In functional mode, flat
+# timing of top route 6 missed by 34.3 ps from scan_in[56] to u_slice_7's
+# first scan flop against the 300 ps input budget. Each scan input wire
+# longer than promote_span on the way to u_slice_5, u_slice_6 or u_slice_7
+# gets a jog on M6 in its lower pin's row and its upper pin's column on M7.
+set guide_layers {M1 M2 M3 M4 M5 M6 M7}
+set scan_guided 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set segments {}
+  set slice_pin {}
+  for {set step 0} {$step < 30} {incr step} {
+    set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+    if {[llength $loads] != 1} break
+    set load [lindex $loads 0]
+    if {[[[$load getInst] getMaster] isBlock]} {
+      set slice_pin $load
+      break
+    }
+    set output [[$load getInst] findITerm Y]
+    if {$output eq "NULL"} break
+    set net [$output getNet]
+    lappend segments $net
+  }
+  if {$slice_pin eq "" || [[$slice_pin getInst] getName] ni {u_slice_5 u_slice_6 u_slice_7}} continue
+  foreach net $segments {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set layer M1
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set layer M9
+        foreach mpin [[$iterm getMTerm] getMPins] {
+          foreach shape [$mpin getGeometry] {
+            if {[$shape getTechLayer] eq "NULL"} continue
+            set name [[$shape getTechLayer] getName]
+            if {[lsearch $guide_layers $name] >= 0 && [lsearch $guide_layers $name] < [lsearch {M1 M2 M3 M4 M5 M6 M7 M8 M9} $layer]} {
+              set layer $name
+            }
+          }
+        }
+      }
+      lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2 / $gcell}] [expr {([$box yMin] + [$box yMax]) / 2 / $gcell}] $layer]
+    }
+    if {[llength $pins] != 2} continue
+    lassign [lsort -integer -index 1 $pins] lower upper
+    lassign $lower lower_column lower_row lower_layer
+    lassign $upper upper_column upper_row upper_layer
+    if {($upper_row - $lower_row + abs($upper_column - $lower_column)) * $gcell / double($dbu) <= $promote_span} continue
+    set rects {}
+    foreach pin [list $lower $upper] {
+      lassign $pin column row layer
+      foreach stack_layer [lrange $guide_layers [lsearch $guide_layers $layer] 5] {
+        lappend rects [list [expr {$column * $gcell}] [expr {$row * $gcell}] [expr {($column + 1) * $gcell}] [expr {($row + 1) * $gcell}] $stack_layer]
+      }
+    }
+    lappend rects [list [expr {min($lower_column, $upper_column) * $gcell}] [expr {$lower_row * $gcell}] \
+      [expr {(max($lower_column, $upper_column) + 1) * $gcell}] [expr {($lower_row + 1) * $gcell}] M6]
+    lappend rects [list [expr {$upper_column * $gcell}] [expr {$lower_row * $gcell}] [expr {($upper_column + 1) * $gcell}] \
+      [expr {($upper_row + 1) * $gcell}] M7]
+    dict set guides [$net getName] [join [lmap rect $rects {join $rect " "}] \n]
+    incr scan_guided
+  }
+}
+puts "route: $scan_guided scan input wires to u_slice_5 to u_slice_7 guided on M7"
 
 set file [open [file join $build_dir route.guide] w]
 dict for {name body} $guides {
