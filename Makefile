@@ -46,10 +46,12 @@ define checksum
 @if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-# $(call openroad,design,script,log): run one stage in OpenROAD, showing the log tail on failure
+# $(call openroad,design,script,log[,settings]): run one stage in OpenROAD, showing the log tail on failure
+# A stage's own settings go in the fourth argument, since a target-specific
+# variable would also reach every stage that make builds on the way to it.
 define openroad
 @echo "$(1): $(notdir $(basename $(3))) started"
-@env DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(NETLIST_$(1)) SDC_FUNC=$(SDC_FUNC_$(1)) VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=$(VIEW_CORNER) SPEF_STAGE=$(SPEF_STAGE) \
+@env DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(NETLIST_$(1)) SDC_FUNC=$(SDC_FUNC_$(1)) VIEW_STAGE=$(VIEW_STAGE) $(4) \
   $(OPENROAD) -exit -no_init -threads $(NUM_THREADS) $(2) > $(3) 2>&1 \
   || { tail -40 $(3); echo "$(1): $(notdir $(basename $(3))) failed, log $(3)"; exit 1; }
 @echo "$(1): $(notdir $(basename $(3))) done"
@@ -113,7 +115,7 @@ $(BUILD)/$(1)/route_eco.sum: $(BUILD)/$(1)/route.odb FORCE
 	  flow/finish/route_eco.tcl flow/$(1)/setup.tcl $$(FLOORPLAN_INPUTS_$(1)),$(OPENROAD_VERSION))
 
 $(BUILD)/$(1)/route_eco.odb: $(BUILD)/$(1)/route_eco.sum
-	$$(call openroad,$(1),flow/finish/route_spef.tcl,$(BUILD)/$(1)/route_spef.log)
+	$$(call openroad,$(1),flow/finish/route_spef.tcl,$(BUILD)/$(1)/route_spef.log,SPEF_STAGE=route)
 	$$(call openroad,$(1),flow/finish/route_eco.tcl,$(BUILD)/$(1)/route_eco.log)
 
 # flavour swaps on the extracted repair stage, for a level that routes its repairs again
@@ -121,9 +123,8 @@ $(BUILD)/$(1)/route_swap.sum: $(BUILD)/$(1)/route_eco.odb FORCE
 	$$(call checksum,$$< $$(SDC_FUNC_$(1)) $(FLOW_LIB) flow/finish/report.tcl flow/finish/route_spef.tcl \
 	  flow/finish/route_swap.tcl flow/$(1)/setup.tcl $$(FLOORPLAN_INPUTS_$(1)),$(OPENROAD_VERSION))
 
-$(BUILD)/$(1)/route_swap.odb: SPEF_STAGE = route_eco
 $(BUILD)/$(1)/route_swap.odb: $(BUILD)/$(1)/route_swap.sum
-	$$(call openroad,$(1),flow/finish/route_spef.tcl,$(BUILD)/$(1)/route_eco_spef.log)
+	$$(call openroad,$(1),flow/finish/route_spef.tcl,$(BUILD)/$(1)/route_eco_spef.log,SPEF_STAGE=route_eco)
 	$$(call openroad,$(1),flow/finish/route_swap.tcl,$(BUILD)/$(1)/route_swap.log)
 
 $(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/$(REPAIRED_$(1)).odb $$(GDS_INPUTS_$(1)) FORCE
@@ -186,9 +187,8 @@ $(BUILD)/wou_slice/views_%.sum: $(BUILD)/wou_slice/$(VIEW_STAGE).odb FORCE
 	$(call checksum,$< $(wildcard $(BUILD)/wou_slice/$(VIEW_STAGE).spef) $(SDC_FUNC_wou_slice) $(FLOW_LIB) \
 	  flow/wou_slice/setup.tcl flow/wou_slice/views.tcl,$(OPENROAD_VERSION) $(VIEW_STAGE))
 
-$(BUILD)/wou_slice/wou_slice_%.lib: VIEW_CORNER = $*
 $(BUILD)/wou_slice/wou_slice_%.lib: $(BUILD)/wou_slice/views_%.sum
-	$(call openroad,wou_slice,flow/wou_slice/views.tcl,$(BUILD)/wou_slice/views_$*.log)
+	$(call openroad,wou_slice,flow/wou_slice/views.tcl,$(BUILD)/wou_slice/views_$*.log,VIEW_CORNER=$*)
 
 $(BUILD)/wou_slice/wou_slice.lef: $(BUILD)/wou_slice/wou_slice_ss.lib
 
