@@ -748,3 +748,25 @@ of each level, written by ``signoff run --record``.
      - 40,051
      -
      - signoff_wou_top
+   * - clean rebuild 1, wou_slice
+     - ``c799672``
+     - repair stage and final stage
+     - -32.6
+     - -2,134
+     - +3.9
+     -
+     - 283
+     - 32,497
+     -
+     - clean_rebuild
+   * - layer trial on top route 6 (stopped)
+     - ``1aadae2`` with a trial script, not kept
+     - detailed routing, pass 6
+     -
+     -
+     -
+     -
+     - 1,491
+     -
+     -
+     - wou_top_route

@@ -476,3 +476,63 @@ turns of the strip (``req_data[15]`` -24.8 ps, ``req_data[22]`` -23.0 ps,
 then -6.1 ps and less). The first segment of ``req_data[1807]``, from its
 port buffer across the turn, arrives with 157 ps of slew and 51.8 ps of
 wire delay, so a repeater more on the longest turns is the next change.
+
+Shorter turns: three trials on top route 6
+------------------------------------------
+
+Top route 6 left 87 request lanes within 30 ps of their setup limit at SS.
+Their turns in the south strip were routed on M4 and M3, at 20 and 36
+ohm/um against 12.5 on M7, and the first segment of ``req_data[1807]``
+took 101 um of M4 and 33 um of M3::
+
+   lane_req_data_1807__0 (220.9, 2.4) -> lane_req_data_1807__1 (120.3, 12.7)
+   M4 101.3 um, M3 32.8 um: 51.8 ps of wire, 157 ps of slew at SS
+
+Three ways to shorten those wires were tried on route 6's databases, and
+none was kept.
+
+* One more repeater halfway along each top net with at least 25 ps of wire
+  on a path under 30 ps (256 repeaters). With the kit's average wire RC on
+  both sides, ``u_slice_7/req_data[15]`` went from -90.0 to -81.8 ps and
+  ``req_data[22]`` from -75.5 to -71.7 ps, while ``req_data[30]`` and
+  ``req_data[3]`` lost 1 ps. The estimate counts M4 at the kit's average,
+  so it can only rank the change, and the gain was too small to route.
+* A repeater every slice pitch on each turn longer than that, and one at
+  its corner (placement only). The lanes took 10,859 repeaters instead of
+  7,830, and with M4's RC on every wire the lane endpoints of ``u_slice_7``
+  lost 14 to 20 ps (``req_data[15]`` +65.6 to +51.4 ps on that estimate).
+* The 233 top nets with at least 15 ps of wire on paths under 30 ps were
+  given guides of M5 to M7 over the box between their pins, their wires
+  were dropped, and the repair stage's database was routed again in detail.
+  The router rerouted the whole unit (1,196,991 um of wire against route
+  6's 1,197,373), and the boxes crowded M6: 20,366 violations after the
+  first pass (5,836 of them M6 shorts), then 2,368, 2,085, 1,797, 1,655,
+  1,595 and 1,491, each later pass about 5 minutes. The run was stopped
+  after 2 h 57 min.
+
+The last trial gave the change that is kept. Since a detailed route of the
+unit costs the same from the global route as from a routed database, the
+route stage now guides the turns itself. The request lanes whose path from
+port to slice pin is over 500 um held 85 of the 87 lanes within 30 ps in
+route 6. Each of their turn segments longer than 40 um, with both pins in
+the strip, gets a guide with its run on M6 in one row and M5 at the pins'
+columns. The row is the one between the pins (six rows either side at
+most) whose M6 gcells along the turn hold the fewest CUGR guides, skipping
+the 25 of 91 strip rows that carry M6 straps. On route 6's CUGR guides
+this guided 279 of the 315 segments.
+
+Flat timing of route 6 also missed by 34.3 ps in functional mode from
+``scan_in[56]`` to ``u_slice_7``'s first scan flop, against the
+specification's 300 ps input budget. A budget of 150 ps there failed the
+sign-off command's constraint check (``sdc``, input delay at least 0.3 ns),
+so the budget stays and the wires change instead. Repair spaces the scan
+inputs' buffers about 100 um apart, and CUGR ran those wires on M3 up the
+spine (``scan_in[56]``'s last wire: 105.6 um of M3, 58.3 ps). Each scan
+input wire longer than 40 um on the way to ``u_slice_5``, ``u_slice_6`` or
+``u_slice_7`` now gets a jog on M6 in its lower pin's row and its upper
+pin's column on M7 (115 wires on route 6's guides).
+
+Top route 7 was started with these guides (``741b97e``) from the global
+route database of top route 5, on the views of slice repair stage 11, as
+route 6 was. Its first pass reported 3,408 violations at 70% (route 6:
+2,828). Its figures will be entered here when it is done.

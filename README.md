@@ -37,10 +37,20 @@ strip. Every other check passes, the slice level, slew, DRC, LVS, IR drop
 and the mutants among them (`runs/wou_top_route.rst`,
 `runs/signoff_wou_top.rst`). Flat timing misses setup by 34.6 ps at SS on
 the same bits and passes hold in both modes; flat insertion (579.2 ps) and
-skew (82.9 ps) meet their limits (`runs/flat_final.rst`).
+skew (82.9 ps) meet their limits (`runs/flat_final.rst`). The top's route
+stage now puts the turns of the request lanes longer than 500 um on M6 and
+the scan input wires of the upper three slices on M7, where CUGR had used
+M4 and M3; top route 7, the first with it, is not judged yet
+(`runs/wou_top_route.rst`).
 
-`make signoff` has not yet run from a clean checkout; the figures below
-come from the stage builds that the table names. Open items stand in
+`make signoff` has not yet run from a clean checkout, and a first clean
+rebuild showed that it would not pass: it found a Makefile fault (fixed),
+and its slice differs from the signed-off one from the clock tree on. The
+signed-off slice's clock tree and routes were built before the slice's
+budgets last changed, and the rebuild, which applies the new budgets from
+the clock tree on, ends its repair stage with 283 routing violations and
+-32.6 ps at SS (`runs/clean_rebuild.rst`). The figures below come from the
+stage builds that the table names. Open items stand in
 `signoff/pending`. `make handoff` writes the hand-off views and `make
 handoff-test` reads them back (`runs/handoff.rst`).
 
