@@ -233,6 +233,7 @@ model:
 .PHONY: formal
 formal:
 	tests/formal/run_equiv.sh ready_gate
+	tests/formal/run_equiv.sh header_turn
 
 bench:
 	scripts/run_bench.sh

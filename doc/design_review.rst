@@ -354,8 +354,10 @@ marked open.
        tell.
      - bench ``release_beside_payload`` kills the ``pending_stream``
        mutant; ``make formal`` proves the head gate mutant equivalent at
-       the slice's ports; the header-turn mutant has neither, and an
-       induction attempt did not close (open)
+       the slice's ports; ``tests/formal/run_equiv.sh header_turn`` proves
+       the header-turn mutant equivalent there, in two steps by induction
+       (about 11 minutes). Both proofs start after reset at the slice, and
+       the step to the top is argued
    * - R-8
      - The top routed at 15 threads against the Makefile's 8, and
        ``make signoff`` never ran from a clean checkout.

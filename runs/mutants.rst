@@ -21,8 +21,8 @@ This work answers finding R-7 of the design review. Three survivors of the
 earlier record had only a written argument: ``pending_stream == s`` inverted
 in the drain tracker, ``header_port`` stuck at 0 in the header-write turn,
 and ``ready_q`` stuck at 1 in the input buffer's head gate enable. The first
-now fails a new directed case, the third is proved equivalent to the design
-at the slice's ports, and the second is still open.
+now fails a new directed case, and the second and third are proved
+equivalent to the design at the slice's ports.
 
 The RTL changed under this work (commits ``9592678`` and ``6c017cf`` rewrote
 the release and input buffer registers), which moved the draw. The three
@@ -100,13 +100,18 @@ The reading of the RTL behind this is that a header written a cycle or two
 later still lands before its flag can be eligible and before its port's
 next flag head reaches lookup.
 
-No test at the ports can tell this mutant from the design, and no
-equivalence proof exists yet. ``tests/formal/run_equiv.sh header_turn`` makes
-a bounded check only. It found no difference in the first 12 cycles from
-reset (15 minutes with ``abc bmc3``), which is no proof.
+No test at the ports can tell this mutant from the design.
+``tests/formal/run_equiv.sh header_turn`` now proves it equivalent to the
+design at the slice's ports, as the interface lets a user see them, by
+induction over one cycle (SymbiYosys, ``smtbmc`` with z3). The proof has two
+steps: a harness with one design slice proves facts of the design, and the
+pair of slices takes them as given and proves its own groups. Mutant
+equivalence proofs describes both steps, the facts and the tasks. Before
+this work the runner made a bounded check only, which found no difference
+in the first 12 cycles from reset (15 minutes with ``abc bmc3``).
 
-An induction with SymbiYosys (``smtbmc`` with z3, over one cycle) was tried
-on 2026-12-26 and did not close. Its relation is not kept in the repository,
+A first induction with SymbiYosys (``smtbmc`` with z3, over one cycle) was
+tried on 2026-12-26 and did not close. Its relation is not kept in the repository,
 and the runner and the relation are as they were before the attempt. The
 relation asserted these invariants beside the comparison of the twins, all
 from the first cycle after the start. None of them was proved in the pair.
@@ -173,6 +178,138 @@ pair then takes as an assumption. Whether the other invariants are enough
 is not known, because no run got past the slot record. Neither the drain
 tracker mutant nor a wrong relation line was run against this relation,
 because it proved nothing.
+
+The second attempt, on 2026-12-27, split the proof as that record
+suggested. Its runs were made on the working tree on top of ``c799672``,
+whose RTL is that of ``6c017cf``. The facts that the pair takes differ from
+the first relation in three ways:
+
+* The hold states are written over the pick spacing, a counter of the
+  cycles since each port's last flag head (up to 4) and the holds of both
+  ports, as the list of states that any turn allows. The list is the set of
+  states that an exhaustive search of a model of these registers reached
+  from reset, with three more states that close it under every step. The
+  search script is not kept, and the harness proves the list on the design
+  (task ``order``), so nothing rests on it.
+* The slot record holds each slot's stream and epoch, so no rank moves at a
+  release. The pair takes nothing of the record itself, only its
+  consequence that no release reads the slot of a flag taken in the last
+  three cycles.
+* Each fact of the record that holds for every stream or slot is written
+  once more for a probe, a stream or slot that is a free input in the first
+  cycle and is then held. Each task proves the probe's facts with the facts
+  of every stream and slot taken as given one cycle earlier. No two slots
+  in use share a stream and an epoch, and that fact is proved for a second
+  probe slot.
+
+The whole run passed twice, the second time with the final files after
+the bad inputs below. Each time is that of one task or group:
+
+==========================  ======  ======  ======
+Task or group               Result  Run 1   Run 2
+==========================  ======  ======  ======
+one copy, record_0_base     PASS    67 s    61 s
+one copy, record_0_stream   PASS    20 s    17 s
+one copy, record_0_rank     PASS    24 s    21 s
+one copy, record_0_pool     PASS    11 s    11 s
+one copy, record_0_link     PASS    43 s    41 s
+one copy, record_0_pair     PASS    14 s    13 s
+one copy, record_1_base     PASS    56 s    49 s
+one copy, record_1_stream   PASS    19 s    20 s
+one copy, record_1_rank     PASS    25 s    26 s
+one copy, record_1_pool     PASS    12 s    12 s
+one copy, record_1_link     PASS    45 s    41 s
+one copy, record_1_pair     PASS    15 s    12 s
+one copy, order             PASS    8 s     8 s
+one copy, timing            PASS    172 s   195 s
+pair, stream_state          PASS    36 s    44 s
+pair, drain_tracker         PASS    51 s    43 s
+pair, counter_bank          PASS    12 s    10 s
+pair, rest                  PASS    27 s    26 s
+whole run                   PASS    669 s   662 s
+==========================  ======  ======  ======
+
+Run 1 ended with these lines::
+
+   formal: header_turn, one copy, timing: PASS 0 173 after 531 s
+   formal: header_turn, one copy: PASS
+   ...
+   formal: header_turn, rest: PASS 0 29 after 126 s
+   formal: PASS
+
+Every task and group of run 1 asserted what it was meant to: each model
+held between 1 and 71 assertions, none empty. The base case and the induction
+step passed in each.
+
+The runner was seen to fail on two bad inputs. The drain tracker mutant
+still fails (``run_equiv.sh pending_stream``, 72 s): the induction breaks
+the twin of ``eligible`` in the group ``rest``. A relation line added on
+purpose, which asserts that the holds of both copies agree after the
+start, made ``run_equiv.sh header_turn`` fail after 707 s: the one-copy
+step passed, and the induction of the group ``rest`` failed on that line.
+The line was then removed. A fact of the one copy was also made wrong on
+purpose in a scratch copy of the harness, which barred reads of the newest
+flag's slot for four cycles and more instead of three, and the task
+``timing`` failed on it in 145 s. All three failures are failed induction
+steps, not traces from reset.
+
+These runs of the second attempt did not decide and were replaced. Yices
+was used only in them, to find counterexamples quickly and on a reduced
+package (16 slots instead of 64), and no result above rests on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Run
+     - Solver
+     - Result
+   * - one copy, port 0's record written for every slot at once (2,016
+       pair facts), full size, with a spacing fact that missed the value 3
+     - z3
+     - undecided, stopped after 4 minutes to correct the fact
+   * - the same, corrected
+     - Yices
+     - undecided, stopped after 20 minutes
+   * - the same, reduced package
+     - Yices
+     - undecided, stopped after 10 minutes
+   * - the same, reduced package, one family of facts at a time with the
+       others given one cycle earlier
+     - Yices
+     - count, eligibility, pool, offer, window, pick and spacing proved in
+       5 to 14 s; head, tail, epoch, link and pair undecided at 150 s;
+       one stream's head alone proved in 14 s
+   * - probes free in every cycle, with the 2,016 pair facts given, full
+       size, base task
+     - z3
+     - undecided, stopped after 14 minutes
+   * - timing task with the whole record given, full size
+     - z3
+     - undecided, stopped after 22 minutes; 242 s with the facts it needs
+   * - held probes, with the pair facts written as a row of 64 facts for
+       the probe slot, full size
+     - z3
+     - base task 540 s with every other fact given; stream, epoch, pool
+       and link tasks 12 to 40 s; the row undecided, stopped after 19
+       minutes
+
+The base and timing tasks therefore take only the facts they need, and
+the pair facts use a second probe slot. The runner stops each task and
+group after 45 minutes, and none came near that.
+
+These points are weaknesses of the proof. It is a proof at the slice, and
+the step to the top, whose tag and release outputs are the slice's, is
+argued. It starts with the slice's reset register low, as the head gate
+proof does. The pair now takes the interface's window of 2 to 16 as an
+assumption, as the one copy does. The header memory's model returns the same
+free value to both copies, which the relation's read assertions justify
+only together with the argument of Mutant equivalence proofs. The
+``--bounded`` mode of the runner now checks the facts as assertions in the
+pair, and it passed all 12 cycles in 765 s, which is no proof. The mutation
+check still counts the mutant as a survivor, because no test fails on it.
+The other cases of the runner were not changed, and of them only
+``pending_stream`` was run again.
 
 Tail link mutant
 ----------------
@@ -344,7 +481,7 @@ wou_slice  17      ``written_valid`` stuck at 1 in the counter bank    written a
 wou_slice  94      ``flag_accept`` stuck at 1 in the link enable       argued anew, induction not closed
 wou_top    18      ``!reset_n_q`` stuck at 0 in the link enable        written argument, as before
 wou_top    95      ``ready_q`` stuck at 1 in the head gate enable      proved equivalent at the ports
-wou_top    106     ``header_port`` stuck at 0 in the header turn       open, induction not closed
+wou_top    106     ``header_port`` stuck at 0 in the header turn       proved equivalent at the ports
 =========  ======  ==================================================  =================================
 
 The written arguments for numbers 17 and 18 are those of the earlier
@@ -376,15 +513,14 @@ still takes most of the time (16.0 s and 20.1 s).
 Open items
 ----------
 
-* The header turn mutant has neither a failing test nor a proof. The
-  interface leaves the order of header writes free, so a test cannot fail
-  it. The induction tried here (Header turn) was not decided by the
-  solver in 55 minutes, and its record of the staging slot lists alone was
-  not decided in 20.
-* The head gate proof starts with the slice's reset register low, so the
-  cycle in which both copies run on their power-up state before the reset
-  reaches them is not covered. It is a proof at the slice, and the step to
-  the top, whose tag and release outputs are the slice's, is argued.
+* The header turn mutant has a proof and no failing test. The interface
+  leaves the order of header writes free, so no test can fail it, and the
+  mutation check still counts it as a survivor.
+* The head gate and header turn proofs start with the slice's reset
+  register low, so the cycle in which both copies run on their power-up
+  state before the reset reaches them is not covered. They are proofs at
+  the slice, and the step to the top, whose tag and release outputs are
+  the slice's, is argued.
 * The mutation check still counts the head gate mutant as a survivor,
   because it compares ``tag_data`` in every cycle.
 * The tail link mutant has an argument from the RTL and no proof. Its

@@ -51,14 +51,20 @@ case "$mutant" in
     ;;
   header_turn)
     # The mutant moves header writes, so only the reads of the header
-    # memory are compared, and only a bounded check is made.
+    # memory are compared. The pair takes facts of the design that a
+    # one-copy harness proves first.
     module=wou_release
     line="header_turn <= !header_port;"
     change="header_turn <= !1'b0;"
     relation=header_turn.svh
     differ="u_release.header_turn u_staging.header_pending"
-    tasks=bounded
-    defines="-DWOU_HEADER_WRITES_MOVE"
+    defines="-DWOU_HEADER_WRITES_MOVE -I$here"
+    limit=2700
+    if [ "$bounded" = no ]; then
+      sh "$here/header_turn_single.sh" "$out.single" || { echo "formal: FAIL"; exit 1; }
+    else
+      defines="$defines -DWOU_HEADER_FACTS_CHECKED"
+    fi
     ;;
   *)
     echo "usage: $0 [--bounded] ready_gate | tail_link | header_turn | pending_stream"

@@ -1,0 +1,294 @@
+// One design slice with its staging slot record
+module wou_slice_single
+  import wou_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic [1:0]                   req_valid,
+  input  logic [2*BEAT_BITS-1:0]       req_data,
+  input  logic                         rel_ready,
+  input  logic [1:0]                   ack_valid,
+  input  logic [2*SLICE_ACK_BITS-1:0]  ack_data,
+  input  logic [1:0]                   cfg_enable,
+  input  logic [2*WINDOW_BITS-1:0]     cfg_window,
+  input  logic                         scan_en,
+  input  logic [SLICE_CHAINS-1:0]      scan_in,
+  input  logic [3:0]                   probe_stream_in,
+  input  logic [SLOT_BITS-1:0]         probe_slot_in,
+  input  logic [SLOT_BITS-1:0]         probe_other_in
+);
+
+  wou_slice a (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .req_valid  (req_valid),
+    .req_data   (req_data),
+    .req_ready  (),
+    .tag_valid  (),
+    .tag_data   (),
+    .rel_valid  (),
+    .rel_data   (),
+    .rel_ready  (rel_ready),
+    .ack_valid  (ack_valid),
+    .ack_data   (ack_data),
+    .cfg_enable (cfg_enable),
+    .cfg_window (cfg_window),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   ()
+  );
+
+  logic [1:0] cycles = '0;
+  logic started;
+
+  // reset as in the pair
+  always_ff @(posedge clk) begin
+    if (cycles != 2'd3) cycles <= cycles + 2'd1;
+  end
+
+  assign started = cycles != 2'd0;
+
+  always_comb begin
+    assume (!scan_en);
+    if (cycles < 2'd2) assume (!rst_n);
+    if (!started) assume (!a.reset_n_q);
+  end
+
+  // The probes are taken once at the start and then held, so a probe fact
+  // proved in every cycle holds for every stream or slot, and its task may
+  // take it for the same stream or slot one cycle earlier.
+  logic [3:0] probe_stream;
+  logic [SLOT_BITS-1:0] probe_slot;
+  logic [SLOT_BITS-1:0] probe_other;
+
+  always_ff @(posedge clk) begin
+    if (!started) begin
+      probe_stream <= probe_stream_in;
+      probe_slot <= probe_slot_in;
+      probe_other <= probe_other_in;
+    end
+  end
+
+  // facts that the pair takes
+`define HEADER_TURN_FACT assert
+  `include "header_turn_facts.svh"
+
+  for (genvar p = 0; p < 2; p++) begin : g_record
+    logic [STREAMS-1:0][SEQ_BITS-1:0] closed_count;
+    logic [STREAMS-1:0][EPOCH_BITS-1:0] oldest_epoch;
+    logic [STREAMS-1:0][EPOCH_BITS-1:0] last_epoch;
+    logic [STREAMS-1:0][SLOT_BITS-1:0] list_head;
+    logic [STREAMS-1:0][SLOT_BITS-1:0] list_tail;
+    logic [SLOTS-1:0][SLOT_BITS-1:0] link;
+
+    for (genvar s = 0; s < STREAMS; s++) begin : g_stream_view
+      assign closed_count[s] = a.g_port[p].u_stream_state.g_stream[s].open_seq
+                               - a.g_port[p].u_stream_state.g_stream[s].oldest_seq;
+      assign oldest_epoch[s] = a.g_port[p].u_stream_state.g_stream[s].oldest_seq[EPOCH_BITS-1:0];
+      assign last_epoch[s] = a.g_port[p].u_stream_state.g_stream[s].open_seq[EPOCH_BITS-1:0] - EPOCH_BITS'(1);
+      assign list_head[s] = a.g_port[p].u_stream_state.g_stream[s].head;
+      assign list_tail[s] = a.g_port[p].u_stream_state.g_stream[s].tail;
+    end
+
+    for (genvar x = 0; x < SLOTS; x++) begin : g_link_view
+      assign link[x] = a.g_port[p].u_stream_state.g_link[x].next_slot;
+    end
+
+    // stream and epoch of every staging slot in use
+    logic [SLOTS-1:0] used;
+    logic [SLOTS-1:0][3:0] owner;
+    logic [SLOTS-1:0][EPOCH_BITS-1:0] epoch;
+
+    logic take_valid;
+    logic [SLOT_BITS-1:0] take_slot;
+    logic [3:0] take_stream;
+    logic [EPOCH_BITS-1:0] take_epoch;
+    logic release_valid;
+    logic [SLOT_BITS-1:0] release_slot;
+    logic [SLOTS-1:0] free_map;
+    logic offer_valid;
+    logic [SLOT_BITS-1:0] offer_slot;
+
+    assign take_valid = a.g_port[p].u_stream_state.flag_accept;
+    assign take_slot = a.g_port[p].u_stream_state.free_slot;
+    assign take_stream = a.g_port[p].u_stream_state.beat_stream[3:0];
+    assign take_epoch = a.g_port[p].u_stream_state.flag_epoch;
+    assign release_valid = a.g_port[p].u_stream_state.pick_valid;
+    assign release_slot = a.g_port[p].u_stream_state.pick_slot;
+    assign free_map = a.g_port[p].u_stream_state.u_slot_pool.free_map;
+    assign offer_valid = a.g_port[p].u_stream_state.u_slot_pool.free_valid;
+    assign offer_slot = a.g_port[p].u_stream_state.u_slot_pool.free_slot;
+
+    always_ff @(posedge clk) begin
+      if (!a.reset_n_q) begin
+        used <= '0;
+      end else begin
+        if (release_valid) used[release_slot] <= 1'b0;
+        if (take_valid) begin
+          used[take_slot] <= 1'b1;
+          owner[take_slot] <= take_stream;
+          epoch[take_slot] <= take_epoch;
+        end
+      end
+    end
+
+    // lists: the head holds the oldest epoch and the tail the newest
+    for (genvar s = 0; s < STREAMS; s++) begin : g_stream_record
+      always_comb
+        if (started) begin
+          record_count: assert (closed_count[s] <= SEQ_BITS'(15));
+          if (closed_count[s] != '0) begin
+            record_head: assert (used[list_head[s]] && owner[list_head[s]] == 4'(s)
+                                 && epoch[list_head[s]] == oldest_epoch[s]);
+            record_tail: assert (used[list_tail[s]] && owner[list_tail[s]] == 4'(s)
+                                 && epoch[list_tail[s]] == last_epoch[s]);
+          end
+          if (a.u_release.spacing == '0 && a.u_release.eligible[p][s])
+            record_eligible: assert (closed_count[s] != '0);
+        end
+    end
+
+    // slots: closed, not free, linked to the next epoch
+    for (genvar x = 0; x < SLOTS; x++) begin : g_slot_record
+      logic [3:0] stream;
+      logic [SLOT_BITS-1:0] next_slot;
+      logic [EPOCH_BITS-1:0] rank;
+
+      assign stream = owner[x];
+      assign next_slot = link[x];
+      assign rank = epoch[x] - oldest_epoch[stream];
+
+      always_comb
+        if (started && used[x]) begin
+          record_rank: assert (SEQ_BITS'(rank) < closed_count[stream]);
+          record_pool: assert (!free_map[x] && !(offer_valid && offer_slot == SLOT_BITS'(x)));
+          if (epoch[x] != last_epoch[stream])
+            record_link: assert (used[next_slot] && owner[next_slot] == stream
+                                 && epoch[next_slot] == epoch[x] + EPOCH_BITS'(1));
+        end
+    end
+
+    // probe views
+    logic [3:0] probe_owner;
+    logic [SLOT_BITS-1:0] probe_next;
+    logic [EPOCH_BITS-1:0] probe_distance;
+
+    assign probe_owner = owner[probe_slot];
+    assign probe_next = link[probe_slot];
+    assign probe_distance = epoch[probe_slot] - oldest_epoch[probe_owner];
+
+    always_comb
+      if (started) begin
+        probe_count: assert (closed_count[probe_stream] <= SEQ_BITS'(15));
+        if (a.u_release.spacing == '0 && a.u_release.eligible[p][probe_stream])
+          probe_eligible: assert (closed_count[probe_stream] != '0);
+        if (closed_count[probe_stream] != '0) begin
+          probe_head: assert (used[list_head[probe_stream]] && owner[list_head[probe_stream]] == probe_stream
+                              && epoch[list_head[probe_stream]] == oldest_epoch[probe_stream]);
+          probe_tail: assert (used[list_tail[probe_stream]] && owner[list_tail[probe_stream]] == probe_stream
+                              && epoch[list_tail[probe_stream]] == last_epoch[probe_stream]);
+        end
+        if (used[probe_slot]) begin
+          probe_rank: assert (SEQ_BITS'(probe_distance) < closed_count[probe_owner]);
+          probe_pool: assert (!free_map[probe_slot] && !(offer_valid && offer_slot == probe_slot));
+          if (epoch[probe_slot] != last_epoch[probe_owner])
+            probe_link: assert (used[probe_next] && owner[probe_next] == probe_owner
+                                && epoch[probe_next] == epoch[probe_slot] + EPOCH_BITS'(1));
+        end
+      end
+
+    // No other slot in use holds the probe slot's stream and epoch. The
+    // slot tasks take this row for the probe slot as given, and the pair
+    // task proves it for every two slots through the second probe.
+    for (genvar y = 0; y < SLOTS; y++) begin : g_pair_probe
+      always_comb
+        if (started && probe_slot != SLOT_BITS'(y))
+          probe_pair: assert (!(used[probe_slot] && used[y] && owner[y] == probe_owner && epoch[y] == epoch[probe_slot]));
+    end
+
+    always_comb
+      if (started && probe_slot != probe_other)
+        probe_match: assert (!(used[probe_slot] && used[probe_other] && owner[probe_other] == probe_owner
+                               && epoch[probe_other] == epoch[probe_slot]));
+
+    // pool, window and pick
+    always_comb
+      if (started) begin
+        record_offer: assert (!offer_valid || !free_map[offer_slot]);
+        record_window: assert (a.g_port[p].u_stream_state.window_limit <= 4'd14);
+        if (a.u_release.picked && a.u_release.picked_port == 1'(p))
+          record_pick: assert (a.u_release.picked_stream < STREAM_BITS'(STREAMS)
+                               && closed_count[a.u_release.picked_stream[3:0]] != '0);
+      end
+
+    // The newest flag is in use, and an eligible stream's head is not a
+    // flag taken in the last two cycles.
+    always_comb
+      if (started && flag_age[p] <= 3'd3)
+        timing_newest: assert (a.g_port[p].u_staging.newest_stream < STREAM_BITS'(STREAMS)
+                               && used[a.g_port[p].u_staging.newest_slot]
+                               && owner[a.g_port[p].u_staging.newest_slot] == a.g_port[p].u_staging.newest_stream[3:0]);
+
+    for (genvar s = 0; s < STREAMS; s++) begin : g_head_timing
+      always_comb
+        if (started && a.u_release.spacing == '0 && a.u_release.eligible[p][s] && flag_age[p] <= 3'd2)
+          timing_head: assert (list_head[s] != a.g_port[p].u_staging.newest_slot);
+    end
+
+    always_comb
+      if (started && a.u_release.spacing == '0 && a.u_release.eligible[p][probe_stream] && flag_age[p] <= 3'd2)
+        probe_timing: assert (list_head[probe_stream] != a.g_port[p].u_staging.newest_slot);
+  end
+
+  // three-beat order of the input buffer and the staging
+  for (genvar p = 0; p < 2; p++) begin : g_order
+    logic first_waiting;
+    logic second_waiting;
+    logic first_taken;
+    logic [1:0] after_head;
+    logic [1:0] after_second;
+
+    // first payload beat of a staged flag taken, second not yet
+    assign first_waiting = (a.g_port[p].u_input_buffer.beat_valid & a.g_port[p].u_input_buffer.beat_payload
+                            & !a.g_port[p].u_input_buffer.beat_second)
+                           | (a.g_port[p].u_input_buffer.second_valid & a.g_port[p].u_input_buffer.second_payload
+                              & !a.g_port[p].u_input_buffer.second_second);
+    assign second_waiting = (a.g_port[p].u_input_buffer.beat_valid & a.g_port[p].u_input_buffer.beat_second)
+                            | (a.g_port[p].u_input_buffer.second_valid & a.g_port[p].u_input_buffer.second_second);
+    assign first_taken = a.g_port[p].u_staging.receiving & !first_waiting
+                         & ((a.g_port[p].u_input_buffer.position == 2'd2) | second_waiting);
+
+    // position of the beat after each entry in its flag write
+    assign after_head = a.g_port[p].u_input_buffer.beat_payload
+                        ? (a.g_port[p].u_input_buffer.beat_second ? 2'd0 : 2'd2)
+                        : (a.g_port[p].u_input_buffer.beat_data[BEAT_BITS-1] ? 2'd1 : 2'd0);
+    assign after_second = a.g_port[p].u_input_buffer.second_payload
+                          ? (a.g_port[p].u_input_buffer.second_second ? 2'd0 : 2'd2)
+                          : (a.g_port[p].u_input_buffer.second_data[BEAT_BITS-1] ? 2'd1 : 2'd0);
+
+    always_comb
+      if (started) begin
+        order_second: assert (!a.g_port[p].u_input_buffer.second_valid || a.g_port[p].u_input_buffer.beat_valid);
+        order_ready: assert (!a.g_port[p].u_input_buffer.second_valid || !a.g_port[p].u_input_buffer.ready_q);
+        order_receiving: assert (!a.g_port[p].u_staging.receiving || !a.g_port[p].u_input_buffer.beat_valid
+                                 || a.g_port[p].u_input_buffer.beat_payload);
+        order_position: assert (!a.g_port[p].u_staging.receiving || a.g_port[p].u_input_buffer.position != 2'd0
+                                || second_waiting);
+        order_first: assert (!(a.g_port[p].u_staging.receiving && a.g_port[p].u_input_buffer.position == 2'd1)
+                             || !a.g_port[p].u_input_buffer.beat_valid);
+        order_range: assert (a.g_port[p].u_input_buffer.position != 2'd3);
+        order_head: assert (!a.g_port[p].u_input_buffer.beat_valid || a.g_port[p].u_input_buffer.beat_payload
+                            || !a.g_port[p].u_input_buffer.beat_second);
+        if (a.g_port[p].u_input_buffer.second_valid) begin
+          order_after_second: assert (a.g_port[p].u_input_buffer.position == after_second);
+          order_entry: assert ({a.g_port[p].u_input_buffer.second_payload, a.g_port[p].u_input_buffer.second_second}
+                               == {after_head != 2'd0, after_head == 2'd2});
+        end else if (a.g_port[p].u_input_buffer.beat_valid) begin
+          order_after_head: assert (a.g_port[p].u_input_buffer.position == after_head);
+        end
+        if (flag_age[p] == 3'd1)
+          order_taken: assert (!first_taken);
+      end
+  end
+
+endmodule
