@@ -302,8 +302,8 @@ marked open.
        data bits of ``u_slice_7`` and ``u_slice_6`` behind the longest
        turns miss by up to 34.6 ps (57.9 ps with top route 5, 152.3 ps
        before the strip); control and tag wires meet. The turns of the
-       lanes over 500 um now run on M6 (top route 7, not judged yet)
-       (open)
+       lanes over 500 um now run on M6 (top route 7, whose detailed
+       routing had not ended, so not judged yet) (open)
    * - R-3
      - Restacking the slices so that the end ports' slices are lowest
        moves a slice's release route from about 15 um to about 440 um and

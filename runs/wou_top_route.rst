@@ -534,5 +534,18 @@ pin's column on M7 (115 wires on route 6's guides).
 
 Top route 7 was started with these guides (``741b97e``) from the global
 route database of top route 5, on the views of slice repair stage 11, as
-route 6 was. Its first pass reported 3,408 violations at 70% (route 6:
-2,828). Its figures will be entered here when it is done.
+route 6 was, at 8 threads. Its detailed routing converges more slowly than
+route 6's, and it had not ended when this record was written, 3 h 4 min
+after its start. Violations after each pass:
+
+=====  ======  ===============================================
+Route  Pass 0  Passes 1 to 16
+=====  ======  ===============================================
+6      5,919   566, 352, 51, 17, 16, 16, 7, 7, 7, 7, 4, 4, 4,
+               4, 1, 0
+7      6,707   747, 467, 144, 129, 123, 114, 107, 107, 105,
+               101, 100, 96, 90 (pass 13)
+=====  ======  ===============================================
+
+The 90 violations of pass 13 are mostly shorts (25 on M6, 13 on M7, 11 on
+M4). Route 7 has no timing figures yet, so the M6 turns are not judged.

@@ -40,7 +40,8 @@ the same bits and passes hold in both modes; flat insertion (579.2 ps) and
 skew (82.9 ps) meet their limits (`runs/flat_final.rst`). The top's route
 stage now puts the turns of the request lanes longer than 500 um on M6 and
 the scan input wires of the upper three slices on M7, where CUGR had used
-M4 and M3; top route 7, the first with it, is not judged yet
+M4 and M3. Top route 7, the first with it, had 90 routing violations left
+after its thirteenth pass and no timing figures yet
 (`runs/wou_top_route.rst`).
 
 `make signoff` has not yet run from a clean checkout, and a first clean
