@@ -112,7 +112,7 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sum
 
 $(BUILD)/$(1)/route_eco.sum: $(BUILD)/$(1)/route.odb FORCE
 	$$(call checksum,$$< $$(SDC_FUNC_$(1)) $(FLOW_LIB) $$(CLOCK_LIB_$(1)) flow/finish/report.tcl flow/finish/route_spef.tcl \
-	  flow/finish/route_eco.tcl flow/$(1)/setup.tcl $$(FLOORPLAN_INPUTS_$(1)),$(OPENROAD_VERSION))
+	  flow/finish/eco.tcl flow/finish/route_eco.tcl flow/$(1)/setup.tcl $$(FLOORPLAN_INPUTS_$(1)),$(OPENROAD_VERSION))
 
 $(BUILD)/$(1)/route_eco.odb: $(BUILD)/$(1)/route_eco.sum
 	$$(call openroad,$(1),flow/finish/route_spef.tcl,$(BUILD)/$(1)/route_spef.log,SPEF_STAGE=route)
@@ -120,7 +120,7 @@ $(BUILD)/$(1)/route_eco.odb: $(BUILD)/$(1)/route_eco.sum
 
 # flavour swaps on the extracted repair stage, for a level that routes its repairs again
 $(BUILD)/$(1)/route_swap.sum: $(BUILD)/$(1)/route_eco.odb FORCE
-	$$(call checksum,$$< $$(SDC_FUNC_$(1)) $(FLOW_LIB) flow/finish/report.tcl flow/finish/route_spef.tcl \
+	$$(call checksum,$$< $$(SDC_FUNC_$(1)) $(FLOW_LIB) $$(CLOCK_LIB_$(1)) flow/finish/report.tcl flow/finish/route_spef.tcl flow/finish/eco.tcl \
 	  flow/finish/route_swap.tcl flow/$(1)/setup.tcl $$(FLOORPLAN_INPUTS_$(1)),$(OPENROAD_VERSION))
 
 $(BUILD)/$(1)/route_swap.odb: $(BUILD)/$(1)/route_swap.sum

@@ -4,7 +4,27 @@ source flow/lib/platform.tcl
 source flow/lib/stage.tcl
 source flow/finish/report.tcl
 source flow/clock/tree.tcl
+source flow/finish/eco.tcl
 source flow/$::env(DESIGN)/setup.tcl
+
+# Whether a hold endpoint is a macro pin or a register behind a skew pad
+proc skewed_or_macro_endpoint {pin} {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {[[$inst getMaster] isBlock]} { return 1 }
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL"} { return 0 }
+  set net [$clock getNet]
+  for {set level 0} {$level < 6 && $net ne "NULL"} {incr level} {
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL"} { return 0 }
+    if {[string match clkbuf_skew_* [$driver getName]]} { return 1 }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+    if {$input eq "NULL"} { return 0 }
+    set net [$input getNet]
+  }
+  return 0
+}
 
 read_platform_libs $corners $extra_libs
 read_db [file join $build_dir route.odb]
@@ -21,6 +41,13 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_la
 foreach corner $corners {
   read_spef -corner $corner [file join $build_dir route.spef]
 }
+
+# read the budgets again with the wires in place
+# The budgets' reference pin is resolved from the arrivals at hand. Read
+# without wires, it fell on a register that this stage had padded, whose
+# extracted clock came 30 ps after the mean (clean rebuild of c799672).
+read_constraints $::env(SDC_FUNC)
+puts [format "route_eco: budgets from %s at %.1f ps" [get_full_name [lindex $outside end]] [get_property [lindex $outside end] arrival_max_rise]]
 report_stage_timing route_eco_before none
 
 # swap flavours only where the routes must stay
@@ -74,14 +101,49 @@ if {!$eco_reroute} {
 
   # note every cell's master and location
   set block [ord::get_db_block]
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-  }
+  set before [note_cells]
 
   remove_fillers
   global_route -start_incremental
+
+  # take the balance pads out of macro branches that miss hold
+  # The tree pads each branch to the latest branch's mean, and a payload
+  # RAM's own branch came out of routing 27 ps short of hold at FF with
+  # more than 200 ps of setup on both sides (clean rebuild of c799672).
+  # Its wd_in bits then took 3 or 4 hold buffers each beside the RAM pins.
+  set advanced_nets {}
+  foreach branch [clock_branches] {
+    if {![string match clkbuf_branch_* [$branch getName]]} continue
+    set pad [[[$branch findITerm A] getNet] getFirstDriverInst]
+    if {$pad eq "NULL" || ![string match clkbuf_pad_* [$pad getName]]} continue
+    set sinks {}
+    foreach sink [[[$branch findITerm Y] getNet] getITerms] {
+      if {[$sink isInputSignal]} { lappend sinks $sink }
+    }
+    if {[llength $sinks] != 1} continue
+    set leaf [[lindex $sinks 0] getInst]
+    set macros {}
+    foreach load [[[$leaf findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} { lappend macros $load }
+    }
+    if {[llength $macros] != 1} continue
+    lassign [branch_slacks $branch] capture_setup capture_hold launch_setup
+    if {$capture_hold >= 0 || $capture_setup < 100 || $launch_setup < 100} continue
+    set input [[$pad findITerm A] getNet]
+    set output [[$pad findITerm Y] getNet]
+    [$branch findITerm A] disconnect
+    [$pad findITerm A] disconnect
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $output
+    [$branch findITerm A] connect $input
+    lappend advanced_nets $input
+    puts [format "route_eco: %s pad removed, setup %.1f ps, hold %.1f ps, paths out %.1f ps" \
+      [$branch getName] $capture_setup $capture_hold $launch_setup]
+  }
+
+  # Timing read -1197 ps right after a pad came out and its true figure once
+  # the constraints were read again, so they are read again here.
+  if {[llength $advanced_nets]} { read_constraints $::env(SDC_FUNC) }
 
   # A hold buffer took 26 to 38 ps of setup at SS once routed, while the
   # resizer times its new net without wires, so it goes only where setup
@@ -94,6 +156,45 @@ if {!$eco_reroute} {
   # took pads instead of 64 and the final stage read -1.8 ps instead of
   # -0.4 ps (repair stages 10 and 9).
   set skew_margin 6
+
+  # speed up the short paths out of registers that miss setup
+  # Such a register takes a clock pad only where its paths out keep the
+  # pad's 23 ps. The ready registers' paths to req_ready ran through RVT and
+  # LVT cells with 25 to 38 ps left, so those cells get a faster flavour
+  # first. A flavour keeps the footprint.
+  set faster {R L L SL}
+  for {set round 1} {$round <= 2} {incr round} {
+    set registers {}
+    foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $skew_margin] {
+      set end [sta::sta_to_db_pin [get_property $path endpoint]]
+      if {$end eq "NULL" || [[$end getMTerm] getName] in {SE SI}} continue
+      set inst [$end getInst]
+      if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [$inst getName] ni $registers} {
+        lappend registers [$inst getName]
+      }
+    }
+    set cells [dict create]
+    foreach name $registers {
+      foreach path [find_timing_paths -from [get_pins "$name/CLK"] -path_delay max -corner ss -group_path_count 10 \
+          -endpoint_path_count 10 -slack_max 60] {
+        foreach point [get_property $path points] {
+          set iterm [sta::sta_to_db_pin [get_property $point pin]]
+          if {$iterm ne "NULL"} { dict set cells [[$iterm getInst] getName] [$iterm getInst] }
+        }
+      }
+    }
+    set swapped 0
+    dict for {name inst} $cells {
+      set present [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $present]} continue
+      if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $present -> base flavour]} continue
+      $inst swapMaster [[ord::get_db] findMaster $base[dict get $faster $flavour]]
+      incr swapped
+    }
+    puts "route_eco: launch round $round, [llength $registers] registers under $skew_margin ps, $swapped cells on their paths out swapped"
+    if {$swapped == 0} break
+  }
 
   # skew each clock branch toward its slack
   # Budgets count from the mean clock arrival, while a register's own clock
@@ -125,6 +226,11 @@ if {!$eco_reroute} {
     for {set round 1} {$round <= $clock_skew_rounds} {incr round} {
       if {[skew_registers $round $skew_margin $hold_setup_room 13] == 0} break
     }
+
+    # move the budgets' reference with the pads
+    read_constraints $::env(SDC_FUNC)
+    puts [format "route_eco: budgets from %s at %.1f ps after the pads, setup %.1f ps, hold %.1f ps" \
+      [get_full_name [lindex $outside end]] [get_property [lindex $outside end] arrival_max_rise] [worst_slack -corner ss -max] [worst_slack -corner ff -min]]
   }
 
   # repair slew with scan_en free, then setup and hold
@@ -142,30 +248,45 @@ if {!$eco_reroute} {
   # in repair stage 6, on scan inputs).
   set hold_margin 8
   set hold_cell BUFx2_ASAP7_75t_R
+
+  # Routing the slice again from its guides moves every wire, the clock's
+  # too. In the clean rebuild of 32430e2 it took up to 20 ps of hold at FF
+  # from two kinds of path that the repair had left with 8 ps: into a
+  # register whose clock had taken a skew pad (cfg_enable into ready_q) and
+  # into a payload RAM. Those endpoints are padded to wide_hold_margin where
+  # the pad's pin keeps wide_setup_room of setup. Taken for every endpoint,
+  # the wide margin padded 7,700 pins.
+  set wide_hold_margin 25
+  set wide_setup_room 100
   set padded 0
   for {set round 1} {$round <= 4} {incr round} {
     set misses {}
     foreach path [find_timing_paths -path_delay min -corner ff -group_path_count 5000 -endpoint_path_count 1 \
-        -slack_max $hold_margin] {
-      lappend misses [get_full_name [get_property $path endpoint]]
+        -slack_max $wide_hold_margin] {
+      lappend misses [get_full_name [get_property $path endpoint]] [get_property $path slack]
     }
     set targets {}
     set skipped 0
-    foreach name $misses {
+    set wide 0
+    foreach {name hold} $misses {
       set pin [get_pins -quiet $name]
       if {$pin eq ""} {
         incr skipped
         continue
       }
-      if {[get_property $pin slack_max] < $hold_setup_room} {
+      if {$hold >= $hold_margin && ![skewed_or_macro_endpoint $pin]} continue
+      set room [expr {$hold < $hold_margin ? $hold_setup_room : $wide_setup_room}]
+      if {[get_property $pin slack_max] < $room} {
 
         # pad ahead of the register, on the worst path's first pin with room
-        set name [hold_pad_pin $pin $hold_setup_room]
+        set name [hold_pad_pin $pin $room]
         if {$name eq ""} {
-          incr skipped
+          if {$round == 1 && $hold < $hold_margin} { puts "route_eco: no setup room ahead of [get_full_name $pin]" }
+          if {$hold < $hold_margin} { incr skipped }
           continue
         }
       }
+      if {$hold >= $hold_margin} { incr wide }
       if {$name ni $targets} { lappend targets $name }
     }
     set inserted 0
@@ -174,89 +295,28 @@ if {!$eco_reroute} {
       incr inserted
     }
     incr padded $inserted
-    puts "route_eco: hold round $round, [llength $misses] pins under $hold_margin ps, $inserted padded, $skipped without setup room"
+    puts "route_eco: hold round $round, [expr {[llength $misses] / 2}] pins under $wide_hold_margin ps, $inserted padded\
+      ($wide with $wide_setup_room ps of setup room), $skipped under $hold_margin ps without setup room"
     if {$inserted == 0} break
   }
 
-  # legalize only the new and resized cells
-  # Cells that kept their master and location are locked, so that the detailed
-  # placer moves nothing that is already routed.
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} continue
-    lassign [dict get $before $name] master location status
-    if {$status ne "PLACED" || $master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
+  legalize_and_fill $before
 
-  # fill the rows again ahead of routing, so that the router sees the fill
-  set fill_masters {}
-  foreach vt $platform_vts {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-      lappend fill_masters ${cell}_ASAP7_75t_$vt
-    }
-  }
-  filler_placement $fill_masters
-  global_connect
-  check_placement -verbose
-
-  # drop the wires of every net that has a new, resized or moved cell on it
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]} {
-      lassign [dict get $before $name] master location
-      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      dict set touched [$net getName] $net
-    }
-  }
+  # route every net that has a new, resized or moved cell on it
+  set touched [touched_nets $before]
+  foreach net $advanced_nets { dict set touched [$net getName] $net }
   set removed 0
   dict for {name before_values} $before {
     if {[$block findInst $name] eq "NULL"} { incr removed }
   }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
   puts "route_eco: [dict size $touched] nets to route again, $removed cells removed"
-
-  # route the touched nets
-  # The detailed router can stop on an untouched pin that a moved neighbour
-  # left without an access point (DRT-1231). Those pins' nets lose their wires
-  # too, and the router runs again.
-  global_route -end_incremental -allow_congestion
-  set attempt 1
-  while {1} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc [file join $report_dir route_eco_drc.rpt] -droute_end_iter 64 -verbose 1} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} "$text\n$message"]
-    if {$attempt == 3 || [llength $pins] == 0} { error "route_eco: detailed routing failed: $message" }
-    foreach {- pin_name} $pins {
-      set pin [get_pins [string map {\\ {}} $pin_name]]
-      set net [[sta::sta_to_db_pin $pin] getNet]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-      puts "route_eco: routing [$net getName] again for [string map {\\ {}} $pin_name]"
-    }
-    incr attempt
-  }
-  set violations [detailed_route_num_drvs]
-  puts "route_eco: $violations violations after detailed routing"
+  lassign [route_repairs route_eco $touched [file join $report_dir route_eco_drc.rpt] 1000] violations full_route
 
   save_stage route_eco
   report_cells route_eco
   set file [open [file join $report_dir route_eco.violations.rpt] w]
   puts $file "routing_violations $violations"
   puts $file "nets_rerouted [dict size $touched]"
+  puts $file "full_route $full_route"
   close $file
 }

@@ -18,6 +18,14 @@ write_def [file join $build_dir final.def]
 # extract and time the routed slice
 extract_routed [file join $build_dir final.spef]
 read_spef [file join $build_dir final.spef]
+
+# read the budgets again with the wires in place
+# Their reference pin is the register nearest the mean clock arrival when
+# the constraints are read, and without wires it can fall on a register
+# whose extracted clock is 30 ps from the mean (clean rebuild of c799672).
+read_constraints $::env(SDC_FUNC)
+puts [format "final: budgets from %s at %.1f ps" [get_full_name [lindex $outside end]] \
+  [get_property [lindex $outside end] arrival_max_rise]]
 report_stage_timing final none
 report_cells final
 
