@@ -169,7 +169,12 @@ Each slice has one clock tree from its ``clk`` pin and publishes one clock
 latency. Every slice is placed R0 and its ``clk`` pin is driven by its own
 spine buffer beside it, so the input slew and the latency are the same in
 all eight placements. The top's tree delivers each slice's ``clk`` pin that
-latency ahead of the top's own registers. The target insertion delay is
+latency ahead of the top's own registers, less a lead of 45 ps at the clock
+tree stage. The lead gives the request lanes, the unit's longest paths,
+part of the cycle that a slice's early-derated capture clock takes from
+them, and it is spent from paths with room: the slices' outputs to the
+unit's pins and the hold of the unit's inputs at the slices. The target
+insertion delay is
 about 450 ps at the slow corner against the 595 ps limit, with skew under
 100 ps across the flat domain.
 

@@ -105,8 +105,9 @@ proc register_arrival {scene} {
 # the register tree and delay_master stages ahead of it make up the rest.
 # The registers then share the branch above the node, and most of their
 # delay is wire and buffers like the blocks', not a long chain of cells that
-# would scale differently between corners. Returns the number of stages.
-proc balance_slice_registers {block_master block_latency tap_node drive_master delay_master max_span scene} {
+# would scale differently between corners. The registers may lead the
+# blocks' registers by lead ps. Returns the number of stages.
+proc balance_slice_registers {block_master block_latency lead tap_node drive_master delay_master max_span scene} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set port_net [[$block findBTerm clk] getNet]
@@ -134,10 +135,10 @@ proc balance_slice_registers {block_master block_latency tap_node drive_master d
   estimate_parasitics -placement
   set pins [lmap pin [block_clock_pins $block_master] { clock_arrival $pin $scene }]
   set pin_median [lindex [lsort -real $pins] [expr {[llength $pins] / 2}]]
-  set target [expr {$pin_median + $block_latency}]
+  set target [expr {$pin_median + $block_latency - $lead}]
   set arrival [register_arrival $scene]
-  puts [format "clock_branch: block pins %.1f ps plus %.1f ps inside, registers %.1f ps from %s over %d repeaters" \
-    $pin_median $block_latency $arrival $tap_node $repeaters]
+  puts [format "clock_branch: block pins %.1f ps plus %.1f ps inside, less %.1f ps of lead, registers %.1f ps from %s over %d repeaters" \
+    $pin_median $block_latency $lead $arrival $tap_node $repeaters]
 
   # add stages in rounds, each timed with the stage delay of the last
   set stages 0

@@ -53,9 +53,20 @@ build_slice_branch $detached [expr {$slice_east + 16.0}] $trunk_buffer $leaf_buf
 detailed_placement
 
 # feed the top's registers from the branch root, delayed by the slices' own latency
+# The top's registers clock register_lead ps ahead of the slices' registers.
+# The request lanes from the unit's pins to u_slice_7 are the unit's longest
+# paths. Their budgets count from the top's registers, while a slice
+# captures on its own clock with the early derate. In top route 6 the lanes
+# missed by 23.1 ps at SS with the registers 16.7 ps ahead once routed
+# (routing had moved them about 18 ps later than this stage's estimate).
+# The paths that a lead costs kept more: the slices' outputs to the unit's
+# pins 66.9 ps of setup and the unit's inputs to the slices 26.9 ps of hold
+# at FF. The flat domain's earliest sink was a slice's, 34 ps ahead of the
+# top's earliest register, so the lead adds no skew until it passes that.
+set register_lead 45.0
 set_propagated_clock [all_clocks]
 set slice_latency [block_clock_latency [file join $slice_dir wou_slice_ss.lib]]
-balance_slice_registers wou_slice $slice_latency clkbuf_slice_root BUFx16f_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
+balance_slice_registers wou_slice $slice_latency $register_lead clkbuf_slice_root BUFx16f_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
   $trunk_span ss
 detailed_placement
 
