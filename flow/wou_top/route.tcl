@@ -176,8 +176,11 @@ foreach bterm [$block getBTerms] {
 
 # guide each turn on its least used M6 row, longest lanes first
 # A row up to six gcells beyond the pins' rows may be taken, at the cost of
-# 7 um of M5 at most. A row whose M6 gcells along the turn are on average
-# full is not taken.
+# 7 um of M5 at most. The row's fullest M6 gcell along the turn decides, and
+# a turn whose best row would fill a gcell to its capacity keeps CUGR's
+# guide. With rows taken by their mean use, the guides
+# of top route 7 filled 598 strip gcells past their 8 M6 tracks, where CUGR's
+# had filled 66, and detailed routing kept 7 M6 shorts after 39 passes.
 set promoted 0
 foreach turn [lsort -real -decreasing -index 0 $turns] {
   lassign $turn length name first second
@@ -189,21 +192,29 @@ foreach turn [lsort -real -decreasing -index 0 $turns] {
   set low_row [expr {max(0, min($west_row, $east_row) - 6)}]
   set high_row [expr {min($strip_rows - 1, max($west_row, $east_row) + 6)}]
   set best_row {}
-  set best_use {}
+  set best_cost {}
   for {set row $low_row} {$row <= $high_row} {incr row} {
     if {$row in $strap_rows} continue
-    set use 0.0
+    set fullest 0
+    set total 0
     for {set column $west_column} {$column <= $east_column} {incr column} {
-      if {[info exists m6_use($row,$column)]} { set use [expr {$use + $m6_use($row,$column)}] }
+      set use [expr {[info exists m6_use($row,$column)] ? $m6_use($row,$column) : 0}]
+      set fullest [expr {max($fullest, $use)}]
+      incr total $use
     }
-    set use [expr {$use / ($east_column - $west_column + 1)}]
-    if {$best_use eq "" || $use < $best_use} {
-      set best_use $use
+    set cost [list $fullest $total]
+    if {$best_cost eq "" || [lindex $cost 0] < [lindex $best_cost 0] || \
+        ([lindex $cost 0] == [lindex $best_cost 0] && [lindex $cost 1] < [lindex $best_cost 1])} {
+      set best_cost $cost
       set best_row $row
     }
   }
-  if {$best_row eq "" || $best_use >= $m6_tracks - 1} continue
+  if {$best_row eq "" || [lindex $best_cost 0] >= $m6_tracks - 1} continue
   for {set column $west_column} {$column <= $east_column} {incr column} { incr m6_use($best_row,$column) }
+  foreach pin [list [list $west_column $west_row] [list $east_column $east_row]] {
+    lassign $pin column row
+    if {$row != $best_row} { incr m6_use($row,$column) }
+  }
   set rects {}
   foreach pin [list [list $west_column $west_row] [list $east_column $east_row]] {
     lassign $pin column row
