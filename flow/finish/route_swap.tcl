@@ -31,56 +31,90 @@ report_stage_timing route_swap_before none
 # with that margin.
 swap_faster_flavours route_swap 5
 
-# pad the hold misses that routing left, and route only their nets
-# The repair stage times its clock pads without wires. Once the clean
-# rebuild of 32430e2 was routed again from its guides, a register behind
-# such a pad missed hold by 10.5 ps at FF (cfg_enable into g_port[0]'s
-# ready_q), where the repair had read more than 25 ps. Each miss gets a
-# buffer per round on its worst path's first pin with 45 ps of setup. The
-# margin covers the new nets' wires and the budgets' reference register,
-# which the final stage can resolve to another register (2.2 ps of hold
-# at FF in the same rebuild, from an estimate of +0.7 ps here).
+# repair slew and pad hold on the routed wires, and route only the changed nets
+# The repair stage works on the wires from before its own routing. Once the
+# clean rebuild of 32430e2 was routed again from its guides, 37 pins were
+# over the slew limit at SS (a hold pad's input at 446 ps) and the scan
+# enable pins of the request entries at FF, and a register behind a clock
+# pad missed hold by 10.5 ps at FF (cfg_enable into g_port[0]'s ready_q),
+# where the repair had read more than 25 ps.
 set hold_margin 5
 set hold_setup_room 45
 set hold_cell BUFx2_ASAP7_75t_R
-set touched [dict create]
-set violations 0
-set full_route 0
+set before [note_cells]
+remove_fillers
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+
+# take the buffers that drive slew misses a size up
+# repair_design reads a net that it has changed without its wires, and in
+# the same rebuild a hold buffer that drove 47 um of wire (hold4490, 352 ps
+# at its load) stayed over the limit after it. The buffers of the misses at
+# SS and FF go up a size first, and repair_design takes the rest.
+set ladder {BUFx2 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f}
+set upsized [dict create]
+foreach corner {ss ff} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators -corner $corner
+  set text [utl::teeStringEnd]
+  foreach {- name} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [expr {[$iterm isOutputSignal] ? [$iterm getInst] : [[$iterm getNet] getFirstDriverInst]}]
+    if {$driver eq "NULL" || [dict exists $upsized [$driver getName]]} continue
+    if {![regexp {^(BUF\w+)_ASAP7_75t_(R|L|SL)$} [[$driver getMaster] getName] -> base flavour]} continue
+    set step [lsearch $ladder $base]
+    if {$step < 0 || $step == [llength $ladder] - 1} continue
+    $driver swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]_ASAP7_75t_$flavour]
+    dict set upsized [$driver getName] $name
+  }
+}
+puts "route_swap: [dict size $upsized] buffers a size up for slew misses"
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+
+# pad each hold miss on its worst path's first pin with setup room
+# The margin covers the new nets' wires and the budgets' reference
+# register, which the final stage can resolve to another register (2.2 ps
+# of hold at FF in the same rebuild, from an estimate of +0.7 ps here).
 set misses [llength [find_timing_paths -path_delay min -corner ff -group_path_count 1000 -endpoint_path_count 1 \
   -slack_max $hold_margin]]
-if {$misses} {
-  set before [note_cells]
-  remove_fillers
-  global_route -start_incremental
-  for {set round 1} {$round <= 6} {incr round} {
-    set endpoints {}
-    foreach path [find_timing_paths -path_delay min -corner ff -group_path_count 1000 -endpoint_path_count 1 \
-        -slack_max $hold_margin] {
-      lappend endpoints [get_full_name [get_property $path endpoint]]
-    }
-    set targets {}
-    foreach name $endpoints {
-      set pin [get_pins -quiet $name]
-      if {$pin eq ""} {
-        puts "route_swap: $name is a port, left to the budgets"
-        continue
-      }
-      if {[get_property $pin slack_max] < $hold_setup_room} { set name [hold_pad_pin $pin $hold_setup_room] }
-      if {$name eq ""} {
-        puts "route_swap: no setup room ahead of [get_full_name $pin]"
-        continue
-      }
-      if {$name ni $targets} { lappend targets $name }
-    }
-    foreach name $targets {
-      insert_buffer -buffer_cell $hold_cell -load_pins $name -buffer_name eco_hold_routed -net_name eco_hold_routed_net
-    }
-    puts [format "route_swap: hold round %d, %d pins padded, hold %.1f ps" $round [llength $targets] [worst_slack -corner ff -min]]
-    if {![llength $targets]} break
+for {set round 1} {$round <= 6 && $misses} {incr round} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -corner ff -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $hold_margin] {
+    lappend endpoints [get_full_name [get_property $path endpoint]]
   }
-  legalize_and_fill $before
-  set touched [touched_nets $before]
+  set targets {}
+  foreach name $endpoints {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      puts "route_swap: $name is a port, left to the budgets"
+      continue
+    }
+    if {[get_property $pin slack_max] < $hold_setup_room} { set name [hold_pad_pin $pin $hold_setup_room] }
+    if {$name eq ""} {
+      puts "route_swap: no setup room ahead of [get_full_name $pin]"
+      continue
+    }
+    if {$name ni $targets} { lappend targets $name }
+  }
+  foreach name $targets {
+    insert_buffer -buffer_cell $hold_cell -load_pins $name -buffer_name eco_hold_routed -net_name eco_hold_routed_net
+  }
+  puts [format "route_swap: hold round %d, %d pins padded, hold %.1f ps" $round [llength $targets] [worst_slack -corner ff -min]]
+  if {![llength $targets]} break
+}
+
+legalize_and_fill $before
+set touched [touched_nets $before]
+set violations 0
+set full_route 0
+if {[dict size $touched]} {
   lassign [route_repairs route_swap $touched [file join $report_dir route_swap_drc.rpt] 1000] violations full_route
+} else {
+  global_route -end_incremental -allow_congestion
 }
 set file [open [file join $report_dir route_swap.violations.rpt] w]
 puts $file "hold_misses $misses"
