@@ -237,9 +237,26 @@ puts "route: [llength $turns] turn segments on request lanes over $promote_lengt
 # timing of top route 6 missed by 34.3 ps from scan_in[56] to u_slice_7's
 # first scan flop against the 300 ps input budget. Each scan input wire
 # longer than promote_span on the way to u_slice_5, u_slice_6 or u_slice_7
-# gets a jog on M6 in its lower pin's row and its upper pin's column on M7.
+# gets a jog on M6 in its lower pin's row and its upper pin's column on M7,
+# where that column keeps a free M7 track in every gcell. Without that
+# check the guides of top route 8 filled 530 gcells over the slice column
+# past their 7 M7 tracks, which the lanes fill, and its detailed routing
+# stayed at 93 violations from its ninth pass.
 set guide_layers {M1 M2 M3 M4 M5 M6 M7}
+set m7_tracks [expr {$gcell / [[$tech findLayer M7] getPitch]}]
+array set m7_use {}
+dict for {name body} $guides {
+  foreach {x0 y0 x1 y1 layer} $body {
+    if {$layer ne "M7"} continue
+    for {set row [expr {$y0 / $gcell}]} {$row < ($y1 + $gcell - 1) / $gcell} {incr row} {
+      for {set column [expr {$x0 / $gcell}]} {$column < ($x1 + $gcell - 1) / $gcell} {incr column} {
+        incr m7_use($row,$column)
+      }
+    }
+  }
+}
 set scan_guided 0
+set scan_left 0
 foreach bterm [$block getBTerms] {
   if {![string match scan_in* [$bterm getName]]} continue
   set net [$bterm getNet]
@@ -283,6 +300,15 @@ foreach bterm [$block getBTerms] {
     lassign $lower lower_column lower_row lower_layer
     lassign $upper upper_column upper_row upper_layer
     if {($upper_row - $lower_row + abs($upper_column - $lower_column)) * $gcell / double($dbu) <= $promote_span} continue
+    set fullest 0
+    for {set row $lower_row} {$row <= $upper_row} {incr row} {
+      if {[info exists m7_use($row,$upper_column)]} { set fullest [expr {max($fullest, $m7_use($row,$upper_column))}] }
+    }
+    if {$fullest >= $m7_tracks - 1} {
+      incr scan_left
+      continue
+    }
+    for {set row $lower_row} {$row <= $upper_row} {incr row} { incr m7_use($row,$upper_column) }
     set rects {}
     foreach pin [list $lower $upper] {
       lassign $pin column row layer
@@ -298,7 +324,7 @@ foreach bterm [$block getBTerms] {
     incr scan_guided
   }
 }
-puts "route: $scan_guided scan input wires to u_slice_5 to u_slice_7 guided on M7"
+puts "route: $scan_guided scan input wires to u_slice_5 to u_slice_7 guided on M7, $scan_left left on CUGR's guides"
 
 set file [open [file join $build_dir route.guide] w]
 dict for {name body} $guides {
