@@ -46,13 +46,20 @@ remove_fillers
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 
-# take the buffers that drive slew misses a size up
+# take the buffers that drive slew misses a size up, or split their loads
 # repair_design reads a net that it has changed without its wires, and in
 # the same rebuild a hold buffer that drove 47 um of wire (hold4490, 352 ps
-# at its load) stayed over the limit after it. The buffers of the misses at
-# SS and FF go up a size first, and repair_design takes the rest.
+# at its load) stayed over the limit after it, as did 14 scan enable pins
+# of the request entries at FF (331 ps), on a 70-pin net behind a BUFx24.
+# The buffers of the misses at SS and FF go up a size first. Where the
+# driver is no smaller buffer, the missing loads within 20 um of each other
+# get a buffer of their own at their centre. repair_design takes the rest.
+# A repair_design margin of 30% instead put 181 buffers on the routed slice
+# and left -15.8 ps of setup.
 set ladder {BUFx2 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f}
 set upsized [dict create]
+set split_loads [dict create]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach corner {ss ff} {
   utl::teeStringBegin
   report_check_types -max_slew -violators -corner $corner
@@ -63,14 +70,40 @@ foreach corner {ss ff} {
     set iterm [sta::sta_to_db_pin $pin]
     set driver [expr {[$iterm isOutputSignal] ? [$iterm getInst] : [[$iterm getNet] getFirstDriverInst]}]
     if {$driver eq "NULL" || [dict exists $upsized [$driver getName]]} continue
-    if {![regexp {^(BUF\w+)_ASAP7_75t_(R|L|SL)$} [[$driver getMaster] getName] -> base flavour]} continue
-    set step [lsearch $ladder $base]
-    if {$step < 0 || $step == [llength $ladder] - 1} continue
-    $driver swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]_ASAP7_75t_$flavour]
-    dict set upsized [$driver getName] $name
+    set step -1
+    if {[regexp {^(BUF\w+)_ASAP7_75t_(R|L|SL)$} [[$driver getMaster] getName] -> base flavour]} {
+      set step [lsearch $ladder $base]
+    }
+    if {$step >= 0 && $step < [llength $ladder] - 1} {
+      $driver swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]_ASAP7_75t_$flavour]
+      dict set upsized [$driver getName] $name
+    } elseif {![$iterm isOutputSignal]} {
+      set box [$iterm getBBox]
+      set key [list [[$iterm getNet] getName] [expr {[$box xMin] / (20 * $dbu)}] [expr {[$box yMin] / (20 * $dbu)}]]
+      if {[dict exists $split_loads $key] && $name in [dict get $split_loads $key]} continue
+      dict lappend split_loads $key $name
+    }
   }
 }
-puts "route_swap: [dict size $upsized] buffers a size up for slew misses"
+set split 0
+dict for {key names} $split_loads {
+  set x 0.0
+  set y 0.0
+  set pins {}
+  foreach name $names {
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    lappend pins $pin
+  }
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $pins \
+    -location [list [expr {$x / [llength $names]}] [expr {$y / [llength $names]}]] \
+    -buffer_name slew_split -net_name slew_split_net
+  incr split
+}
+puts "route_swap: [dict size $upsized] buffers a size up and $split load groups split for slew misses"
+
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
