@@ -301,9 +301,11 @@ marked open.
      - flat timing of top route 6 and slice repair stage 11: the low
        data bits of ``u_slice_7`` and ``u_slice_6`` behind the longest
        turns miss by up to 34.6 ps (57.9 ps with top route 5, 152.3 ps
-       before the strip); control and tag wires meet. The turns of the
-       lanes over 500 um now run on M6 (top route 7, whose detailed
-       routing had not ended, so not judged yet) (open)
+       before the strip); control and tag wires meet. The top's registers
+       now lead the slices' by 45 ps at the clock tree stage, and the
+       longest turns run on M6 where their rows keep a free track. Top
+       routes 7 and 8 did not finish detailed routing (M7 over capacity
+       from the scan wires' guides, now checked), so not judged yet (open)
    * - R-3
      - Restacking the slices so that the end ports' slices are lowest
        moves a slice's release route from about 15 um to about 440 um and
@@ -365,5 +367,8 @@ marked open.
      - Closing figures come from one clean run at the pinned thread count.
      - ``make signoff`` from a clean checkout (open). A first clean
        rebuild (clean rebuild record) found a Makefile fault, now fixed,
-       and a slice that does not close from its own clock tree stage:
-       283 routing violations and -32.6 ps at SS after the repair stage
+       and a slice that did not close from its own clock tree stage
+       (283 routing violations and -32.6 ps at SS after the repair
+       stage). In the second clean rebuild the slice closes from its own
+       clock tree stage (clean rebuild record); the top has not been
+       rebuilt on it yet

@@ -1,5 +1,8 @@
-Clean rebuild, first attempt
-============================
+Clean rebuilds
+==============
+
+First attempt
+-------------
 
 A fresh clone of ``1aadae2`` was built with ``make NUM_THREADS=8
 build/wou_top/global_route.odb`` into an empty build folder on the same
@@ -12,7 +15,7 @@ stopped for 1 h 41 min during the slice's detailed routing and then ran at
 the lowest priority, so its stage times are not figures of the flow.
 
 Makefile fault
---------------
+~~~~~~~~~~~~~~
 
 The first run stopped at the slice's repair stage::
 
@@ -30,7 +33,7 @@ argument of its own recipe (``c799672``), and ``make -n`` shows
 the second and a corner only on the three view sessions.
 
 Slice
------
+~~~~~
 
 Synthesis, floorplan and placement gave the same files as the stage build
 in ``build/`` (the placement reports are equal line for line). From the
@@ -71,9 +74,143 @@ figures differ this much from one change of budgets shows how little
 margin the slice's closure has.
 
 What was not run
-----------------
+~~~~~~~~~~~~~~~~
 
 The run was stopped at the top's placement, on the failing slice's views,
 so no top stage, no sign-off and none of the project's own checks ran on
 the clean build. ``make signoff`` from a clean checkout is therefore still
 open, and the slice must close again from its own clock tree stage first.
+
+Second attempt: the slice from its own clock tree stage
+--------------------------------------------------------
+
+The same clone and build folder were brought to ``32430e2`` and the slice
+was built again from its repair stage, at 8 threads, with the changes
+below in place (committed as ``0bf5d86``). Synthesis, floorplan,
+placement, clock tree and the global and detailed routes are those of the
+first attempt, since none of their inputs changed.
+
+Budgets read without wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets count from the register nearest the mean clock arrival, and
+the reference is resolved when the constraints are read. The repair, swap
+and final stages read them before the parasitics, so the reference fell
+on ``beat_data[85]_reg``, a register that the repair stage had padded,
+316.2 ps against a mean of about 286 ps. Every input budget was then about
+30 ps late. Read again after the parasitics, the first attempt's final
+database gave -2.6 ps of setup instead of -32.6 ps. Each of these stages
+now reads the constraints again once the extracted wires are in, and
+prints the register it found::
+
+   route_eco: budgets from g_port[1].u_stream_state.g_stream[14].tail[4]_reg/CLK at 285.4 ps
+   final: budgets from g_port[1].u_stream_state.g_stream[10].tail[1]_reg/CLK at 287.7 ps
+
+Routing after the repair
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+After about 900 hold pads the incremental route of 2,100 nets had stopped
+at 283 violations, and a trial that routed the violations' nets again
+stopped at 525 (208 of them M2 shorts between the payload RAMs), with
+passes that took no time and changed nothing. The slice's own route from
+its global route had ended with no violation after six passes. A repair
+that touches more than 1,000 nets, or whose incremental route leaves
+violations, now drops every signal wire, keeps the guides and routes the
+slice again. That took 20 minutes and ended with none::
+
+   route_eco: routing the block again from its guides, 30626 more nets without wires
+   [INFO DRT-0199]   Number of violations = 10786.
+   [INFO DRT-0199]   Number of violations = 1662.
+   ...
+   route_eco: 0 violations after routing the block again
+
+Hold and slew after routing again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Routing every wire again moves the clock's wires too, and the repair times
+its new nets without wires. The first complete run ended at +5.8 ps of
+setup and -12.0 ps of hold at FF, on two kinds of path that the repair had
+left with 8 ps: ``cfg_enable[0]`` into ``g_port[0]``'s ``ready_q``, whose
+clock had taken a skew pad, and ``first_beat`` registers into the port 1
+payload RAM. The repair now pads endpoints of those two kinds to 25 ps
+where the pad's pin keeps 100 ps of setup. Taken for every endpoint, the
+same margin padded 7,700 pins, and that run was stopped.
+
+A sign-off run on the next build (stopped after its first checks) found
+the slew that the new routes left::
+
+   FAIL  electrical   7 of 13 items passed, 203 s
+           fail slew/func/SS: 37 pins over; worst eco_hold5744/A 0.446 ns (at most 0.32), _25615_/Y 0.4105 ns (at most 0.32)
+           fail slew/func/FF: 102 pins over; worst g_port[0].u_input_buffer.second_data[33]_reg/SE 0.3449 ns (at most 0.32), ...
+
+Its slack, 36 of 36 items, passed. The swap stage, which reads the
+extracted route, now takes the buffers that drive slew misses a size up,
+runs ``repair_design`` with ``scan_en`` free, pads the hold misses left to
+5 ps where setup has room, and routes only the changed nets. A hold buffer
+that drove 47 um of wire (352 ps at its load) had stayed over the limit
+after ``repair_design`` alone, which reads a net that it changed without
+its wires. The next sign-off run still found 14 scan enable pins of the
+request entries at 331 ps at FF, on a 70-pin net behind a ``BUFx24``, for
+which no larger buffer exists. Their loads within 20 um of each other now
+get a ``BUFx12f`` of their own (10 groups). A ``repair_design`` margin of
+30% was tried instead: it put 181 buffers on the routed slice and the
+final stage read -15.8 ps of setup, -7.2 ps of hold and 386 ps at clock
+gate enables, so the margin stays at 10%::
+
+   route_swap: 2 buffers a size up and 10 load groups split for slew misses
+   [INFO RSZ-0038] Inserted 8 buffers in 26 nets.
+   route_swap: hold round 6, 1 pins padded, hold 3.7 ps
+   route_swap: 0 violations after routing the 57 touched nets
+
+=================================  ==============  ==============  ==============
+Figure                             First attempt   Second, first   Second attempt
+                                   (``c799672``)   complete run    (``b6ce365``)
+=================================  ==============  ==============  ==============
+extracted route, setup at SS       -31.3           -38.1           -38.1
+extracted route, hold at FF        -27.1           -27.1           -27.1
+hold pads of the repair stage      993             906             2,113
+nets routed again                  2,110           all             all
+routing violations left            283             0               0
+cells added after routing          none            none            10 hold pads,
+                                                                   18 buffers
+final stage, setup at SS           -32.6           +5.8            +5.5
+final stage, hold at FF            +3.9            -12.0           +4.9
+pins over the slew limit at SS     not read        not read        0
+cells                              32,497          32,431          33,666
+utilization                        54.38%          54.35%          54.94%
+=================================  ==============  ==============  ==============
+
+The extracted route reads -38.1 ps now where the first attempt read -31.3
+ps, because its budgets are resolved on the wires.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/wou_slice.toml --record`` on the clean build of
+``b6ce365`` (the slice's final database, its views and the clean clone)::
+
+   PASS  electrical   13 of 13 items passed, 117 s
+   PASS  slack        36 of 36 items passed, 120 s
+   PASS  clocks       10 of 10 items passed, 402 s
+   PASS  drc          3 of 3 items passed, 568 s
+   PASS  mutants      2 of 2 items passed, 620 s
+   PASS  ir           2 of 2 items passed, 654 s
+   SIGNOFF PASS wou_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Setup +6.3 ps at SS and hold +3.8 ps at FF in both modes, clock latency
+268.1 ps, skew 71.5 ps, port skew 46.7 ps (limit 50 ps), clock-pin slew
+36.1 ps, IR drop 0.62%, 39.3 mW (the RAMs' power is the specification's
+estimate), mutants 29 of 30 and 19 of 20 (survivors 17 and 94, as before).
+The DRC deck ran on 39 of the die's 192 windows. The cell check on the
+same database: hold buffers 3.31% of cell area, SLVT 14.2% of cells,
+utilization 54.94%. The two sign-off runs before it, on the builds of
+``0bf5d86`` and ``8d2f38f``, failed on slew alone (and on the record
+figures, which this run wrote again).
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+The top was built again on this slice's views through its clock tree and
+global route stages only. Its detailed routing, repair, trim and final
+stages, its sign-off and the flat checks have not run on the clean build,
+so ``make signoff`` from a clean checkout is still open.

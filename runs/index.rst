@@ -759,6 +759,61 @@ of each level, written by ``signoff run --record``.
      - 32,497
      -
      - clean_rebuild
+   * - clean rebuild 2, wou_slice, first complete run
+     - ``32430e2`` with the repair changes of ``0bf5d86`` in part
+     - repair stage (routed again from its guides) and final stage
+     - +5.8
+     - 0
+     - -12.0
+     -
+     - 0
+     - 32,431
+     -
+     - clean_rebuild
+   * - clean rebuild 2, wou_slice, swap margin 30% (not kept)
+     - ``8d2f38f`` with a 30% slew margin
+     - swap stage and final stage
+     - -15.8
+     - -30.6
+     - -7.2
+     -
+     - 0
+     - 33,829
+     -
+     - clean_rebuild
+   * - clean rebuild 2, wou_slice
+     - ``b6ce365``
+     - swap stage and final stage
+     - +5.5
+     - 0
+     - +4.9
+     -
+     - 0
+     - 33,666
+     -
+     - clean_rebuild
+   * - wou_slice sign-off on clean rebuild 2 (FAIL: electrical, 14 pins at FF; record)
+     - ``8d2f38f``
+     - sign-off command, full
+     - +6.3
+     - 0
+     - +3.8
+     -
+     - 0
+     - 33,660
+     -
+     - clean_rebuild
+   * - top register lead trials 0, 25 and 45 ps (dev slice views)
+     - ``a90dfe3`` with the lead set per trial
+     - clock tree and global route
+     - +40.6, +43.0, +43.0 after repair (-120.3, -89.9, -79.8 before)
+     - 0
+     - +6.6, +6.8, +5.1
+     -
+     -
+     - 40,487 (45 ps)
+     -
+     - wou_top_route
    * - layer trial on top route 6 (stopped)
      - ``1aadae2`` with a trial script, not kept
      - detailed routing, pass 6

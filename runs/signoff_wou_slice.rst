@@ -292,3 +292,25 @@ skew to within 2.3 ps of its limit, because the pads delay single
 registers on purpose. The plan's 40 ps of spread for the slice tree is no
 longer met, and the flat skew takes the difference. Mutants 17 and 94 still
 survive, as in earlier runs. DRC ran on the command's sample of windows.
+
+Clean rebuild 2
+---------------
+
+The slice built from an empty folder at ``b6ce365`` (8 threads) gives
+SIGNOFF PASS with ``--record``. The run and the changes that made it close
+are in the clean rebuild record.
+
+================================  ===============================  ===============================
+Figure                            Eleventh run (``5d5839b``)       Clean rebuild 2 (``b6ce365``)
+================================  ===============================  ===============================
+setup/func/SS                     +3.3 ps                          +6.3 ps
+hold/func/FF and hold/shift/FF    +3.8 ps                          +3.8 ps
+clock latency at SS               262.2 ps                         268.1 ps
+clock skew at SS                  70.6 ps                          71.5 ps
+port skew                         47.7 ps (limit 50)               46.7 ps (limit 50)
+clock-pin slew                    34.7 ps                          36.1 ps
+IR drop                           0.62% (4.37 mV)                  0.62% (4.37 mV)
+power (RAMs estimated)            39.0 mW                          39.3 mW
+placed cells, utilization         31,924, 54.12%                   33,666, 54.94%
+mutants, all and control          29 of 30, 19 of 20               29 of 30, 19 of 20
+================================  ===============================  ===============================

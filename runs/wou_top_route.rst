@@ -549,3 +549,80 @@ Route  Pass 0  Passes 1 to 16
 
 The 90 violations of pass 13 are mostly shorts (25 on M6, 13 on M7, 11 on
 M4). Route 7 has no timing figures yet, so the M6 turns are not judged.
+
+Register lead and capacity-checked turns
+----------------------------------------
+
+Top route 7 did not end inside the session that started it: its detailed
+routing had 7 violations left after its 39th pass, all M6 shorts, and no
+database was kept. Its guides filled 598 gcells of the south strip past
+their 8 M6 tracks, where CUGR's own guides had filled 66, because a turn's
+row was taken by its mean use. The route stage now takes the row whose
+fullest M6 gcell along the turn is emptiest, and leaves a turn on CUGR's
+guide when that gcell would be full. On top route 5's global route this
+guides 133 of the 315 turns and leaves exactly CUGR's 66 gcells over::
+
+   route_cugr.guide  gcells 38836  (8, 139) (9, 47) (10, 15) (11, 2) (12, 2)
+   route.guide       gcells 40552  (8, 139) (9, 46) (10, 15) (11, 2) (12, 2)
+
+Every class of top path was timed on route 6's final database, with the
+budgets read on its wires. Only the unit's inputs into the slices missed:
+
+=================================  ================  ==================
+Class                              Worst setup, SS   Worst hold, FF
+=================================  ================  ==================
+unit inputs to slices              -23.1             +26.9
+top registers to slices            +72.4             +102.5
+slices to unit outputs             +66.9             +106.3
+top registers to top registers     +8.8              +2.2
+unit inputs to top registers       +54.7             +4.4
+top registers to unit outputs      +85.1             +73.1
+=================================  ================  ==================
+
+A slice captures a request bit on its own clock with the early derate,
+while the bit's budget counts from a top register's late arrival, and
+route 6's top registers ran 16.7 ps ahead of the slices' registers only
+because its clock tree had been balanced to an older slice view with
+41 ps less latency. Balanced to the current views, the registers would
+clock with the slices' and the lanes would lose that margin. The clock
+tree stage now balances the top's registers 45 ps ahead of the slices'
+registers, which the paths above can give: the slices' outputs and the
+hold of the unit's inputs at the slices. In route 6's flat clock check the
+earliest sink was a slice's, 33.7 ps ahead of the top's earliest register,
+so the lead adds no skew until it passes that.
+
+Trials from top route 6's placement on slice repair stage 11's views, one
+with each lead, at 4 threads:
+
+=========  ===============  ==================  ===============  =============
+Lead       Delay stages     Registers against   Global route,    After repair
+                            the slices (SS)     before repair
+=========  ===============  ==================  ===============  =============
+0 ps       7                +0.4 ps             -120.3 ps        +40.6 ps
+25 ps      6                -17.4 ps            -89.9 ps         +43.0 ps
+45 ps      4                -52.9 ps            -79.8 ps         +43.0 ps
+=========  ===============  ==================  ===============  =============
+
+The repair at global route works to a 40 ps margin on M7 estimates, so
+only the routed lanes can judge the lead. Top route 8 was routed from the
+45 ps trial's global route with the new turn guides, at 8 threads, on the
+same slice views (126 turns guided).
+
+Top route 8's detailed routing converged no better than route 7's, and it
+was stopped after its thirteenth pass (about 3 h after its start), with no
+timing figures::
+
+   Route 8: 6,854, 696, 461, 149, 123, 115, 111, 109, 105, 105, 99, 93, 93
+   Viol/Layer          M4     M5     M6     V6     M7
+   Short               11      6     34      0     14
+
+Its turn guides left the strip's M6 as CUGR had it (240 gcells over
+capacity against CUGR's 252), but its guides as a whole filled 530 gcells
+over the slice column past their M7 tracks, against 33 in CUGR's. Those
+come from the scan input wires' guides, whose M7 column at the upper pin
+runs where the lanes already fill the tracks. The scan guides were added
+with the turn guides in route 7, which stalled the same way. A scan wire
+now keeps CUGR's guide where its column's fullest M7 gcell would be full
+(``05d9db6``): on route 8's global route 89 of the 115 wires are guided,
+26 keep CUGR's guide, and 6 gcells are over capacity beyond CUGR's 33.
+The route stage with both checks has not been run to its end.

@@ -11,49 +11,41 @@ top level: 40 macros in all.
 
 ![Routed wou_top, top route 4: M7 bus lanes (blue) over the eight slices, the notch (white) at the northeast](runs/img/wou_top_route.png)
 
-The slice is signed off and the unit is not. After the first full pass the floorplan was
+The unit is not signed off, and `make signoff` has not yet run from a clean
+checkout in one piece. After the first full pass the floorplan was
 reworked: each slice's request and tag field spans its whole south edge,
 every bus wire turns from port order to its own M7 lane in a 51.84 um south
 strip and runs straight north on it, and M7 supply pairs feed every slice
 pin midpoint (`runs/wou_top_strip.rst`, `runs/wou_top_ir.rst`). The slice
 has a hand-built balanced clock tree and the top a branch of few strong
-stages with a scripted trim after routing. Both levels now end with a
-scripted repair on the routed database (`runs/route_eco.rst`).
+stages with a scripted trim after routing. Both levels end with a scripted
+repair on the routed database (`runs/route_eco.rst`).
 
-The slice is signed off: its eleventh sign-off run gives SIGNOFF PASS on
-slice repair stage 11 (`5d5839b`), with +3.3 ps of setup at SS and +3.8 ps
-of hold at FF in both modes. The repair stage now also delays single
-registers at their clock pins where their branch cannot move, pads hold
-ahead of a register where its own pin has no setup to give, and ends with
-flavour swaps on the extracted database (`runs/route_eco.rst`,
-`runs/signoff_wou_slice.rst`). The price is skew: 70.6 ps inside the slice
-against the plan's 40 ps, and port skew 2.3 ps inside its limit.
+The slice now closes from its own clock tree stage in a clean build
+(`runs/clean_rebuild.rst`). Its repair and swap stages read the budgets
+again once the extracted wires are in, route the whole slice again from
+its guides after a large repair, and then repair slew and hold on the
+routed wires with an incremental route of the changed nets. The clean
+build of `b6ce365` gives SIGNOFF PASS at the slice: +6.3 ps of setup at SS
+and +3.8 ps of hold at FF in both modes, 54.94% utilization. The earlier
+signed-off slice (run 11) rested on a clock tree and routes built before
+the slice's budgets last changed, and is no longer what make builds.
 
-The top is not signed off. Its sixth route keeps every lane segment on
-its planned guide, where CUGR had sent 25 of them round the slice column,
-and its sixth sign-off run is open on setup alone: -23.2 ps at SS on four
-low data bits of `u_slice_7` at the end of the longest turns of the south
-strip. Every other check passes, the slice level, slew, DRC, LVS, IR drop
-and the mutants among them (`runs/wou_top_route.rst`,
-`runs/signoff_wou_top.rst`). Flat timing misses setup by 34.6 ps at SS on
-the same bits and passes hold in both modes; flat insertion (579.2 ps) and
-skew (82.9 ps) meet their limits (`runs/flat_final.rst`). The top's route
-stage now puts the turns of the request lanes longer than 500 um on M6 and
-the scan input wires of the upper three slices on M7, where CUGR had used
-M4 and M3. Top route 7, the first with it, had 90 routing violations left
-after its thirteenth pass and no timing figures yet
-(`runs/wou_top_route.rst`).
+The top is not signed off. Its sixth route and sign-off run were open on
+setup alone: -23.2 ps at SS on four low data bits of `u_slice_7` at the
+end of the longest turns of the south strip, with every other check
+passing (`runs/wou_top_route.rst`, `runs/signoff_wou_top.rst`). Flat timing
+missed by 34.6 ps on the same bits, and flat insertion (579.2 ps) and skew
+(82.9 ps) met their limits (`runs/flat_final.rst`). The top's registers
+now clock 45 ps ahead of the slices' registers at the clock tree stage,
+which gives the request lanes time from paths with room, and the route
+stage guides the longest turns on M6 only where the row keeps a free
+track. Top route 8, the first with both, was routed on the earlier slice
+views as a trial (`runs/wou_top_route.rst`).
 
-`make signoff` has not yet run from a clean checkout, and a first clean
-rebuild showed that it would not pass: it found a Makefile fault (fixed),
-and its slice differs from the signed-off one from the clock tree on. The
-signed-off slice's clock tree and routes were built before the slice's
-budgets last changed, and the rebuild, which applies the new budgets from
-the clock tree on, ends its repair stage with 283 routing violations and
--32.6 ps at SS (`runs/clean_rebuild.rst`). The figures below come from the
-stage builds that the table names. Open items stand in
-`signoff/pending`. `make handoff` writes the hand-off views and `make
-handoff-test` reads them back (`runs/handoff.rst`).
+The figures below come from the builds that the table names. Open items
+stand in `signoff/pending`. `make handoff` writes the hand-off views and
+`make handoff-test` reads them back (`runs/handoff.rst`).
 
 The RTL was frozen at commit `319c50d`. Two changes came after it, each
 with a timing report as its reason and a sequential equivalence proof
@@ -73,8 +65,8 @@ views and is an estimate too.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock, slice, signed off | 1.0 GHz, slack >= 0 | SIGNOFF PASS: setup +3.3 ps at SS, hold +3.8 ps at FF in both modes (was -22.6 ps on run 7) | slice sign-off run 11 on slice repair stage 11, `5d5839b` |
-| core clock, slice, after the clock tree | 1.0 GHz, slack >= 0 | -30.8 ps WNS; hold -40.4 ps at FF (repaired at global route to -17.0 ps) | wou_slice route 5, clock tree stage, `909a36c` |
+| core clock, slice, signed off | 1.0 GHz, slack >= 0 | SIGNOFF PASS on a clean build: setup +6.3 ps at SS, hold +3.8 ps at FF in both modes | slice sign-off on clean rebuild 2, `b6ce365` |
+| core clock, slice, after the clock tree | 1.0 GHz, slack >= 0 | -27.6 ps WNS; hold -40.1 ps at FF (repaired at global route to -17.6 ps) | clean rebuild 1, clock tree stage, `c799672` (the same stage in clean rebuild 2) |
 | core clock, unit top, signed off | 1.0 GHz, slack >= 0 | SIGNOFF OPEN on setup alone: -23.2 ps at SS (4 endpoints, TNS -50.7 ps, low data bits of `u_slice_7`); hold passes; was -49.6 ps on run 5 | top sign-off run 6 on top route 6, `5d5839b` |
 | core clock, unit top, routed | 1.0 GHz, slack >= 0 | -24.8 ps at SS (TNS -57.4) after the repair stage and trim; hold +2.2 ps at FF; no pin over the slew limit | wou_top route 6, final stage, `5d5839b` |
 | core clock, unit top, after the clock tree | 1.0 GHz, slack >= 0 | +7.0 ps WNS; hold +7.8 ps at FF (placement estimates) | wou_top route 4, clock tree stage, `e8d884e` |
@@ -84,21 +76,21 @@ views and is an estimate too.
 | release spacing | 3 cycles | 3.0 | slice sign-off run 11, `5d5839b` (bench) |
 | request to tag | at most 4 cycles | 2 | bench `dr12_latency`, `0303fc7` |
 | acknowledgment to release | at most 12 cycles | 10 | bench `dr12_latency`, `0303fc7` |
-| slice cells | about 23,000 | 27,366 synthesized at STREAMS 16; 31,924 routed | synthesis, and wou_slice route 5 with repair stage 11, `5d5839b` |
+| slice cells | about 23,000 | 27,366 synthesized at STREAMS 16; 33,666 routed | synthesis, and clean rebuild 2, `b6ce365` |
 | top cells | about 28,000 synthesized | 27,953 synthesized (LVT and RVT only); 40,051 routed with port buffers and bus repeaters | synthesis `7618470`, wou_top route 6 `5d5839b` |
-| slice utilization | 54% | 54.12% routed (311.472 x 51.84 um) | cell check on the final views (slice repair stage 11, top route 6, `5d5839b`) |
+| slice utilization | 54% | 54.94% routed (311.472 x 51.84 um) | cell check on clean rebuild 2's slice, `b6ce365` |
 | channels between slices | at most 12 um | 8.64 um (60.48 um pitch) | same cell check |
-| SLVT share | at most 28% | 15.1% slice (clock tree cells are SLVT), 1.4% top | same cell check |
-| mutants caught | 85% all, 70% control | slice 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | slice sign-off run 11, `5d5839b`; top sign-off run 6, `5d5839b` |
+| SLVT share | at most 28% | 14.2% slice (clock tree cells are SLVT), clean rebuild 2 `b6ce365`; 1.4% top, route 6 `5d5839b` | cell checks |
+| mutants caught | 85% all, 70% control | slice 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | slice sign-off on clean rebuild 2, `b6ce365`; top sign-off run 6, `5d5839b` |
 | coverage, lines and branches | 90% each | 100% and 100% at both levels | slice sign-off run 11, `5d5839b`; top sign-off run 6, `5d5839b`; CI |
-| slice clock tree | about 270 ps, 40 ps of spread | 262.2 ps latency at SS; skew 70.6 ps, over the plan's 40 ps because the repair stage delays single registers; clock-pin slew 34.7 ps and port skew 47.7 ps (limit 50) pass | slice sign-off run 11, `5d5839b` |
+| slice clock tree | about 270 ps, 40 ps of spread | 268.1 ps latency at SS; skew 71.5 ps, over the plan's 40 ps because the repair stage delays single registers; clock-pin slew 36.1 ps and port skew 46.7 ps (limit 50) pass | slice sign-off on clean rebuild 2, `b6ce365` |
 | top clock branch | about 270 ps to each slice clk pin | 275.0 to 280.0 ps at SS after the trim (spread 5.0 ps), with 25 ps of the port driver | wou_top route 6, clock trim stage, `5d5839b` |
 | insertion delay | at most 595 ps | 579.2 ps at SS, flat, extracted | flat clock check on the final views (slice repair stage 11, top route 6, `5d5839b`) |
 | skew, flat domain | at most 100 ps | 82.9 ps at SS, 65.3 ps at FF, 67.4 ps at TT | same flat check |
 | clock-pin slew at TT | at most 60 ps | 34.7 ps flat, none over; the slice passes in sign-off | same flat check; slice sign-off run 11, `5d5839b` |
-| hold buffers | under 10% of cell area | 3.02% slice, 2.30% top (both routed) | cell check on the final views (slice repair stage 11, top route 6, `5d5839b`) |
-| static IR drop | 1.0% slice, 2.0% top (3% per rail) | slice 0.62% VDD (4.37 mV), 0.45% VSS; top 0.73% VDD (5.08 mV), 0.84% VSS (5.87 mV); estimates on the specification's RAM power | slice sign-off run 11, `5d5839b`; top sign-off run 6, `5d5839b` |
-| DRC and LVS | clean | slice clean (DRC on the command's 39 of 192 windows); top clean (DRC on the command's 486 windows, LVS and routing pass) | slice sign-off run 11, `5d5839b`; top sign-off run 6, `5d5839b` |
+| hold buffers | under 10% of cell area | 3.31% slice (clean rebuild 2, `b6ce365`), 2.30% top (route 6, `5d5839b`), both routed | cell checks on those final databases |
+| static IR drop | 1.0% slice, 2.0% top (3% per rail) | slice 0.62% (4.37 mV, worst rail); top 0.73% VDD (5.08 mV), 0.84% VSS (5.87 mV); estimates on the specification's RAM power | slice sign-off on clean rebuild 2, `b6ce365`; top sign-off run 6, `5d5839b` |
+| DRC and LVS | clean | slice clean (DRC on the command's 39 of 192 windows); top clean (DRC on the command's 486 windows, LVS and routing pass) | slice sign-off on clean rebuild 2, `b6ce365`; top sign-off run 6, `5d5839b` |
 
 ## Documents
 
