@@ -814,6 +814,17 @@ of each level, written by ``signoff run --record``.
      - 40,487 (45 ps)
      -
      - wou_top_route
+   * - top route 8 (stopped), dev slice views
+     - ``a555ffd`` on the 45 ps lead trial's global route
+     - detailed routing, pass 13
+     -
+     -
+     -
+     -
+     - 93
+     -
+     -
+     - wou_top_route
    * - layer trial on top route 6 (stopped)
      - ``1aadae2`` with a trial script, not kept
      - detailed routing, pass 6

@@ -40,8 +40,12 @@ missed by 34.6 ps on the same bits, and flat insertion (579.2 ps) and skew
 now clock 45 ps ahead of the slices' registers at the clock tree stage,
 which gives the request lanes time from paths with room, and the route
 stage guides the longest turns on M6 only where the row keeps a free
-track. Top route 8, the first with both, was routed on the earlier slice
-views as a trial (`runs/wou_top_route.rst`).
+track. Top route 8, the first with both, was a trial on the
+earlier slice views. Its detailed routing stayed at 93 violations, because
+the guides of the scan input wires filled the M7 tracks over the slice
+column, and it was stopped without timing figures. Those guides now check
+M7 capacity too, and that route stage has not yet run to its end
+(`runs/wou_top_route.rst`).
 
 The figures below come from the builds that the table names. Open items
 stand in `signoff/pending`. `make handoff` writes the hand-off views and
