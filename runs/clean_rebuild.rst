@@ -214,3 +214,28 @@ The top was built again on this slice's views through its clock tree and
 global route stages only. Its detailed routing, repair, trim and final
 stages, its sign-off and the flat checks have not run on the clean build,
 so ``make signoff`` from a clean checkout is still open.
+
+Top on the clean slice
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make NUM_THREADS=8 build/wou_top/global_route.odb`` in the same clone at
+``b6ce365`` built the top again on the passing slice's views, through its
+global route stage:
+
+===============================  ====================================
+Stage                            Figure
+===============================  ====================================
+placement                        +1.8 ps at SS, hold +9.8 ps at FF
+clock tree, register lead        4 delay stages of 17.4 ps, registers
+                                 43.4 ps ahead of the slices' at SS
+                                 (58.8 ps at FF)
+clock tree stage                 +7.1 ps at SS, hold +4.7 ps at FF
+global route, before repair      -154.8 ps (TNS -21,969),
+                                 ``req_data[606]`` into ``u_slice_2``
+global route, after repair       +42.3 ps (the repair's margin is
+                                 40 ps), hold +5.2 ps at FF,
+                                 40,730 cells
+===============================  ====================================
+
+The global route stage repairs on M7 wire estimates, so the lanes can only
+be judged once the top is routed.

@@ -29,7 +29,9 @@ routed wires with an incremental route of the changed nets. The clean
 build of `b6ce365` gives SIGNOFF PASS at the slice: +6.3 ps of setup at SS
 and +3.8 ps of hold at FF in both modes, 54.94% utilization. The earlier
 signed-off slice (run 11) rested on a clock tree and routes built before
-the slice's budgets last changed, and is no longer what make builds.
+the slice's budgets last changed, and is no longer what make builds. The
+clean build then built the top on the passing slice through its global
+route stage; its routing, sign-off and the flat checks have not run on it.
 
 The top is not signed off. Its sixth route and sign-off run were open on
 setup alone: -23.2 ps at SS on four low data bits of `u_slice_7` at the
