@@ -553,7 +553,7 @@ M4). Route 7 has no timing figures yet, so the M6 turns are not judged.
 Register lead and capacity-checked turns
 ----------------------------------------
 
-Top route 7 did not end inside the session that started it: its detailed
+Top route 7 was stopped before it ended: its detailed
 routing had 7 violations left after its 39th pass, all M6 shorts, and no
 database was kept. Its guides filled 598 gcells of the south strip past
 their 8 M6 tracks, where CUGR's own guides had filled 66, because a turn's
