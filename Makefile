@@ -243,20 +243,27 @@ bench:
 SIGNOFF ?= signoff
 
 # sign-off: every level rebuilt to GDS, the sign-off command on each, then
-# the project's own checks
+# the project's own checks. The top's run takes its own 8 cores, and the
+# slice's run and the project's checks share the rest beside it.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: $(BUILD)/wou_slice/final.gds $(BUILD)/wou_top/final.gds $(SLICE_VIEWS)
 	@mkdir -p $(BUILD)/signoff
-	@failed=0; \
-	for level in wou_slice wou_top; do \
-	  $(SIGNOFF) run signoff/$$level.toml --out $(BUILD)/signoff/$$level | tee $(BUILD)/signoff/$$level.log; \
-	  grep -q 'SIGNOFF PASS' $(BUILD)/signoff/$$level.log || failed=1; \
-	done; \
+	@$(SIGNOFF) run signoff/wou_top.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/wou_top \
+	  > $(BUILD)/signoff/wou_top.log 2>&1 & top_job=$$!; \
+	failed=0; \
+	$(SIGNOFF) run signoff/wou_slice.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/wou_slice \
+	  | tee $(BUILD)/signoff/wou_slice.log; \
 	scripts/run_scan_flush.sh wou_slice $(BUILD)/wou_slice/final.v || failed=1; \
 	scripts/run_scan_flush.sh wou_top $(BUILD)/wou_top/final.v $(BUILD)/wou_slice/final.v || failed=1; \
 	scripts/run_flat_timing.sh --self-test || failed=1; \
 	scripts/run_check_cells.sh --self-test || failed=1; \
-	for level in wou_slice wou_top; do echo "$$level: $$(tail -1 $(BUILD)/signoff/$$level.log)"; done; \
+	wait $$top_job; \
+	cat $(BUILD)/signoff/wou_top.log; \
+	for level in wou_slice wou_top; do \
+	  grep -q 'SIGNOFF PASS' $(BUILD)/signoff/$$level.log || failed=1; \
+	  echo "$$level: $$(tail -1 $(BUILD)/signoff/$$level.log)"; \
+	done; \
 	if [ $$failed -ne 0 ]; then echo "signoff: not signed off, see the lines above"; exit 1; fi
 
 # scan shift flush of every chain, with its bad-input test
