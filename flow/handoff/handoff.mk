@@ -4,6 +4,7 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff_work
 HANDOFF_MANIFEST ?= runs/handoff_manifest.txt
 HANDOFF_TOP_DIR ?= $(BUILD)/wou_top
+HANDOFF_STA ?= sta
 HANDOFF_SLICE_DIR ?= $(BUILD)/wou_slice
 HANDOFF_CORNERS := ss ff tt
 HANDOFF_MODES := func shift
@@ -24,6 +25,15 @@ define handoff_openroad
 @mkdir -p $(HANDOFF_WORK) $(@D)
 @echo "handoff: $(basename $(2)) started"
 @env $(3) $(OPENROAD) -exit -no_init -threads $(NUM_THREADS) $(1) > $(HANDOFF_WORK)/$(2) 2>&1 \
+  || { tail -40 $(HANDOFF_WORK)/$(2); echo "handoff: $(basename $(2)) failed, log $(HANDOFF_WORK)/$(2)"; exit 1; }
+@echo "handoff: $(basename $(2)) done"
+endef
+
+# $(call handoff_sta,script,log,settings): the same for an OpenSTA session
+define handoff_sta
+@mkdir -p $(HANDOFF_WORK) $(@D)
+@echo "handoff: $(basename $(2)) started"
+@env $(3) $(HANDOFF_STA) -no_splash -threads $(NUM_THREADS) -exit $(1) > $(HANDOFF_WORK)/$(2) 2>&1 \
   || { tail -40 $(HANDOFF_WORK)/$(2); echo "handoff: $(basename $(2)) failed, log $(HANDOFF_WORK)/$(2)"; exit 1; }
 @echo "handoff: $(basename $(2)) done"
 endef
@@ -66,15 +76,19 @@ $(HANDOFF_DIR)/wou_slice/wou_slice_%.lib: $(HANDOFF_SLICE_DIR)/wou_slice_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
-# unit abstract and timing model, one corner a session
-$(HANDOFF_DIR)/wou_top/wou_top_%.lib: $(HANDOFF_TOP_DIR)/final.odb $(HANDOFF_SLICE_DIR)/wou_slice_%.lib constraints/wou_top.func.sdc \
-    flow/handoff/top_views.tcl flow/handoff/abstract.py $(FLOW_LIB) | $(LIBS)
-	$(call handoff_openroad,flow/handoff/top_views.tcl,top_views_$*.log,VIEW_CORNER=$* \
-	  HANDOFF_DB=$(HANDOFF_TOP_DIR)/final.odb HANDOFF_SPEF=$(HANDOFF_TOP_DIR)/final.spef \
-	  HANDOFF_SLICE_LIB=$(HANDOFF_SLICE_DIR)/wou_slice_$*.lib SDC_FUNC=constraints/wou_top.func.sdc \
-	  HANDOFF_OUT=$(@D) HANDOFF_WORK=$(HANDOFF_WORK))
+# unit timing model from the flat unit, one corner a session
+# A session takes about 7 minutes and 4.4 GB with one thread.
+$(HANDOFF_DIR)/wou_top/wou_top_%.lib: $(HANDOFF_TOP_DIR)/final.odb $(HANDOFF_TOP_DIR)/final.v $(HANDOFF_SLICE_DIR)/final.odb \
+    $(HANDOFF_SLICE_DIR)/final.v constraints/wou_top.func.sdc flow/handoff/flat_model.tcl $(FLOW_LIB) | $(LIBS)
+	$(call handoff_sta,flow/handoff/flat_model.tcl,flat_model_$*.log,VIEW_CORNER=$* \
+	  HANDOFF_TOP_NETLIST=$(HANDOFF_TOP_DIR)/final.v HANDOFF_SLICE_NETLIST=$(HANDOFF_SLICE_DIR)/final.v \
+	  HANDOFF_TOP_SPEF=$(HANDOFF_TOP_DIR)/final.spef HANDOFF_SLICE_SPEF=$(HANDOFF_SLICE_DIR)/final.spef \
+	  SDC_FUNC=constraints/wou_top.func.sdc HANDOFF_OUT=$(@D) HANDOFF_WORK=$(HANDOFF_WORK))
 
-$(HANDOFF_DIR)/wou_top/wou_top.lef: $(HANDOFF_DIR)/wou_top/wou_top_ss.lib
+# unit abstract
+$(HANDOFF_DIR)/wou_top/wou_top.lef: $(HANDOFF_TOP_DIR)/final.odb flow/handoff/top_views.tcl flow/handoff/abstract.py
+	$(call handoff_openroad,flow/handoff/top_views.tcl,top_views.log,HANDOFF_DB=$(HANDOFF_TOP_DIR)/final.odb \
+	  HANDOFF_OUT=$(@D) HANDOFF_WORK=$(HANDOFF_WORK))
 
 # resolved constraints of each level and mode
 $(HANDOFF_DIR)/wou_top/wou_top.%.sdc: constraints/wou_top.%.sdc $(HANDOFF_TOP_DIR)/final.odb $(HANDOFF_SLICE_LIB_FILES) \
