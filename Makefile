@@ -229,11 +229,14 @@ test-checks: $(BUILD)/wou_slice/place.odb
 model:
 	$(MAKE) -C model
 
-# equivalence proof of the input buffer's head gate mutant at the slice's ports (outside CI, about 20 minutes)
+# equivalence proofs of the surviving mutants at the slice's ports (outside CI, about 100 minutes)
 .PHONY: formal
 formal:
 	tests/formal/run_equiv.sh ready_gate
 	tests/formal/run_equiv.sh header_turn
+	tests/formal/run_equiv.sh tail_link
+	tests/formal/run_equiv.sh link_reset
+	tests/formal/run_equiv.sh last_write
 
 bench:
 	scripts/run_bench.sh

@@ -369,12 +369,13 @@ its rank (the number of flags ahead of it), and asserts:
 * heads agree for streams with a staged flag, and the release sidebands
   and beat register agree while they are valid
 
-The induction did not close. These runs were made, by induction over one
-cycle where the table does not say otherwise. The runs on a one-copy
-harness of the stream state used the record alone, with picks only on
-streams that hold a flag. The bad inputs ran in a copy of the runner with
-two more entries. Neither the harness nor that copy is kept in the
-repository.
+The induction did not close in this first attempt, and its relation is no
+longer kept. Tail link proof below closes it. These runs were made, by
+induction over one cycle where the table does not say otherwise. The runs
+on a one-copy harness of the stream state used the record alone, with
+picks only on streams that hold a flag. The bad inputs ran in a copy of
+the runner with two more entries. Neither the harness nor that copy is
+kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -443,6 +444,179 @@ slice sign-off run 5                           29 of 30  19 of 20  survived
 rerun on ``d8f4da1``, 308 s                    29 of 30  19 of 20  survived
 =============================================  ========  ========  ===============
 
+Tail link proof
+---------------
+
+The induction for mutant 94 now closes. These runs were made on
+2026-12-27 on the working tree on top of ``ab8e489``, whose RTL is that of
+``fdaebe2``, with ``smtbmc`` and z3 and induction over one cycle.
+
+The earlier relation carried its own record of port 1's slots, with ranks,
+and the pair could not decide it. The header turn proof had meanwhile
+proved a record of the same slots on one copy of the design (Header turn).
+That record now sits in its own include, which the one-copy harness and the
+pair share, so the pair takes exactly the facts that the one copy proves.
+``run_equiv.sh tail_link`` first proves port 1's record tasks and ``order``
+on one copy, and the pair then takes the record as given for its copy
+``a``. The relation itself only marks slot 9's link as stale while one copy
+alone has loaded it, and asserts that a stale link belongs to a free slot
+or to the tail of its list, that other links and the heads of streams with
+a staged flag agree, and that the release sidebands and beat register agree
+while valid. Mutant equivalence proofs gives the details.
+
+==========================  ======  =======  =======
+Task or group               Result  Run 1    Run 2
+==========================  ======  =======  =======
+one copy, record_1_base     PASS    60 s     52 s
+one copy, record_1_stream   PASS    23 s     16 s
+one copy, record_1_rank     PASS    27 s     19 s
+one copy, record_1_pool     PASS    15 s     14 s
+one copy, record_1_link     PASS    45 s     41 s
+one copy, record_1_pair     PASS    16 s     12 s
+one copy, order             PASS    8 s      6 s
+pair, stream_state          PASS    43 s     36 s
+pair, drain_tracker         PASS    20 s     16 s
+pair, counter_bank          PASS    21 s     19 s
+pair, relation              PASS    368 s    319 s
+pair, remainder             PASS    1,090 s  904 s
+whole run                   PASS    1,711 s  1,429 s
+==========================  ======  =======  =======
+
+Both runs used the final files. Run 1 ended with these lines::
+
+   formal: tail_link, relation: PASS 0 368 after 437 s
+   formal: tail_link, remainder: PASS 0 1090 after 1527 s
+   formal: PASS
+
+Each group held between 16 and 65 assertions, the relation group 22. The
+base case and the induction step passed in each.
+
+The runner was seen to fail on a bad input: the whole term ``flag_accept &
+!list_empty`` held at 1 for slot 9 of port 1, which also loads the link
+through the stale tail of an empty list, the kind of mutant that
+``stale_tails`` catches. It was run from a scratch copy of the runner. The
+relation group failed its induction on the stale link assertion after
+1,062 s. In the counterexample the link is not stale, the mutant alone
+loads it, and slot 9 is in use and is not the tail of its list. The run was
+stopped after that group.
+
+Moving the record into the include changed the one-copy harness of the
+header turn proof, so that proof was run again in full. It passed, in
+446 s on one copy and 108 s in the pair, and each of its models held between
+1 and 71 assertions, as before. The runner's other two cases were run once
+more on the final files: ``ready_gate`` passed in 1,064 s, and
+``pending_stream`` still fails, on the twin of ``eligible`` in the
+induction of the group ``rest`` (56 s).
+
+Last write proof
+----------------
+
+Mutant 17 of the slice's draw holds the register ``written_valid`` of
+port 0's counter bank at 1. The register is read only where an update is
+matched against the last bank write, so the mutant also matches the key
+that the last-write register took in a cycle without a bank write. In such
+a cycle the oldest close entry is invalid, because a valid one is written
+whenever no acknowledgment writes the bank. An invalid entry is loaded with
+the close key of each cycle in which no flag is taken, and that key is the
+open epoch of the beat's stream, which is still open a cycle later. An
+acknowledgment of an open epoch is counted in the stream state and never
+reaches the bank. Only the entry loaded in a reset cycle may hold another
+key, and in the cycle after a reset no acknowledgment reaches the bank
+either. No update can therefore match the stale key, and no test at the
+ports can tell the mutant from the design. The earlier written argument
+gave another reason, that every closed epoch is written before its first
+bank update.
+
+``tests/formal/run_equiv.sh last_write`` proves the mutant equivalent at
+the slice's ports. The runner gives the counter bank a ``PORT`` parameter,
+so only port 0 carries the mutant, and no register may differ between the
+copies. The relation asserts that the invalid oldest entry holds the open
+epoch of its stream, with the reset register of the cycle before, and that
+no update matches a last-write key without a write. The proof assumes in
+addition that the bank's update register is low at the start. The first
+cycle's update is free, and the mutant could write the bank differently in
+it, so this proof starts one cycle later in the reset than the others.
+
+==============  ======  ======  ======
+Group           Result  Run 1   Run 2
+==============  ======  ======  ======
+stream_state    PASS    15 s    11 s
+drain_tracker   PASS    21 s    16 s
+counter_bank    PASS    11 s    8 s
+rest            PASS    19 s    13 s
+whole run       PASS    58 s    43 s
+==============  ======  ======  ======
+
+The runner was seen to fail on two bad inputs, each from a scratch copy. A
+relation line without the condition on the reset register failed the
+induction of the group ``rest`` on that line, in a run of 73 s. The
+register held at 0 instead, so that a write is never matched, failed the
+same group's induction on the counter memory's port comparison, in a run of
+106 s, and with ``--bounded`` the pair drove that memory differently at step
+6 from the start (105 s). A run without the open epoch assertion also
+failed, on the match assertion and the memory port. A run without the match
+assertion passed, because that assertion follows in one cycle from the
+others. All of these failures are failed induction steps except the
+bounded one.
+
+Link reset proof
+----------------
+
+Mutant 18 of the top's draw holds ``!reset_n_q`` at 0 in the staging link
+enable. The mutated netlist of the top's last mutation run on this RTL
+carries it in the enable of slot 36 of port 0 of ``u_slice_3`` only. The
+link then skips its load in the reset. That load carries the pool's offered
+slot of the reset cycle, not a fixed value, and the design never reads it:
+a link is read only once an append has written it, or by the release that
+empties its list. No test at the ports can tell the mutant from the design.
+
+The mutant sits inside one slice, and the top passes that slice's tag and
+release outputs and ``req_ready`` straight to its pins. The slice's inputs
+come from the top's reset register, its decoder, whose windows stay within
+2 to 16, and ``scan_en``. The slice pair therefore serves, and a proof at
+the slice covers the top, by the argument of Mutant equivalence proofs. A
+pair of tops was not tried. Read with the proof models and flattened, the
+top holds 42,058 register bits and 2,104 clock gates against the slice's
+5,134 and 263, so such a pair would be about eight times the size of the
+slice pair, whose groups took up to 18 minutes in the passing runs.
+
+``tests/formal/run_equiv.sh link_reset`` applies the mutant to slot 36 of
+port 0 of the slice and uses the relation of the tail link proof, with
+port 0's record proved first on one copy.
+
+==========================  ======  =======  =======
+Task or group               Result  Run 1    Run 2
+==========================  ======  =======  =======
+one copy, record_0_base     PASS    59 s     59 s
+one copy, record_0_stream   PASS    21 s     15 s
+one copy, record_0_rank     PASS    26 s     21 s
+one copy, record_0_pool     PASS    14 s     13 s
+one copy, record_0_link     PASS    44 s     37 s
+one copy, record_0_pair     PASS    16 s     12 s
+one copy, order             PASS    8 s      6 s
+pair, stream_state          PASS    786 s    626 s
+pair, drain_tracker         PASS    20 s     16 s
+pair, counter_bank          PASS    21 s     16 s
+pair, relation              PASS    792 s    660 s
+pair, remainder             PASS    931 s    1,026 s
+whole run                   PASS    2,707 s  2,481 s
+==========================  ======  =======  =======
+
+Both runs used the final files, and each group held as many assertions as
+in the tail link runs.
+The stream state group took 626 s and more here against 43 s and less in
+the tail link runs, on the same relation.
+
+The runner was seen to fail on a bad input: the link enable's reset term
+held at 1 for slot 36 of port 0, so that the link loads in every cycle, the
+kind of mutant that ``staging_full`` caught in the earlier record. It was
+run from a scratch copy of the runner. The one copy passed in 197 s, the
+stream state group passed in 1,488 s, and the relation group failed its
+induction on the stale link assertion after 1,475 s. As in the tail link
+bad input, the counterexample starts with a link that is not stale, which
+the mutant alone loads while slot 36 is in use and is not the tail of its
+list. The run was stopped after that group.
+
 Hand mutants
 ------------
 
@@ -474,19 +648,22 @@ The top's own mutant run failed the drain tracker mutant with the same line.
 Survivors
 ---------
 
-=========  ======  ==================================================  =================================
+=========  ======  ==================================================  ========================================
 Level      Number  Mutant                                              Status
-=========  ======  ==================================================  =================================
-wou_slice  17      ``written_valid`` stuck at 1 in the counter bank    written argument, as before
-wou_slice  94      ``flag_accept`` stuck at 1 in the link enable       argued anew, induction not closed
-wou_top    18      ``!reset_n_q`` stuck at 0 in the link enable        written argument, as before
+=========  ======  ==================================================  ========================================
+wou_slice  17      ``written_valid`` stuck at 1 in the counter bank    proved equivalent at the ports
+wou_slice  94      ``flag_accept`` stuck at 1 in the link enable       proved equivalent at the ports
+wou_top    18      ``!reset_n_q`` stuck at 0 in the link enable        proved equivalent at the slice's ports
 wou_top    95      ``ready_q`` stuck at 1 in the head gate enable      proved equivalent at the ports
 wou_top    106     ``header_port`` stuck at 0 in the header turn       proved equivalent at the ports
-=========  ======  ==================================================  =================================
+=========  ======  ==================================================  ========================================
 
-The written arguments for numbers 17 and 18 are those of the earlier
-record below. They were not revisited here. Number 94 is argued anew in
-Tail link mutant.
+Numbers 17, 94 and 18 are proved in Last write proof, Tail link proof and
+Link reset proof. No test at the ports can fail any of the five, so the
+mutation check still counts each of them as a survivor. The mutation check
+was not run again for these proofs, because the bench and the RTL did not
+change. The proofs of the top's mutants are made at the slice, and the step
+to the top is argued.
 
 Before and after
 ----------------
@@ -516,16 +693,20 @@ Open items
 * The header turn mutant has a proof and no failing test. The interface
   leaves the order of header writes free, so no test can fail it, and the
   mutation check still counts it as a survivor.
-* The head gate and header turn proofs start with the slice's reset
-  register low, so the cycle in which both copies run on their power-up
-  state before the reset reaches them is not covered. They are proofs at
-  the slice, and the step to the top, whose tag and release outputs are
-  the slice's, is argued.
+* The equivalence proofs start with the slice's reset register low, so the
+  cycle in which both copies run on their power-up state before the reset
+  reaches them is not covered. They are proofs at the slice, and the step
+  to the top, whose tag and release outputs are the slice's, is argued.
 * The mutation check still counts the head gate mutant as a survivor,
   because it compares ``tag_data`` in every cycle.
-* The tail link mutant has an argument from the RTL and no proof. Its
-  induction (Tail link mutant) was not decided, and no test at the ports
-  can fail it.
+* The tail link and link reset proofs take the slot record that the one
+  copy proves as given, and the pair assumes each port's window to be 2 to
+  16, as the interface gives it. The last write proof also starts with the
+  bank's update register low, one cycle later in the reset than the others.
+* The bad inputs of the tail link and link reset proofs failed induction
+  steps, and neither gave a trace from reset. The ``--bounded`` mode of
+  these two runners, which checks the slot record in the pair, has not been
+  run.
 * ``release_beside_payload`` reads the interface's 10 cycles as exact when
   the only other traffic on the port is a payload beat of another stream.
   If the interface meant only the limit of 12, the case checks more than it

@@ -1,16 +1,16 @@
 #!/bin/sh
-# One-copy proof of the header turn facts
+# One-copy proof of the design's facts
 set -eu
 cd "$(dirname "$0")/../.."
 
 out=$1
 here=tests/formal
-tasks="record_0_base record_0_stream record_0_rank record_0_pool record_0_link record_0_pair
-       record_1_base record_1_stream record_1_rank record_1_pool record_1_link record_1_pair
-       order timing"
+tasks=${2:-"record_0_base record_0_stream record_0_rank record_0_pool record_0_link record_0_pair
+           record_1_base record_1_stream record_1_rank record_1_pool record_1_link record_1_pair
+           order timing"}
 
 # read one design slice with the proof models of the macros
-echo "formal: header_turn, proving the design's facts on one copy in $out"
+echo "formal: proving the design's facts on one copy in $out"
 rm -rf "$out"
 mkdir -p "$out"
 sources="rtl/wou_pkg.sv"
@@ -37,7 +37,7 @@ failed=0
 for task in $tasks; do
   (cd "$out" && timeout 2700 sby -f header_turn_single.sby "$task" > "sby_$task.log" 2>&1) || true
   status=$(cat "$out/header_turn_single_$task/status" 2> /dev/null || echo "NO RESULT")
-  echo "formal: header_turn, one copy, $task: $status after $(( $(date +%s) - start )) s"
+  echo "formal: one copy, $task: $status after $(( $(date +%s) - start )) s"
   case "$status" in
     PASS*) ;;
     *)
@@ -47,7 +47,7 @@ for task in $tasks; do
   esac
 done
 if [ "$failed" -ne 0 ]; then
-  echo "formal: header_turn, one copy: FAIL"
+  echo "formal: one copy: FAIL"
   exit 1
 fi
-echo "formal: header_turn, one copy: PASS"
+echo "formal: one copy: PASS"

@@ -18,6 +18,7 @@ tasks="stream_state drain_tracker counter_bank rest"
 defines=""
 port_parameter=""
 limit=""
+single=""
 case "$mutant" in
   ready_gate)
     module=wou_input_buffer
@@ -38,16 +39,34 @@ case "$mutant" in
     ;;
   tail_link)
     # The mutant sits in one slot of one port, so the mutated module takes
-    # the port number from the slice.
+    # the port number from the slice. The pair takes the slot record of the
+    # port, which a one-copy harness proves first.
     module=wou_stream_state
     line="(flag_accept & !list_empty & (request_tail"
     change="((flag_accept | (PORT == 1 && x == 9)) & !list_empty & (request_tail"
     port_parameter=PORT
-    relation=tail_link.svh
+    relation=stale_link.svh
     differ="g_port[[]1].u_stream_state.g_link[[]9].next_slot g_port[[]1].u_stream_state.g_stream[[]*].head
             u_release.staged_sideband u_release.buffer_sideband u_release.out_data"
+    defines="-DWOU_LINK_PORT=1 -DWOU_LINK_SLOT=9 -I$here"
+    single="record_1_base record_1_stream record_1_rank record_1_pool record_1_link record_1_pair order"
     tasks="stream_state drain_tracker counter_bank relation remainder"
-    limit=1200
+    limit=2700
+    ;;
+  link_reset)
+    # The top's survivor skips the reset load of one link, slot 36 of
+    # port 0 in u_slice_3.
+    module=wou_stream_state
+    line="!reset_n_q | (flag_accept & !list_empty & (request_tail"
+    change="(!reset_n_q & !(PORT == 0 && x == 36)) | (flag_accept & !list_empty & (request_tail"
+    port_parameter=PORT
+    relation=stale_link.svh
+    differ="g_port[[]0].u_stream_state.g_link[[]36].next_slot g_port[[]0].u_stream_state.g_stream[[]*].head
+            u_release.staged_sideband u_release.buffer_sideband u_release.out_data"
+    defines="-DWOU_LINK_PORT=0 -DWOU_LINK_SLOT=36 -I$here"
+    single="record_0_base record_0_stream record_0_rank record_0_pool record_0_link record_0_pair order"
+    tasks="stream_state drain_tracker counter_bank relation remainder"
+    limit=2700
     ;;
   header_turn)
     # The mutant moves header writes, so only the reads of the header
@@ -66,13 +85,33 @@ case "$mutant" in
       defines="$defines -DWOU_HEADER_FACTS_CHECKED"
     fi
     ;;
+  last_write)
+    # The last-write register of port 0's counter bank reads as valid in
+    # every cycle.
+    module=wou_counter_bank
+    line="assign match_written = written_valid & (written_key == update_key);"
+    change="assign match_written = (written_valid | PORT == 0) & (written_key == update_key);"
+    port_parameter=PORT
+    relation=last_write.svh
+    differ=""
+    limit=2700
+    ;;
   *)
-    echo "usage: $0 [--bounded] ready_gate | tail_link | header_turn | pending_stream"
+    echo "usage: $0 [--bounded] ready_gate | tail_link | link_reset | header_turn | last_write | pending_stream"
     exit 2
     ;;
 esac
 if [ "$bounded" = yes ]; then
   tasks=bounded
+fi
+
+# prove the slot record on one copy, or check it in a bounded run
+if [ -n "$single" ]; then
+  if [ "$bounded" = no ]; then
+    sh "$here/header_turn_single.sh" "$out.single" "$single" || { echo "formal: FAIL"; exit 1; }
+  else
+    defines="$defines -DWOU_SLOT_FACTS_CHECKED"
+  fi
 fi
 
 # copy the mutated module and a slice that uses it

@@ -135,7 +135,7 @@ on the synthesized top. CI runs it through `.ci/run`.
 |---|---|
 | `make bench` | builds the testbench in Verilator and runs its ten runs |
 | `make model` | runs the Murphi models and the reference model's self-test (outside CI) |
-| `make formal` | proves two surviving mutants, the input buffer's head gate and the release unit's header turn, equivalent at the slice's ports in SymbiYosys (outside CI, about 30 minutes) |
+| `make formal` | proves five surviving mutants (the input buffer's head gate, the release unit's header turn, two staging link enables and the counter bank's last-write key) equivalent at the slice's ports in SymbiYosys with z3 (outside CI, about 100 minutes) |
 | `make synth-wou_slice`, `make synth-wou_top` | synthesis |
 | `make place-wou_slice`, `make place-wou_top` | floorplan, scan swap, power grid, placement, scan stitch and the placed timing report |
 | `make cts-<level>`, `make global-route-<level>`, `make route-<level>`, `make final-<level>` | clock tree with timing repair, global routing with repair, fill and detailed routing (the top routes globally again with CUGR first), extraction with the final database, netlist and GDS |
