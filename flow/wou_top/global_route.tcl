@@ -52,11 +52,14 @@ unset_dont_touch $lane_nets
 # repair setup and hold on M7 estimates
 # M7 is right for the lanes but not for the hub's short wires on M2 to M4:
 # its paths met with 10 ps here and missed by 58 ps once extracted, so setup
-# is repaired with a 40 ps margin.
+# is repaired with a 40 ps margin. Hold came out 10 ps under its estimate
+# in the clean rebuild of b6ce365 (+5.2 ps here, -4.9 ps at FF once
+# extracted, acknowledgment inputs and scan links in the hub), so hold is
+# repaired with a 15 ps margin.
 set_wire_rc -signal -layer M7
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 40 -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 40
+repair_timing -hold -hold_margin 15 -max_utilization 70 -max_buffer_percent 40
 detailed_placement -max_displacement {2000 190}
 check_placement -verbose
 

@@ -48,6 +48,58 @@ foreach {- name body} [regexp -all -inline {(\S+)\n\(\n([^)]*)\)} $text] {
 }
 lassign [lindex [dict values $guides] 0] x0 y0 x1 y1
 set gcell [expr {min($x1 - $x0, $y1 - $y0)}]
+
+# lift the long runs of the clock branch onto M7 and M6
+# CUGR put some runs of the branch between the spine buffers on M5, and
+# which ones changes from build to build. In the clean rebuild of b6ce365
+# the 121 um run from clkbuf_slice_root to clkbuf_slice_root1 went to M5
+# (48 ps at SS, 28.5 ps on M7 in top route 6), so the upper four slice clk
+# pins came 42 ps after the lower four and the trim could take back only
+# half of it. Each run of a spine net longer than 20 um on a lower layer
+# goes to M7 if it runs north and south, or M6 if it runs east and west,
+# with via stacks wherever another guide of the net meets it.
+set lift_span 20000
+set tech [ord::get_db_tech]
+set layer_order {M1 M2 M3 M4 M5 M6 M7}
+set lifted 0
+dict for {name body} $guides {
+  if {![string match clknet_slice_* $name] && ![string match clknet_regs_* $name]} continue
+  set rects [lmap {x0 y0 x1 y1 layer} $body {list $x0 $y0 $x1 $y1 $layer}]
+  set kept {}
+  set added {}
+  foreach rect $rects {
+    lassign $rect x0 y0 x1 y1 layer
+    set vertical [expr {$y1 - $y0 > $x1 - $x0}]
+    set target [expr {$vertical ? "M7" : "M6"}]
+    set level [lsearch $layer_order $layer]
+    set direction [[$tech findLayer $layer] getDirection]
+    if {max($x1 - $x0, $y1 - $y0) <= $lift_span || $level < 0 || $level >= [lsearch $layer_order $target] || \
+        $direction ne [expr {$vertical ? "VERTICAL" : "HORIZONTAL"}]} {
+      lappend kept $rect
+      continue
+    }
+    lappend added [list $x0 $y0 $x1 $y1 $target]
+    foreach other $rects {
+      if {$other eq $rect} continue
+      lassign $other ox0 oy0 ox1 oy1 other_layer
+      if {abs([lsearch $layer_order $other_layer] - $level) > 1} continue
+      set meet [list [expr {max($x0, $ox0)}] [expr {max($y0, $oy0)}] [expr {min($x1, $ox1)}] [expr {min($y1, $oy1)}]]
+      if {[lindex $meet 0] > [lindex $meet 2] || [lindex $meet 1] > [lindex $meet 3]} continue
+      lassign $meet mx0 my0 mx1 my1
+      set mx0 [expr {min($mx0, $x1 - $gcell)}]
+      set my0 [expr {min($my0, $y1 - $gcell)}]
+      foreach stack_layer [lrange $layer_order $level [lsearch $layer_order $target]] {
+        lappend added [list $mx0 $my0 [expr {max($mx1, $mx0 + $gcell)}] [expr {max($my1, $my0 + $gcell)}] $stack_layer]
+      }
+    }
+    incr lifted
+  }
+  if {[llength $added]} {
+    dict set guides $name [join [lmap rect [concat $kept $added] {join $rect " "}] \n]
+  }
+}
+puts "route: $lifted runs of the clock branch lifted onto M7 or M6"
+
 set straightened 0
 dict for {name body} $guides {
   if {![string match lane_*_net_* $name]} continue
