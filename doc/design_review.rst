@@ -326,7 +326,11 @@ marked open.
        clock-pin slew and port skew pass (slice sign-off run 11); all
        eight ``clk`` pins within 5.0 ps at SS after the trim (top routes 4
        to 6); flat insertion 579.2 ps and skew 82.9/65.3/67.4 ps at
-       SS/FF/TT (flat check of top route 6 and slice repair stage 11)
+       SS/FF/TT (flat check of top route 6 and slice repair stage 11).
+       On the clean build, top route 9 put a 121 um spine run on M5, the
+       slice pins spread 22.7 ps after the trim, and flat insertion
+       failed at 613.6 ps (skew 99.3 ps); the route stage now guides the
+       branch's long runs on M7 and M6 (top route 10, open)
    * - R-5
      - The slice missed setup by 153 ps from ``rel_ready`` to the release
        beat registers while the top missed hold by 41 ps at FF on the same
@@ -359,7 +363,8 @@ marked open.
        the slice's ports; ``tests/formal/run_equiv.sh header_turn`` proves
        the header-turn mutant equivalent there, in two steps by induction
        (about 11 minutes). Both proofs start after reset at the slice, and
-       the step to the top is argued
+       the step to the top is argued. The three other survivors (slice 17
+       and 94, top 18) are proved equivalent there too (mutation record)
    * - R-8
      - The top routed at 15 threads against the Makefile's 8, and
        ``make signoff`` never ran from a clean checkout.
@@ -370,5 +375,6 @@ marked open.
        and a slice that did not close from its own clock tree stage
        (283 routing violations and -32.6 ps at SS after the repair
        stage). In the second clean rebuild the slice closes from its own
-       clock tree stage (clean rebuild record); the top has not been
-       rebuilt on it yet
+       clock tree stage (clean rebuild record); the top was routed on it
+       to its final stage (top route 9, not signed off) and is routed
+       again with the clock branch on M7 (top route 10)

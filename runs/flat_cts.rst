@@ -86,3 +86,32 @@ buffer, the request bus to the farthest slice, which crosses the column
 at FF), a short top-to-slice path of the kind the specification names as
 the likely fight. The top's earliest register is clocked 3.1 ps before the
 slices' earliest sinks (527.3 and 530.4 ps at SS).
+
+Clean build with the 45 ps register lead
+----------------------------------------
+
+``FLAT_JOBS=2 scripts/run_flat_timing.sh --stage cts`` ran on the clock
+tree databases of the clean build (slice ``b6ce365``, top ``720d052``
+with the 45 ps lead of ``a90dfe3``), on placement estimates, 4 threads.
+
+=====  ======  ========  ========  ======  =======
+Mode   Corner  WNS (ps)  TNS (ps)  Hold    Verdict
+=====  ======  ========  ========  ======  =======
+func   SS      +6.9      0         +6.4    pass
+func   FF      +179.2    0         -27.9   fail
+shift  SS      7,371.2   0         +15.7   pass
+shift  FF      7,619.2   0         -2.9    fail
+=====  ======  ========  ========  ======  =======
+
+======  ==============  =========  ==============
+Corner  Insertion (ps)  Skew (ps)  Clock slew (ps)
+======  ==============  =========  ==============
+SS      542.0           31.3       43.5
+FF      375.3           44.2       24.6
+TT      431.6           35.7       30.9
+======  ==============  =========  ==============
+
+Every hold miss lies inside the slices, from the staging registers into
+the port-1 payload RAM of each copy (-27.9 ps at FF), which the slice's
+own repair stages fix after routing. With the lead, the lanes into the
+slices pass on estimates, and the skew (31.3 ps at SS) leaves room.

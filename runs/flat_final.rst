@@ -238,3 +238,36 @@ channels 8.64 um). The scan shift flush passes on both final netlists:
 the slice's 8 chains (5,070 flops) and the unit's 68 chains (42,670
 flops). The bad-input tests of these scripts were not run on these
 netlists.
+
+Clean build: slice of ``b6ce365`` with top route 9
+--------------------------------------------------
+
+The script ran on the clean build's final views (slice ``b6ce365``, top
+route 9 of ``720d052``), 4 threads, 29 minutes, beside other runs.
+
+==========================  ======================  ======================
+Figure                      Slice stage 11,         Clean slice,
+                            top route 6             top route 9
+==========================  ======================  ======================
+func setup, SS              -34.6 ps (TNS -331.4)   -27.4 ps (TNS -115.6)
+func setup, FF              +109.5 ps               +136.9 ps
+func hold, SS / FF          +23.1 ps / +2.2 ps      +23.2 ps / -4.9 ps
+shift setup, SS / FF        passes                  passes
+shift hold, SS / FF         +23.1 ps / +2.2 ps      +23.2 ps / -4.9 ps
+insertion, SS / FF / TT     579.2 / 407.1 / 464.7   613.6 / 438.7 / 496.4
+skew, SS / FF / TT          82.9 / 65.3 / 67.4 ps   99.3 / 88.5 / 88.2 ps
+clock-pin slew, SS / TT     45.5 / 34.7 ps          47.4 / 36.1 ps
+==========================  ======================  ======================
+
+The low data bits behind the longest turns now miss by 15.3 ps at most
+(``u_slice_7/beat_data[22]``), and ten endpoints miss in all. The worst
+two are a new class: ``cfg_ready_reg`` in the hub to the ``ready_q``
+registers of ``u_slice_7`` (-27.4 and -22.8 ps) and ``u_slice_6``. That
+wire runs up the spine through three wire buffers whose inputs see 155
+and 192 ps of slew, and it reaches the slice pin 63 ps after the last of
+them. The slice's Liberty gives its input's setup at an ideal slew, so
+the top's own timing does not see this. The hold misses at FF are the
+hub's, as at the top (Top route 9). Insertion fails because the upper
+slices' clk pins arrive 22 ps late (the branch on M5, Top route 9), and
+the skew passes by 0.7 ps. The cell check and the scan flush were not run
+on these databases.

@@ -177,3 +177,51 @@ Not done or failing
 * The top's timing model session, without the port driving cells, read a
   hold miss of -10.4 ps at FF, which the unit's sign-off constraints with
   their BUFx4 drivers do not show. It was not traced further.
+
+Model from the flat unit
+------------------------
+
+The unit's timing model is now written by ``flow/handoff/flat_model.tcl``
+(``739601a``), an OpenSTA session a corner that links the eight slices as
+``wou_slice`` modules and reads the unit's SPEF and the slice's SPEF
+under each instance, so the paths through the slices are timed on their
+own cells and wires. The session's constraints leave out
+``set_driving_cell`` and ``set_load``. The port load had been counted
+twice: a probe gave the model at 0 fF exactly the flat unit's arrival at
+10 fF (``ack_ready[2]`` 775.9 ps at SS), and the output tables add the
+parent's load again from the pin's own wire. The abstract has its own
+OpenROAD session (``top_views.tcl``), and its LEF is byte-identical to the
+earlier one.
+
+The comparison's own scripts (``port_timing.tcl`` and ``compare.py``, 10 ps
+tolerance) ran by hand on copies of top route 6's and slice repair stage
+11's final views, before and after, without derates. ``run_readback.sh``
+as a whole was not run on them.
+
+=============================================  ============  ==============  ===============  ===============
+Model                                          Checks over   Inputs, SS      Output setup,    Output hold,
+                                               10 ps                         SS               SS
+=============================================  ============  ==============  ===============  ===============
+top SPEF with the slice's Liberty (before)     10,374        -40.3 to +41.8  -14.8 to +1.0    +23.0 to +133.8
+flat, port loads kept                          5,140         0.0             -14.8 to -5.1    +31.9 to +133.8
+flat, port loads dropped (kept)                4,023         0.0             +0.3 to +1.5     +21.7 to +119.2
+=============================================  ============  ==============  ===============  ===============
+
+Every input now agrees with the flat unit within 0.001 ps at SS, FF and
+TT, and every output's setup within +0.3 to +1.6 ps. The check still
+fails, on output hold alone (1,341 outputs at each of three corners):
+``write_timing_model`` writes one delay per edge, from the longest path,
+and the hold check uses it. The flat unit's shortest and longest paths to
+one output differ by 24.4 to 143.5 ps at SS, the most at ``ack_ready``
+(632.4 and 775.9 ps at ``ack_ready[2]``). The model is optimistic in hold
+by about that spread.
+
+The derates are not in the model. A model written with the 5% derates in
+force was byte-identical to one written after ``unset_timing_derate`` in
+the same session, whose worst slack had moved from +3.2 to +55.9 ps. With
+5% applied in both sessions the inputs come out 28.7 to 48.5 ps optimistic
+at SS. A session takes about 7 minutes and 4.4 GB with one thread at each
+corner. The wrapper read-back and the two bad models were run again on
+these views and behaved as before (the wrapper passes, both bad models are
+rejected), and ``flat_model.tcl`` stopped on a missing SPEF and on a slice
+netlist without ``wou_slice``.

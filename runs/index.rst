@@ -836,3 +836,47 @@ of each level, written by ``signoff run --record``.
      -
      -
      - wou_top_route
+   * - clean rebuild 2, wou_top, clock tree and global route
+     - ``b6ce365``
+     - global route, after repair
+     - +42.3
+     - 0
+     - +5.2
+     -
+     -
+     - 40,730
+     -
+     - clean_rebuild
+   * - flat, clean rebuild 2 clock tree databases
+     - ``720d052``
+     - clock tree, placement estimates
+     - +6.9
+     - 0
+     - -27.9 (slices' RAM inputs, FF)
+     -
+     -
+     -
+     -
+     - flat_cts
+   * - top route 9, clean rebuild 2
+     - ``720d052``
+     - detailed route, repair, trim, final
+     - +2.7
+     - 0
+     - -6.1 (10 ends, FF)
+     -
+     - 0
+     - 40,730
+     -
+     - wou_top_route
+   * - flat, clean slice with top route 9
+     - ``720d052``
+     - final views, extracted
+     - -27.4
+     - -115.6
+     - -4.9 (FF)
+     -
+     -
+     -
+     -
+     - flat_final

@@ -626,3 +626,67 @@ now keeps CUGR's guide where its column's fullest M7 gcell would be full
 (``05d9db6``): on route 8's global route 89 of the 115 wires are guided,
 26 keep CUGR's guide, and 6 gcells are over capacity beyond CUGR's 33.
 The route stage with both checks has not been run to its end.
+
+Top route 9: the first top route of the clean build
+---------------------------------------------------
+
+Top route 9 is the route stage of the clean build (``720d052``, with the
+route stage of ``05d9db6``) on the slice that signed off there
+(``b6ce365``), from the cached global route of that build, at 8 threads.
+It is the first route with the 45 ps register lead, the capacity-checked
+turn guides (142 of 315 turns on M6) and the capacity-checked scan guides
+(94 of 120 wires on M7). Detailed routing converged in 2 h 24 min::
+
+   Route 9: 6,232, 580, 404, 81, 14, 14, 3, 3, 3, 3, 2, 2, 2, 2, 0
+
+======================================  ==============  ==============
+Stage                                   Setup, SS (ps)  Hold, FF (ps)
+======================================  ==============  ==============
+extracted route                         -54.6           -4.9
+repair stage (686 flavour swaps)        +2.7            -6.6
+final, after the trim                   +2.7            -6.1 (10 ends)
+======================================  ==============  ==============
+
+The request lanes now pass at the top: the worst slice input is
+``u_slice_7/req_data[22]`` at +22.5 ps, where route 6 missed by 23.2 ps.
+The worst setup path is inside the hub (+2.7 ps). The hold misses are ten
+acknowledgment inputs and scan links into the hub's skid registers at FF,
+whose capture leaves (``clkbuf_leaf_69_clk``, 43.3 ps at FF) came out of
+routing 18 ps slower than their launch leaves. Global routing had repaired
+hold to +5.2 ps on M7 estimates, so the routed hold was 10 ps under its
+estimate.
+
+The slice clock pins were not balanced. Before the trim the upper four
+arrived 42 ps after the lower four, and the trim, which can only swap
+flavours, took back half of that:
+
+==================  ===========  ===========
+Slice ``clk`` pin   Before trim  After trim
+==================  ===========  ===========
+``u_slice_0``       267.8 ps     288.7 ps
+``u_slice_3``       268.3 ps     289.2 ps
+``u_slice_4``       309.6 ps     309.6 ps
+``u_slice_7``       311.5 ps     311.4 ps
+spread at SS        43.6 ps      22.7 ps
+==================  ===========  ===========
+
+A probe of the branch (arrival at each spine buffer, SS, routed wires)
+found the cause: CUGR had put the 121 um run from ``clkbuf_slice_root`` to
+``clkbuf_slice_root1`` on M5, 48.0 ps of wire against 28.5 ps on M7 in
+route 6. Route 6's CUGR guides had put other runs of the branch on M5
+(``clknet_slice_root0``, ``clknet_slice_wire_root_1``), so which runs land
+on M5 changes from build to build. The late upper slices also helped the
+lanes into ``u_slice_7`` by about 30 ps, so route 9's lane slack is not
+the lead's alone.
+
+The flat check of these finals failed on insertion (613.6 ps at SS), and
+its skew (99.3 ps) passed by 0.7 ps (Flat timing of top route 9, in the
+flat record).
+
+Two fixes followed (``b54e814``). The route stage gives each run of the
+spine and of the register branch longer than 20 um a guide on M7 (north
+and south) or M6 (east and west), with via stacks wherever the net's
+other guides meet it (8 runs on route 9's CUGR guides). The global route
+stage repairs hold with a 15 ps margin instead of 5 ps, which put 985 hold
+buffers in (5 before). Top route 10 runs with both from a new global
+route of the same build.
