@@ -49,35 +49,29 @@ foreach {- name body} [regexp -all -inline {(\S+)\n\(\n([^)]*)\)} $text] {
 lassign [lindex [dict values $guides] 0] x0 y0 x1 y1
 set gcell [expr {min($x1 - $x0, $y1 - $y0)}]
 
-# lift the long runs of the clock branch onto M7 and M6
-# CUGR put some runs of the branch between the spine buffers on M5, and
-# which ones changes from build to build. In the clean rebuild of b6ce365
-# the 121 um run from clkbuf_slice_root to clkbuf_slice_root1 went to M5
-# (48 ps at SS, 28.5 ps on M7 in top route 6), so the upper four slice clk
-# pins came 42 ps after the lower four and the trim could take back only
-# half of it. Each run of a spine net longer than 20 um on a lower layer
-# goes to M7 if it runs north and south, or M6 if it runs east and west,
-# with via stacks wherever another guide of the net meets it.
-set lift_span 20000
-set tech [ord::get_db_tech]
-set layer_order {M1 M2 M3 M4 M5 M6 M7}
-set lifted 0
-dict for {name body} $guides {
-  if {![string match clknet_slice_* $name] && ![string match clknet_regs_* $name]} continue
+# Lift a net's long runs to the layers that a chooser names
+# The chooser gets each run longer than span (x0 y0 x1 y1 layer vertical)
+# and returns the run's new layer, or nothing to keep it. Via stacks go in
+# wherever another guide of the net meets a lifted run. Returns the body
+# and the number of runs lifted.
+proc lift_runs {body span chooser} {
+  global gcell layer_order
   set rects [lmap {x0 y0 x1 y1 layer} $body {list $x0 $y0 $x1 $y1 $layer}]
   set kept {}
   set added {}
+  set lifted 0
   foreach rect $rects {
     lassign $rect x0 y0 x1 y1 layer
     set vertical [expr {$y1 - $y0 > $x1 - $x0}]
-    set target [expr {$vertical ? "M7" : "M6"}]
-    set level [lsearch $layer_order $layer]
-    set direction [[$tech findLayer $layer] getDirection]
-    if {max($x1 - $x0, $y1 - $y0) <= $lift_span || $level < 0 || $level >= [lsearch $layer_order $target] || \
-        $direction ne [expr {$vertical ? "VERTICAL" : "HORIZONTAL"}]} {
+    set target {}
+    if {max($x1 - $x0, $y1 - $y0) > $span && [lsearch $layer_order $layer] >= 0} {
+      set target [{*}$chooser $x0 $y0 $x1 $y1 $layer $vertical]
+    }
+    if {$target eq ""} {
       lappend kept $rect
       continue
     }
+    set level [lsearch $layer_order $layer]
     lappend added [list $x0 $y0 $x1 $y1 $target]
     foreach other $rects {
       if {$other eq $rect} continue
@@ -94,11 +88,97 @@ dict for {name body} $guides {
     }
     incr lifted
   }
-  if {[llength $added]} {
-    dict set guides $name [join [lmap rect [concat $kept $added] {join $rect " "}] \n]
-  }
+  return [list [join [lmap rect [concat $kept $added] {join $rect " "}] \n] $lifted]
+}
+
+# Choose M7 for a north-south clock run, M6 for an east-west one
+proc clock_run_layer {x0 y0 x1 y1 layer vertical} {
+  global layer_order
+  set target [expr {$vertical ? "M7" : "M6"}]
+  set direction [[[ord::get_db_tech] findLayer $layer] getDirection]
+  if {[lsearch $layer_order $layer] >= [lsearch $layer_order $target]} { return }
+  if {$direction ne [expr {$vertical ? "VERTICAL" : "HORIZONTAL"}]} { return }
+  return $target
+}
+
+# lift the long runs of the clock branch onto M7 and M6
+# CUGR put some runs of the branch between the spine buffers on M5, and
+# which ones changes from build to build. In the clean rebuild of b6ce365
+# the 121 um run from clkbuf_slice_root to clkbuf_slice_root1 went to M5
+# (48 ps at SS, 28.5 ps on M7 in top route 6), so the upper four slice clk
+# pins came 42 ps after the lower four and the trim could take back only
+# half of it. Each run of a spine net longer than 20 um on a lower layer
+# goes to M7 if it runs north and south, or M6 if it runs east and west.
+set layer_order {M1 M2 M3 M4 M5 M6 M7}
+set lifted 0
+dict for {name body} $guides {
+  if {![string match clknet_slice_* $name] && ![string match clknet_regs_* $name]} continue
+  lassign [lift_runs $body 20000 clock_run_layer] body count
+  if {$count} { dict set guides $name $body }
+  incr lifted $count
 }
 puts "route: $lifted runs of the clock branch lifted onto M7 or M6"
+
+# count the guides of each gcell on M5 and M7
+set tech [ord::get_db_tech]
+set spine_tracks [dict create M5 [expr {$gcell / [[$tech findLayer M5] getPitch]}] M7 [expr {$gcell / [[$tech findLayer M7] getPitch]}]]
+array set run_use {}
+dict for {name body} $guides {
+  foreach {x0 y0 x1 y1 layer} $body {
+    if {$layer ni {M5 M7}} continue
+    for {set row [expr {$y0 / $gcell}]} {$row < ($y1 + $gcell - 1) / $gcell} {incr row} {
+      for {set column [expr {$x0 / $gcell}]} {$column < ($x1 + $gcell - 1) / $gcell} {incr column} {
+        incr run_use($layer,$row,$column)
+      }
+    }
+  }
+}
+
+# Choose M5, else M7, for a north-south M3 run whose column has a free track
+proc spine_run_layer {x0 y0 x1 y1 layer vertical} {
+  global gcell spine_tracks run_use
+  if {$layer ne "M3" || !$vertical || $x1 - $x0 > $gcell} { return }
+  set column [expr {$x0 / $gcell}]
+  set rows [list [expr {$y0 / $gcell}] [expr {($y1 + $gcell - 1) / $gcell}]]
+  foreach target {M5 M7} {
+    set fullest 0
+    for {set row [lindex $rows 0]} {$row < [lindex $rows 1]} {incr row} {
+      if {[info exists run_use($target,$row,$column)]} { set fullest [expr {max($fullest, $run_use($target,$row,$column))}] }
+    }
+    if {$fullest >= [dict get $spine_tracks $target] - 1} continue
+    for {set row [lindex $rows 0]} {$row < [lindex $rows 1]} {incr row} { incr run_use($target,$row,$column) }
+    return $target
+  }
+  return
+}
+
+# lift the long M3 runs of the wires into the slices' east pins
+# CUGR ran 20.1 mm of the 53.9 mm of wire into the slices' east pins
+# (acknowledgments, configuration, reset, scan) on M3, 225 nets with more
+# than 40 um of it and runs of up to 121 um (top route 9). Flat timing of
+# that build missed by 27.4 ps from cfg_ready_reg to u_slice_7 over such a
+# wire, with 192 ps of slew at its last buffer. Each north-south M3 run
+# longer than 40 um of a net with a slice east pin goes to M5, or to M7,
+# where its column keeps a free track in every gcell.
+set east_edge [[[$block findInst u_slice_0] getBBox] xMax]
+set spine_lifted 0
+set spine_nets 0
+dict for {name body} $guides {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set east 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock] && [[$iterm getBBox] xMin] >= $east_edge - 1000} { set east 1 }
+  }
+  if {!$east} continue
+  lassign [lift_runs $body 40000 spine_run_layer] body count
+  if {$count} {
+    dict set guides $name $body
+    incr spine_nets
+  }
+  incr spine_lifted $count
+}
+puts "route: $spine_lifted M3 runs of $spine_nets nets into the slices' east pins lifted onto M5 or M7"
 
 set straightened 0
 dict for {name body} $guides {
