@@ -330,7 +330,7 @@ marked open.
        On the clean build, top route 9 put a 121 um spine run on M5, the
        slice pins spread 22.7 ps after the trim, and flat insertion
        failed at 613.6 ps (skew 99.3 ps); the route stage now guides the
-       branch's long runs on M7 and M6 (top route 10, open)
+       branch's long runs on M7 and M6 (top route 11, open)
    * - R-5
      - The slice missed setup by 153 ps from ``rel_ready`` to the release
        beat registers while the top missed hold by 41 ps at FF on the same
@@ -377,4 +377,4 @@ marked open.
        stage). In the second clean rebuild the slice closes from its own
        clock tree stage (clean rebuild record); the top was routed on it
        to its final stage (top route 9, not signed off) and is routed
-       again with the clock branch on M7 (top route 10)
+       again with the clock branch on M7 (top route 11)

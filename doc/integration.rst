@@ -29,13 +29,19 @@ hand-off views (``make handoff``) give the unit's GDS, its LEF abstract cut
 to the L, a Liberty timing model at SS, FF and TT with its clock latency,
 the final netlist, the extracted parasitics, the resolved constraints of
 both modes and its scan chains, and the same views of the slice with its
-port budgets. The guide that comes with them says what the timing model
-leaves out, and the record Hand-off views, trial run compares the model with
-the flat unit.
+port budgets. The timing model is written from the flat unit, so the paths
+through the slices are timed on their own cells and wires. The guide that
+comes with the views says what the model leaves out, and the record
+Hand-off views, trial run (section Model from the flat unit) compares it
+with the flat unit.
 
 Figures below name the run that made them, as listed in the project's runs
-table. Pin positions, outline and grid come from the final database of
-wou_top route 3 (commit ``9fb702b``).
+table. The current build is the clean build, in which the slice of
+``b6ce365`` gives SIGNOFF PASS and the top was routed on it as top route 9
+(``720d052``). Pin positions, outline and grid were first read from the
+final database of top route 3 (``9fb702b``). The floorplan stage that sets
+them has not changed since, and every signal pin and every M7, M8 and M9
+strap stands at the same place in the final database of top route 9.
 
 Pin map
 -------
@@ -141,59 +147,84 @@ slice and 2.0% for the top. Your grid's own drop comes on top of these.
 =====  ======  ==========================================
 Level  Limit   Worst static drop
 =====  ======  ==========================================
-slice  1.0%    0.62% (4.37 mV)
-top    2.0%    0.73% (5.11 mV) on VDD, 0.83% (5.83 mV) on
+slice  1.0%    0.62% (4.37 mV) on the worse rail
+top    2.0%    0.73% (5.08 mV) on VDD, 0.84% (5.87 mV) on
                VSS
 =====  ======  ==========================================
 
-The slice figure, recorded as one figure for both rails, comes from
-wou_slice sign-off 3 (``6c017cf``), and the top figures from the partial
-sign-off run of wou_top route 3 (routing, lvs and ir). Both rest on
-estimates of the RAMs' power. The unit drew 345.3 mW in wou_top sign-off 2
-(``5f0c296``, before the floorplan rework), 306.9 mW of it the RAMs'
-estimates. No power figure was recorded for route 3.
+The slice figure comes from the slice's sign-off on the clean build
+(``b6ce365``), and the top figures from top sign-off run 6 on top route 6
+(``5d5839b``). The unit drew 353.1 mW in that run, counting each slice at
+the 39.0 mW of its own sign-off run, and the clean slice draws 39.3 mW.
+Every one of these figures rests on the specification's estimates of the
+RAMs' power. No drop or power analysis has run on top route 9. Its grid is
+the same as route 6's, but its cells and their currents have moved.
 
 Clock
 -----
 
 ``clk`` is the only clock. It is timed as ``core_clk`` at 1.0 GHz in
-functional mode and as ``scan_clk`` at 100 MHz in scan shift. Inside the
-unit, a strong branch runs from the clock port up the east spine to a leaf
-buffer beside each slice's ``clk`` pin, and a tap from that branch feeds
-the top's own registers. Nothing in the unit is asynchronous.
+functional mode and as ``scan_clk`` at 100 MHz in scan shift, and it enters
+at the notch's inner corner. Inside the unit, a branch of few strong stages
+runs from the clock port up the east spine to a leaf buffer beside each
+slice's ``clk`` pin, and a tap from that branch feeds the top's own
+registers. The top's registers are clocked ahead of the slices' registers
+by a lead of 45 ps, set at the clock tree stage to give the request lanes
+part of the cycle. Nothing in the unit is asynchronous.
 
-The unit's constraints drive every input, ``clk`` included, from a
-``BUFx4_ASAP7_75t_R`` and load every port with 10 fF. They set no input
-transition. That driver accounts for 25 ps of the branch at SS (wou_top
-route 3, clock trim stage), and a weaker drive or a longer wire at the pin
-delays every sink. Both modes were built with 30 ps of setup and 8 ps
-of hold uncertainty, a 5% derate on cells and nets and 10% on the SRAMs.
+No input transition is set on ``clk`` or on any other input. The unit's
+constraints drive every input from a ``BUFx4_ASAP7_75t_R`` and load every
+port with 10 fF, and every figure below assumes that edge at the pin. The
+driver accounted for 25 ps of the branch at SS in top route 3's clock trim
+stage, and this share has not been measured again. A weaker drive or a
+longer wire at the pin delays every sink. The timing model instead assumes
+an ideal edge at every pin. Both modes were built with 30 ps of setup and
+8 ps of hold uncertainty and a 5% derate on cells and nets, and the slice's
+constraints add 10% on the SRAMs.
 
-=======================================  ========  ========  ========  =======
-Figure                                   SS        FF        TT        Limit
-=======================================  ========  ========  ========  =======
-insertion delay, latest of 42,726 sinks  567.7 ps  394.8 ps  452.8 ps  595 ps
-skew across the flat domain              36.2 ps   42.6 ps   35.8 ps   100 ps
-clock-pin slew                           45.2 ps   29.3 ps   34.2 ps   60 ps
-                                                                       (TT)
-spread of the eight slice ``clk`` pins   3.4 ps    8.1 ps    3.7 ps
-=======================================  ========  ========  ========  =======
+Current build
+~~~~~~~~~~~~~
 
-The first three rows come from the flat clock check on the final views
-(slice ``6c017cf``, top ``9fb702b``), with extracted parasitics. The last
-comes from wou_top route 3, clock trim stage, where the slice pins arrive
-310 to 314 ps after the clock edge at SS. The flat skew already includes
-the balance of the top's registers against the slice's early latency
-(240.9 ps at SS) instead of the routed slice's 258.5 ps.
+This table holds every clock and timing figure that the next route will
+change. All figures are in ps, and the limits are the specification's.
+
+=======================================  ==============  ==============  ==============  =======
+Figure                                   SS              FF              TT              Limit
+=======================================  ==============  ==============  ==============  =======
+insertion delay, latest of 42,726 sinks  613.6           438.7           496.4           595
+insertion delay, earliest sink           514.3           350.1           408.2
+skew across the flat domain              99.3            88.5            88.2            100
+clock-pin slew, worst                    47.4            30.8            36.1            60 (TT)
+slice ``clk`` pins after the trim        288.7 to 311.4  198.0 to 228.4  230.4 to 257.2
+budget reference, clock arrival          546.5
+flat setup, functional mode              -27.4           +136.9                          0
+flat hold, both modes                    +23.2           -4.9                            0
+top's own setup                          +2.7            +119.0                          0
+top's own hold                           +23.2           -6.1                            0
+=======================================  ==============  ==============  ==============  =======
+
+Every row comes from the clean build's final views (slice ``b6ce365``, top
+route 9 of ``720d052``) with extracted parasitics. The insertion, skew,
+slew and flat rows come from the flat clock check and flat timing of the
+whole unit, and the slice ``clk`` pins from route 9's clock trim stage. The
+budget reference and the top's own slack come from route 9's final stage,
+which times the slices by their timing models. The latest sink is a
+register of ``u_slice_7`` in every corner, and the skew includes the top's
+lead. Shift setup passes in the flat unit. The rows that miss their limit
+are listed under Open items.
 
 Port budgets
 ------------
 
-The budgets count from the mean clock arrival at the unit's own registers,
-not from the ``clk`` pin. Every budget assumes a ``BUFx4_ASAP7_75t_R``
-driving each input and 10 fF on each port. The minimum delay is 0 ps on
-every port in both modes, so the unit's hold checks assume that your side
-adds no delay.
+The budgets count from the clock arrival at one register of the top that
+stands at the mean arrival of the top's own registers (the budget reference
+in the table above), not from the ``clk`` pin. They hold if the registers
+at your end of each channel are clocked at that time. Every budget assumes
+a ``BUFx4_ASAP7_75t_R`` driving each input and 10 fF on each port. The
+timing model is written without that driver and load, and your tool adds
+its own load through the model's output tables. The minimum delay is 0 ps
+on every port in both modes, so the unit's hold checks assume that your
+side adds no delay.
 
 Functional mode
 ~~~~~~~~~~~~~~~
@@ -301,16 +332,18 @@ top            4       2,110
 unit           68      42,670
 =============  ======  ==========
 
-These counts come from the scan shift flush on the final netlists of
-slice route 5 and top route 4, which traced all 68 chains. A slice chain
-holds 633 or 634 flops and a top chain 527 or 528.
+The scan shift flush traced all 68 chains on the final netlists of slice
+repair stage 11 and top route 6 (``5d5839b``). It has not run on the clean
+build, whose scan stitch at placement gives the same counts. There, chains
+0 to 5 of each slice hold 634 flops and chains 6 and 7 hold 633, and top
+chains 64 and 65 hold 528 flops and chains 66 and 67 hold 527.
 
 The scan flops are SDFH cells, whose only output is ``QN``, so every flop
 inverts. A pattern shifted through a chain of odd length comes out
-inverted. In the unit, 16 slice chains of 633 flops and 2 top chains of
-527 flops invert, and the other 50 chains do not. Take each chain's
-parity from the unit's netlist, since a rebuild may move a flop between
-chains.
+inverted. In the clean build, chains ``8k+6`` and ``8k+7`` of every slice
+and top chains 66 and 67 invert, 18 in all, and the other 50 do not. Take
+each chain's parity from the scan chain file of the views you receive,
+since a rebuild may move a flop between chains.
 
 Both modes hold ``scan_en`` by case analysis, so no run times a change of
 ``scan_en``, and the unit gives no figure for how soon the clock may run
@@ -319,8 +352,9 @@ after it changes.
 Open items
 ----------
 
-The unit is not signed off, and every figure in these notes comes from the
-run named beside it. The sign-off command lists these items as open.
+The slice is signed off and the top is not. The first four items below
+are also on the sign-off command's list of open items, and the figures of
+the current build stand in the table under Clock.
 
 .. list-table::
    :header-rows: 1
@@ -329,21 +363,49 @@ run named beside it. The sign-off command lists these items as open.
    * - Item
      - State
      - Effect on you
-   * - slice slack
-     - setup -24.0 ps at SS on 33 request data entries, hold -5.6 ps at
-       FF from ``rel_ready`` into 18 release data registers, and -3.3 ps
-       of hold at FF in shift mode (wou_slice sign-off 5)
-     - the request data paths into the slices do not yet close at SS
-   * - top slack and electrical
-     - setup -17.8 ps at SS on six data bits of ``u_slice_7``, and 429
-       pins over the slew limit in the hub (wou_top sign-off 4); DRC, LVS
-       and IR drop pass there
-     - the unit does not yet meet its request budget on those bits at SS
-   * - flat timing
-     - -26.4 ps at SS in functional mode on the same request entries, and
-       -0.1 ps of hold at FF in shift mode from ``ack_data[277]`` (flat
-       timing of slice route 5 and top route 4)
+   * - top sign-off
+     - top sign-off run 6 on top route 6 (``5d5839b``) was open on setup
+       alone, -23.2 ps at SS on low data bits of ``u_slice_7``. No sign-off
+       run has judged top route 9, whose own setup passes and whose hold at
+       FF fails on ten acknowledgment inputs and scan links into the hub's
+       skid registers.
+     - no figure of the top in these notes is a sign-off figure, and the
+       acknowledgment inputs do not yet meet hold at FF with a minimum
+       delay of 0 ps
+   * - clock branch
+     - in route 9, CUGR put a 121 um run of the spine on M5, so the upper
+       four slice ``clk`` pins arrive late even after the trim. The latest
+       sink misses the insertion limit at SS, and the skew passes with
+       under 1 ps to spare. The route stage now lifts every long run of
+       the branch onto M7 or M6 and global routing repairs hold with a
+       15 ps margin (``b54e814``). Top route 11, which has both, has not
+       yet been judged.
+     - allow for the latest sink of the table in your clock budget until
+       a route meets the limit, and expect insertion and skew to change
+   * - flat setup
+     - the flat unit misses at SS on ten endpoints: the hub's
+       ``cfg_ready_reg`` into the ``ready_q`` registers of ``u_slice_7`` and
+       ``u_slice_6`` over a spine wire with slow edges, which the top's own
+       timing does not see, and low data bits of ``u_slice_7`` behind the
+       longest turns of the south strip
      - the unit does not yet run at 1.0 GHz at SS with the budgets above
-   * - top levels
-     - the slice level is open
-     - the unit cannot pass until the slice does
+   * - flat hold
+     - the flat unit misses hold at FF in both modes, on the hub's
+       acknowledgment inputs and scan links, whose capture leaves came out
+       of routing slower than their launch leaves
+     - the same ports as under top sign-off
+   * - hand-off views
+     - the views have not been written from the clean build. The model
+       from the flat unit was checked on copies of top route 6 and slice
+       repair stage 11: every input agreed with the flat unit and every
+       output's setup within 1.6 ps, but output hold is optimistic by the
+       spread of each output's paths (up to 143.5 ps at ``ack_ready`` at
+       SS), and the model holds no derates, so with 5% in force the inputs
+       come out 28.7 to 48.5 ps optimistic at SS
+     - time output hold and derated input paths on the netlist with its
+       parasitics, not on the model
+   * - supplies and scan
+     - drop and power were last analysed on top route 6, and the scan shift
+       flush has not run on the clean build's netlists
+     - take the drop figures as route 6's and each chain's parity from
+       the scan chain file

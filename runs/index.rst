@@ -792,15 +792,26 @@ of each level, written by ``signoff run --record``.
      - 33,666
      -
      - clean_rebuild
-   * - wou_slice sign-off on clean rebuild 2 (FAIL: electrical, 14 pins at FF; record)
+   * - wou_slice sign-off on clean rebuild 2 (FAIL: electrical, 14 pins at FF)
      - ``8d2f38f``
+     - sign-off command, full
+     -
+     -
+     -
+     -
+     -
+     - 33,660
+     -
+     - clean_rebuild
+   * - wou_slice sign-off on clean rebuild 2 (SIGNOFF PASS, 27 passed; record)
+     - ``b6ce365``
      - sign-off command, full
      - +6.3
      - 0
      - +3.8
      -
      - 0
-     - 33,660
+     - 33,666
      -
      - clean_rebuild
    * - top register lead trials 0, 25 and 45 ps (dev slice views)

@@ -688,5 +688,19 @@ spine and of the register branch longer than 20 um a guide on M7 (north
 and south) or M6 (east and west), with via stacks wherever the net's
 other guides meet it (8 runs on route 9's CUGR guides). The global route
 stage repairs hold with a 15 ps margin instead of 5 ps, which put 985 hold
-buffers in (5 before). Top route 10 runs with both from a new global
-route of the same build.
+buffers in (5 before). Top route 10 started with both from a new global
+route of the same build and was stopped in its first pass of detailed
+routing, to take a third fix.
+
+That fix (``774ce72``) follows from the flat miss of route 9 from
+``cfg_ready_reg`` into ``u_slice_7``. A probe of route 9's wires found
+20.1 mm of the 53.9 mm of wire into the slices' east pins on M3, with 225
+nets carrying more than 40 um of it and single runs of up to 121 um
+(the reset, scan enable, acknowledgment and configuration wires). The
+route stage now moves each north-south M3 run longer than 40 um of such a
+net to M5, or else to M7, where its column keeps a free track in every
+gcell. On the new global route's CUGR guides it moved 209 runs of 205
+nets, and the gcells whose guides exceed their tracks went from 156 to
+160 on M5 and from 149 to 161 on M7 (a count of guides, not of routed
+wires). Top route 11 runs with all three fixes from that global route.
+

@@ -48,7 +48,10 @@ four after the trim. Flat timing of that build fails on insertion
 `cfg_ready_reg` into `u_slice_7`) and on the hub's hold at FF
 (`runs/flat_final.rst`). The route stage now lifts every long run of the
 clock branch onto M7 or M6, and global routing repairs hold with a 15 ps
-margin; top route 10 with both has not yet been judged.
+margin, and the long M3 runs of the wires into the slices' east pins
+(acknowledgments, configuration, reset and scan) go to M5 or M7 where
+their column has room. Top route 11 with all three has not yet been
+judged.
 
 The figures below come from the builds that the table names. Open items
 stand in `signoff/pending`. `make handoff` writes the hand-off views and
@@ -91,7 +94,7 @@ views and is an estimate too.
 | mutants caught | 85% all, 70% control | slice 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20; every survivor proved equivalent at the slice's ports (`make formal`) | slice sign-off on clean rebuild 2, `b6ce365`; top sign-off run 6, `5d5839b`; proofs `df63b5e` |
 | coverage, lines and branches | 90% each | 100% and 100% at both levels | slice sign-off run 11, `5d5839b`; top sign-off run 6, `5d5839b`; CI |
 | slice clock tree | about 270 ps, 40 ps of spread | 268.1 ps latency at SS; skew 71.5 ps, over the plan's 40 ps because the repair stage delays single registers; clock-pin slew 36.1 ps and port skew 46.7 ps (limit 50) pass | slice sign-off on clean rebuild 2, `b6ce365` |
-| top clock branch | about 270 ps to each slice clk pin | 288.7 to 311.4 ps at SS after the trim (spread 22.7 ps, 43.6 ps before it), with 25 ps of the port driver; route 6 had 275.0 to 280.0 ps | wou_top route 9 of the clean build, clock trim stage, `720d052` |
+| top clock branch | about 270 ps to each slice clk pin | 288.7 to 311.4 ps at SS after the trim (spread 22.7 ps, 43.6 ps before it); route 6 had 275.0 to 280.0 ps | wou_top route 9 of the clean build, clock trim stage, `720d052` |
 | insertion delay | at most 595 ps | 613.6 ps at SS, flat, extracted (fails; 579.2 ps on slice stage 11 and top route 6) | flat clock check on the clean build's final views (top route 9, `720d052`) |
 | skew, flat domain | at most 100 ps | 99.3 ps at SS, 88.5 ps at FF, 88.2 ps at TT | same flat check |
 | clock-pin slew at TT | at most 60 ps | 36.1 ps flat, none over; the slice passes in sign-off | same flat check; slice sign-off on clean rebuild 2, `b6ce365` |
