@@ -30,13 +30,7 @@ pin_access
 global_route -use_cugr -allow_congestion -verbose
 write_guides [file join $build_dir route_cugr.guide]
 
-# put lane segments that went round the column back on their lanes
-# CUGR sent some lane segments round the slice column on M3, M4 and M6 and
-# back along a channel, up to 307 um more wire than the lane (227 ps at SS
-# on req_data[711]), while the routed M7 tracks over the column had room
-# beside them. A segment whose guide leaves its pins' box by more than
-# 20 um gets the planned guide instead: a jog on M6 in the lower pin's row,
-# the upper pin's column on M7, and via stacks at both pins.
+# read CUGR's guides
 set block [ord::get_db_block]
 set guide_layers {M1 M2 M3 M4 M5 M6 M7}
 set file [open [file join $build_dir route_cugr.guide]]
@@ -180,10 +174,27 @@ dict for {name body} $guides {
 }
 puts "route: $spine_lifted M3 runs of $spine_nets nets into the slices' east pins lifted onto M5 or M7"
 
+# put lane segments that went round the column back on their lanes
+# CUGR sent some lane segments round the slice column on M3, M4 and M6 and
+# back along a channel, up to 307 um more wire than the lane (227 ps at SS
+# on req_data[711]), while the routed M7 tracks over the column had room
+# beside them. A segment whose guide leaves its pins' box by more than
+# 20 um gets the planned guide instead: a jog on M6 in the lower pin's row,
+# the upper pin's column on M7, and via stacks at both pins. A hold buffer
+# splits a lane into nets of other names, and in top route 9 the segments
+# from 895 hold buffers to their lane repeaters kept CUGR's guides, up to
+# 270 um of M3, M4 and M6 for 80 um of distance (486 ps of slew at
+# lane_req_data_617__1). A segment is therefore known by a lane repeater at
+# either end.
 set straightened 0
 dict for {name body} $guides {
-  if {![string match lane_*_net_* $name]} continue
   set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set lane 0
+  foreach iterm [$net getITerms] {
+    if {[string match lane_* [[$iterm getInst] getName]]} { set lane 1 }
+  }
+  if {!$lane} continue
   set pins {}
   foreach iterm [$net getITerms] {
     set box [$iterm getBBox]
