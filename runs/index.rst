@@ -891,3 +891,14 @@ of each level, written by ``signoff run --record``.
      -
      -
      - flat_final
+   * - wou_top sign-off on top route 9, scratch checkout (FAIL: electrical, record; open: slack)
+     - ``720d052``
+     - sign-off command, full
+     - +2.7
+     - 0
+     - -6.5 (FF)
+     -
+     - 0
+     - 40,730
+     -
+     - signoff_wou_top

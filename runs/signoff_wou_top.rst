@@ -211,3 +211,53 @@ room, and run 6 lists no reset path among its misses. Clock latency is
 508.3 ps at SS, skew 22.6 ps and port skew 10.3 ps. Power is 353.1 mW,
 which now counts each slice with the 39.0 mW of its own run, RAMs
 estimated.
+
+Top route 9 of the clean build
+------------------------------
+
+The sign-off command ran on top route 9's final views (clean build,
+``720d052``, slice ``b6ce365``) in a scratch checkout of ``720d052``
+whose build folder held those views and the slice's passing run, at
+``-j 6`` beside other runs, in 2 h 11 min. That checkout had no locked
+limits beside it, so ``lock`` was not applicable, and the run was not
+recorded.
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 579 s
+           fail slew/func/SS: 11 pins over; worst lane_req_data_617__1/A 0.4858 ns (at most 0.32), lane_req_data_612__1/A 0.4642 ns (at most 0.32)
+   OPEN  slack        28 of 30 items passed, 581 s
+           fail hold/func/FF: -0.00653 ns (at least 0), ack_data[305] to u_ack_hub.g_input[13].u_skid.head_data[19]_reg/D; 39 of 6812 endpoints miss, by 0.07029 ns in all
+   FAIL  record       17 of 18 items passed, 0 s
+           fail setup_slack_ns: 0.002713, recorded as -0.023202 (within 0.02)
+   SIGNOFF FAIL wou_top (not signed off): 26 passed; failed: electrical, record; open: slack; not applicable: lock, frozen, antenna, rebuilt, faults
+
+==============  ======  =========================================================
+Check           Result  Figures
+==============  ======  =========================================================
+slack           open    setup +2.7 ps at SS; hold -6.5 ps at FF in both modes,
+                        39 endpoints (hub inputs and scan links)
+electrical      fail    11 pins over the slew limit at SS, 4 at FF and TT: lane
+                        repeater inputs behind hold buffers (486 ps worst)
+record          fail    the setup figure moved from the recorded -23.2 ps
+levels          pass    the slice's report says PASS (clean build)
+drc             pass    0 violations
+lvs             pass    metal and vias traced to the cells' and slices' pins
+ir              pass    0.84% (5.91 mV), limit 2.0%
+mutants         pass    29 of 30 and 18 of 20
+others          pass    size, design, structure, placement, grid, equiv, bench,
+                        macros, parasitics, corners, crossings, power, rtl,
+                        coverage, routing, gatesim, exceptions, clocks,
+                        constrained, sdc
+==============  ======  =========================================================
+
+The slew misses sit on lane segments that hold buffers split off. Their
+nets no longer carry the lane names, so the route stage left them on
+CUGR's guides, and the worst ran from its hold buffer at the top of the
+strip west to the west strip, up on M7 and back 117 um on M4 to its lane
+repeater (270 um of wire for 80 um of distance). The route stage now
+knows a lane segment by a lane repeater at either end (``7e80ec8``), which
+puts 21 segments on their planned guide on route 11's global route
+instead of 15. The hold misses are those of the final stage (Top route 9
+in the route record). Clock latency is 510.3 ps at SS, skew 34.9 ps and
+port skew 18.8 ps. Power is 355.4 mW, RAMs estimated.
