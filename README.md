@@ -46,12 +46,16 @@ on M5, so the upper four slice clk pins arrive 22.7 ps after the lower
 four after the trim. Flat timing of that build fails on insertion
 (613.6 ps at SS against 595 ps), on setup (-27.4 ps from the hub's
 `cfg_ready_reg` into `u_slice_7`) and on the hub's hold at FF
-(`runs/flat_final.rst`). The route stage now lifts every long run of the
+(`runs/flat_final.rst`). The sign-off command on route 9 failed on 11
+lane repeater inputs over the slew limit, behind hold buffers whose
+segments kept CUGR's detours, and passed DRC, LVS and IR
+(`runs/signoff_wou_top.rst`). The route stage now lifts every long run of the
 clock branch onto M7 or M6, and global routing repairs hold with a 15 ps
 margin, and the long M3 runs of the wires into the slices' east pins
 (acknowledgments, configuration, reset and scan) go to M5 or M7 where
 their column has room. Top route 11 with all three has not yet been
-judged.
+judged, and the guides of lane segments behind hold buffers (`7e80ec8`)
+came after it.
 
 The figures below come from the builds that the table names. Open items
 stand in `signoff/pending`. `make handoff` writes the hand-off views and
