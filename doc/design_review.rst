@@ -329,8 +329,10 @@ marked open.
        SS/FF/TT (flat check of top route 6 and slice repair stage 11).
        On the clean build, top route 9 put a 121 um spine run on M5, the
        slice pins spread 22.7 ps after the trim, and flat insertion
-       failed at 613.6 ps (skew 99.3 ps); the route stage now guides the
-       branch's long runs on M7 and M6 (top route 11, open)
+       failed at 613.6 ps (skew 99.3 ps). With the branch's long runs
+       guided on M7 and M6, top route 11 trims the pins to 4.4 ps, and
+       flat insertion is 567.2 ps and skew 80.9/74.1/66.5 ps at SS/FF/TT
+       (flat check of the clean slice and top route 11)
    * - R-5
      - The slice missed setup by 153 ps from ``rel_ready`` to the release
        beat registers while the top missed hold by 41 ps at FF on the same
@@ -376,5 +378,5 @@ marked open.
        (283 routing violations and -32.6 ps at SS after the repair
        stage). In the second clean rebuild the slice closes from its own
        clock tree stage (clean rebuild record); the top was routed on it
-       to its final stage (top route 9, not signed off) and is routed
-       again with the clock branch on M7 (top route 11)
+       three times (top routes 9 to 11, the last with the clock branch on
+       M7), not signed off; flat setup and hold still fail there

@@ -271,3 +271,41 @@ hub's, as at the top (Top route 9). Insertion fails because the upper
 slices' clk pins arrive 22 ps late (the branch on M5, Top route 9), and
 the skew passes by 0.7 ps. The cell check and the scan flush were not run
 on these databases.
+
+Clean build: slice of ``b6ce365`` with top route 11
+---------------------------------------------------
+
+The script ran on top route 11's final views (``774ce72``, clock branch on
+M7) with the clean slice, ``FLAT_JOBS=2 FLAT_THREADS=8``, 22 minutes.
+
+==========================  ======================  ======================
+Figure                      Top route 9             Top route 11
+==========================  ======================  ======================
+func setup, SS              -27.4 ps (TNS -115.6)   -36.3 ps (TNS -318.9)
+func setup, FF              +136.9 ps               +121.9 ps
+func hold, SS / FF          +23.2 ps / -4.9 ps      +24.9 ps / -3.9 ps
+shift setup, SS / FF        passes                  passes
+shift hold, SS / FF         +23.2 ps / -4.9 ps      +25.4 ps / -3.9 ps
+insertion, SS / FF / TT     613.6 / 438.7 / 496.4   567.2 / 392.0 / 448.6
+skew, SS / FF / TT          99.3 / 88.5 / 88.2 ps   80.9 / 74.1 / 66.5 ps
+clock-pin slew, SS / TT     47.4 / 36.1 ps          47.4 / 36.1 ps
+==========================  ======================  ======================
+
+The clock now meets both limits: insertion 567.2 ps and skew 80.9 ps at
+SS. Setup misses at 24 endpoints. The worst is a request lane into
+``u_slice_1`` (``req_data[350]`` to ``beat_data[94]``, -36.3 ps), then the
+hub's ``cfg_ready_reg`` into the ``ready_q`` registers of ``u_slice_7``
+(-31.6 ps) and the low data bits of ``u_slice_7`` (-24.2 ps and less). The
+top's own timing gives the same lanes +8.2 ps, because it takes each
+slice input's setup from the slice's Liberty, written at an ideal slew,
+while the flat unit times the slice's input buffer with the slew that
+arrives: the configuration wire's last segment still reaches
+``u_slice_7`` with 189 ps of slew after its M3 runs moved up. The hold
+miss at FF is the scan link between two of the hub's skid registers
+(``head_data[3]`` to ``head_data[2]``), which runs from one register
+straight to the next.
+
+The cell check passes on these databases: hold buffers 3.31% of the
+slice's cell area and 4.23% of the top's (3,552 buffers), SLVT 14.2% and
+1.1% of cells, slice utilization 54.94%, channels 8.64 um. The scan flush
+was not run on them.

@@ -902,3 +902,25 @@ of each level, written by ``signoff run --record``.
      - 40,730
      -
      - signoff_wou_top
+   * - top route 11, clean rebuild 2
+     - ``774ce72`` (global route ``b54e814``)
+     - detailed route, repair, trim, final
+     - +8.2
+     - 0
+     - -2.6 (1 end, FF)
+     -
+     - 0
+     - 41,710
+     -
+     - wou_top_route
+   * - flat, clean slice with top route 11
+     - ``774ce72``
+     - final views, extracted
+     - -36.3
+     - -318.9
+     - -3.9 (FF)
+     -
+     -
+     -
+     -
+     - flat_final

@@ -704,3 +704,39 @@ nets, and the gcells whose guides exceed their tracks went from 156 to
 160 on M5 and from 149 to 161 on M7 (a count of guides, not of routed
 wires). Top route 11 runs with all three fixes from that global route.
 
+
+Top route 11: the clock branch on M7
+------------------------------------
+
+Top route 11 ran the route stage of ``774ce72`` (clock branch lifted, M3
+runs of the wires into the slices' east pins lifted, 209 runs of 205
+nets) on the global route of ``b54e814`` (hold margin 15 ps, 985 more hold
+buffers), at 8 threads. Detailed routing converged in 2 h 46 min::
+
+   Route 11: 7,117, 644, 477, 86, 22, 19, 19, 7, 7, 7, 7, 5, 5, 5, 5, 1, 2, 1, 1, 0
+
+=========================================  ================  ================
+Figure                                     Top route 9       Top route 11
+=========================================  ================  ================
+extracted route, setup SS / hold FF        -54.6 / -4.9 ps   -84.3 / -3.9 ps
+final, setup SS                            +2.7 ps           +8.2 ps
+final, hold FF                             -6.1 ps (10)      -2.6 ps (1)
+slice ``clk`` pins before the trim, SS     267.8 to 311.5    250.4 to 261.6
+slice ``clk`` pins after the trim, SS      288.7 to 311.4    260.6 to 265.0
+spread after the trim, SS / FF / TT        22.7 / 30.3 /     4.4 / 5.4 /
+                                           26.8 ps           3.1 ps
+top registers against the slices, SS       -48.7 ps          -34.7 ps
+pins over the slew limit                   11                7
+cells                                      40,730            41,710
+=========================================  ================  ================
+
+With every long run of the branch on M7 the slice pins arrive 36 to
+50 ps earlier and within 11.2 ps of each other before the trim, which
+closes the spread to 4.4 ps with three swaps. The worst setup path is now
+a request lane into ``u_slice_7`` (+8.2 ps at ``req_data[65]``), with the
+registers 34.7 ps ahead of the slices, and the one hold miss is a scan
+link between two of the hub's skid registers, straight from one register
+to the next (-2.6 ps at FF). The seven slew misses are four lane repeater
+inputs behind hold buffers and three hold buffers driving their detoured
+segments, which ``7e80ec8`` guides for the next route. The repair stage
+swapped 734 cells to faster flavours.

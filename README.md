@@ -33,29 +33,21 @@ the slice's budgets last changed, and is no longer what make builds. The
 clean build then built the top on the passing slice through its global
 route stage; its routing, sign-off and the flat checks have not run on it.
 
-The top is not signed off. Its last sign-off run (run 6, on the earlier
-slice) was open on setup alone, -23.2 ps at SS on low data bits of
-`u_slice_7` at the end of the longest turns of the south strip. Top route
-9, the first top route of the clean build, now passes those lanes at the
-top (+22.5 ps at the worst slice input) with the top's registers clocked
-45 ps ahead of the slices' registers and the longest turns guided on M6
-where the row has room. Its final stage gives +2.7 ps of setup at SS and
--6.1 ps of hold at FF on ten hub inputs (`runs/wou_top_route.rst`). Its
-clock branch is not balanced, because CUGR put a 121 um run of the spine
-on M5, so the upper four slice clk pins arrive 22.7 ps after the lower
-four after the trim. Flat timing of that build fails on insertion
-(613.6 ps at SS against 595 ps), on setup (-27.4 ps from the hub's
-`cfg_ready_reg` into `u_slice_7`) and on the hub's hold at FF
-(`runs/flat_final.rst`). The sign-off command on route 9 failed on 11
-lane repeater inputs over the slew limit, behind hold buffers whose
-segments kept CUGR's detours, and passed DRC, LVS and IR
-(`runs/signoff_wou_top.rst`). The route stage now lifts every long run of the
-clock branch onto M7 or M6, and global routing repairs hold with a 15 ps
-margin, and the long M3 runs of the wires into the slices' east pins
-(acknowledgments, configuration, reset and scan) go to M5 or M7 where
-their column has room. Top route 11 with all three has not yet been
-judged, and the guides of lane segments behind hold buffers (`7e80ec8`)
-came after it.
+The top is not signed off. In the clean build it was routed three times
+on the passing slice (`runs/wou_top_route.rst`). Top route 11, the last,
+puts every long run of the clock branch on M7, which brings the slice clk
+pins within 4.4 ps of each other after the trim and flat insertion to
+567.2 ps with 80.9 ps of skew at SS, both within their limits. The top's
+registers clock 34.7 ps ahead of the slices' registers, which gives the
+request lanes +8.2 ps at the top, and one scan link in the hub misses
+hold by 2.6 ps at FF. Flat timing still misses setup by 36.3 ps at SS on
+request lanes and on the hub's configuration wire into `u_slice_7`
+(`runs/flat_final.rst`): the slice's timing view takes each input's setup
+at an ideal slew, while those wires reach the slice pins with 100 to
+190 ps of slew. The sign-off command on top route 9 failed on lane
+repeater inputs over the slew limit behind hold buffers, and passed DRC,
+LVS and IR (`runs/signoff_wou_top.rst`). The route stage now guides those
+lane segments too (`7e80ec8`), which has not yet been routed.
 
 The figures below come from the builds that the table names. Open items
 stand in `signoff/pending`. `make handoff` writes the hand-off views and
@@ -82,9 +74,9 @@ views and is an estimate too.
 | core clock, slice, signed off | 1.0 GHz, slack >= 0 | SIGNOFF PASS on a clean build: setup +6.3 ps at SS, hold +3.8 ps at FF in both modes | slice sign-off on clean rebuild 2, `b6ce365` |
 | core clock, slice, after the clock tree | 1.0 GHz, slack >= 0 | -27.6 ps WNS; hold -40.1 ps at FF (repaired at global route to -17.6 ps) | clean rebuild 1, clock tree stage, `c799672` (the same stage in clean rebuild 2) |
 | core clock, unit top, signed off | 1.0 GHz, slack >= 0 | SIGNOFF OPEN on setup alone: -23.2 ps at SS (4 endpoints, TNS -50.7 ps, low data bits of `u_slice_7`); hold passes; was -49.6 ps on run 5 | top sign-off run 6 on top route 6, `5d5839b` |
-| core clock, unit top, routed | 1.0 GHz, slack >= 0 | +2.7 ps at SS after the repair stage and trim (request lanes +22.5 ps); hold -6.1 ps at FF (TNS -42.3, 10 hub inputs) | wou_top route 9 of the clean build, final stage, `720d052` |
+| core clock, unit top, routed | 1.0 GHz, slack >= 0 | +8.2 ps at SS after the repair stage and trim (a request lane into `u_slice_7`); hold -2.6 ps at FF (one scan link in the hub); 7 pins over the slew limit | wou_top route 11 of the clean build, final stage, `774ce72` |
 | core clock, unit top, after the clock tree | 1.0 GHz, slack >= 0 | +7.1 ps WNS; hold +4.7 ps at FF; registers 43.4 ps ahead of the slices at SS (placement estimates) | clean rebuild 2, top clock tree stage, `b6ce365` |
-| core clock, flat unit | 1.0 GHz, slack >= 0 | func: -27.4 ps at SS (TNS -115.6 ps, 10 endpoints), +136.9 ps at FF; hold +23.2 ps at SS, -4.9 ps at FF. shift: setup passes, hold +23.2 ps at SS, -4.9 ps at FF | flat timing on the clean build's final views (slice `b6ce365`, top route 9 of `720d052`) |
+| core clock, flat unit | 1.0 GHz, slack >= 0 | func: -36.3 ps at SS (TNS -318.9 ps, 24 endpoints), +121.9 ps at FF; hold +24.9 ps at SS, -3.9 ps at FF. shift: setup passes, hold +25.4 ps at SS, -3.9 ps at FF | flat timing on the clean build's final views (slice `b6ce365`, top route 11 of `774ce72`) |
 | write rate per port | 1.0 beat per cycle | 1.0 | slice sign-off run 11, `5d5839b` (bench) |
 | acknowledgments | 16 per cycle | 16.0 (9.76 with uniform ports) | slice sign-off run 11, `5d5839b` (bench) |
 | release spacing | 3 cycles | 3.0 | slice sign-off run 11, `5d5839b` (bench) |
@@ -94,15 +86,15 @@ views and is an estimate too.
 | top cells | about 28,000 synthesized | 27,953 synthesized (LVT and RVT only); 40,051 routed with port buffers and bus repeaters | synthesis `7618470`, wou_top route 6 `5d5839b` |
 | slice utilization | 54% | 54.94% routed (311.472 x 51.84 um) | cell check on clean rebuild 2's slice, `b6ce365` |
 | channels between slices | at most 12 um | 8.64 um (60.48 um pitch) | same cell check |
-| SLVT share | at most 28% | 14.2% slice (clock tree cells are SLVT), clean rebuild 2 `b6ce365`; 1.4% top, route 6 `5d5839b` | cell checks |
+| SLVT share | at most 28% | 14.2% slice (clock tree cells are SLVT), 1.1% top | cell check on the clean build (slice `b6ce365`, top route 11 `774ce72`) |
 | mutants caught | 85% all, 70% control | slice 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20; every survivor proved equivalent at the slice's ports (`make formal`) | slice sign-off on clean rebuild 2, `b6ce365`; top sign-off run 6, `5d5839b`; proofs `df63b5e` |
 | coverage, lines and branches | 90% each | 100% and 100% at both levels | slice sign-off run 11, `5d5839b`; top sign-off run 6, `5d5839b`; CI |
 | slice clock tree | about 270 ps, 40 ps of spread | 268.1 ps latency at SS; skew 71.5 ps, over the plan's 40 ps because the repair stage delays single registers; clock-pin slew 36.1 ps and port skew 46.7 ps (limit 50) pass | slice sign-off on clean rebuild 2, `b6ce365` |
-| top clock branch | about 270 ps to each slice clk pin | 288.7 to 311.4 ps at SS after the trim (spread 22.7 ps, 43.6 ps before it); route 6 had 275.0 to 280.0 ps | wou_top route 9 of the clean build, clock trim stage, `720d052` |
-| insertion delay | at most 595 ps | 613.6 ps at SS, flat, extracted (fails; 579.2 ps on slice stage 11 and top route 6) | flat clock check on the clean build's final views (top route 9, `720d052`) |
-| skew, flat domain | at most 100 ps | 99.3 ps at SS, 88.5 ps at FF, 88.2 ps at TT | same flat check |
+| top clock branch | about 270 ps to each slice clk pin | 260.6 to 265.0 ps at SS after the trim (spread 4.4 ps, 11.2 ps before it) | wou_top route 11 of the clean build, clock trim stage, `774ce72` |
+| insertion delay | at most 595 ps | 567.2 ps at SS, flat, extracted (613.6 ps on top route 9) | flat clock check on the clean build's final views (top route 11, `774ce72`) |
+| skew, flat domain | at most 100 ps | 80.9 ps at SS, 74.1 ps at FF, 66.5 ps at TT | same flat check |
 | clock-pin slew at TT | at most 60 ps | 36.1 ps flat, none over; the slice passes in sign-off | same flat check; slice sign-off on clean rebuild 2, `b6ce365` |
-| hold buffers | under 10% of cell area | 3.31% slice (clean rebuild 2, `b6ce365`), 2.30% top (route 6, `5d5839b`), both routed | cell checks on those final databases |
+| hold buffers | under 10% of cell area | 3.31% slice, 4.23% top (3,552 buffers), both routed | cell check on the clean build (slice `b6ce365`, top route 11 `774ce72`) |
 | static IR drop | 1.0% slice, 2.0% top (3% per rail) | slice 0.62% (4.37 mV, worst rail); top 0.73% VDD (5.08 mV), 0.84% VSS (5.87 mV); estimates on the specification's RAM power | slice sign-off on clean rebuild 2, `b6ce365`; top sign-off run 6, `5d5839b` |
 | DRC and LVS | clean | slice clean (DRC on the command's 39 of 192 windows); top clean (DRC on the command's 486 windows, LVS and routing pass) | slice sign-off on clean rebuild 2, `b6ce365`; top sign-off run 6, `5d5839b` |
 
