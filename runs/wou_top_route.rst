@@ -740,3 +740,8 @@ to the next (-2.6 ps at FF). The seven slew misses are four lane repeater
 inputs behind hold buffers and three hold buffers driving their detoured
 segments, which ``7e80ec8`` guides for the next route. The repair stage
 swapped 734 cells to faster flavours.
+
+The layout picture of the README (``runs/img/wou_top_route.png``) is route
+11's final DEF drawn by ``flow/lib/layout_image.py`` with the kit's LEFs
+and the slice's abstract, ``--width 900`` and the layers OUTLINE,
+M3.OBS, M4.OBS, M6 and M7.

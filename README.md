@@ -9,7 +9,7 @@ slice (`wou_slice`, two ports, five SRAM macros) placed eight times, with the
 acknowledgment network, the configuration decoder and the port buffers in the
 top level: 40 macros in all.
 
-![Routed wou_top, top route 4: M7 bus lanes (blue) over the eight slices, the notch (white) at the northeast](runs/img/wou_top_route.png)
+![Routed wou_top, top route 11 of the clean build: M7 bus lanes (blue) over the eight slices, the notch (white) at the northeast](runs/img/wou_top_route.png)
 
 The unit is not signed off, and `make signoff` has not yet run from a clean
 checkout in one piece. After the first full pass the floorplan was
