@@ -307,5 +307,7 @@ straight to the next.
 
 The cell check passes on these databases: hold buffers 3.31% of the
 slice's cell area and 4.23% of the top's (3,552 buffers), SLVT 14.2% and
-1.1% of cells, slice utilization 54.94%, channels 8.64 um. The scan flush
-was not run on them.
+1.1% of cells, slice utilization 54.94%, channels 8.64 um. The scan shift
+flush passes on both final netlists: the slice's 8 chains (5,070 flops)
+and the unit's 68 chains (42,670 flops), 0 failures. The bad-input tests
+of these scripts were not run on these netlists.
