@@ -37,11 +37,11 @@ with the flat unit.
 
 Figures below name the run that made them, as listed in the project's runs
 table. The current build is the clean build, in which the slice of
-``b6ce365`` gives SIGNOFF PASS and the top was routed on it as top route 9
-(``720d052``). Pin positions, outline and grid were first read from the
+``b6ce365`` gives SIGNOFF PASS and the top was last routed on it as top
+route 11 (``774ce72``). Pin positions, outline and grid were first read from the
 final database of top route 3 (``9fb702b``). The floorplan stage that sets
 them has not changed since, and every signal pin and every M7, M8 and M9
-strap stands at the same place in the final database of top route 9.
+strap stood at the same place in the final database of top route 9.
 
 Pin map
 -------
@@ -157,8 +157,10 @@ The slice figure comes from the slice's sign-off on the clean build
 (``5d5839b``). The unit drew 353.1 mW in that run, counting each slice at
 the 39.0 mW of its own sign-off run, and the clean slice draws 39.3 mW.
 Every one of these figures rests on the specification's estimates of the
-RAMs' power. No drop or power analysis has run on top route 9. Its grid is
-the same as route 6's, but its cells and their currents have moved.
+RAMs' power. The sign-off command on top route 9 (not recorded) gave
+0.84% (5.91 mV) and 355.4 mW. No drop or power analysis has run on top
+route 11. Its grid is the same, but its cells and their currents have
+moved.
 
 Clock
 -----
@@ -191,25 +193,25 @@ change. All figures are in ps, and the limits are the specification's.
 =======================================  ==============  ==============  ==============  =======
 Figure                                   SS              FF              TT              Limit
 =======================================  ==============  ==============  ==============  =======
-insertion delay, latest of 42,726 sinks  613.6           438.7           496.4           595
-insertion delay, earliest sink           514.3           350.1           408.2
-skew across the flat domain              99.3            88.5            88.2            100
+insertion delay, latest of 42,726 sinks  567.2           392.0           448.6           595
+insertion delay, earliest sink           486.3           317.9           382.1
+skew across the flat domain              80.9            74.1            66.5            100
 clock-pin slew, worst                    47.4            30.8            36.1            60 (TT)
-slice ``clk`` pins after the trim        288.7 to 311.4  198.0 to 228.4  230.4 to 257.2
-budget reference, clock arrival          546.5
-flat setup, functional mode              -27.4           +136.9                          0
-flat hold, both modes                    +23.2           -4.9                            0
-top's own setup                          +2.7            +119.0                          0
-top's own hold                           +23.2           -6.1                            0
+slice ``clk`` pins after the trim        260.6 to 265.0  176.3 to 181.8  206.3 to 209.4
+budget reference, clock arrival          514.4
+flat setup, functional mode              -36.3           +121.9                          0
+flat hold, both modes                    +24.9           -3.9                            0
+top's own setup                          +8.2            +124.0                          0
+top's own hold                           +25.4           -2.6                            0
 =======================================  ==============  ==============  ==============  =======
 
 Every row comes from the clean build's final views (slice ``b6ce365``, top
-route 9 of ``720d052``) with extracted parasitics. The insertion, skew,
+route 11 of ``774ce72``) with extracted parasitics. The insertion, skew,
 slew and flat rows come from the flat clock check and flat timing of the
-whole unit, and the slice ``clk`` pins from route 9's clock trim stage. The
-budget reference and the top's own slack come from route 9's final stage,
-which times the slices by their timing models. The latest sink is a
-register of ``u_slice_7`` in every corner, and the skew includes the top's
+whole unit, and the slice ``clk`` pins from route 11's clock trim stage.
+The budget reference and the top's own slack come from route 11's final
+stage, which times the slices by their timing models. The earliest sink
+is the skew subtracted from the latest, and the skew includes the top's
 lead. Shift setup passes in the flat unit. The rows that miss their limit
 are listed under Open items.
 
@@ -332,9 +334,9 @@ top            4       2,110
 unit           68      42,670
 =============  ======  ==========
 
-The scan shift flush traced all 68 chains on the final netlists of slice
-repair stage 11 and top route 6 (``5d5839b``). It has not run on the clean
-build, whose scan stitch at placement gives the same counts. There, chains
+The scan shift flush traced all 68 chains on the clean build's final
+netlists (slice ``b6ce365``, top route 11 of ``774ce72``), 42,670 scan
+flops with 0 failures, as the scan stitch at placement counts them. Chains
 0 to 5 of each slice hold 634 flops and chains 6 and 7 hold 633, and top
 chains 64 and 65 hold 528 flops and chains 66 and 67 hold 527.
 
@@ -364,36 +366,29 @@ the current build stand in the table under Clock.
      - State
      - Effect on you
    * - top sign-off
-     - top sign-off run 6 on top route 6 (``5d5839b``) was open on setup
-       alone, -23.2 ps at SS on low data bits of ``u_slice_7``. No sign-off
-       run has judged top route 9, whose own setup passes and whose hold at
-       FF fails on ten acknowledgment inputs and scan links into the hub's
-       skid registers.
-     - no figure of the top in these notes is a sign-off figure, and the
-       acknowledgment inputs do not yet meet hold at FF with a minimum
-       delay of 0 ps
+     - the sign-off command on top route 9 failed on 11 lane repeater
+       inputs over the slew limit and was open on hold at FF (-6.5 ps on
+       acknowledgment inputs and scan links into the hub). No sign-off run
+       has judged top route 11, whose own setup passes (+8.2 ps) and whose
+       hold misses by 2.6 ps at FF on one scan link in the hub, with seven
+       pins over the slew limit.
+     - no figure of the top in these notes is a sign-off figure
    * - clock branch
-     - in route 9, CUGR put a 121 um run of the spine on M5, so the upper
-       four slice ``clk`` pins arrive late even after the trim. The latest
-       sink misses the insertion limit at SS, and the skew passes with
-       under 1 ps to spare. The route stage now lifts every long run of
-       the branch onto M7 or M6 and global routing repairs hold with a
-       15 ps margin (``b54e814``). Top route 11, which has both, has not
-       yet been judged.
-     - allow for the latest sink of the table in your clock budget until
-       a route meets the limit, and expect insertion and skew to change
+     - in route 9, CUGR put a 121 um run of the spine on M5 and flat
+       insertion missed at 613.6 ps. Route 11 guides the branch's long
+       runs on M7 and M6 and meets insertion and skew (table above).
+     - expect insertion and skew to change by a few ps with the next route
    * - flat setup
-     - the flat unit misses at SS on ten endpoints: the hub's
-       ``cfg_ready_reg`` into the ``ready_q`` registers of ``u_slice_7`` and
-       ``u_slice_6`` over a spine wire with slow edges, which the top's own
-       timing does not see, and low data bits of ``u_slice_7`` behind the
-       longest turns of the south strip
+     - the flat unit misses at SS on 24 endpoints: request lanes into
+       ``u_slice_1`` and ``u_slice_7`` and the hub's ``cfg_ready_reg`` into
+       the ``ready_q`` registers of ``u_slice_7``, whose wires reach the
+       slice pins with 100 to 190 ps of slew that the slice's timing view,
+       written at an ideal slew, does not see
      - the unit does not yet run at 1.0 GHz at SS with the budgets above
    * - flat hold
-     - the flat unit misses hold at FF in both modes, on the hub's
-       acknowledgment inputs and scan links, whose capture leaves came out
-       of routing slower than their launch leaves
-     - the same ports as under top sign-off
+     - the flat unit misses hold at FF in both modes by 3.9 ps, on one
+       scan link between two of the hub's skid registers
+     - none at the ports; the miss is inside the unit
    * - hand-off views
      - the views have not been written from the clean build. The model
        from the flat unit was checked on copies of top route 6 and slice
@@ -405,7 +400,6 @@ the current build stand in the table under Clock.
      - time output hold and derated input paths on the netlist with its
        parasitics, not on the model
    * - supplies and scan
-     - drop and power were last analysed on top route 6, and the scan shift
-       flush has not run on the clean build's netlists
-     - take the drop figures as route 6's and each chain's parity from
-       the scan chain file
+     - drop and power were last analysed on top route 9. The scan shift
+       flush passes on route 11's netlists (68 chains, 42,670 flops)
+     - take each chain's parity from the scan chain file
