@@ -311,3 +311,13 @@ slice's cell area and 4.23% of the top's (3,552 buffers), SLVT 14.2% and
 flush passes on both final netlists: the slice's 8 chains (5,070 flops)
 and the unit's 68 chains (42,670 flops), 0 failures. The bad-input tests
 of these scripts were not run on these netlists.
+
+A probe of the routed top at SS (route 11's final database and SPEF)
+read the slew at each of the 2,616 slice input pins other than ``clk``:
+1,783 are over 60 ps, 645 over 100 ps, 109 over 150 ps and 23 over
+200 ps. The worst is ``u_slice_1/req_data[94]`` at 565 ps, the end of the
+worst flat path. By port group the medians are 72.6 ps for the request
+pins (2,064), 112.0 ps for the acknowledgment pins (368), 113.3 ps for
+configuration (96), 95.3 ps for reset (8), 78.8 ps for scan (72) and
+42.0 ps for ``rel_ready`` (8). The slice's timing view and budgets assume
+an ideal edge at each of them.
