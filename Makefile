@@ -185,7 +185,7 @@ $(BUILD)/wou_top/clock_trim.masters: $(BUILD)/wou_top/clock_trim.sum
 VIEW_STAGE ?= final
 $(BUILD)/wou_slice/views_%.sum: $(BUILD)/wou_slice/$(VIEW_STAGE).odb FORCE
 	$(call checksum,$< $(wildcard $(BUILD)/wou_slice/$(VIEW_STAGE).spef) $(SDC_FUNC_wou_slice) $(FLOW_LIB) \
-	  flow/wou_slice/setup.tcl flow/wou_slice/views.tcl,$(OPENROAD_VERSION) $(VIEW_STAGE))
+	  flow/wou_slice/setup.tcl flow/wou_slice/views.tcl flow/wou_slice/slew_tables.py,$(OPENROAD_VERSION) $(VIEW_STAGE))
 
 $(BUILD)/wou_slice/wou_slice_%.lib: $(BUILD)/wou_slice/views_%.sum
 	$(call openroad,wou_slice,flow/wou_slice/views.tcl,$(BUILD)/wou_slice/views_$*.log,VIEW_CORNER=$*)
@@ -294,8 +294,13 @@ test-flat-checks: $(BUILD)/wou_slice/final.v $(BUILD)/wou_top/final.v
 	scripts/run_check_cells.sh --stage cts --self-test
 
 .PHONY: check check-function check-xcheck check-early
-check: check-function check-xcheck check-wou_slice test-checks check-scan-wou_slice check-early
+check: check-function check-xcheck test-slew-tables check-wou_slice test-checks check-scan-wou_slice check-early
 	@echo "check: done"
+
+# the slice views' merge of check tables over input slew, on small models
+.PHONY: test-slew-tables
+test-slew-tables:
+	$(PYTHON_EXE) flow/wou_slice/slew_tables.py --self-test
 
 check-function:
 	$(SIGNOFF) run signoff/wou_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/check_wou_slice

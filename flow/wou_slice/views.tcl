@@ -40,5 +40,22 @@ if {[file exists $spef]} {
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers [file join $build_dir $design.lef]
 }
-write_timing_model -library_name ${design}_$corner -cell_name $design [file join $build_dir ${design}_$corner.lib]
-puts "views: [file join $build_dir ${design}_$corner.lib] written from $source_stage"
+# write the timing model once for each input slew, and merge the checks into
+# tables over the input pin's transition
+# A scalar check is timed at one input slew, and the slice's inputs cost
+# about 20 ps of setup at SS for 60 ps of slew at the pin (route 11 of the
+# top delivered a median of 73 ps on the request pins and 112 ps on the
+# acknowledgment pins). The clock pin keeps the ideal edge.
+set data_inputs [delete_from_list [all_inputs] [get_ports clk]]
+set part_dir [file join $build_dir views_$corner]
+file mkdir $part_dir
+set parts {}
+foreach slew {0 20 40 60 80 100 150 200 300 500} {
+  set_input_transition $slew $data_inputs
+  set part [file join $part_dir slew_$slew.lib]
+  write_timing_model -library_name ${design}_$corner -cell_name $design $part
+  lappend parts $slew=$part
+}
+set lib [file join $build_dir ${design}_$corner.lib]
+puts [exec $::env(PYTHON_EXE) flow/wou_slice/slew_tables.py $lib {*}$parts]
+puts "views: $lib written from $source_stage"
