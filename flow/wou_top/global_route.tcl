@@ -60,6 +60,63 @@ set_wire_rc -signal -layer M7
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 40 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 15 -max_utilization 70 -max_buffer_percent 40
+
+# move the lanes' hold buffers to their receivers
+# The resizer puts a hold buffer at its driver, so on a lane it stands
+# beside a lane repeater and drives the long segment that the repeater was
+# sized for. In top route 11, 397 hold buffers (BUFx2) drove lane segments
+# of 20 to 85 um, and at SS the request pins of the slices saw up to 533 ps
+# of slew behind them (req_data[350] into u_slice_1, 176 ps of wire delay
+# and 79 ps in the slice's input buffer, the flat unit's worst path). A
+# hold buffer, or a chain of them, that a lane repeater or a port buffer
+# drives and that has one receiver over 10 um away moves to that receiver,
+# so that the repeater drives the segment and the hold buffer a short wire. The buffers' own
+# delay falls with their load, so hold is repaired again after the move.
+proc move_lane_hold_buffers {} {
+  set block [ord::get_db_block]
+  set moved 0
+  set chains 0
+  foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} continue
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+    set driver [[$input getNet] getFirstDriverInst]
+    if {$driver eq "NULL" || ![regexp {^(lane|input)} [$driver getName]]} continue
+    set chain [list $inst]
+    set current $inst
+    while {1} {
+      set net [[$current findITerm Y] getNet]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+      }
+      if {[llength $loads] != 1 || [llength [$net getBTerms]] != 0} { set loads {} ; break }
+      set next [[lindex $loads 0] getInst]
+      if {![string match hold* [$next getName]]} break
+      lappend chain $next
+      set current $next
+    }
+    if {[llength $loads] != 1} continue
+    lassign [[lindex $loads 0] getAvgXY] found x y
+    if {!$found} continue
+    lassign [$inst getLocation] ix iy
+    if {abs($x - $ix) + abs($y - $iy) < 10000} continue
+    foreach cell $chain {
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+    }
+    incr moved [llength $chain]
+    incr chains
+  }
+  puts "global_route: $moved lane hold buffers in $chains chains moved to their receivers"
+  return $moved
+}
+for {set round 1} {$round <= 2} {incr round} {
+  if {[move_lane_hold_buffers] == 0} break
+  detailed_placement -max_displacement {2000 190}
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin 15 -max_utilization 70 -max_buffer_percent 40
+}
 detailed_placement -max_displacement {2000 190}
 check_placement -verbose
 
