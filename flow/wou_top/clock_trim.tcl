@@ -53,13 +53,66 @@ check_flavour_swap wou_slice ss
 set swapped [trim_slice_branches wou_slice {SL L R} ss {ff tt}]
 report_slice_arrivals wou_slice $latencies $trim_report "after the trim ($swapped buffers swapped)"
 
-# write the branch's cell flavours for the final stage
+# slow the registers that launch a hold miss straight into the next one
+# In top route 11 one scan link in the hub, head_data[3] to head_data[2] of
+# one skid buffer, missed hold by 2.6 ps at FF (3.9 ps in the flat unit):
+# the capture register's leaf came 24 ps later than the launch register's
+# once routed. The repair stage slows only the buffers ahead of a miss, and
+# this link has none; four other links within 5 ps had hold buffers of RVT
+# already. A launching register of LVT or SLVT that drives an endpoint
+# under 5 ps of hold at FF, straight or through buffers only, goes to RVT
+# (8.7 ps more on the first link), where its own pins keep 20 ps of setup at
+# SS. A flavour keeps its footprint, so the wires stay.
+proc register_setup_room {inst} {
+  set room 1e30
+  foreach pin [get_pins [$inst getName]/*] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $room} { set room $slack }
+  }
+  return $room
+}
+set hold_registers [dict create]
+for {set round 1} {$round <= 3} {incr round} {
+  # Collect the endpoints first, because a setup query between two min
+  # paths frees the paths that find_timing_paths returned (signal 11).
+  set misses {}
+  foreach path [find_timing_paths -path_delay min -corner ff -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max 5] {
+    lappend misses [get_full_name [get_property $path endpoint]]
+  }
+  set swapped 0
+  foreach name $misses {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstDriverInst]
+    for {set level 0} {$level < 6 && $driver ne "NULL"} {incr level} {
+      if {![string match BUF* [[$driver getMaster] getName]]} break
+      set net [[$driver findITerm A] getNet]
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstDriverInst]}]
+    }
+    if {$driver eq "NULL" || [dict exists $hold_registers [$driver getName]]} continue
+    set present [[$driver getMaster] getName]
+    if {![regexp {^((SDF|DFF)[A-Za-z0-9]*_ASAP7_75t_)(L|SL)$} $present -> base]} continue
+    $driver swapMaster [[ord::get_db] findMaster ${base}R]
+    if {[register_setup_room $driver] < 20} {
+      $driver swapMaster [[ord::get_db] findMaster $present]
+      continue
+    }
+    dict set hold_registers [$driver getName] $present
+    incr swapped
+  }
+  puts [format "clock_trim: hold round %d, %d endpoints under 5 ps at FF, %d launching registers to RVT, hold %.1f ps" \
+    $round [llength $misses] $swapped [worst_slack -corner ff -min]]
+  if {$swapped == 0} break
+}
+
+# write the branch's and the hold registers' cell flavours for the final stage
 # Extraction drops the router's patches from this session's database, so
 # the final stage applies the flavours to the routed database instead.
 set masters_file [file join $trim_dir clock_trim.masters]
 set file [open $masters_file.new w]
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match clkbuf_slice_* [$inst getName]]} {
+  if {[string match clkbuf_slice_* [$inst getName]] || [dict exists $hold_registers [$inst getName]]} {
     puts $file [list [$inst getName] [[$inst getMaster] getName]]
   }
 }

@@ -7,7 +7,7 @@ source flow/wou_top/setup.tcl
 
 open_stage route_eco
 
-# apply the clock trim's flavours to the branch buffers
+# apply the clock trim's flavours to the branch buffers and hold registers
 set file [open [file join $build_dir clock_trim.masters]]
 set swapped 0
 foreach line [split [string trim [read $file]] \n] {
@@ -21,7 +21,7 @@ foreach line [split [string trim [read $file]] \n] {
   }
 }
 close $file
-puts "final: $swapped clock branch buffers take the trim's flavour"
+puts "final: $swapped clock branch buffers and registers take the trim's flavour"
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 
