@@ -91,7 +91,24 @@ run_clean "read_sdc [file tail $model_sdc]" [list read_sdc $model_sdc]
 puts [format "flat_model: wou_top at %s, setup %.1f ps, hold %.1f ps (%d s)" $kit_corner \
   [worst_slack -max] [worst_slack -min] [elapsed]]
 
-# write the model
+# write the model once for each input slew, and merge the checks into
+# tables over the input pin's transition
+# A scalar check is timed at one input slew. The unit's inputs enter port
+# buffers, and a slower edge there costs setup and gives hold back, so the
+# checks become tables over constrained_pin_transition, as in the slice's
+# views (flow/wou_slice/slew_tables.py). The clock port keeps the ideal edge.
+set data_inputs [delete_from_list [all_inputs] [get_ports clk]]
+set part_dir [file join $work_dir flat_model_$corner]
+file mkdir $part_dir
+set parts {}
+foreach slew {0 50 100 200 400} {
+  set_input_transition $slew $data_inputs
+  set part [file join $part_dir slew_$slew.lib]
+  run_clean "write_timing_model at $slew ps" \
+    [list write_timing_model -library_name wou_top_$corner -cell_name wou_top $part]
+  lappend parts $slew=$part
+  puts "flat_model: model at $slew ps of input slew written ([elapsed] s)"
+}
 set lib_file [file join $out_dir wou_top_$corner.lib]
-run_clean write_timing_model [list write_timing_model -library_name wou_top_$corner -cell_name wou_top $lib_file]
+puts [exec [setting PYTHON_EXE] flow/wou_slice/slew_tables.py $lib_file {*}$parts]
 puts "flat_model: $lib_file written ([elapsed] s)"

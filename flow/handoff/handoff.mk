@@ -79,7 +79,8 @@ $(HANDOFF_DIR)/wou_slice/wou_slice_%.lib: $(HANDOFF_SLICE_DIR)/wou_slice_%.lib
 # unit timing model from the flat unit, one corner a session
 # A session takes about 7 minutes and 4.4 GB with one thread.
 $(HANDOFF_DIR)/wou_top/wou_top_%.lib: $(HANDOFF_TOP_DIR)/final.odb $(HANDOFF_TOP_DIR)/final.v $(HANDOFF_SLICE_DIR)/final.odb \
-    $(HANDOFF_SLICE_DIR)/final.v constraints/wou_top.func.sdc flow/handoff/flat_model.tcl $(FLOW_LIB) | $(LIBS)
+    $(HANDOFF_SLICE_DIR)/final.v constraints/wou_top.func.sdc flow/handoff/flat_model.tcl flow/wou_slice/slew_tables.py \
+    $(FLOW_LIB) | $(LIBS)
 	$(call handoff_sta,flow/handoff/flat_model.tcl,flat_model_$*.log,VIEW_CORNER=$* \
 	  HANDOFF_TOP_NETLIST=$(HANDOFF_TOP_DIR)/final.v HANDOFF_SLICE_NETLIST=$(HANDOFF_SLICE_DIR)/final.v \
 	  HANDOFF_TOP_SPEF=$(HANDOFF_TOP_DIR)/final.spef HANDOFF_SLICE_SPEF=$(HANDOFF_SLICE_DIR)/final.spef \
