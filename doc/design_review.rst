@@ -380,3 +380,33 @@ marked open.
        clock tree stage (clean rebuild record); the top was routed on it
        three times (top routes 9 to 11, the last with the clock branch on
        M7), not signed off; flat setup and hold still fail there
+   * - Hold
+     - Hold on the short paths from the top into the slices is the
+       specification's known risk (the clock enters at the notch, with
+       OCV), and it had not been measured on a clean route.
+     - serious
+     - Flat hold at FF in both modes with the eight copies' parasitics,
+       fixed at the receiving side without giving setup away. The
+       top's registers lead the slices' by 45 ps, so the unit's inputs
+       into the slices need hold buffers on their lanes; those now stand
+       at their receivers, so that the lane repeaters drive the long
+       segments (``da74734``). A register that launches a hold miss
+       straight into the next one goes to RVT in the trim stage
+       (``daf9aeb``).
+     - flat hold of the clean build: -4.9 ps at FF on top route 9 (hub
+       inputs), -3.9 ps in both modes on route 11 (one hub scan link from
+       register to register), setup given away nowhere; the next route
+       (open)
+   * - Slew
+     - 56 pins over the slew limit in the slice (scan enable pins of the
+       beat registers and signal pins) and 696 in the top.
+     - serious
+     - Slew repaired in the flow at its cause, with ``scan_en`` free:
+       the slice's swap stage sizes up the buffers of slew misses and
+       splits the loads of scan enable trees on the routed slice; the
+       top repairs slew on M2 estimates with a fanout limit of 32, and
+       its lane segments behind hold buffers get the planned lane guide
+       (``7e80ec8``) and a lane repeater to drive them (``da74734``).
+     - slice sign-off on clean rebuild 2 (electrical passes); top:
+       11 pins in the sign-off run on route 9, 7 at route 11's final
+       stage; the next route's sign-off (open)

@@ -179,8 +179,11 @@ constraints drive every input from a ``BUFx4_ASAP7_75t_R`` and load every
 port with 10 fF, and every figure below assumes that edge at the pin. The
 driver accounted for 25 ps of the branch at SS in top route 3's clock trim
 stage, and this share has not been measured again. A weaker drive or a
-longer wire at the pin delays every sink. The timing model instead assumes
-an ideal edge at every pin. Both modes were built with 30 ps of setup and
+longer wire at the pin delays every sink. The timing model's clock latency
+and output delays assume an ideal edge at ``clk``; its setup and hold
+checks at the other inputs are tables over the input pin's transition
+(0 to 400 ps), so your tool times them at the edge that your driver gives.
+The slice's timing view holds its checks the same way (0 to 500 ps). Both modes were built with 30 ps of setup and
 8 ps of hold uncertainty and a 5% derate on cells and nets, and the slice's
 constraints add 10% on the SRAMs.
 

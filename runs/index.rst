@@ -924,3 +924,25 @@ of each level, written by ``signoff run --record``.
      -
      -
      - flat_final
+   * - top's own timing of route 11 with the slice views' checks over the input slew
+     - ``8a2e776`` (route ``774ce72``)
+     - final, extracted
+     - -18.7
+     - -49.2
+     - -3.9 (FF)
+     -
+     -
+     -
+     -
+     - slice_views
+   * - top route 12 global route, clean rebuild 2, hold buffers at their receivers
+     - ``daf9aeb``
+     - global route with repair
+     - +38.2
+     - 0
+     - +15.0 (FF)
+     - 10 (CUGR)
+     - not routed
+     - 41,068
+     -
+     - wou_top_route

@@ -745,3 +745,44 @@ The layout picture of the README (``runs/img/wou_top_route.png``) is route
 11's final DEF drawn by ``flow/lib/layout_image.py`` with the kit's LEFs
 and the slice's abstract, ``--width 900`` and the layers OUTLINE,
 M3.OBS, M4.OBS, M6 and M7.
+
+
+Top route 12: edges kept short at the slice pins
+------------------------------------------------
+
+Route 11's flat unit missed setup by 36.3 ps at SS, and its worst path
+ran through a hold buffer (BUFx2) that drove a lane segment into
+``u_slice_1``: 48.7 fF, 533 ps of slew at ``req_data[94]``, 176 ps of wire
+delay, and 79 ps in the slice's input buffer. The resizer puts each hold
+buffer at its driver, and on the lanes that is beside a lane repeater, so
+the hold buffer drove the segment that the repeater was sized for (516
+hold buffers over 20 um in route 11's global route). At the same time the
+slice's timing view took every input's setup at an ideal edge, so the
+top's own timing did not see the cost (``runs/slice_views.rst``). Three
+changes go into route 12:
+
+- the slice's views hold their setup and hold checks as tables over the
+  input pin's transition (``8a2e776``);
+- global routing moves each hold buffer that a lane repeater or a port
+  buffer drives, and any chain of them, to its receiver, legalizes and
+  repairs hold again (``da74734``);
+- the trim stage takes a register that launches a hold miss under 5 ps at
+  FF, straight or through buffers, to RVT (``daf9aeb``): 7 registers on
+  route 11's routed database, worst hold from -3.9 ps to +0.9 ps.
+
+The clean build ran the top from its floorplan on the new views, at 8
+threads (``daf9aeb``):
+
+==========================================  ================  ================
+Figure                                      Route 11          Route 12
+==========================================  ================  ================
+clock tree stage, setup SS / hold FF        +7.1 / +4.7 ps    +6.9 / +8.1 ps
+global route before repair, setup SS        -154.8 ps         -77.0 ps
+global route after repair, SS / FF hold     +42.3 / +15.0 ps  +38.2 / +15.0 ps
+hold buffers                                3,552             2,872
+hold buffers driving over 10 um             635               108 (0 into
+                                                              slices)
+lane hold buffers moved to their receivers                    326, then 1
+CUGR total wire overflow                    7                 10
+cells after global route                    41,710 (final)    41,068
+==========================================  ================  ================
