@@ -68,3 +68,40 @@ model carries only through the check. The top now keeps those edges short
 Hold checks shrink with a slower edge, so a view timed at one slew above
 ideal would have read hold better than it is at a sharper pin; the tables
 give each pin its own.
+
+Derates in the input checks
+---------------------------
+
+``write_timing_model`` sets the derates aside while it measures: a model
+written with the 5% derates in force was byte-identical to one written
+without them (``runs/handoff.rst``). The top's derates act on the model's
+delay arcs only, so the checks at the slice's inputs left out the 5% on the
+slice's own input paths (late) and on its capture clock (early). On top
+route 12 of the clean build (``daf9aeb``), whose own timing with the views
+over the input slew read +4.0 ps at SS, the flat unit read -10.2 ps on
+request lanes into ``u_slice_6`` and ``u_slice_7``.
+
+The views session now takes each input's setup and hold slack from an input
+delay of 0 ps at the clock port, with the derates and without them, at each
+of the ten input slews, and the merge adds the difference to that input's
+checks. The merge fails on an input check without a line, which the
+self-test shows. On the signed-off slice the derates add up to 30.1 ps at
+SS, 19.2 ps at FF and 23.3 ps at TT to a check (sessions of 105 to 115 s
+with two threads).
+
+Route 12's final database timed by the top's own scripts (SPEF read for
+each corner), against the flat unit of the same build:
+
+=====================================  =========  =========  ===============
+Views                                  Setup SS   TNS        Hold FF
+=====================================  =========  =========  ===============
+over the input slew (``8a2e776``)      +4.0 ps    0          +10.5 ps
+with the derates added                 -9.9 ps    -47.0 ps   +10.5 ps
+flat unit                              -10.2 ps   -53.9 ps   +6.3 ps
+=====================================  =========  =========  ===============
+
+With the derates the top reads the same endpoints as the flat unit, each
+within 0.3 ps of it (``u_slice_6/req_data[14]`` -9.9 ps against -10.2 ps
+at ``beat_data[14]``, ``u_slice_7/req_data[1]`` -9.6 ps against -9.9 ps).
+Hold at FF is unchanged at the top, because its worst hold path lies in
+the hub. These views have not yet been through a route of the top.

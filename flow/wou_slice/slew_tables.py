@@ -11,13 +11,21 @@ The session writes the model once for each input slew in a list. This script
 checks that the files differ only in the check values, and writes one model
 whose setup and hold checks are tables over the constrained pin's transition.
 
-    slew_tables.py OUT SLEW=FILE SLEW=FILE ...
+    slew_tables.py OUT SLEW=FILE[,DERATES] SLEW=FILE[,DERATES] ...
     slew_tables.py --self-test
 
 The first file gives every other line of the model. The script fails on any
-difference between the files other than a check value. The self-test merges
-two small models, and checks that a pair differing outside a check value
-fails.
+difference between the files other than a check value.
+
+write_timing_model leaves the derates out of the checks. A DERATES file
+holds one line per input: its name, then the setup slack that the derates
+take at a rising and a falling input, then the same for hold (ps). Each
+goes onto the input's setup or hold check at that slew, and an input check
+without a line fails the merge.
+
+The self-test merges two small models, with and without derates, and checks
+that a pair differing outside a check value and a check without a derate
+line both fail.
 """
 
 import re
@@ -27,6 +35,10 @@ TEMPLATE = "constrained_slew"
 CHECK = re.compile(r'^(\s*)(rise|fall)_constraint\(scalar\) \{\s*$')
 VALUE = re.compile(r'^(\s*)values\("([-0-9.eE+]+)"\);\s*$')
 TEMPLATE_END = re.compile(r'^\s*lu_table_template\(')
+PIN = re.compile(r'^\s*pin\("([^"]+)"\)')
+TIMING_TYPE = re.compile(r'^\s*timing_type\s*:\s*(\w+)\s*;')
+DERATE_COLUMN = {("setup_rising", "rise"): 0, ("setup_rising", "fall"): 1,
+                 ("hold_rising", "rise"): 2, ("hold_rising", "fall"): 3}
 
 
 def fail(message):
@@ -44,11 +56,16 @@ def main():
 
 def merge(out, args):
     parts = []
+    derates = []
     for arg in args:
         slew, sep, path = arg.partition("=")
         if not sep:
-            fail(f"argument {arg!r} is not SLEW=FILE")
+            fail(f"argument {arg!r} is not SLEW=FILE[,DERATES]")
+        path, _, derate_path = path.partition(",")
         parts.append((float(slew), path))
+        derates.append(read_derates(derate_path) if derate_path else None)
+    if any(d is None for d in derates) and any(d is not None for d in derates):
+        fail("either every slew or none has a derates file")
     slews = [slew for slew, _ in parts]
     if slews != sorted(set(slews)) or slews[0] < 0:
         fail(f"slews must rise from 0 or more: {slews}")
@@ -63,27 +80,40 @@ def merge(out, args):
     merged = []
     checks = 0
     last_template = None
-    in_check = False
+    in_check = None
+    pin = timing_type = None
     for number, lines in enumerate(zip(*texts), 1):
         base = lines[0]
         check = CHECK.match(base)
         value = VALUE.match(base)
+        if PIN.match(base):
+            pin = PIN.match(base).group(1)
+        if TIMING_TYPE.match(base):
+            timing_type = TIMING_TYPE.match(base).group(1)
         if check:
             if any(line != base for line in lines):
                 fail(f"line {number}: the models differ outside a check value")
             merged.append(f"{check.group(1)}{check.group(2)}_constraint({TEMPLATE}) {{")
-            in_check = True
+            in_check = check.group(2)
             continue
         if in_check and value:
             values = []
-            for line in lines:
+            for line, derate in zip(lines, derates):
                 match = VALUE.match(line)
                 if not match:
                     fail(f"line {number}: a check value is missing in one model")
-                values.append(match.group(2))
+                if derate is None:
+                    values.append(match.group(2))
+                    continue
+                column = DERATE_COLUMN.get((timing_type, in_check))
+                if column is None:
+                    fail(f"line {number}: no derate for a {timing_type} check")
+                if pin not in derate:
+                    fail(f"line {number}: no derate line for input {pin}")
+                values.append(f"{float(match.group(2)) + derate[pin][column]:.5f}")
             merged.append(f'{value.group(1)}values("{", ".join(values)}");')
             checks += 1
-            in_check = False
+            in_check = None
             continue
         if in_check:
             fail(f"line {number}: a scalar check without one value")
@@ -136,6 +166,25 @@ SAMPLE = """library (sample) {
 """
 
 
+def read_derates(path):
+    derate = {}
+    with open(path) as f:
+        for number, line in enumerate(f, 1):
+            fields = line.split()
+            if len(fields) != 5:
+                fail(f"{path}:{number}: expected an input and four values")
+            try:
+                values = [float(field) for field in fields[1:]]
+            except ValueError:
+                fail(f"{path}:{number}: a value is not a number")
+            if min(values) < 0:
+                fail(f"{path}:{number}: a derate that gives slack back")
+            derate[fields[0]] = values
+    if not derate:
+        fail(f"{path}: no derate lines")
+    return derate
+
+
 def self_test():
     import os
     import tempfile
@@ -161,6 +210,23 @@ def self_test():
             print(f"self-test: a pair differing outside a check value failed as it should ({error})")
         else:
             fail("self-test: a pair differing outside a check value was merged")
+        good = os.path.join(folder, "good.derates")
+        other = os.path.join(folder, "other.derates")
+        with open(good, "w") as f:
+            f.write("d 1.5 2.5 0.5 0.25\n")
+        with open(other, "w") as f:
+            f.write("e 1.5 2.5 0.5 0.25\n")
+        merge(out, [f"0={files[0]},{good}", f"60={files[1]},{good}"])
+        with open(out) as f:
+            text = f.read()
+        if 'values("11.50000, 26.50000");' not in text or 'values("13.50000, 29.50000");' not in text:
+            fail("self-test: the derates did not go onto the setup checks")
+        try:
+            merge(out, [f"0={files[0]},{other}", f"60={files[1]},{other}"])
+        except SystemExit as error:
+            print(f"self-test: a check without a derate line failed as it should ({error})")
+        else:
+            fail("self-test: a check without a derate line was merged")
     print("slew_tables: self-test passed")
 
 
