@@ -246,17 +246,21 @@ bench:
 SIGNOFF ?= signoff
 
 # sign-off: every level rebuilt to GDS, the sign-off command on each, then
-# the project's own checks. The top's run takes its own 8 cores, and the
-# slice's run and the project's checks share the rest beside it.
+# the project's own checks. The slice's run comes first, because the top's
+# check 'levels' needs the slice's passing report: in the make signoff of
+# 6b05cf7 both runs started together, the slice's run emptied its folder
+# first, and the top failed 'levels' alone (run again after the slice's
+# run, it passed). The top's run then takes 8 cores, and the project's
+# checks share the rest beside it.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: $(BUILD)/wou_slice/final.gds $(BUILD)/wou_top/final.gds $(SLICE_VIEWS)
 	@mkdir -p $(BUILD)/signoff
-	@$(SIGNOFF) run signoff/wou_top.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/wou_top \
+	@$(SIGNOFF) run signoff/wou_slice.toml -j 12 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/wou_slice \
+	  | tee $(BUILD)/signoff/wou_slice.log; \
+	$(SIGNOFF) run signoff/wou_top.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/wou_top \
 	  > $(BUILD)/signoff/wou_top.log 2>&1 & top_job=$$!; \
 	failed=0; \
-	$(SIGNOFF) run signoff/wou_slice.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/wou_slice \
-	  | tee $(BUILD)/signoff/wou_slice.log; \
 	scripts/run_scan_flush.sh wou_slice $(BUILD)/wou_slice/final.v || failed=1; \
 	scripts/run_scan_flush.sh wou_top $(BUILD)/wou_top/final.v $(BUILD)/wou_slice/final.v || failed=1; \
 	scripts/run_flat_timing.sh --self-test || failed=1; \
