@@ -321,3 +321,49 @@ pins (2,064), 112.0 ps for the acknowledgment pins (368), 113.3 ps for
 configuration (96), 95.3 ps for reset (8), 78.8 ps for scan (72) and
 42.0 ps for ``rel_ready`` (8). The slice's timing view and budgets assume
 an ideal edge at each of them.
+
+
+Top route 12 in the make signoff of 6b05cf7
+-------------------------------------------
+
+``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` ran in the clean
+build's checkout of ``6b05cf7`` on top route 12 (``daf9aeb``, the slice
+views over the input slew) and the slice of ``b6ce365``, and ran the flat
+checks from its recipe:
+
+==========================  ==============  ==============  ==============
+Figure                      SS              FF              TT
+==========================  ==============  ==============  ==============
+func setup WNS / TNS        -10.2 / -53.9   +137.4 / 0
+func hold                   +24.9           +6.3
+shift setup                 +7,205.2        +7,461.6
+shift hold                  +28.3           +7.5
+insertion delay             584.0           409.0           466.5
+skew                        78.5            72.7            64.9
+clock-pin slew, worst                                       36.1
+==========================  ==============  ==============  ==============
+
+Every figure is in ps; the limits are 0 for slack, 595 ps for insertion,
+100 ps for skew and 60 ps for clock-pin slew at TT. Only functional setup
+at SS fails, on 12 endpoints: request lanes into the low data bits of
+``u_slice_7`` and into ``beat_data[14]`` of ``u_slice_6`` (-10.2 ps), and
+two ``second_data`` registers behind them. Hold now passes in both modes,
+the scan link of route 11 included. The top's own timing gave the same
+lanes +5.4 ps and up, because the slice views left out the 5% derates of
+the slice's own input paths and capture clock; views with those derates
+read the same endpoints within 0.3 ps of the flat unit
+(``runs/slice_views.rst``), and have not yet been through a route.
+
+Insertion rose from 567.2 to 584.0 ps, with the slice ``clk`` pins trimmed
+to 281 ps instead of 265 ps. The cell check passes on these databases:
+hold buffers 3.31% of the slice's cell area and 3.45% of the top's (2,872
+buffers), SLVT 14.2% and 1.0% of cells, slice utilization 54.94%, channels
+8.64 um. The scan shift flush passes on both final netlists (8 slice
+chains, 5,070 flops; 68 unit chains, 42,670 flops).
+
+The slew probe of route 11, run again on route 12's final database, reads
+1,658 slice input pins over 60 ps, 563 over 100 ps, 95 over 150 ps and 16
+over 200 ps. The request pins now end at 157.9 ps (median 67.8 ps); the
+slowest pins are the hub's acknowledgment and configuration wires into
+``u_slice_0`` (up to 306.5 ps, median 110.8 ps over all acknowledgment
+pins), driven by the hub's gates, which the views now time at that slew.

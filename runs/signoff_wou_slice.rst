@@ -314,3 +314,15 @@ power (RAMs estimated)            39.0 mW                          39.3 mW
 placed cells, utilization         31,924, 54.12%                   33,666, 54.94%
 mutants, all and control          29 of 30, 19 of 20               29 of 30, 19 of 20
 ================================  ===============================  ===============================
+
+In make signoff of ``6b05cf7``
+------------------------------
+
+``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` in the clean build's
+checkout of ``6b05cf7`` ran the slice's sign-off on the same slice
+(``b6ce365``'s stages, unchanged), beside the top's run, at ``-j 4``:
+SIGNOFF PASS, 27 passed, in 31 min. Every figure equals clean rebuild 2's
+above (setup +6.3 ps at SS, hold +3.8 ps at FF, latency 268.1 ps, skew
+71.5 ps, port skew 46.7 ps, clock-pin slew 36.1 ps, IR 0.62%, 39.3 mW,
+mutants 29 of 30 and 19 of 20). That checkout has no locked limits beside
+it, so ``lock`` was not applicable.

@@ -261,3 +261,35 @@ puts 21 segments on their planned guide on route 11's global route
 instead of 15. The hold misses are those of the final stage (Top route 9
 in the route record). Clock latency is 510.3 ps at SS, skew 34.9 ps and
 port skew 18.8 ps. Power is 355.4 mW, RAMs estimated.
+
+
+Top route 12 in make signoff of 6b05cf7
+---------------------------------------
+
+``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` in the clean build's
+checkout of ``6b05cf7`` ran the top's sign-off on top route 12
+(``daf9aeb``, slice views over the input slew) at ``-j 8``, beside the
+slice's run, in 1 h 27 min. That checkout has no locked limits beside it,
+so ``lock`` was not applicable.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 279 s
+   PASS  slack        30 of 30 items passed, 279 s
+   PASS  drc          3 of 3 items passed, 4974 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail wou_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL wou_top (not signed off): 27 passed; failed: levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Every other check passed: setup +4.0 ps at SS and hold +10.5 ps at FF
+(both by the slice views as given), no pin over a slew, capacitance or
+fanout limit, DRC on the deck's 486 windows, LVS traced to the cells' and
+slices' pins, IR, mutants (survivors 18, 95 and 106, each proved equivalent in the
+mutation record), routing, clocks, sdc, constrained and
+exceptions. Power read 41.3 mW: each slice copy counts with its own run's
+power, and this run found none.
+
+``levels`` failed because both runs started together and the slice's run
+empties its folder first, so the top found no passing slice report. A
+``--only levels`` run made after the slice's run passes. ``make signoff``
+now runs the slice's sign-off first (``51ae33e``).

@@ -786,3 +786,42 @@ lane hold buffers moved to their receivers                    326, then 1
 CUGR total wire overflow                    7                 10
 cells after global route                    41,710 (final)    41,068
 ==========================================  ================  ================
+
+Detailed routing converged in 2 h 45 min at 8 threads::
+
+   Route 12: 6,997, 694, 453, 118, 101, 96, 24, 16, 16, 7, 7, 4, 4, 4, 4, 4,
+             6, 5, 5, 2, 2, 1 (12 passes), 0
+
+=========================================  ================  ================
+Figure                                     Top route 11      Top route 12
+=========================================  ================  ================
+extracted route, setup SS / hold FF        -84.3 / -3.9 ps   -52.6 / +10.5 ps
+cells swapped to faster flavours           734               548
+final, setup SS                            +8.2 ps           +4.0 ps
+final, hold FF                             -2.6 ps (1)       +10.1 ps
+registers to RVT in the trim               not in the flow   0 (no endpoint
+                                                             under 5 ps)
+slice ``clk`` pins after the trim, SS      260.6 to 265.0    279.8 to 281.8
+spread after the trim, SS / FF / TT        4.4 / 5.4 /       2.0 / 4.9 /
+                                           3.1 ps            3.4 ps
+top registers against the slices, SS       -34.7 ps          -35.5 ps
+pins over the slew, capacitance or         7                 0
+fanout limits
+slice input pins over 100 / 150 / 200 ps   645 / 109 / 23    563 / 95 / 16
+of slew at SS
+worst slew at a request pin, SS            565.2 ps          157.9 ps
+cells                                      41,710            41,068
+=========================================  ================  ================
+
+Route 11's figures are timed with the scalar slice views and route 12's
+with the views over the input slew, so route 12's top-level slack is the
+stricter. The worst setup endpoints at the final stage are hub registers
+(+4.0 ps at ``u_ack_hub.g_input[7].u_skid.head_valid_reg``) and request
+lanes into ``u_slice_6`` and ``u_slice_7`` (+5.4 ps and up). The slowest
+slice pins are now the acknowledgment and configuration wires of the hub
+into ``u_slice_0`` (up to 306.5 ps), driven by the hub's own gates; the
+views time them at that slew. The slice ``clk`` pins came 16 ps later than
+in route 11, so the trim balances them at 281 ps.
+
+The layout picture of the README (``runs/img/wou_top_route.png``) is now
+route 12's final DEF, drawn as route 11's was.

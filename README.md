@@ -9,45 +9,45 @@ slice (`wou_slice`, two ports, five SRAM macros) placed eight times, with the
 acknowledgment network, the configuration decoder and the port buffers in the
 top level: 40 macros in all.
 
-![Routed wou_top, top route 11 of the clean build: M7 bus lanes (blue) over the eight slices, the notch (white) at the northeast](runs/img/wou_top_route.png)
+![Routed wou_top, top route 12 of the clean build: M7 bus lanes (blue) over the eight slices, the notch (white) at the northeast](runs/img/wou_top_route.png)
 
-The unit is not signed off, and `make signoff` has not yet run from a clean
-checkout in one piece. After the first full pass the floorplan was
-reworked: each slice's request and tag field spans its whole south edge,
-every bus wire turns from port order to its own M7 lane in a 51.84 um south
-strip and runs straight north on it, and M7 supply pairs feed every slice
-pin midpoint (`runs/wou_top_strip.rst`, `runs/wou_top_ir.rst`). The slice
-has a hand-built balanced clock tree and the top a branch of few strong
-stages with a scripted trim after routing. Both levels end with a scripted
+The unit is not yet closed. In one `make signoff` from the clean build's
+checkout of `6b05cf7` (slice `b6ce365`, top route 12), the slice gives
+SIGNOFF PASS, and the top passes every check of the sign-off command but
+`levels`, which failed only because its run started beside the slice's
+(`make signoff` now runs the slice first, `51ae33e`). The flat unit then
+misses setup by 10.2 ps at SS on 12 request lanes into `u_slice_6` and
+`u_slice_7`; hold, insertion, skew, clock-pin slew, the cell check and the
+scan flush pass. After the first full pass the floorplan was reworked:
+each slice's request and tag field spans its whole south edge, every bus
+wire turns from port order to its own M7 lane in a 51.84 um south strip
+and runs straight north on it, and M7 supply pairs feed every slice pin
+midpoint (`runs/wou_top_strip.rst`, `runs/wou_top_ir.rst`). The slice has
+a hand-built balanced clock tree and the top a branch of few strong stages
+with a scripted trim after routing. Both levels end with a scripted
 repair on the routed database (`runs/route_eco.rst`).
 
-The slice now closes from its own clock tree stage in a clean build
-(`runs/clean_rebuild.rst`). Its repair and swap stages read the budgets
-again once the extracted wires are in, route the whole slice again from
-its guides after a large repair, and then repair slew and hold on the
-routed wires with an incremental route of the changed nets. The clean
-build of `b6ce365` gives SIGNOFF PASS at the slice: +6.3 ps of setup at SS
-and +3.8 ps of hold at FF in both modes, 54.94% utilization. The earlier
-signed-off slice (run 11) rested on a clock tree and routes built before
-the slice's budgets last changed, and is no longer what make builds. The
-clean build then built the top on the passing slice through its global
-route stage; its routing, sign-off and the flat checks have not run on it.
+The slice closes from its own clock tree stage in a clean build
+(`runs/clean_rebuild.rst`): +6.3 ps of setup at SS and +3.8 ps of hold at
+FF in both modes, 54.94% utilization (`b6ce365`, signed off again in the
+make signoff of `6b05cf7`).
 
-The top is not signed off. In the clean build it was routed three times
-on the passing slice (`runs/wou_top_route.rst`). Top route 11, the last,
-puts every long run of the clock branch on M7, which brings the slice clk
-pins within 4.4 ps of each other after the trim and flat insertion to
-567.2 ps with 80.9 ps of skew at SS, both within their limits. The top's
-registers clock 34.7 ps ahead of the slices' registers, which gives the
-request lanes +8.2 ps at the top, and one scan link in the hub misses
-hold by 2.6 ps at FF. Flat timing still misses setup by 36.3 ps at SS on
-request lanes and on the hub's configuration wire into `u_slice_7`
-(`runs/flat_final.rst`): the slice's timing view takes each input's setup
-at an ideal slew, while those wires reach the slice pins with 100 to
-190 ps of slew. The sign-off command on top route 9 failed on lane
-repeater inputs over the slew limit behind hold buffers, and passed DRC,
-LVS and IR (`runs/signoff_wou_top.rst`). The route stage now guides those
-lane segments too (`7e80ec8`), which has not yet been routed.
+Top route 12 (`runs/wou_top_route.rst`) keeps the edges at the slice pins
+short. The slice's timing views hold their setup and hold checks as tables
+over the input pin's transition (`8a2e776`, `runs/slice_views.rst`), since
+the scalar checks of `write_timing_model` were timed at an ideal edge and
+read the top 30 to 45 ps better than the flat unit. Global routing moves
+the lanes' hold buffers to their receivers, so that the lane repeaters
+drive the long segments (`da74734`; the worst request pin went from 565 to
+158 ps of slew), and the trim stage slows a register that launches a hold
+miss (`daf9aeb`). The top's final stage reads +4.0 ps of setup at SS and
++10.1 ps of hold at FF with no pin over a slew limit, and flat hold passes
+in both modes. The remaining flat miss comes from the derates, which
+`write_timing_model` leaves out of the slice's input checks: views that
+add them (`98998a3`) read the same 12 endpoints within 0.3 ps of the flat
+unit, and have not yet been through a route. At HEAD the next
+`make signoff` therefore routes the top again (about 3 h 45 min at 8
+threads, then 2 h of sign-off).
 
 The figures below come from the builds that the table names. Open items
 stand in `signoff/pending`. `make handoff` writes the hand-off views and
@@ -71,32 +71,32 @@ views and is an estimate too.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock, slice, signed off | 1.0 GHz, slack >= 0 | SIGNOFF PASS on a clean build: setup +6.3 ps at SS, hold +3.8 ps at FF in both modes | slice sign-off on clean rebuild 2, `b6ce365` |
+| core clock, slice, signed off | 1.0 GHz, slack >= 0 | SIGNOFF PASS on a clean build: setup +6.3 ps at SS, hold +3.8 ps at FF in both modes | slice sign-off on clean rebuild 2, `b6ce365`; again in the make signoff of `6b05cf7` |
 | core clock, slice, after the clock tree | 1.0 GHz, slack >= 0 | -27.6 ps WNS; hold -40.1 ps at FF (repaired at global route to -17.6 ps) | clean rebuild 1, clock tree stage, `c799672` (the same stage in clean rebuild 2) |
-| core clock, unit top, signed off | 1.0 GHz, slack >= 0 | SIGNOFF OPEN on setup alone: -23.2 ps at SS (4 endpoints, TNS -50.7 ps, low data bits of `u_slice_7`); hold passes; was -49.6 ps on run 5 | top sign-off run 6 on top route 6, `5d5839b` |
-| core clock, unit top, routed | 1.0 GHz, slack >= 0 | +8.2 ps at SS after the repair stage and trim (a request lane into `u_slice_7`); hold -2.6 ps at FF (one scan link in the hub); 7 pins over the slew limit | wou_top route 11 of the clean build, final stage, `774ce72` |
-| core clock, unit top, after the clock tree | 1.0 GHz, slack >= 0 | +7.1 ps WNS; hold +4.7 ps at FF; registers 43.4 ps ahead of the slices at SS (placement estimates) | clean rebuild 2, top clock tree stage, `b6ce365` |
-| core clock, flat unit | 1.0 GHz, slack >= 0 | func: -36.3 ps at SS (TNS -318.9 ps, 24 endpoints), +121.9 ps at FF; hold +24.9 ps at SS, -3.9 ps at FF. shift: setup passes, hold +25.4 ps at SS, -3.9 ps at FF | flat timing on the clean build's final views (slice `b6ce365`, top route 11 of `774ce72`) |
+| core clock, unit top, signed off | 1.0 GHz, slack >= 0 | every check but `levels` passes: setup +4.0 ps at SS, hold +10.5 ps at FF, no slew miss; `levels` failed because the top's run started beside the slice's | top sign-off in the make signoff of `6b05cf7` (top route 12, `daf9aeb`) |
+| core clock, unit top, routed | 1.0 GHz, slack >= 0 | +4.0 ps at SS after the repair stage and trim (hub registers; lanes into `u_slice_6` +5.4 ps); hold +10.1 ps at FF; no pin over a slew, capacitance or fanout limit; timed with the slice views over the input slew | wou_top route 12 of the clean build, final stage, `daf9aeb` |
+| core clock, unit top, after the clock tree | 1.0 GHz, slack >= 0 | +6.9 ps WNS; hold +8.1 ps at FF (placement estimates) | wou_top route 12 of the clean build, clock tree stage, `daf9aeb` |
+| core clock, flat unit | 1.0 GHz, slack >= 0 | func: -10.2 ps at SS (TNS -53.9 ps, 12 endpoints: request lanes into `u_slice_6` and `u_slice_7`), +137.4 ps at FF; hold +24.9 ps at SS, +6.3 ps at FF. shift: setup passes, hold +28.3 ps at SS, +7.5 ps at FF | flat timing in the make signoff of `6b05cf7` (slice `b6ce365`, top route 12 of `daf9aeb`) |
 | write rate per port | 1.0 beat per cycle | 1.0 | slice sign-off run 11, `5d5839b` (bench) |
 | acknowledgments | 16 per cycle | 16.0 (9.76 with uniform ports) | slice sign-off run 11, `5d5839b` (bench) |
 | release spacing | 3 cycles | 3.0 | slice sign-off run 11, `5d5839b` (bench) |
 | request to tag | at most 4 cycles | 2 | bench `dr12_latency`, `0303fc7` |
 | acknowledgment to release | at most 12 cycles | 10 | bench `dr12_latency`, `0303fc7` |
 | slice cells | about 23,000 | 27,366 synthesized at STREAMS 16; 33,666 routed | synthesis, and clean rebuild 2, `b6ce365` |
-| top cells | about 28,000 synthesized | 27,953 synthesized (LVT and RVT only); 40,051 routed with port buffers and bus repeaters | synthesis `7618470`, wou_top route 6 `5d5839b` |
+| top cells | about 28,000 synthesized | 27,953 synthesized (LVT and RVT only); 41,068 routed with port buffers, bus repeaters and 2,872 hold buffers | synthesis `7618470`, wou_top route 12 `daf9aeb` |
 | slice utilization | 54% | 54.94% routed (311.472 x 51.84 um) | cell check on clean rebuild 2's slice, `b6ce365` |
 | channels between slices | at most 12 um | 8.64 um (60.48 um pitch) | same cell check |
-| SLVT share | at most 28% | 14.2% slice (clock tree cells are SLVT), 1.1% top | cell check on the clean build (slice `b6ce365`, top route 11 `774ce72`) |
+| SLVT share | at most 28% | 14.2% slice (clock tree cells are SLVT), 1.0% top | cell check in the make signoff of `6b05cf7` (slice `b6ce365`, top route 12 `daf9aeb`) |
 | mutants caught | 85% all, 70% control | slice 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20; every survivor proved equivalent at the slice's ports (`make formal`) | slice sign-off on clean rebuild 2, `b6ce365`; top sign-off run 6, `5d5839b`; proofs `df63b5e` |
 | coverage, lines and branches | 90% each | 100% and 100% at both levels | slice sign-off run 11, `5d5839b`; top sign-off run 6, `5d5839b`; CI |
 | slice clock tree | about 270 ps, 40 ps of spread | 268.1 ps latency at SS; skew 71.5 ps, over the plan's 40 ps because the repair stage delays single registers; clock-pin slew 36.1 ps and port skew 46.7 ps (limit 50) pass | slice sign-off on clean rebuild 2, `b6ce365` |
-| top clock branch | about 270 ps to each slice clk pin | 260.6 to 265.0 ps at SS after the trim (spread 4.4 ps, 11.2 ps before it) | wou_top route 11 of the clean build, clock trim stage, `774ce72` |
-| insertion delay | at most 595 ps | 567.2 ps at SS, flat, extracted (613.6 ps on top route 9) | flat clock check on the clean build's final views (top route 11, `774ce72`) |
-| skew, flat domain | at most 100 ps | 80.9 ps at SS, 74.1 ps at FF, 66.5 ps at TT | same flat check |
+| top clock branch | about 270 ps to each slice clk pin | 279.8 to 281.8 ps at SS after the trim (spread 2.0 ps, 7.0 ps before it) | wou_top route 12 of the clean build, clock trim stage, `daf9aeb` |
+| insertion delay | at most 595 ps | 584.0 ps at SS, flat, extracted (567.2 ps on top route 11, 613.6 ps on route 9) | flat clock check in the make signoff of `6b05cf7` (top route 12, `daf9aeb`) |
+| skew, flat domain | at most 100 ps | 78.5 ps at SS, 72.7 ps at FF, 64.9 ps at TT | same flat check |
 | clock-pin slew at TT | at most 60 ps | 36.1 ps flat, none over; the slice passes in sign-off | same flat check; slice sign-off on clean rebuild 2, `b6ce365` |
-| hold buffers | under 10% of cell area | 3.31% slice, 4.23% top (3,552 buffers), both routed | cell check on the clean build (slice `b6ce365`, top route 11 `774ce72`) |
+| hold buffers | under 10% of cell area | 3.31% slice, 3.45% top (2,872 buffers), both routed | cell check in the make signoff of `6b05cf7` (slice `b6ce365`, top route 12 `daf9aeb`) |
 | static IR drop | 1.0% slice, 2.0% top (3% per rail) | slice 0.62% (4.37 mV, worst rail); top 0.73% VDD (5.08 mV), 0.84% VSS (5.87 mV); estimates on the specification's RAM power | slice sign-off on clean rebuild 2, `b6ce365`; top sign-off run 6, `5d5839b` |
-| DRC and LVS | clean | slice clean (DRC on the command's 39 of 192 windows); top clean (DRC on the command's 486 windows, LVS and routing pass) | slice sign-off on clean rebuild 2, `b6ce365`; top sign-off run 6, `5d5839b` |
+| DRC and LVS | clean | slice clean (DRC on the command's 39 of 192 windows); top clean (DRC on the command's 486 windows, LVS and routing pass) | slice sign-off on clean rebuild 2, `b6ce365`; top sign-off in the make signoff of `6b05cf7` (top route 12) |
 
 ## Documents
 
