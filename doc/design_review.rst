@@ -305,7 +305,12 @@ marked open.
        now lead the slices' by 45 ps at the clock tree stage, and the
        longest turns run on M6 where their rows keep a free track. Top
        routes 7 and 8 did not finish detailed routing (M7 over capacity
-       from the scan wires' guides, now checked), so not judged yet (open)
+       from the scan wires' guides, now checked). On the clean build, top
+       route 12 (hold buffers at their receivers, slice views over the
+       input slew) misses flat by 10.2 ps on 12 request lanes into
+       ``u_slice_6`` and ``u_slice_7``, from the derates that the slice
+       views left out; control and tag wires meet (flat timing in the
+       make signoff of ``6b05cf7``) (open)
    * - R-3
      - Restacking the slices so that the end ports' slices are lowest
        moves a slice's release route from about 15 um to about 440 um and
@@ -332,7 +337,10 @@ marked open.
        failed at 613.6 ps (skew 99.3 ps). With the branch's long runs
        guided on M7 and M6, top route 11 trims the pins to 4.4 ps, and
        flat insertion is 567.2 ps and skew 80.9/74.1/66.5 ps at SS/FF/TT
-       (flat check of the clean slice and top route 11)
+       (flat check of the clean slice and top route 11); top route 12:
+       slice pins within 2.0 ps after the trim, insertion 584.0 ps, skew
+       78.5/72.7/64.9 ps, clock-pin slew 36.1 ps (flat check in the make
+       signoff of ``6b05cf7``)
    * - R-5
      - The slice missed setup by 153 ps from ``rel_ready`` to the release
        beat registers while the top missed hold by 41 ps at FF on the same
@@ -379,7 +387,10 @@ marked open.
        stage). In the second clean rebuild the slice closes from its own
        clock tree stage (clean rebuild record); the top was routed on it
        three times (top routes 9 to 11, the last with the clock branch on
-       M7), not signed off; flat setup and hold still fail there
+       M7), not signed off. The make signoff of ``6b05cf7`` in the clean
+       build (top route 12) signed off the slice; the top failed only
+       ``levels``, because its run started beside the slice's (now run
+       after it), and flat setup failed by 10.2 ps (open)
    * - Hold
      - Hold on the short paths from the top into the slices is the
        specification's known risk (the clock enters at the notch, with
@@ -395,8 +406,10 @@ marked open.
        (``daf9aeb``).
      - flat hold of the clean build: -4.9 ps at FF on top route 9 (hub
        inputs), -3.9 ps in both modes on route 11 (one hub scan link from
-       register to register), setup given away nowhere; the next route
-       (open)
+       register to register); on route 12 flat hold passes at FF in both
+       modes (+6.3 ps func, +7.5 ps shift) and the top's sign-off slack
+       passes (+10.5 ps at FF), flat timing in the make signoff of
+       ``6b05cf7``
    * - Slew
      - 56 pins over the slew limit in the slice (scan enable pins of the
        beat registers and signal pins) and 696 in the top.
@@ -409,4 +422,5 @@ marked open.
        (``7e80ec8``) and a lane repeater to drive them (``da74734``).
      - slice sign-off on clean rebuild 2 (electrical passes); top:
        11 pins in the sign-off run on route 9, 7 at route 11's final
-       stage; the next route's sign-off (open)
+       stage, none in the sign-off of route 12 (electrical passes, make
+       signoff of ``6b05cf7``)

@@ -946,3 +946,58 @@ of each level, written by ``signoff run --record``.
      - 41,068
      -
      - wou_top_route
+   * - top route 12, clean rebuild 2
+     - ``daf9aeb``
+     - detailed route, repair, trim, final
+     - +4.0
+     - 0
+     - +10.1 (FF)
+     -
+     - 0
+     - 41,068
+     -
+     - wou_top_route
+   * - flat, clean slice with top route 12 (make signoff of ``6b05cf7``)
+     - ``6b05cf7``
+     - final views, extracted
+     - -10.2
+     - -53.9
+     - +6.3 (FF)
+     -
+     -
+     -
+     -
+     - flat_final
+   * - wou_slice sign-off in the make signoff of ``6b05cf7`` (PASS)
+     - ``6b05cf7``
+     - sign-off command, full
+     - +6.3
+     - 0
+     - +3.8 (FF)
+     -
+     - 0
+     - 33,666
+     -
+     - signoff_wou_slice
+   * - wou_top sign-off in the make signoff of ``6b05cf7`` (FAIL: levels only)
+     - ``6b05cf7``
+     - sign-off command, full
+     - +4.0
+     - 0
+     - +10.5 (FF)
+     -
+     - 0
+     - 41,068
+     -
+     - signoff_wou_top
+   * - top's own timing of route 12 with the slice views' derates added
+     - ``98998a3`` (route ``daf9aeb``)
+     - final, extracted
+     - -9.9
+     - -47.0
+     - +10.5 (FF)
+     -
+     -
+     -
+     -
+     - slice_views
