@@ -239,3 +239,34 @@ global route, after repair       +42.3 ps (the repair's margin is
 
 The global route stage repairs on M7 wire estimates, so the lanes can only
 be judged once the top is routed.
+
+
+make signoff of 6b05cf7
+-----------------------
+
+In the clean build's checkout (its build folder kept from clean rebuild 2)
+``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` first ran at
+``daf9aeb`` to take the new slice views and route the top (top route 12):
+the slice's views, then the top from its floorplan through its final
+stage, about 3 h 35 min. That make was stopped once the top's final stage
+had ended, so that the top's pending rows could be taken out ahead of its
+sign-off, and ``make signoff`` ran again at ``6b05cf7`` (pending rows
+only changed), rebuilding nothing:
+
+================================  =======================================
+Step                              Result
+================================  =======================================
+wou_slice sign-off (``-j 4``)     SIGNOFF PASS, 27 passed, 31 min
+wou_top sign-off (``-j 8``)       SIGNOFF FAIL on ``levels`` alone,
+                                  1 h 27 min
+scan flush, both levels           pass
+flat timing                       func setup at SS fails (-10.2 ps);
+                                  everything else passes
+flat clock check                  pass (584.0 ps, 78.5 ps, 36.1 ps)
+cell check                        pass
+================================  =======================================
+
+The two sign-off runs started together, and the top's ``levels`` found no
+passing slice report; ``make signoff`` now runs the slice first
+(``51ae33e``). The records of each step are ``runs/signoff_wou_slice.rst``,
+``runs/signoff_wou_top.rst`` and ``runs/flat_final.rst``.
