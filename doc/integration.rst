@@ -196,27 +196,29 @@ change. All figures are in ps, and the limits are the specification's.
 =======================================  ==============  ==============  ==============  =======
 Figure                                   SS              FF              TT              Limit
 =======================================  ==============  ==============  ==============  =======
-insertion delay, latest of 42,726 sinks  567.2           392.0           448.6           595
-insertion delay, earliest sink           486.3           317.9           382.1
-skew across the flat domain              80.9            74.1            66.5            100
+insertion delay, latest of 42,726 sinks  584.0           409.0           466.5           595
+insertion delay, earliest sink           505.4           336.3           401.6
+skew across the flat domain              78.5            72.7            64.9            100
 clock-pin slew, worst                    47.4            30.8            36.1            60 (TT)
-slice ``clk`` pins after the trim        260.6 to 265.0  176.3 to 181.8  206.3 to 209.4
-budget reference, clock arrival          514.4
-flat setup, functional mode              -36.3           +121.9                          0
-flat hold, both modes                    +24.9           -3.9                            0
-top's own setup                          +8.2            +124.0                          0
-top's own hold                           +25.4           -2.6                            0
+slice ``clk`` pins after the trim        279.8 to 281.8  193.8 to 198.7  223.9 to 227.4
+budget reference, clock arrival          531.1
+flat setup, functional mode              -10.2           +137.4                          0
+flat hold, functional mode               +24.9           +6.3                            0
+flat hold, shift mode                    +28.3           +7.5                            0
+top's own setup                          +4.0            +126.6                          0
+top's own hold                           +35.1           +10.1                           0
 =======================================  ==============  ==============  ==============  =======
 
 Every row comes from the clean build's final views (slice ``b6ce365``, top
-route 11 of ``774ce72``) with extracted parasitics. The insertion, skew,
+route 12 of ``daf9aeb``) with extracted parasitics. The insertion, skew,
 slew and flat rows come from the flat clock check and flat timing of the
-whole unit, and the slice ``clk`` pins from route 11's clock trim stage.
-The budget reference and the top's own slack come from route 11's final
-stage, which times the slices by their timing models. The earliest sink
-is the skew subtracted from the latest, and the skew includes the top's
-lead. Shift setup passes in the flat unit. The rows that miss their limit
-are listed under Open items.
+whole unit in the make signoff of ``6b05cf7``, and the slice ``clk`` pins
+from route 12's clock trim stage. The budget reference and the top's own
+slack come from route 12's final stage, which times the slices by their
+timing models (checks over the input slew, without the slice's derates).
+The earliest sink is the skew subtracted from the latest, and the skew
+includes the top's lead. Shift setup passes in the flat unit. The rows
+that miss their limit are listed under Open items.
 
 Port budgets
 ------------
