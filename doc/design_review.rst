@@ -390,7 +390,8 @@ marked open.
        M7), not signed off. The make signoff of ``6b05cf7`` in the clean
        build (top route 12) signed off the slice; the top failed only
        ``levels``, because its run started beside the slice's (now run
-       after it), and flat setup failed by 10.2 ps (open)
+       after it), and gave SIGNOFF PASS when run again after the slice;
+       flat setup failed by 10.2 ps (open)
    * - Hold
      - Hold on the short paths from the top into the slices is the
        specification's known risk (the clock enters at the notch, with

@@ -157,10 +157,9 @@ The slice figure comes from the slice's sign-off on the clean build
 (``5d5839b``). The unit drew 353.1 mW in that run, counting each slice at
 the 39.0 mW of its own sign-off run, and the clean slice draws 39.3 mW.
 Every one of these figures rests on the specification's estimates of the
-RAMs' power. The sign-off command on top route 9 (not recorded) gave
-0.84% (5.91 mV) and 355.4 mW. No drop or power analysis has run on top
-route 11. Its grid is the same, but its cells and their currents have
-moved.
+RAMs' power. The sign-off command on top route 12 (recorded, checkout of
+``6b05cf7``) gave 0.84% (5.91 mV) on the worst rail and 355.5 mW, of which
+314.2 mW are the eight slices at their own run's power.
 
 Clock
 -----
@@ -359,9 +358,8 @@ after it changes.
 Open items
 ----------
 
-The slice is signed off and the top is not. The first four items below
-are also on the sign-off command's list of open items, and the figures of
-the current build stand in the table under Clock.
+The slice is signed off. The figures of the current build stand in the
+table under Clock, and the project's open items in its pending list.
 
 .. list-table::
    :header-rows: 1
@@ -371,29 +369,25 @@ the current build stand in the table under Clock.
      - State
      - Effect on you
    * - top sign-off
-     - the sign-off command on top route 9 failed on 11 lane repeater
-       inputs over the slew limit and was open on hold at FF (-6.5 ps on
-       acknowledgment inputs and scan links into the hub). No sign-off run
-       has judged top route 11, whose own setup passes (+8.2 ps) and whose
-       hold misses by 2.6 ps at FF on one scan link in the hub, with seven
-       pins over the slew limit.
-     - no figure of the top in these notes is a sign-off figure
-   * - clock branch
-     - in route 9, CUGR put a 121 um run of the spine on M5 and flat
-       insertion missed at 613.6 ps. Route 11 guides the branch's long
-       runs on M7 and M6 and meets insertion and skew (table above).
-     - expect insertion and skew to change by a few ps with the next route
+     - on top route 12 the sign-off command gives SIGNOFF PASS when run after
+       the slice's (setup +4.0 ps at SS, hold +10.5 ps at FF, IR 0.84%, DRC
+       0); in the make signoff itself it failed ``levels`` alone, because
+       the two runs started together. Its slack rests on the slice views,
+       which leave the slice's derates out of their input checks
+     - the flat figures, not the sign-off slack, bound the unit at SS
    * - flat setup
-     - the flat unit misses at SS on 24 endpoints: request lanes into
-       ``u_slice_1`` and ``u_slice_7`` and the hub's ``cfg_ready_reg`` into
-       the ``ready_q`` registers of ``u_slice_7``, whose wires reach the
-       slice pins with 100 to 190 ps of slew that the slice's timing view,
-       written at an ideal slew, does not see
+     - the flat unit misses at SS by 10.2 ps on 12 endpoints, request
+       lanes into the low data bits of ``u_slice_7`` and into
+       ``beat_data[14]`` of ``u_slice_6``. The slice's timing views left
+       the 5% derates of the slice's own input paths out of their checks;
+       views with them read the same endpoints within 0.3 ps of the flat
+       unit, and the top has not yet been routed on them
      - the unit does not yet run at 1.0 GHz at SS with the budgets above
-   * - flat hold
-     - the flat unit misses hold at FF in both modes by 3.9 ps, on one
-       scan link between two of the hub's skid registers
-     - none at the ports; the miss is inside the unit
+   * - clock branch
+     - route 12 meets insertion (584.0 ps) and skew (78.5 ps) with 11 ps
+       of room on insertion; its slice ``clk`` pins came 16 ps later than
+       route 11's
+     - expect insertion and skew to change by a few ps with the next route
    * - hand-off views
      - the views have not been written from the clean build. The model
        from the flat unit was checked on copies of top route 6 and slice
@@ -401,10 +395,11 @@ the current build stand in the table under Clock.
        output's setup within 1.6 ps, but output hold is optimistic by the
        spread of each output's paths (up to 143.5 ps at ``ack_ready`` at
        SS), and the model holds no derates, so with 5% in force the inputs
-       come out 28.7 to 48.5 ps optimistic at SS
+       come out 28.7 to 48.5 ps optimistic at SS. Its input checks are now
+       tables over the input slew (0 to 400 ps)
      - time output hold and derated input paths on the netlist with its
        parasitics, not on the model
-   * - supplies and scan
-     - drop and power were last analysed on top route 9. The scan shift
-       flush passes on route 11's netlists (68 chains, 42,670 flops)
+   * - scan
+     - the scan shift flush passes on route 12's netlists (68 chains,
+       42,670 flops)
      - take each chain's parity from the scan chain file

@@ -1001,3 +1001,14 @@ of each level, written by ``signoff run --record``.
      -
      -
      - slice_views
+   * - wou_top sign-off on top route 12, run after the slice's (PASS)
+     - ``6b05cf7``
+     - sign-off command, full
+     - +4.0
+     - 0
+     - +10.5 (FF)
+     -
+     - 0
+     - 41,068
+     -
+     - signoff_wou_top

@@ -293,3 +293,38 @@ power, and this run found none.
 empties its folder first, so the top found no passing slice report. A
 ``--only levels`` run made after the slice's run passes. ``make signoff``
 now runs the slice's sign-off first (``51ae33e``).
+
+The top's run alone, after the slice's
+--------------------------------------
+
+The top's sign-off ran again in the same checkout of ``6b05cf7``, on the
+same top route 12 and after the slice's passing run, with ``-j 12 --record``
+(1 h 21 min): SIGNOFF PASS, 28 passed, with ``lock``, ``frozen``,
+``antenna``, ``rebuilt``, ``faults`` and ``record`` not applicable.
+
+==============  ======  =========================================================
+Check           Result  Figures
+==============  ======  =========================================================
+slack           pass    setup +4.0 ps at SS, hold +10.5 ps at FF in both modes
+                        (the slices timed by their views over the input slew)
+electrical      pass    no pin over a slew or capacitance limit
+clocks          pass    latency 496.3 ps, skew 16.7 ps and port skew 8.5 ps over
+                        the top's own registers, clock-pin slew 21.5 ps
+levels          pass    the slice's report says PASS on the same GDS and RTL
+drc             pass    0 violations on the deck's 486 windows
+lvs             pass    metal and vias traced to the cells' and slices' pins
+ir              pass    0.84% (5.91 mV), limit 2.0%
+power           pass    355.5 mW, of which 314.2 mW are the eight slices at
+                        their own run's power (RAMs estimated)
+mutants         pass    29 of 30 and 18 of 20; survivors 18 (all), 95 and 106
+                        (control), each proved equivalent in the mutation record
+others          pass    size, design, structure, placement, equiv, bench,
+                        rtl, crossings, parasitics, corners, grid, coverage,
+                        macros, routing, gatesim, exceptions, constrained,
+                        sdc, goals
+==============  ======  =========================================================
+
+The figures went to ``runs/signoff.csv``. The slack is judged on the slice
+views as given, which leave the slice's derates out of their input checks;
+the flat unit of the same build misses setup by 10.2 ps at SS
+(``runs/flat_final.rst``).

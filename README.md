@@ -15,7 +15,9 @@ The unit is not yet closed. In one `make signoff` from the clean build's
 checkout of `6b05cf7` (slice `b6ce365`, top route 12), the slice gives
 SIGNOFF PASS, and the top passes every check of the sign-off command but
 `levels`, which failed only because its run started beside the slice's
-(`make signoff` now runs the slice first, `51ae33e`). The flat unit then
+(`make signoff` now runs the slice first, `51ae33e`). Run again in the
+same checkout after the slice's run, the top gives SIGNOFF PASS
+(`runs/signoff_wou_top.rst`). The flat unit then
 misses setup by 10.2 ps at SS on 12 request lanes into `u_slice_6` and
 `u_slice_7`; hold, insertion, skew, clock-pin slew, the cell check and the
 scan flush pass. After the first full pass the floorplan was reworked:
@@ -73,7 +75,7 @@ views and is an estimate too.
 |---|---|---|---|
 | core clock, slice, signed off | 1.0 GHz, slack >= 0 | SIGNOFF PASS on a clean build: setup +6.3 ps at SS, hold +3.8 ps at FF in both modes | slice sign-off on clean rebuild 2, `b6ce365`; again in the make signoff of `6b05cf7` |
 | core clock, slice, after the clock tree | 1.0 GHz, slack >= 0 | -27.6 ps WNS; hold -40.1 ps at FF (repaired at global route to -17.6 ps) | clean rebuild 1, clock tree stage, `c799672` (the same stage in clean rebuild 2) |
-| core clock, unit top, signed off | 1.0 GHz, slack >= 0 | every check but `levels` passes: setup +4.0 ps at SS, hold +10.5 ps at FF, no slew miss; `levels` failed because the top's run started beside the slice's | top sign-off in the make signoff of `6b05cf7` (top route 12, `daf9aeb`) |
+| core clock, unit top, signed off | 1.0 GHz, slack >= 0 | SIGNOFF PASS: setup +4.0 ps at SS, hold +10.5 ps at FF in both modes, no slew miss (slices timed by their views, which leave their derates out: flat misses, row below); in the make signoff itself every check but `levels` passed (the two runs started together) | top sign-off run after the slice's in the clean build's checkout of `6b05cf7` (top route 12, `daf9aeb`) |
 | core clock, unit top, routed | 1.0 GHz, slack >= 0 | +4.0 ps at SS after the repair stage and trim (hub registers; lanes into `u_slice_6` +5.4 ps); hold +10.1 ps at FF; no pin over a slew, capacitance or fanout limit; timed with the slice views over the input slew | wou_top route 12 of the clean build, final stage, `daf9aeb` |
 | core clock, unit top, after the clock tree | 1.0 GHz, slack >= 0 | +6.9 ps WNS; hold +8.1 ps at FF (placement estimates) | wou_top route 12 of the clean build, clock tree stage, `daf9aeb` |
 | core clock, flat unit | 1.0 GHz, slack >= 0 | func: -10.2 ps at SS (TNS -53.9 ps, 12 endpoints: request lanes into `u_slice_6` and `u_slice_7`), +137.4 ps at FF; hold +24.9 ps at SS, +6.3 ps at FF. shift: setup passes, hold +28.3 ps at SS, +7.5 ps at FF | flat timing in the make signoff of `6b05cf7` (slice `b6ce365`, top route 12 of `daf9aeb`) |
@@ -87,7 +89,7 @@ views and is an estimate too.
 | slice utilization | 54% | 54.94% routed (311.472 x 51.84 um) | cell check on clean rebuild 2's slice, `b6ce365` |
 | channels between slices | at most 12 um | 8.64 um (60.48 um pitch) | same cell check |
 | SLVT share | at most 28% | 14.2% slice (clock tree cells are SLVT), 1.0% top | cell check in the make signoff of `6b05cf7` (slice `b6ce365`, top route 12 `daf9aeb`) |
-| mutants caught | 85% all, 70% control | slice 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20; every survivor proved equivalent at the slice's ports (`make formal`) | slice sign-off on clean rebuild 2, `b6ce365`; top sign-off run 6, `5d5839b`; proofs `df63b5e` |
+| mutants caught | 85% all, 70% control | slice 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20; every survivor proved equivalent at the slice's ports (`make formal`) | slice sign-off on clean rebuild 2, `b6ce365`; top sign-off on top route 12 (`6b05cf7` checkout); proofs `df63b5e` |
 | coverage, lines and branches | 90% each | 100% and 100% at both levels | slice sign-off run 11, `5d5839b`; top sign-off run 6, `5d5839b`; CI |
 | slice clock tree | about 270 ps, 40 ps of spread | 268.1 ps latency at SS; skew 71.5 ps, over the plan's 40 ps because the repair stage delays single registers; clock-pin slew 36.1 ps and port skew 46.7 ps (limit 50) pass | slice sign-off on clean rebuild 2, `b6ce365` |
 | top clock branch | about 270 ps to each slice clk pin | 279.8 to 281.8 ps at SS after the trim (spread 2.0 ps, 7.0 ps before it) | wou_top route 12 of the clean build, clock trim stage, `daf9aeb` |
@@ -95,8 +97,8 @@ views and is an estimate too.
 | skew, flat domain | at most 100 ps | 78.5 ps at SS, 72.7 ps at FF, 64.9 ps at TT | same flat check |
 | clock-pin slew at TT | at most 60 ps | 36.1 ps flat, none over; the slice passes in sign-off | same flat check; slice sign-off on clean rebuild 2, `b6ce365` |
 | hold buffers | under 10% of cell area | 3.31% slice, 3.45% top (2,872 buffers), both routed | cell check in the make signoff of `6b05cf7` (slice `b6ce365`, top route 12 `daf9aeb`) |
-| static IR drop | 1.0% slice, 2.0% top (3% per rail) | slice 0.62% (4.37 mV, worst rail); top 0.73% VDD (5.08 mV), 0.84% VSS (5.87 mV); estimates on the specification's RAM power | slice sign-off on clean rebuild 2, `b6ce365`; top sign-off run 6, `5d5839b` |
-| DRC and LVS | clean | slice clean (DRC on the command's 39 of 192 windows); top clean (DRC on the command's 486 windows, LVS and routing pass) | slice sign-off on clean rebuild 2, `b6ce365`; top sign-off in the make signoff of `6b05cf7` (top route 12) |
+| static IR drop | 1.0% slice, 2.0% top (3% per rail) | slice 0.62% (4.37 mV, worst rail); top 0.84% (5.91 mV, worst rail); estimates on the specification's RAM power | slice sign-off on clean rebuild 2, `b6ce365`; top sign-off on top route 12 (`6b05cf7` checkout) |
+| DRC and LVS | clean | slice clean (DRC on the command's 39 of 192 windows); top clean (DRC on the command's 486 windows, LVS and routing pass) | slice sign-off on clean rebuild 2, `b6ce365`; top sign-off on top route 12 (`6b05cf7` checkout) |
 
 ## Documents
 
