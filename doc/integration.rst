@@ -293,18 +293,17 @@ in reset                            every ready output, ``tag_valid`` and
                                     after them
 ==================================  ==========================================
 
-A transfer in the cycle in which ``rst_n`` is first sampled low may be
-taken and then dropped.
+A transfer in the cycle in which ``rst_n`` is first sampled low, or in the
+cycle after it, may still be taken and then dropped. The interface
+specification, section Reset, gives the channels on which this can happen.
 
 Configuration
 -------------
 
 Configuration packets are write-only. A packet is accepted on ``cfg_valid``
 and ``cfg_ready``, and ``cfg_ready`` is high whenever the top is out of
-reset. A packet accepted in cycle ``t`` acts on the slices from cycle
-``t+3``. Beats that reach a slice's input buffer or stream lookup in cycles
-``t+1`` and ``t+2`` may see either setting. The full rules are in the
-interface specification, section Configuration. A packet carries the
+reset. The interface specification, section Configuration, gives the cycle
+from which a packet takes effect and the full rules. A packet carries the
 register address in ``cfg_data[33:26]`` and the value in ``cfg_data[15:0]``,
 and bits 25 to 16 are reserved and ignored.
 

@@ -132,8 +132,9 @@ payload beat                never
 
 The stream field has room for 32 streams, and the unit is built with
 ``STREAMS`` at 16. A request on a stream at or above ``STREAMS`` is accepted,
-returns its tag with ``epoch_seq`` 127, and is otherwise ignored: an ordinary
-write is not counted, and a flag is neither staged nor released.
+never waits, returns its tag with ``epoch_seq`` 127, and is otherwise ignored.
+An ordinary write on such a stream is not counted, and a flag is neither
+staged nor released.
 
 No stall holds a port for ever while destinations acknowledge only
 outstanding writes: window, close buffer, staging and count stalls all end as
@@ -150,7 +151,11 @@ A destination returns a coalesced acknowledgment ``{port, stream, epoch,
 count}``: ``count`` ordinary writes of that epoch have completed since its
 last acknowledgment. A destination must never count a flag write: the slice
 does not count flags, and an acknowledged flag would reduce the count of a
-later epoch that reuses its slot. An acknowledgment is accepted on
+later epoch that reuses its slot. A destination counts only writes whose tags
+have been returned, so that no acknowledgment reaches stream lookup before
+its writes have been counted. It acknowledges completed writes without
+waiting for their epoch to close, since an open epoch that counts 65,535
+writes stalls its port. An acknowledgment is accepted on
 ``ack_valid`` and ``ack_ready``. ``ack_ready`` comes from registers: each input
 has a two-entry buffer and ``ack_ready`` is low while it is full or the top is
 in reset.
@@ -169,8 +174,9 @@ acknowledgments address distinct ports or merge. Uniform random traffic gives
 fewer, because a waiting head blocks its input.
 
 How an acknowledgment is applied depends on its epoch's state in the cycle in
-which it reaches stream lookup (its slice's first cycle after the input
-register):
+which it reaches stream lookup. A write reaches stream lookup in the cycle
+after its transfer and an acknowledgment four cycles after it is accepted,
+later while either waits.
 
 ==================================  ==============================================
 Epoch slot ``epoch`` of the stream  Outcome
@@ -273,9 +279,10 @@ the number below the window. A disabled port completes the flag write that it
 is in, and then holds ``req_ready`` low. Its acknowledgments and releases go
 on.
 
-A packet accepted in cycle ``t`` acts on the slices from cycle ``t+3``.
-Beats that reach the input buffer or stream lookup in cycles ``t+1`` and
-``t+2`` see either setting.
+A packet accepted in cycle ``t`` acts on the slices from cycle ``t+3``, and
+``req_ready`` follows a new PORT_ENABLE from that cycle. Beats transferred,
+and stream lookups made, in cycles ``t+1`` and ``t+2`` may see either
+setting.
 
 Reset
 -----
@@ -300,7 +307,9 @@ sampled high, ``ack_ready`` and ``cfg_ready`` rise in the next cycle and
 ``req_ready`` one cycle later. A sender that holds valid from the first cycle
 after reset is accepted as soon as ready rises. A transfer in the cycle in
 which ``rst_n`` is first sampled low may be taken by logic that is not yet in
-reset, and is then dropped.
+reset, and is then dropped. On the request, tag and release channels the same
+holds for the next cycle, since the slices enter reset one cycle after the
+top.
 
 Slice ports
 -----------
@@ -342,9 +351,14 @@ acknowledgment transferred to first     10      hub input, arbitrate, merge, sli
 release beat valid                              input, bank read, update, drain,
                                                 release arbitrate, staging read,
                                                 release
+second payload beat transferred to      7       input buffer, payload hold, payload
+first release beat valid, epochs                write, drain, release arbitrate,
+already drained                                 staging read, release
 ======================================  ======  =====================================
 
-Both figures hold without contention. The stated limits are 4 and 12 cycles.
+Every figure holds without contention. Contention only adds cycles. The
+stated limits are 4 cycles to the tag and 12 cycles from the acknowledgment
+to the release.
 
 Throughput
 ----------

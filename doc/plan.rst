@@ -213,9 +213,9 @@ keeps a halo of (51.84 - 46.8) / 2 = 2.52 um above and below.
 The width was first set by the utilization target of 54% (294.192 um), and
 global routing then overflowed in the 17.28 um release channel between the
 payload stores, whose data pins both face it. The channel is now 34.56 um,
-and the outline is fixed at 311.472 x 51.84 um, a die of 16,146.7 um2. The
-routed slice uses 53.9% of its core (cells, taps and macros over the core,
-fill left out).
+and the outline is fixed at 311.472 x 51.84 um, a die of 16,146.7 um2.
+Utilization counts cells, taps and macros over the core, and leaves fill
+out.
 
 Slice pitch and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~

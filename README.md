@@ -31,8 +31,8 @@ repair on the routed database (`runs/route_eco.rst`).
 
 The slice closes from its own clock tree stage in a clean build
 (`runs/clean_rebuild.rst`): +6.3 ps of setup at SS and +3.8 ps of hold at
-FF in both modes, 54.94% utilization (`b6ce365`, signed off again in the
-make signoff of `6b05cf7`).
+FF in both modes (`b6ce365`, signed off again in the make signoff of
+`6b05cf7`).
 
 Top route 12 (`runs/wou_top_route.rst`) keeps the edges at the slice pins
 short. The slice's timing views hold their setup and hold checks as tables
@@ -60,8 +60,7 @@ with a timing report as its reason and a sequential equivalence proof
 against the frozen module: the release registers and the input buffer's
 control registers now take `rel_ready`, `req_valid` and the flag bit only
 at their final select (`runs/release_ready.rst`). The slice outline is
-fixed at 311.472 x 51.84 um (16,146.7 um2 of die), at 53.76% utilization
-after routing.
+fixed at 311.472 x 51.84 um (16,146.7 um2 of die).
 
 ## Targets and measured figures
 
