@@ -36,9 +36,10 @@ proc logic_cell {master} {
   return [expr {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}}]
 }
 
-# OpenROAD names the buffers that hold repair inserts hold<N>.
+# Hold repair names its buffers hold<N>, and the routed repairs insert
+# theirs as eco_hold<N> (route_eco.tcl) and eco_hold_routed<N> (route_swap.tcl).
 proc hold_buffer {inst} {
-  return [regexp {(^|/)hold\d+$} [$inst getName]]
+  return [regexp {(^|/)(hold|eco_hold|eco_hold_routed)\d+$} [$inst getName]]
 }
 
 proc cell_totals {} {
@@ -76,11 +77,12 @@ set break [expr {[info exists ::env(CHECK_BREAK)] ? $::env(CHECK_BREAK) : ""}]
 set totals [cell_totals]
 switch $break {
   "" {}
-  hold_buffers {
+  hold_buffers - eco_hold_buffers - routed_hold_buffers {
+    set prefix [dict get {hold_buffers hold eco_hold_buffers eco_hold routed_hold_buffers eco_hold_routed} $break]
     set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
     set needed [expr {int(ceil((0.12 * [dict get $totals logic_area] - [dict get $totals hold_area]) / (0.88 * [area $buffer])))}]
-    add_cells hold $buffer $needed
-    puts "broken: $needed BUFx2_ASAP7_75t_R hold buffers added"
+    add_cells $prefix $buffer $needed
+    puts "broken: $needed BUFx2_ASAP7_75t_R hold buffers added as $prefix<N>"
   }
   slvt {
     set target [expr {int(0.35 * [dict get $totals logic]) - [dict get $totals slvt]}]

@@ -49,10 +49,12 @@ for level in wou_slice wou_top; do
   check $level $level "" || failed=1
 done
 
-# Show that the check fails on each kind of bad database: hold buffers added,
-# cells swapped to SLVT, cells added past the band, a slice moved off its pitch.
+# Show that the check fails on each kind of bad database: hold buffers added
+# under each name that the flow gives them, cells swapped to SLVT, cells added
+# past the band, a slice moved off its pitch.
 if [ $self_test = 1 ]; then
-  for case in wou_slice:hold_buffers:'hold buffers' wou_slice:slvt:'SLVT' \
+  for case in wou_slice:hold_buffers:'hold buffers' wou_top:eco_hold_buffers:'hold buffers' \
+      wou_slice:routed_hold_buffers:'hold buffers' wou_slice:slvt:'SLVT' \
       wou_slice:utilization:'utilization .* outside' wou_top:channel:'channel .* between u_slice_4 and u_slice_5'; do
     IFS=: read -r level bad expected <<< "$case"
     echo "run_check_cells: self-test $bad on $level"
