@@ -26,7 +26,8 @@ carry its supply grid only, and its supply pins are M9 straps. No layer over
 the L is left for your signals, and you connect to the unit only at its
 edge pins and on its M9 supply pins. The notch is free on every layer. The
 hand-off views (``make handoff``) give the unit's GDS, its LEF abstract cut
-to the L, a Liberty timing model at SS, FF and TT with its clock latency,
+to the L, a Liberty timing model at SS, FF and TT with its clock latency
+(a pair of files a corner, one for max and one for min analysis),
 the final netlist, the extracted parasitics, the resolved constraints of
 both modes and its scan chains, and the same views of the slice with its
 port budgets. The timing model is written from the flat unit, so the paths

@@ -1,8 +1,9 @@
 # Unit timing model from the flat netlist
 
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} { error "flat_model: set $name" }
-  return $::env($name)
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  if {$default eq ""} { error "flat_model: set $name" }
+  return $default
 }
 
 proc elapsed {} {
@@ -20,6 +21,19 @@ proc run_clean {label script} {
   if {[llength $warnings]} { error "flat_model: $label: [llength $warnings] warnings, first: [lindex $warnings 0]" }
 }
 
+# Each input's setup and hold slack at its rising and falling edge
+proc input_slacks {ports} {
+  set found {}
+  foreach port $ports {
+    set row {}
+    foreach key {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+      lappend row [get_property $port $key]
+    }
+    dict set found [get_full_name $port] $row
+  }
+  return $found
+}
+
 set session_start [clock seconds]
 set corner [setting VIEW_CORNER]
 set top_netlist [setting HANDOFF_TOP_NETLIST]
@@ -28,7 +42,7 @@ set top_spef [setting HANDOFF_TOP_SPEF]
 set slice_spef [setting HANDOFF_SLICE_SPEF]
 set out_dir [setting HANDOFF_OUT]
 set work_dir [setting HANDOFF_WORK]
-set slice_count 8
+set slice_count [setting HANDOFF_SLICE_COUNT 8]
 foreach path [list $top_netlist $slice_netlist $top_spef $slice_spef [setting SDC_FUNC]] {
   if {![file readable $path]} { error "flat_model: missing input $path" }
 }
@@ -91,24 +105,121 @@ run_clean "read_sdc [file tail $model_sdc]" [list read_sdc $model_sdc]
 puts [format "flat_model: wou_top at %s, setup %.1f ps, hold %.1f ps (%d s)" $kit_corner \
   [worst_slack -max] [worst_slack -min] [elapsed]]
 
-# write the model once for each input slew, and merge the checks into
-# tables over the input pin's transition
+# write the model once for each input slew
 # A scalar check is timed at one input slew. The unit's inputs enter port
 # buffers, and a slower edge there costs setup and gives hold back, so the
 # checks become tables over constrained_pin_transition, as in the slice's
-# views (flow/wou_slice/slew_tables.py). The clock port keeps the ideal edge.
+# views. The clock port keeps the ideal edge.
 set data_inputs [delete_from_list [all_inputs] [get_ports clk]]
 set part_dir [file join $work_dir flat_model_$corner]
 file mkdir $part_dir
-set parts {}
-foreach slew {0 50 100 200 400} {
+set slews {0 50 100 200 400}
+foreach slew $slews {
   set_input_transition $slew $data_inputs
   set part [file join $part_dir slew_$slew.lib]
   run_clean "write_timing_model at $slew ps" \
     [list write_timing_model -library_name wou_top_$corner -cell_name wou_top $part]
-  lappend parts $slew=$part
   puts "flat_model: model at $slew ps of input slew written ([elapsed] s)"
 }
+
+# time every input from the clock edge at clk, with the derates and without
+# write_timing_model sets the derates aside while it measures, and the
+# chip's derates act on the model's delay arcs only, so the derates' share
+# of the unit's own input paths and capture clock must go onto the checks.
+# The budgets give way to a plain arrival at 0 ps only after the last model
+# is written, and are replaced rather than unset, because this OpenSTA
+# crashed on a slack read after write_timing_model in both other cases.
+set_input_delay 0 -clock [get_clocks core_clk] $data_inputs
+set slacks [dict create]
+foreach pass {derated nominal} {
+  if {$pass eq "nominal"} { unset_timing_derate }
+  foreach slew $slews {
+    set_input_transition $slew $data_inputs
+    dict set slacks $pass $slew [input_slacks $data_inputs]
+  }
+  puts "flat_model: inputs timed $pass at [llength $slews] input slews ([elapsed] s)"
+}
+
+# write the slack that the derates take from each input check
+set parts {}
+set most 0.0
+foreach slew $slews {
+  set file [open [file join $part_dir slew_$slew.derates] w]
+  dict for {name derated_row} [dict get $slacks derated $slew] {
+    set row [list $name]
+    foreach derated $derated_row nominal [dict get $slacks nominal $slew $name] \
+        key {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+      # an input that reaches no check has nothing to correct
+      if {$derated eq "" || $nominal eq "" || abs($derated) > 1e6 || abs($nominal) > 1e6} {
+        lappend row 0.0
+        continue
+      }
+      set delta [expr {$nominal - $derated}]
+      if {$delta < -0.5} { error "flat_model: $name $key is $delta ps better with the derates at $slew ps" }
+      set most [expr {max($most, $delta)}]
+      lappend row [format %.4f [expr {max($delta, 0.0)}]]
+    }
+    puts $file [join $row " "]
+  }
+  close $file
+  lappend parts $slew=[file join $part_dir slew_$slew.lib],[file join $part_dir slew_$slew.derates]
+}
+puts [format "flat_model: the derates take up to %.1f ps from an input check ([elapsed] s)" $most]
+
+# measure each output's earliest and latest arrival from the clock
+# write_timing_model keeps only the latest, which the chip would also use
+# for hold. This repeats its measurement for both without derates. The
+# plain input arrivals do not reach the outputs: an input that did would
+# have a combinational arc in the model, which min_arcs.py refuses. The
+# path iterator reads the arrivals as they stand, so update them first.
+worst_slack -max
+set clock_names [lmap item [all_clocks] { get_full_name $item }]
+set arrivals [dict create]
+set outputs [dict create]
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  dict set outputs $name $port
+  set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+  foreach side {min max} {
+    foreach edge {rise fall} {
+      set paths [$vertex path_iterator $edge $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ [\^v](?:min|max) (\S+) ([\^v]) } [$path tag] -> clock_name mark]} continue
+        if {$clock_name ni $clock_names} continue
+        set clock_edge [expr {$mark eq "^" ? "rise" : "fall"}]
+        set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock_name] time $clock_edge]}]]
+        set key [list $name $clock_name $clock_edge $edge $side]
+        if {[dict exists $arrivals $key]} { set time [tcl::mathfunc::$side $time [dict get $arrivals $key]] }
+        dict set arrivals $key $time
+      }
+      $paths finish
+    }
+  }
+}
+set arrival_file [file join $part_dir arrivals.txt]
+set file [open $arrival_file w]
+puts $file "# output clock clock_edge output_edge latest earliest latest_slew earliest_slew, ps"
+set widest 0.0
+dict for {key latest} $arrivals {
+  lassign $key name clock_name clock_edge edge side
+  if {$side ne "max"} continue
+  set early_key [lreplace $key end end min]
+  if {![dict exists $arrivals $early_key]} { error "flat_model: $name has a latest $edge arrival and no earliest" }
+  set earliest [dict get $arrivals $early_key]
+  set port [dict get $outputs $name]
+  puts $file [format "%s %s %s %s %.4f %.4f %.4f %.4f" $name $clock_name $clock_edge $edge $latest $earliest \
+    [get_property $port slew_max_$edge] [get_property $port slew_min_$edge]]
+  set widest [expr {max($widest, $latest - $earliest)}]
+}
+close $file
+puts [format "flat_model: earliest and latest arrivals of %d outputs measured, widest spread %.1f ps (%d s)" \
+  [dict size $outputs] $widest [elapsed]]
+
+# merge the models with the derates on the checks, then write the
+# minimum-path copy
 set lib_file [file join $out_dir wou_top_$corner.lib]
 puts [exec [setting PYTHON_EXE] flow/wou_slice/slew_tables.py $lib_file {*}$parts]
-puts "flat_model: $lib_file written ([elapsed] s)"
+set min_file [file join $out_dir wou_top_${corner}_min.lib]
+puts [exec [setting PYTHON_EXE] flow/handoff/min_arcs.py $lib_file $arrival_file $min_file]
+puts "flat_model: $lib_file and $min_file written ([elapsed] s)"

@@ -14,7 +14,8 @@ HANDOFF_KIT_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFO
 HANDOFF_SLICE_LIB_FILES := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE_DIR)/wou_slice_$(corner).lib)
 
 HANDOFF_VIEWS_wou_top := $(addprefix $(HANDOFF_DIR)/wou_top/,wou_top.gds wou_top.lef wou_top.v wou_top.spef wou_top.scan \
-  $(foreach corner,$(HANDOFF_CORNERS),wou_top_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),wou_top.$(mode).sdc))
+  $(foreach corner,$(HANDOFF_CORNERS),wou_top_$(corner).lib wou_top_$(corner)_min.lib) \
+  $(foreach mode,$(HANDOFF_MODES),wou_top.$(mode).sdc))
 HANDOFF_VIEWS_wou_slice := $(addprefix $(HANDOFF_DIR)/wou_slice/,wou_slice.gds wou_slice.lef wou_slice.v wou_slice.spef \
   wou_slice.scan wou_slice.budgets $(foreach corner,$(HANDOFF_CORNERS),wou_slice_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),wou_slice.$(mode).sdc))
@@ -76,11 +77,12 @@ $(HANDOFF_DIR)/wou_slice/wou_slice_%.lib: $(HANDOFF_SLICE_DIR)/wou_slice_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
-# unit timing model from the flat unit, one corner a session
-# A session takes about 7 minutes and 4.4 GB with one thread.
-$(HANDOFF_DIR)/wou_top/wou_top_%.lib: $(HANDOFF_TOP_DIR)/final.odb $(HANDOFF_TOP_DIR)/final.v $(HANDOFF_SLICE_DIR)/final.odb \
-    $(HANDOFF_SLICE_DIR)/final.v constraints/wou_top.func.sdc flow/handoff/flat_model.tcl flow/wou_slice/slew_tables.py \
-    $(FLOW_LIB) | $(LIBS)
+# unit timing model from the flat unit, latest and earliest paths, one corner a session
+# A session took about 7 minutes and 4.4 GB with one thread before the
+# derate passes, which time every input ten more times, were added.
+$(HANDOFF_DIR)/wou_top/wou_top_%.lib $(HANDOFF_DIR)/wou_top/wou_top_%_min.lib: $(HANDOFF_TOP_DIR)/final.odb \
+    $(HANDOFF_TOP_DIR)/final.v $(HANDOFF_SLICE_DIR)/final.odb $(HANDOFF_SLICE_DIR)/final.v constraints/wou_top.func.sdc \
+    flow/handoff/flat_model.tcl flow/wou_slice/slew_tables.py flow/handoff/min_arcs.py $(FLOW_LIB) | $(LIBS)
 	$(call handoff_sta,flow/handoff/flat_model.tcl,flat_model_$*.log,VIEW_CORNER=$* \
 	  HANDOFF_TOP_NETLIST=$(HANDOFF_TOP_DIR)/final.v HANDOFF_SLICE_NETLIST=$(HANDOFF_SLICE_DIR)/final.v \
 	  HANDOFF_TOP_SPEF=$(HANDOFF_TOP_DIR)/final.spef HANDOFF_SLICE_SPEF=$(HANDOFF_SLICE_DIR)/final.spef \

@@ -51,10 +51,22 @@ def lib_shift_check(text, pin, check, amount):
         raise ValueError("pin %s has no %s arc" % (pin, check))
     group_start = body.rindex("timing()", 0, match.start())
     group_end = block_end(body, group_start)
-    group = re.sub(r'values\("([-0-9.]+)"\)',
-                   lambda value: 'values("%.5f")' % (float(value.group(1)) + amount), body[group_start:group_end])
+    group = re.sub(r'values\("([^"]+)"\)',
+                   lambda values: 'values("%s")' % ", ".join(
+                       "%.5f" % (float(value) + amount) for value in values.group(1).split(",")),
+                   body[group_start:group_end])
     body = body[:group_start] + group + body[group_end:]
     return text[:start] + body + text[end:], "%s constraint of %s moved by %+g ps" % (check, pin, amount)
+
+
+def lib_latest_as_min(text):
+    # the latest-path model under the name of its earliest-path copy
+    match = re.search(r"^library\s*\(\s*(\S+?)\s*\)", text, re.M)
+    if not match:
+        raise ValueError("no library line in the Liberty file")
+    name = match.group(1)
+    return text[:match.start(1)] + name + "_min" + text[match.end(1):], \
+        "library %s renamed %s_min, its output arcs kept at the latest path" % (name, name)
 
 
 def lef_drop_pin(text, pin):
@@ -84,8 +96,8 @@ def sdc_rename_reference(text):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=["lib_drop_arcs", "lib_shift_check", "lef_drop_pin", "lef_obstruct_notch",
-                                          "sdc_rename_reference"])
+    parser.add_argument("fault", choices=["lib_drop_arcs", "lib_shift_check", "lib_latest_as_min", "lef_drop_pin",
+                                          "lef_obstruct_notch", "sdc_rename_reference"])
     parser.add_argument("source")
     parser.add_argument("out")
     parser.add_argument("--pin")
@@ -99,6 +111,8 @@ def main():
         broken, description = lib_drop_arcs(text, arguments.pin)
     elif arguments.fault == "lib_shift_check":
         broken, description = lib_shift_check(text, arguments.pin, arguments.check, arguments.amount)
+    elif arguments.fault == "lib_latest_as_min":
+        broken, description = lib_latest_as_min(text)
     elif arguments.fault == "lef_drop_pin":
         broken, description = lef_drop_pin(text, arguments.pin)
     elif arguments.fault == "lef_obstruct_notch":

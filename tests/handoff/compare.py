@@ -54,11 +54,18 @@ def main():
             failures.append("%s: port %s is in the flat unit and not in the model" % (corner, key[1]))
 
         # difference of each slack, model less flat
+        # The model's input checks hold the derates' share, so an input
+        # without derates is judged against the flat unit with them.
         groups = {}
         chosen = []
         for (derated, port), (direction, flat_setup, flat_hold) in sorted(flat.items()):
             if (derated, port) not in model:
                 continue
+            if direction == "input" and not derated:
+                if (1, port) not in flat:
+                    failures.append("%s: input %s has no figure with derates in the flat unit" % (corner, port))
+                    continue
+                _, flat_setup, flat_hold = flat[(1, port)]
             _, model_setup, model_hold = model[(derated, port)]
             differences = []
             for check, flat_value, model_value in (("setup", flat_setup, model_setup), ("hold", flat_hold, model_hold)):
@@ -71,8 +78,8 @@ def main():
                     continue
                 difference = model_value - flat_value if flat_timed else None
                 differences.append(difference)
-                if difference is not None and not derated and abs(difference) > arguments.tolerance:
-                    misses.append((corner, group_of(port), check, port, difference))
+                if difference is not None and abs(difference) > arguments.tolerance:
+                    misses.append((corner, group_of(port), check, derated, port, difference))
             entry = groups.setdefault((derated, group_of(port), direction), [0, [], []])
             entry[0] += 1
             for index, difference in enumerate(differences):
@@ -84,7 +91,8 @@ def main():
         # tables for this corner
         for derated in (0, 1):
             label = "with the 5% derates" if derated else "without derates"
-            lines.append("%s, %s: model less flat slack by interface, ps" % (corner.upper(), label))
+            lines.append("%s, %s: model less flat slack by interface, ps%s" % (
+                corner.upper(), label, "" if derated else " (inputs against the flat unit with derates)"))
             lines.append("%-26s %-4s %5s %11s %11s %11s %11s" % (
                 "ports", "dir", "count", "setup min", "setup max", "hold min", "hold max"))
             for (group_derated, group, direction), (count, setups, holds) in sorted(groups.items()):
@@ -95,7 +103,8 @@ def main():
                     text(min(setups) if setups else None), text(max(setups) if setups else None),
                     text(min(holds) if holds else None), text(max(holds) if holds else None)))
             lines.append("")
-            lines.append("%s, %s: chosen ports, slack in ps" % (corner.upper(), label))
+            lines.append("%s, %s: chosen ports, slack in ps%s" % (
+                corner.upper(), label, "" if derated else " (inputs against the flat unit with derates)"))
             lines.append("%-16s %-4s %9s %9s %8s %9s %9s %8s" % (
                 "port", "dir", "setup flat", "model", "diff", "hold flat", "model", "diff"))
             for row_derated, port, direction, flat_setup, model_setup, flat_hold, model_hold in chosen:
@@ -106,26 +115,28 @@ def main():
                     flat_hold, model_hold, model_hold - flat_hold))
             lines.append("")
 
-    # one line for each interface and check with ports beyond the tolerance
+    # one line for each interface, check and derate with ports beyond the tolerance
     summary = {}
-    for corner, group, check, port, difference in misses:
-        entry = summary.setdefault((corner, group, check), [0, port, difference])
+    for corner, group, check, derated, port, difference in misses:
+        entry = summary.setdefault((corner, group, check, derated), [0, port, difference])
         entry[0] += 1
         if abs(difference) > abs(entry[2]):
             entry[1:] = [port, difference]
-    for (corner, group, check), (count, port, difference) in sorted(summary.items()):
-        failures.append("%s: %s %s, %d ports beyond %.0f ps, worst %+.1f ps at %s" % (
-            corner, group, check, count, arguments.tolerance, difference, port))
+    for (corner, group, check, derated), (count, port, difference) in sorted(summary.items()):
+        failures.append("%s: %s %s %s derates, %d ports beyond %.0f ps, worst %+.1f ps at %s" % (
+            corner, group, check, "with" if derated else "without", count, arguments.tolerance, difference, port))
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines))
     with open(arguments.out + ".misses", "w") as handle:
-        for corner, group, check, port, difference in misses:
-            handle.write("%s %s %s %.1f\n" % (corner, port, check, difference))
+        for corner, group, check, derated, port, difference in misses:
+            handle.write("%s %s %s %s %.1f\n" % (corner, port, check, "derated" if derated else "nominal", difference))
     print("\n".join(lines))
     for failure in failures:
         print("FAIL %s" % failure)
-    print("compare: %s, %d port checks beyond %.0f ps without derates, table %s" % (
-        "FAIL" if failures else "PASS", len(misses), arguments.tolerance, arguments.out))
+    derated_misses = sum(1 for miss in misses if miss[3])
+    print("compare: %s, %d port checks beyond %.0f ps without derates and %d with them, table %s" % (
+        "FAIL" if failures else "PASS", len(misses) - derated_misses, arguments.tolerance, derated_misses,
+        arguments.out))
     return 1 if failures else 0
 
 

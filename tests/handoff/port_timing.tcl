@@ -37,13 +37,14 @@ if {$kind eq "flat"} {
   run_clean read_verilog [list read_verilog [setting PORT_TOP_NETLIST]]
   run_clean link_design {link_design wou_top}
   run_clean read_spef [list read_spef [setting PORT_TOP_SPEF]]
-  for {set index 0} {$index < 8} {incr index} {
+  for {set index 0} {$index < [setting PORT_SLICE_COUNT 8]} {incr index} {
     if {![get_property [get_cells u_slice_$index] is_hierarchical]} { error "u_slice_$index is not a module" }
     run_clean read_spef [list read_spef -path u_slice_$index [setting PORT_SLICE_SPEF]]
   }
 } elseif {$kind eq "model"} {
-  # link a pass-through wrapper around the model cell
-  run_clean read_liberty [list read_liberty [setting PORT_MODEL]]
+  # link a pass-through wrapper around the model cell, its two files read as the chip reads them
+  run_clean read_liberty [list read_liberty -max [setting PORT_MODEL]]
+  run_clean read_liberty [list read_liberty -min [setting PORT_MODEL_MIN]]
   run_clean read_verilog [list read_verilog [setting PORT_WRAPPER]]
   run_clean link_design {link_design handoff_unit}
 } else {

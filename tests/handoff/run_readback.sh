@@ -128,14 +128,17 @@ grep -E '^(readback|FAIL)' "$out/wrapper.log" || tail -20 "$out/wrapper.log"
 [ -s "$out/wrapper/wrapper_timing.txt" ] && cat "$out/wrapper/wrapper_timing.txt"
 verdict "wrapper" $status
 
-# bad model: the clock-to-output arc of cfg_ready removed at SS
+# bad model: the clock-to-output arcs of cfg_ready removed at SS, from both files
 mkdir -p "$out/bad/views/wou_top"
 for corner in ff tt; do
-  ln -sf "$(realpath "$handoff/wou_top/wou_top_$corner.lib")" "$out/bad/views/wou_top/wou_top_$corner.lib"
+  for file in wou_top_$corner.lib wou_top_${corner}_min.lib; do
+    ln -sf "$(realpath "$handoff/wou_top/$file")" "$out/bad/views/wou_top/$file"
+  done
 done
 ln -sf "$(realpath "$handoff/wou_top/wou_top.lef")" "$out/bad/views/wou_top/wou_top.lef"
-python3 tests/handoff/bad_inputs.py lib_drop_arcs "$handoff/wou_top/wou_top_ss.lib" "$out/bad/views/wou_top/wou_top_ss.lib" \
-  --pin cfg_ready
+for file in wou_top_ss.lib wou_top_ss_min.lib; do
+  python3 tests/handoff/bad_inputs.py lib_drop_arcs "$handoff/wou_top/$file" "$out/bad/views/wou_top/$file" --pin cfg_ready
+done
 echo "readback: placing and timing the wrapper with the bad model ($(elapsed))"
 wrapper_run "$out/bad/views" "$out/bad/wrapper"
 expect_fail "bad model, arc removed" "$out/bad/wrapper.log" $? "no max path through u_unit/cfg_ready at SS"
@@ -144,14 +147,15 @@ expect_fail "bad model, arc removed" "$out/bad/wrapper.log" $? "no max path thro
 python3 tests/handoff/wrapper.py pass_through --netlist "$handoff/wou_top/wou_top.v" --module handoff_unit \
   --out "$out/unit.v" || exit 1
 model_run() {
-  local lib=$1 corner=$2 figures=$3
-  env PORT_KIND=model PORT_CORNER=$corner PORT_FIGURES="$figures" PORT_MODEL="$lib" PORT_WRAPPER="$out/unit.v" \
-    timeout 600 sta -no_splash -threads 1 -exit tests/handoff/port_timing.tcl > "$figures.log" 2>&1
+  local max_lib=$1 min_lib=$2 corner=$3 figures=$4
+  env PORT_KIND=model PORT_CORNER=$corner PORT_FIGURES="$figures" PORT_MODEL="$max_lib" PORT_MODEL_MIN="$min_lib" \
+    PORT_WRAPPER="$out/unit.v" timeout 600 sta -no_splash -threads 1 -exit tests/handoff/port_timing.tcl \
+    > "$figures.log" 2>&1
 }
 comparison=()
 for corner in $corners; do
-  model_run "$handoff/wou_top/wou_top_$corner.lib" $corner "$out/model_$corner.txt" \
-    || { tail -5 "$out/model_$corner.txt.log"; echo "readback: FAIL no model figures at $corner"; }
+  model_run "$handoff/wou_top/wou_top_$corner.lib" "$handoff/wou_top/wou_top_${corner}_min.lib" $corner \
+    "$out/model_$corner.txt" || { tail -5 "$out/model_$corner.txt.log"; echo "readback: FAIL no model figures at $corner"; }
   if [ ! -s "$flat/flat_$corner.txt" ]; then
     echo "readback: timing the flat unit at $corner, about 5 minutes ($(elapsed))"
     env PORT_KIND=flat PORT_CORNER=$corner PORT_FIGURES="$flat/flat_$corner.txt" \
@@ -173,21 +177,42 @@ verdict "model against flat" $status
 # bad model: the setup check of req_data[0] moved by 300 ps at SS
 python3 tests/handoff/bad_inputs.py lib_shift_check "$handoff/wou_top/wou_top_ss.lib" "$out/bad/shifted_ss.lib" \
   --pin "req_data[0]" --check setup --amount 300
-model_run "$out/bad/shifted_ss.lib" ss "$out/bad/model_ss.txt"
+model_run "$out/bad/shifted_ss.lib" "$handoff/wou_top/wou_top_ss_min.lib" ss "$out/bad/model_ss.txt"
 python3 tests/handoff/compare.py --corner ss "$flat/flat_ss.txt" "$out/bad/model_ss.txt" --tolerance "$tolerance" \
   --out "$out/bad/model_flat.txt" > "$out/bad/compare.log" 2>&1
 status=$?
 # The good model must not show the planted miss, or the test proves nothing.
-if grep -q "^ss req_data\[0\] setup" "$out/model_flat.txt.misses"; then
+if grep -q "^ss req_data\[0\] setup nominal" "$out/model_flat.txt.misses"; then
   echo "readback: req_data[0] setup is already beyond the tolerance in the good model"
   verdict "bad model, setup moved" 1
-elif [ $status != 0 ] && grep -Eq "^ss req_data\[0\] setup -(29[0-9]|3[0-9][0-9])\." "$out/bad/model_flat.txt.misses"; then
-  echo "readback: bad model, setup moved rejected: $(grep "^ss req_data\[0\] setup" "$out/bad/model_flat.txt.misses")"
+elif [ $status != 0 ] && grep -Eq "^ss req_data\[0\] setup nominal -(29[0-9]|3[0-9][0-9])\." \
+    "$out/bad/model_flat.txt.misses"; then
+  echo "readback: bad model, setup moved rejected: $(grep "^ss req_data\[0\] setup nominal" "$out/bad/model_flat.txt.misses")"
   verdict "bad model, setup moved" 0
 else
   grep "req_data\[0\]" "$out/bad/model_flat.txt.misses"
   verdict "bad model, setup moved" 1
 fi
+
+# bad model: the SS parts merged again without the derate correction
+parts=()
+for slew in $(ls "$work/flat_model_ss" 2>/dev/null | sed -n 's/^slew_\([0-9]*\)\.lib$/\1/p' | sort -n); do
+  parts+=("$slew=$work/flat_model_ss/slew_$slew.lib")
+done
+python3 flow/wou_slice/slew_tables.py "$out/bad/uncorrected_ss.lib" "${parts[@]}" \
+  && python3 flow/handoff/min_arcs.py "$out/bad/uncorrected_ss.lib" "$work/flat_model_ss/arrivals.txt" \
+    "$out/bad/uncorrected_ss_min.lib"
+model_run "$out/bad/uncorrected_ss.lib" "$out/bad/uncorrected_ss_min.lib" ss "$out/bad/uncorrected_ss.txt"
+python3 tests/handoff/compare.py --corner ss "$flat/flat_ss.txt" "$out/bad/uncorrected_ss.txt" --tolerance "$tolerance" \
+  --out "$out/bad/uncorrected.txt" > "$out/bad/uncorrected.log" 2>&1
+expect_fail "bad model, no derate correction" "$out/bad/uncorrected.log" $? "^FAIL ss: .* with derates, "
+
+# bad model: the SS earliest-path file holding the latest paths
+python3 tests/handoff/bad_inputs.py lib_latest_as_min "$handoff/wou_top/wou_top_ss.lib" "$out/bad/latest_ss_min.lib"
+model_run "$handoff/wou_top/wou_top_ss.lib" "$out/bad/latest_ss_min.lib" ss "$out/bad/latest_ss.txt"
+python3 tests/handoff/compare.py --corner ss "$flat/flat_ss.txt" "$out/bad/latest_ss.txt" --tolerance "$tolerance" \
+  --out "$out/bad/latest.txt" > "$out/bad/latest.log" 2>&1
+expect_fail "bad model, latest paths for hold" "$out/bad/latest.log" $? "^FAIL ss: ack_ready hold without derates"
 
 echo "readback: model against flat table in $out/model_flat.txt"
 for miss in "${misses[@]}"; do echo "readback: miss: $miss"; done

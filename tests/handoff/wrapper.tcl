@@ -37,7 +37,9 @@ run_clean "read_lef wou_top.lef" [list read_lef $unit_lef]
 read_platform_libs $corners
 foreach corner $corners {
   set lib [file join $handoff_dir wou_top wou_top_$corner.lib]
-  run_clean "read_liberty [file tail $lib]" [list read_liberty -corner $corner $lib]
+  set min_lib [file join $handoff_dir wou_top wou_top_${corner}_min.lib]
+  run_clean "read_liberty [file tail $lib]" [list read_liberty -corner $corner -max $lib]
+  run_clean "read_liberty [file tail $min_lib]" [list read_liberty -corner $corner -min $min_lib]
 }
 run_clean "read_verilog" [list read_verilog $wrapper]
 run_clean "link_design" {link_design handoff_wrapper}
