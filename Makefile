@@ -265,6 +265,7 @@ signoff: $(BUILD)/wou_slice/final.gds $(BUILD)/wou_top/final.gds $(SLICE_VIEWS)
 	scripts/run_scan_flush.sh wou_top $(BUILD)/wou_top/final.v $(BUILD)/wou_slice/final.v || failed=1; \
 	scripts/run_flat_timing.sh --self-test || failed=1; \
 	scripts/run_check_cells.sh --self-test || failed=1; \
+	scripts/run_scan_enable.sh --self-test || failed=1; \
 	wait $$top_job; \
 	cat $(BUILD)/signoff/wou_top.log; \
 	for level in wou_slice wou_top; do \
@@ -281,9 +282,10 @@ check-scan-wou_slice: $(BUILD)/wou_slice/place.odb
 check-scan-wou_top: $(BUILD)/wou_top/place.odb $(BUILD)/wou_slice/place.odb
 	scripts/run_scan_flush.sh wou_top
 
-# flat timing of the assembled unit, its clock tree, and the cell checks,
-# each with its bad-input test (--stage cts for the clock tree databases)
-.PHONY: flat-timing flat-timing-cts check-cells test-flat-checks
+# flat timing of the assembled unit, its clock tree, the cell checks and the
+# scan enable timing, each with its bad-input test (--stage cts for the clock
+# tree databases)
+.PHONY: flat-timing flat-timing-cts check-cells check-scan-enable test-flat-checks
 flat-timing: $(BUILD)/wou_slice/final.v $(BUILD)/wou_top/final.v
 	scripts/run_flat_timing.sh
 
@@ -293,18 +295,26 @@ flat-timing-cts: $(BUILD)/wou_slice/cts.odb $(BUILD)/wou_top/cts.odb
 check-cells: $(BUILD)/wou_slice/final.odb $(BUILD)/wou_top/final.odb
 	scripts/run_check_cells.sh
 
+check-scan-enable: $(BUILD)/wou_slice/final.odb $(BUILD)/wou_top/final.odb $(SLICE_VIEWS)
+	scripts/run_scan_enable.sh --self-test
+
 test-flat-checks: $(BUILD)/wou_slice/final.v $(BUILD)/wou_top/final.v
 	scripts/run_flat_timing.sh --self-test
 	scripts/run_check_cells.sh --stage cts --self-test
 
 .PHONY: check check-function check-xcheck check-early
-check: check-function check-xcheck test-slew-tables check-wou_slice test-checks check-scan-wou_slice check-early
+check: check-function check-xcheck test-slew-tables test-model check-wou_slice test-checks check-scan-wou_slice check-early
 	@echo "check: done"
 
 # the slice views' merge of check tables over input slew, on small models
 .PHONY: test-slew-tables
 test-slew-tables:
 	$(PYTHON_EXE) flow/wou_slice/slew_tables.py --self-test
+
+# the unit model's flow and read-back comparison on a small stand-in unit, with its bad inputs
+.PHONY: test-model
+test-model: | $(LIBS)
+	tests/handoff/run_model_test.sh
 
 check-function:
 	$(SIGNOFF) run signoff/wou_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/check_wou_slice

@@ -8,8 +8,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks scan_clk]
 }
 
-# Hold scan_en high: every flop shifts and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its paths to the SE pin of every scan flop and clock gate
+# are timed against its budget below. The functional paths through the scan muxes are then
+# timed at scan_clk as well.
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay

@@ -41,6 +41,12 @@ foreach {label value} [list "setup WNS" $wns "setup TNS" $tns "worst hold" $hold
     puts [format "PASS %s %.1f ps in %s at %s" $label $value $flat_mode [string toupper $flat_corner]]
   }
 }
+
+# time scan_en to every SE pin in shift mode
+if {$flat_mode eq "shift"} {
+  source scripts/scan_enable.tcl
+  if {[check_scan_enable $file "the flat unit"]} { set verdict FAIL }
+}
 puts $file "verdict $verdict"
 puts $file "runtime_s [elapsed]"
 close $file

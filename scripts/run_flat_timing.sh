@@ -146,6 +146,17 @@ done
       fi
     done
   done
+  for corner in $corners; do
+    file=$FLAT_OUT/shift.$corner.timing.rpt
+    [[ " $modes " == *" shift "* ]] || continue
+    if [ -s "$file" ] && [ -n "$(figure "$file" scan_enable_pins)" ]; then
+      echo "scan_en in shift at $corner: $(figure "$file" scan_enable_pins) SE pins," \
+        "$(figure "$file" scan_enable_setup_ps_untimed) untimed, setup $(figure "$file" scan_enable_setup_ps) ps," \
+        "hold $(figure "$file" scan_enable_hold_ps) ps"
+    else
+      echo "scan_en in shift at $corner: ERROR, no figures"
+    fi
+  done
   echo
   printf "%-6s %8s %16s %10s %16s %8s\n" corner sinks "insertion (ps)" "skew (ps)" "clock slew (ps)" verdict
   for corner in $clock_corners; do
