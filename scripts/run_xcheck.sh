@@ -22,20 +22,50 @@ run_xcheck() {
 run_xcheck rtl design
 grep -q "^XCHECK PASS" "$out/design.log" || { echo "xcheck: FAIL on the design"; exit 1; }
 
-# Show that the check fails when the port enables lose their reset.
+# Plant each fault in its own copy of the RTL and require its finding.
 if [ "${1:-}" = "--self-test" ]; then
-  rm -rf "$out/bad_rtl"
-  cp -r rtl "$out/bad_rtl"
-  sed -i 's/^      port_enable_q <= .1;$/      port_enable_q <= port_enable_q;/' "$out/bad_rtl/wou_cfg_decoder.sv"
-  if cmp -s rtl/wou_cfg_decoder.sv "$out/bad_rtl/wou_cfg_decoder.sv"; then
-    echo "xcheck: self-test could not plant its fault"
-    exit 1
-  fi
-  run_xcheck "$out/bad_rtl" bad
-  if grep -q "^XCHECK PASS" "$out/bad.log"; then
-    echo "xcheck: FAIL, the check passed a design with unreset port enables"
-    exit 1
-  fi
-  echo "xcheck: self-test failed as it should on unreset port enables"
+  # copy the RTL and edit one file of it
+  plant() {
+    name=$1
+    file=$2
+    rm -rf "$out/${name}_rtl"
+    cp -r rtl "$out/${name}_rtl"
+    sed -i "$3" "$out/${name}_rtl/$file"
+    if cmp -s "rtl/$file" "$out/${name}_rtl/$file"; then
+      echo "xcheck: self-test could not plant its fault in $file"
+      exit 1
+    fi
+  }
+
+  # run the planted copy and require a failure naming the unknown output
+  expect_unknown() {
+    name=$1
+    output=$2
+    fault=$3
+    run_xcheck "$out/${name}_rtl" "$name"
+    if grep -q "^XCHECK PASS" "$out/$name.log"; then
+      echo "xcheck: FAIL, the check passed a design with $fault"
+      exit 1
+    fi
+    if ! grep -q "^XCHECK FAIL" "$out/$name.log"; then
+      echo "xcheck: FAIL, no verdict on the design with $fault"
+      exit 1
+    fi
+    if ! grep -q "^XCHECK unknown $output " "$out/$name.log"; then
+      echo "xcheck: FAIL, the check missed the unknown $output from $fault"
+      exit 1
+    fi
+    echo "xcheck: self-test failed as it should on $fault"
+  }
+
+  plant enable wou_cfg_decoder.sv 's/^      port_enable_q <= .1;$/      port_enable_q <= port_enable_q;/'
+  expect_unknown enable req_ready "unreset port enables"
+
+  # Both faults stay hidden until a flag is picked for release.
+  plant spacing wou_release.sv "/^      spacing <= '0;\$/d"
+  expect_unknown spacing rel_valid "an unreset release spacing counter"
+
+  plant close wou_counter_bank.sv 's/^  assign write_enable = ack_write | close_drain;$/  assign write_enable = ack_write;/'
+  expect_unknown close rel_valid "close values that never reach the counter bank"
 fi
 echo "xcheck: PASS"
