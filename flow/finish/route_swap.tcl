@@ -39,7 +39,11 @@ swap_faster_flavours route_swap 5
 # pad missed hold by 10.5 ps at FF (cfg_enable into g_port[0]'s ready_q),
 # where the repair had read more than 25 ps.
 set hold_margin 5
-set hold_setup_room 45
+# A pad takes up to 38 ps of setup at SS once routed. In the rebuild of
+# 9d76aa0, 45 ps of room left six request entry pins (second_data) with 41
+# to 43 ps of setup unpadded, and the sign-off read them 0.1 to 0.9 ps
+# short of hold at FF.
+set hold_setup_room 40
 set hold_cell BUFx2_ASAP7_75t_R
 set before [note_cells]
 remove_fillers
@@ -140,6 +144,24 @@ for {set round 1} {$round <= 6 && $misses} {incr round} {
   if {![llength $targets]} break
 }
 
+# pad scan_en's hold at the SE pins
+# The rounds above time the functional mode, which holds scan_en at 0, so
+# shift mode's paths from scan_en to the SE pins get a pass of their own.
+# scan_en has the same minimum budget in both modes. In the rebuild of
+# 9d76aa0 two counter-bank SE pins kept -0.3 and +1.0 ps at FF.
+unset_case_analysis [get_ports scan_en]
+set enable_misses {}
+foreach path [find_timing_paths -from [get_ports scan_en] -to [get_pins -hierarchical */SE] -path_delay min -corner ff \
+    -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
+  lappend enable_misses [get_full_name [get_property $path endpoint]]
+}
+foreach name $enable_misses {
+  insert_buffer -buffer_cell $hold_cell -load_pins $name -buffer_name eco_hold_routed -net_name eco_hold_routed_net
+}
+puts [format "route_swap: %d scan enable pins padded, scan_en hold %.1f ps" [llength $enable_misses] \
+  [get_property [find_timing_paths -from [get_ports scan_en] -path_delay min -corner ff] slack]]
+set_case_analysis 0 [get_ports scan_en]
+
 legalize_and_fill $before
 set touched [touched_nets $before]
 set violations 0
@@ -151,6 +173,7 @@ if {[dict size $touched]} {
 }
 set file [open [file join $report_dir route_swap.violations.rpt] w]
 puts $file "hold_misses $misses"
+puts $file "scan_enable_hold_misses [llength $enable_misses]"
 puts $file "routing_violations $violations"
 puts $file "nets_rerouted [dict size $touched]"
 puts $file "full_route $full_route"
