@@ -161,9 +161,9 @@ E_top is the route from ``u_slice_7`` down the column to the south pins, as
 the routed top of top route 3 gave it (551 ps), so the unit keeps 100 ps
 there.
 
-``scan_en`` is held by case analysis in both modes, so sign-off never times
-it. Its budget serves a flow that leaves it free to repair the shift paths,
-and there its paths get ten cycles.
+``scan_en`` is held at 0 in functional mode. In shift mode it is left free,
+so sign-off times its paths to every SE pin and clock gate against the
+budget below, and they get ten cycles.
 
 Hold margin
 -----------

@@ -37,9 +37,11 @@ Hand-off views, trial run (section Model from the flat unit) compares it
 with the flat unit.
 
 Figures below name the run that made them, as listed in the project's runs
-table. The current build is the clean build, in which the slice of
-``b6ce365`` gives SIGNOFF PASS and the top was last routed on it as top
-route 11 (``774ce72``). Pin positions, outline and grid were first read from the
+table. The unit figures come from clean rebuild 2, in which the slice of
+``b6ce365`` gave SIGNOFF PASS and the top was last routed on it as top
+route 12 (``daf9aeb``). The slice has since been rebuilt on another machine
+(clean rebuild 3, ``7f5f7c7``, SIGNOFF PASS) and the top has not yet been
+routed on it, so the unit figures will change with the next route. Pin positions, outline and grid were first read from the
 final database of top route 3 (``9fb702b``). The floorplan stage that sets
 them has not changed since, and every signal pin and every M7, M8 and M9
 strap stood at the same place in the final database of top route 9.
@@ -153,7 +155,7 @@ top    2.0%    0.73% (5.08 mV) on VDD, 0.84% (5.87 mV) on
                VSS
 =====  ======  ==========================================
 
-The slice figure comes from the slice's sign-off on the clean build
+The slice figure comes from the slice's sign-off on clean rebuild 2
 (``b6ce365``), and the top figures from top sign-off run 6 on top route 6
 (``5d5839b``). The unit drew 353.1 mW in that run, counting each slice at
 the 39.0 mW of its own sign-off run, and the clean slice draws 39.3 mW.
@@ -209,7 +211,7 @@ top's own setup                          +4.0            +126.6                 
 top's own hold                           +35.1           +10.1                           0
 =======================================  ==============  ==============  ==============  =======
 
-Every row comes from the clean build's final views (slice ``b6ce365``, top
+Every row comes from clean rebuild 2's final views (slice ``b6ce365``, top
 route 12 of ``daf9aeb``) with extracted parasitics. The insertion, skew,
 slew and flat rows come from the flat clock check and flat timing of the
 whole unit in the make signoff of ``6b05cf7``, and the slice ``clk`` pins
@@ -338,7 +340,7 @@ top            4       2,110
 unit           68      42,670
 =============  ======  ==========
 
-The scan shift flush traced all 68 chains on the clean build's final
+The scan shift flush traced all 68 chains on clean rebuild 2's final
 netlists (slice ``b6ce365``, top route 11 of ``774ce72``), 42,670 scan
 flops with 0 failures, as the scan stitch at placement counts them. Chains
 0 to 5 of each slice hold 634 flops and chains 6 and 7 hold 633, and top
@@ -346,14 +348,25 @@ chains 64 and 65 hold 528 flops and chains 66 and 67 hold 527.
 
 The scan flops are SDFH cells, whose only output is ``QN``, so every flop
 inverts. A pattern shifted through a chain of odd length comes out
-inverted. In the clean build, chains ``8k+6`` and ``8k+7`` of every slice
+inverted. In clean rebuild 2, chains ``8k+6`` and ``8k+7`` of every slice
 and top chains 66 and 67 invert, 18 in all, and the other 50 do not. Take
 each chain's parity from the scan chain file of the views you receive,
 since a rebuild may move a flop between chains.
 
-Both modes hold ``scan_en`` by case analysis, so no run times a change of
-``scan_en``, and the unit gives no figure for how soon the clock may run
-after it changes.
+In shift mode ``scan_en`` is timed to the SE pin of every scan flop and
+clock gate against its 2,000 ps budget, so you can change it up to 2,000 ps
+after a clock edge and shift from the next edge. In functional mode it is
+held at 0. The figures below are the worst paths from ``scan_en`` to an SE
+pin, with the slice at its own shift budget of 2,400 ps.
+
+=========================  ==========  ==========  ===============================
+Scope                      Setup (ps)  Hold (ps)   Run
+=========================  ==========  ==========  ===============================
+slice, 5,409 SE pins       +4622.7 SS  +4.6 FF     slice rebuild of ``7f5f7c7``
+top, own SE pins           not run     not run     the top is not yet routed on
+                                                   that slice
+flat unit                  not run     not run     as above
+=========================  ==========  ==========  ===============================
 
 Open items
 ----------
@@ -389,17 +402,23 @@ table under Clock, and the project's open items in its pending list.
        route 11's
      - expect insertion and skew to change by a few ps with the next route
    * - hand-off views
-     - the views have not been written from the clean build. The model
-       from the flat unit was checked on copies of top route 6 and slice
-       repair stage 11: every input agreed with the flat unit and every
-       output's setup within 1.6 ps, but output hold is optimistic by the
-       spread of each output's paths (up to 143.5 ps at ``ack_ready`` at
-       SS), and the model holds no derates, so with 5% in force the inputs
-       come out 28.7 to 48.5 ps optimistic at SS. Its input checks are now
-       tables over the input slew (0 to 400 ps)
-     - time output hold and derated input paths on the netlist with its
-       parasitics, not on the model
+     - the views have not been written from a routed unit since the model
+       gained its min file and the derate shares on its input checks. On
+       copies of top route 6 and slice repair stage 11 the earlier model
+       read output hold optimistic by the spread of each output's paths (up
+       to 143.5 ps at ``ack_ready`` at SS), and with 5% derates the inputs
+       28.7 to 48.5 ps optimistic. The new model passes its read-back only
+       on a small stand-in unit
+     - until the read-back passes on the routed unit, time output hold and
+       derated input paths on the netlist with its parasitics
    * - scan
      - the scan shift flush passes on route 12's netlists (68 chains,
-       42,670 flops)
+       42,670 flops) and on clean rebuild 3's slice. ``scan_en`` is timed in
+       shift mode at the slice; the top's own SE pins and the flat unit are
+       not yet timed
      - take each chain's parity from the scan chain file
+   * - slice utilization
+     - clean rebuild 3's slice holds 55.08% of its core, over the band of
+       53% to 55% around the specification's 54%, from more hold pads
+       than clean rebuild 2's (54.94%)
+     - none: the outline and pins are unchanged

@@ -270,3 +270,101 @@ The two sign-off runs started together, and the top's ``levels`` found no
 passing slice report; ``make signoff`` now runs the slice first
 (``51ae33e``). The records of each step are ``runs/signoff_wou_slice.rst``,
 ``runs/signoff_wou_top.rst`` and ``runs/flat_final.rst``.
+
+
+Clean rebuild 3, on a replaced machine
+--------------------------------------
+
+The machine was replaced and its build folder was empty, so
+``make NUM_THREADS=8 build/wou_slice/final.gds build/wou_top/final.gds``
+rebuilt both levels from the committed files of ``dcb036c`` (the slice's
+inputs are those of ``b6ce365`` but for its views). The slice's synthesis,
+floorplan, placement and clock tree stage gave the figures of clean
+rebuild 2 (-21.9 ps after placement, -27.6 ps and -40.1 ps of hold at FF
+after the clock tree). From the global route stage on the slice differs:
+
+=================================  ===================  ===================  ===================
+Figure                             Clean rebuild 2      Rebuild 3            Rebuild 3, swap
+                                   (``b6ce365``)        (``dcb036c``)        stage of ``7f5f7c7``
+=================================  ===================  ===================  ===================
+global route stage, setup at SS    not recorded         -51.6 (TNS -3,976)   same
+extracted route, setup at SS       -38.1                -40.7 (TNS -1,313)   same
+extracted route, hold at FF        -27.1                -31.1                same
+hold pads of the repair stage      2,113                2,260                same
+pads of the swap stage             10                   7                    27 (2 at SE pins)
+final stage, setup at SS           +5.5                 +5.6                 +5.6
+final stage, hold at FF            +4.9                 +0.4                 +0.4
+cells                              33,666               33,845               33,865
+utilization (cell check)           54.94%               55.07%               55.08%
+hold buffers (cell check)          3.31% (names of      6.82% (4,394)        6.84% (4,414)
+                                   the first repair
+                                   only)
+=================================  ===================  ===================  ===================
+
+The sign-off command on the first slice of rebuild 3 (``9d76aa0``, stopped
+after its timing checks) found hold misses that the final stage's own
+report did not show::
+
+   FAIL  slack        34 of 36 items passed, 226 s
+           fail hold/func/FF: -0.000919 ns (at least 0), req_data[29] to g_port[0].u_input_buffer.second_data[29]_reg/D; 6 of 11368 endpoints miss, by 0.002596 ns in all
+           fail hold/shift/FF: -0.000919 ns (at least 0), req_data[29] to g_port[0].u_input_buffer.second_data[29]_reg/D; 7 of 16777 endpoints miss, by 0.002896 ns in all
+
+The six request entry pins kept 41 to 43 ps of setup, and the swap stage
+pads only where 45 ps remain::
+
+   route_swap: no setup room ahead of g_port[0].u_input_buffer.second_data[29]_reg/D
+
+The seventh shift miss is new with ``scan_en`` timed in shift mode: a
+counter-bank SE pin at -0.3 ps at FF. The swap stage timed hold only with
+``scan_en`` held at 0. Since ``7f5f7c7`` it pads where 40 ps of setup
+remain (a pad takes up to 38 ps once routed), and pads the SE pins under
+5 ps of ``scan_en`` hold at FF with ``scan_en`` free::
+
+   route_swap: hold round 1, 20 pins padded, hold 0.6 ps
+   route_swap: 2 scan enable pins padded, scan_en hold 6.1 ps
+
+Read with the plain constraints and the final SPEF, the worst hold at FF
+went from -0.95 ps to +0.77 ps (``second_data[32]``, 39.6 ps of setup).
+
+The routed slice of rebuild 3 holds more pads than that of clean rebuild
+2, and its utilization, 55.08%, is over the project's band of 53% to 55%
+around the specification's 54%. It stands in ``signoff/pending``.
+
+The cell check's hold-buffer share had counted only ``hold<N>``, the names
+of ``repair_timing``'s buffers, and left out the routed repairs'
+``eco_hold<N>`` and ``eco_hold_routed<N>`` pads (``6c86ab4``). With the
+old name match the same slice reads 3.30%.
+
+``signoff run signoff/wou_slice.toml -j 4 --record`` on clean rebuild 3 of
+``7f5f7c7``, 31 min::
+
+   PASS  slack        36 of 36 items passed, 380 s
+   PASS  clocks       10 of 10 items passed, 857 s
+   PASS  ir           2 of 2 items passed, 1144 s
+   PASS  drc          3 of 3 items passed, 1498 s
+   PASS  rtl          6 of 6 items passed, 1848 s
+   SIGNOFF PASS wou_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Setup +4.6 ps at SS and hold +0.9 ps at FF, with ``scan_en`` timed in
+shift mode (28,475 endpoints timed, 23,066 in clean rebuild 2). Clock
+latency 279.1 ps, skew 71.6 ps, port skew 47.0 ps, clock-pin slew 33.4 ps,
+IR drop 0.62% (4.37 mV), power 39.5 mW (RAMs estimated), mutants 29 of 30
+and 19 of 20, DRC on the command's 39 of 192 windows. The checkout has no
+locked limits beside it, so ``lock`` was not applicable. The project's own
+checks on the same slice:
+
+==============================  ==========================================
+Check                           Result
+==============================  ==========================================
+scan flush                      pass, 8 chains, 5,070 flops
+scan_en in shift mode           pass, 5,409 SE pins; setup +4622.7 ps at
+                                SS, hold +4.6 ps at FF
+cell check                      FAIL on utilization (55.08%); hold buffers
+                                6.84%, SLVT 14.3% pass
+==============================  ==========================================
+
+The self-test of the ``scan_en`` check, with ``scan_en`` held at 1 again,
+fails as it should: ``scan_en times setup on 0 of 5409 SE pins``. The top
+has not yet been routed on this slice: its floorplan, placement and clock
+tree stages ran in the same make, and the session ended during its global
+route stage or detailed routing.

@@ -1012,3 +1012,47 @@ of each level, written by ``signoff run --record``.
      - 41,068
      -
      - signoff_wou_top
+   * - clean rebuild 3, wou_slice (replaced machine)
+     - ``dcb036c``
+     - swap stage and final stage
+     - +5.6
+     - 0
+     - +0.4
+     -
+     - 0
+     - 33,845
+     -
+     - clean_rebuild
+   * - wou_slice sign-off on clean rebuild 3 (stopped after its timing checks: FAIL hold at FF)
+     - ``9d76aa0``
+     - sign-off command, to ``slack``
+     -
+     -
+     - -0.9 (FF)
+     -
+     -
+     - 33,845
+     -
+     - clean_rebuild
+   * - clean rebuild 3, wou_slice, swap stage with 40 ps of room and SE pads
+     - ``7f5f7c7``
+     - swap stage and final stage
+     - +5.6
+     - 0
+     - +0.4
+     -
+     - 0
+     - 33,865
+     -
+     - clean_rebuild
+   * - wou_slice sign-off on clean rebuild 3 (SIGNOFF PASS, 27 passed; record)
+     - ``7f5f7c7``
+     - sign-off command, full
+     - +4.6
+     - 0
+     - +0.9 (FF)
+     -
+     - 0
+     - 33,865
+     - 4,702.4
+     - clean_rebuild

@@ -3,18 +3,18 @@ wou_slice,bench_ack_rate,16
 wou_slice,bench_ack_rate_uniform,9.755
 wou_slice,bench_release_cycles,3
 wou_slice,bench_write_rate,1
-wou_slice,cell_area_um2,4679.47
+wou_slice,cell_area_um2,4702.37
 wou_slice,core_area_um2,15956.4
 wou_slice,die_area_um2,16146.7
 wou_slice,excepted_endpoints,0
-wou_slice,exceptions,2
-wou_slice,hold_slack_ns,0.003766
+wou_slice,exceptions,1
+wou_slice,hold_slack_ns,0.000899
 wou_slice,period_ns,1
-wou_slice,power_mw,39.2713
-wou_slice,setup_slack_ns,0.006269
+wou_slice,power_mw,39.4627
+wou_slice,setup_slack_ns,0.004647
 wou_slice,synth_cells,27366
-wou_slice,timed_endpoints,23066
-wou_slice,wire_length_um,251736
+wou_slice,timed_endpoints,28475
+wou_slice,wire_length_um,251154
 wou_top,bench_ack_rate,16
 wou_top,bench_ack_rate_uniform,9.755
 wou_top,bench_release_cycles,3

@@ -9,18 +9,19 @@ slice (`wou_slice`, two ports, five SRAM macros) placed eight times, with the
 acknowledgment network, the configuration decoder and the port buffers in the
 top level: 40 macros in all.
 
-![Routed wou_top, top route 12 of the clean build: M7 bus lanes (blue) over the eight slices, the notch (white) at the northeast](runs/img/wou_top_route.png)
+![Routed wou_top, top route 12 of clean rebuild 2: M7 bus lanes (blue) over the eight slices, the notch (white) at the northeast](runs/img/wou_top_route.png)
 
-The unit is not yet closed. In one `make signoff` from the clean build's
-checkout of `6b05cf7` (slice `b6ce365`, top route 12), the slice gives
-SIGNOFF PASS, and the top passes every check of the sign-off command but
-`levels`, which failed only because its run started beside the slice's
-(`make signoff` now runs the slice first, `51ae33e`). Run again in the
-same checkout after the slice's run, the top gives SIGNOFF PASS
-(`runs/signoff_wou_top.rst`). The flat unit then
-misses setup by 10.2 ps at SS on 12 request lanes into `u_slice_6` and
-`u_slice_7`; hold, insertion, skew, clock-pin slew, the cell check and the
-scan flush pass. After the first full pass the floorplan was reworked:
+The unit is not yet closed. The machine that held the build was replaced,
+and the slice was rebuilt from the committed files (clean rebuild 3,
+`runs/clean_rebuild.rst`). At `7f5f7c7` it gives SIGNOFF PASS with
+`scan_en` timed in shift mode: +4.6 ps of setup at SS and +0.9 ps of hold
+at FF. Its routed utilization, 55.08%, is over the band around the
+specification's 54%. The top has not yet been routed on this slice. On the
+previous machine's build (slice `b6ce365`, top route 12), both levels gave
+SIGNOFF PASS with the top's run after the slice's
+(`runs/signoff_wou_top.rst`), and the flat unit missed setup by 10.2 ps at
+SS on 12 request lanes into `u_slice_6` and `u_slice_7`; hold, insertion,
+skew, clock-pin slew and the scan flush passed. After the first full pass the floorplan was reworked:
 each slice's request and tag field spans its whole south edge, every bus
 wire turns from port order to its own M7 lane in a 51.84 um south strip
 and runs straight north on it, and M7 supply pairs feed every slice pin
@@ -29,10 +30,11 @@ a hand-built balanced clock tree and the top a branch of few strong stages
 with a scripted trim after routing. Both levels end with a scripted
 repair on the routed database (`runs/route_eco.rst`).
 
-The slice closes from its own clock tree stage in a clean build
-(`runs/clean_rebuild.rst`): +6.3 ps of setup at SS and +3.8 ps of hold at
-FF in both modes (`b6ce365`, signed off again in the make signoff of
-`6b05cf7`).
+A rebuild of the slice gives the same databases through its clock tree
+stage and differs after it. Clean rebuild 2 (`b6ce365`) signed off with
++6.3 ps of setup and +3.8 ps of hold; clean rebuild 3 needed 40 ps of setup
+room for the swap stage's hold pads and a pad pass on the SE pins
+(`7f5f7c7`).
 
 Top route 12 (`runs/wou_top_route.rst`) keeps the edges at the slice pins
 short. The slice's timing views hold their setup and hold checks as tables
@@ -47,8 +49,8 @@ miss (`daf9aeb`). The top's final stage reads +4.0 ps of setup at SS and
 in both modes. The remaining flat miss comes from the derates, which
 `write_timing_model` leaves out of the slice's input checks: views that
 add them (`98998a3`) read the same 12 endpoints within 0.3 ps of the flat
-unit, and have not yet been through a route. At HEAD the next
-`make signoff` therefore routes the top again (about 3 h 45 min at 8
+unit, and have not yet been through a route. The next `make signoff`
+therefore routes the top on clean rebuild 3's slice (about 3 h 45 min at 8
 threads, then 2 h of sign-off).
 
 The figures below come from the builds that the table names. Open items
@@ -72,32 +74,34 @@ views and is an estimate too.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock, slice, signed off | 1.0 GHz, slack >= 0 | SIGNOFF PASS on a clean build: setup +6.3 ps at SS, hold +3.8 ps at FF in both modes | slice sign-off on clean rebuild 2, `b6ce365`; again in the make signoff of `6b05cf7` |
-| core clock, slice, after the clock tree | 1.0 GHz, slack >= 0 | -27.6 ps WNS; hold -40.1 ps at FF (repaired at global route to -17.6 ps) | clean rebuild 1, clock tree stage, `c799672` (the same stage in clean rebuild 2) |
-| core clock, unit top, signed off | 1.0 GHz, slack >= 0 | SIGNOFF PASS: setup +4.0 ps at SS, hold +10.5 ps at FF in both modes, no slew miss (slices timed by their views, which leave their derates out: flat misses, row below); in the make signoff itself every check but `levels` passed (the two runs started together) | top sign-off run after the slice's in the clean build's checkout of `6b05cf7` (top route 12, `daf9aeb`) |
-| core clock, unit top, routed | 1.0 GHz, slack >= 0 | +4.0 ps at SS after the repair stage and trim (hub registers; lanes into `u_slice_6` +5.4 ps); hold +10.1 ps at FF; no pin over a slew, capacitance or fanout limit; timed with the slice views over the input slew | wou_top route 12 of the clean build, final stage, `daf9aeb` |
-| core clock, unit top, after the clock tree | 1.0 GHz, slack >= 0 | +6.9 ps WNS; hold +8.1 ps at FF (placement estimates) | wou_top route 12 of the clean build, clock tree stage, `daf9aeb` |
+| core clock, slice, signed off | 1.0 GHz, slack >= 0 | SIGNOFF PASS: setup +4.6 ps at SS, hold +0.9 ps at FF in both modes, `scan_en` timed in shift mode (clean rebuild 2 gave +6.3 and +3.8 ps) | slice sign-off on clean rebuild 3, `7f5f7c7` (recorded) |
+| core clock, slice, after the clock tree | 1.0 GHz, slack >= 0 | -27.6 ps WNS; hold -40.1 ps at FF (repaired at global route) | clean rebuild 1, clock tree stage, `c799672` (the same stage in clean rebuilds 2 and 3) |
+| core clock, unit top, signed off | 1.0 GHz, slack >= 0 | SIGNOFF PASS: setup +4.0 ps at SS, hold +10.5 ps at FF in both modes, no slew miss (slices timed by their views, which leave their derates out: flat misses, row below); in the make signoff itself every check but `levels` passed (the two runs started together) | top sign-off run after the slice's in clean rebuild 2's checkout of `6b05cf7` (top route 12 on slice `b6ce365`, `daf9aeb`) |
+| core clock, unit top, routed | 1.0 GHz, slack >= 0 | +4.0 ps at SS after the repair stage and trim (hub registers; lanes into `u_slice_6` +5.4 ps); hold +10.1 ps at FF; no pin over a slew, capacitance or fanout limit; timed with the slice views over the input slew | wou_top route 12 on clean rebuild 2's slice, final stage, `daf9aeb` |
+| core clock, unit top, after the clock tree | 1.0 GHz, slack >= 0 | +6.9 ps WNS; hold +8.1 ps at FF (placement estimates) | wou_top route 12 on clean rebuild 2's slice, clock tree stage, `daf9aeb` |
 | core clock, flat unit | 1.0 GHz, slack >= 0 | func: -10.2 ps at SS (TNS -53.9 ps, 12 endpoints: request lanes into `u_slice_6` and `u_slice_7`), +137.4 ps at FF; hold +24.9 ps at SS, +6.3 ps at FF. shift: setup passes, hold +28.3 ps at SS, +7.5 ps at FF | flat timing in the make signoff of `6b05cf7` (slice `b6ce365`, top route 12 of `daf9aeb`) |
 | write rate per port | 1.0 beat per cycle | 1.0 | slice sign-off run 11, `5d5839b` (bench) |
 | acknowledgments | 16 per cycle | 16.0 (9.76 with uniform ports) | slice sign-off run 11, `5d5839b` (bench) |
 | release spacing | 3 cycles | 3.0 | slice sign-off run 11, `5d5839b` (bench) |
 | request to tag | at most 4 cycles | 2 | bench `dr12_latency`, `0303fc7` |
 | acknowledgment to release | at most 12 cycles | 10 | bench `dr12_latency`, `0303fc7` |
-| slice cells | about 23,000 | 27,366 synthesized at STREAMS 16; 33,666 routed | synthesis, and clean rebuild 2, `b6ce365` |
+| slice cells | about 23,000 | 27,366 synthesized at STREAMS 16; 33,865 routed | synthesis, and clean rebuild 3, `7f5f7c7` |
 | top cells | about 28,000 synthesized | 27,953 synthesized (LVT and RVT only); 41,068 routed with port buffers, bus repeaters and 2,872 hold buffers | synthesis `7618470`, wou_top route 12 `daf9aeb` |
-| slice utilization | 54% | 54.94% routed (311.472 x 51.84 um) | cell check on clean rebuild 2's slice, `b6ce365` |
+| slice utilization | 54% | 55.08% routed (311.472 x 51.84 um), over the project's band of 53% to 55%, and in `signoff/pending` (54.94% on clean rebuild 2, `b6ce365`) | cell check on clean rebuild 3's slice, `7f5f7c7` |
 | channels between slices | at most 12 um | 8.64 um (60.48 um pitch) | same cell check |
-| SLVT share | at most 28% | 14.2% slice (clock tree cells are SLVT), 1.0% top | cell check in the make signoff of `6b05cf7` (slice `b6ce365`, top route 12 `daf9aeb`) |
-| mutants caught | 85% all, 70% control | slice 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20; every survivor proved equivalent at the slice's ports (`make formal`) | slice sign-off on clean rebuild 2, `b6ce365`; top sign-off on top route 12 (`6b05cf7` checkout); proofs `df63b5e` |
+| SLVT share | at most 28% | 14.3% slice (clock tree cells are SLVT), 1.0% top | cell check on clean rebuild 3's slice, `7f5f7c7`; top in the make signoff of `6b05cf7` (top route 12 on slice `b6ce365`) |
+| mutants caught | 85% all, 70% control | slice 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20; every survivor proved equivalent at the slice's ports (`make formal`) | slice sign-off on clean rebuild 3, `7f5f7c7`; top sign-off on top route 12 on slice `b6ce365` (`6b05cf7` checkout); proofs `df63b5e` |
 | coverage, lines and branches | 90% each | 100% and 100% at both levels | slice sign-off run 11, `5d5839b`; top sign-off run 6, `5d5839b`; CI |
-| slice clock tree | about 270 ps, 40 ps of spread | 268.1 ps latency at SS; skew 71.5 ps, over the plan's 40 ps because the repair stage delays single registers; clock-pin slew 36.1 ps and port skew 46.7 ps (limit 50) pass | slice sign-off on clean rebuild 2, `b6ce365` |
-| top clock branch | about 270 ps to each slice clk pin | 279.8 to 281.8 ps at SS after the trim (spread 2.0 ps, 7.0 ps before it) | wou_top route 12 of the clean build, clock trim stage, `daf9aeb` |
+| slice clock tree | about 270 ps, 40 ps of spread | 279.1 ps latency at SS; skew 71.6 ps, over the plan's 40 ps because the repair stage delays single registers; clock-pin slew 33.4 ps and port skew 47.0 ps (limit 50) pass | slice sign-off on clean rebuild 3, `7f5f7c7` |
+| top clock branch | about 270 ps to each slice clk pin | 279.8 to 281.8 ps at SS after the trim (spread 2.0 ps, 7.0 ps before it) | wou_top route 12 on clean rebuild 2's slice, clock trim stage, `daf9aeb` |
 | insertion delay | at most 595 ps | 584.0 ps at SS, flat, extracted (567.2 ps on top route 11, 613.6 ps on route 9) | flat clock check in the make signoff of `6b05cf7` (top route 12, `daf9aeb`) |
 | skew, flat domain | at most 100 ps | 78.5 ps at SS, 72.7 ps at FF, 64.9 ps at TT | same flat check |
-| clock-pin slew at TT | at most 60 ps | 36.1 ps flat, none over; the slice passes in sign-off | same flat check; slice sign-off on clean rebuild 2, `b6ce365` |
-| hold buffers | under 10% of cell area | 3.31% slice, 3.45% top (2,872 buffers), both routed | cell check in the make signoff of `6b05cf7` (slice `b6ce365`, top route 12 `daf9aeb`) |
-| static IR drop | 1.0% slice, 2.0% top (3% per rail) | slice 0.62% (4.37 mV, worst rail); top 0.84% (5.91 mV, worst rail); estimates on the specification's RAM power | slice sign-off on clean rebuild 2, `b6ce365`; top sign-off on top route 12 (`6b05cf7` checkout) |
-| DRC and LVS | clean | slice clean (DRC on the command's 39 of 192 windows); top clean (DRC on the command's 486 windows, LVS and routing pass) | slice sign-off on clean rebuild 2, `b6ce365`; top sign-off on top route 12 (`6b05cf7` checkout) |
+| clock-pin slew at TT | at most 60 ps | 36.1 ps flat, none over; the slice passes in sign-off | same flat check; slice sign-off on clean rebuild 3, `7f5f7c7` |
+| hold buffers | under 10% of cell area | slice 6.84% (4,414: 2,127 from `repair_timing`, 2,260 from the repair stage, 27 from the swap stage); top not yet measured with its repair stage's pads counted (route 12 read 3.45% without them), in `signoff/pending` | cell check of `6c86ab4` on clean rebuild 3's slice, `7f5f7c7` |
+| static IR drop | 1.0% slice, 2.0% top (3% per rail) | slice 0.62% (4.37 mV, worst rail); top 0.84% (5.91 mV, worst rail); estimates on the specification's RAM power | slice sign-off on clean rebuild 3, `7f5f7c7`; top sign-off on top route 12 on slice `b6ce365` (`6b05cf7` checkout) |
+| DRC and LVS | clean | slice clean (DRC on the command's 39 of 192 windows); top clean (DRC on the command's 486 windows, LVS and routing pass) | slice sign-off on clean rebuild 3, `7f5f7c7`; top sign-off on top route 12 on slice `b6ce365` (`6b05cf7` checkout) |
+| `scan_en` in shift mode | every port budgeted in both modes | slice: all 5,409 SE pins timed, setup +4622.7 ps at SS, hold +4.6 ps at FF; the top's own SE pins and the flat unit not yet timed | `scripts/run_scan_enable.sh` checks on clean rebuild 3's slice, `7f5f7c7` |
+| four-state reset check | no unknown control output after reset | none, through flags, payload beats, acknowledgments, configuration and stalled releases (176 tags, 48 releases) | `runs/xcheck.rst`, `9d76aa0` |
 
 ## Documents
 
@@ -124,7 +128,9 @@ SIGNOFF PASS counts as signed off, and what it has not passed yet is listed in
     make check
 
 This runs, for both levels, `signoff run --only lock,design,bench,coverage,mutants`,
-the four-state reset check in Icarus with its self-test, the flow through
+the four-state reset check in Icarus with its self-test, the unit model's
+flow and read-back comparison on a small stand-in unit with its bad inputs,
+the flow through
 global and detailed placement of `wou_slice` with the floorplan and scan check
 (and its bad-input test), the scan shift flush of the placed slice (and its
 bad-input test), the self-test of the slice views' merge of check tables
@@ -147,9 +153,11 @@ on the synthesized top. CI runs it through `.ci/run`.
 | `make check-wou_slice`, `make test-checks` | the floorplan and scan check, and its bad-input test |
 | `make check-scan-wou_slice`, `make check-scan-wou_top` | the scan shift flush of every chain on the placed netlists (with its bad-input test at the slice) |
 | `make flat-timing`, `make flat-timing-cts` | flat timing of the unit and its flat clock tree check, on the final views or on the clock tree databases |
-| `make check-cells`, `make test-flat-checks` | hold-buffer share, SLVT share, slice utilization and channel widths, and the bad-input tests of the flat checks |
-| `make handoff`, `make handoff-test` | the hand-off views of both levels in `build/handoff` with their manifest, and their read-back test (abstract against the DEF, resolved constraints, a wrapper that places and times the unit, the timing model against the flat unit) |
-| `make signoff` | every level to GDS, the sign-off command on each, then the scan flush of both final netlists and the flat checks; fails unless every level gives SIGNOFF PASS and every check passes |
+| `make check-cells`, `make test-flat-checks` | hold-buffer share (every buffer that the flow inserts for hold), SLVT share, slice utilization and channel widths, and the bad-input tests of the flat checks |
+| `make check-scan-enable` | `scan_en` timed in shift mode to every SE pin of both routed levels at SS and FF, with its bad-input test (the flat timing does the same for the unit) |
+| `make test-model` | the unit model's flow and read-back comparison on a small stand-in unit, with a model without the derate correction and a latest-path model as bad inputs |
+| `make handoff`, `make handoff-test` | the hand-off views of both levels in `build/handoff` with their manifest, and their read-back test (abstract against the DEF, resolved constraints, a wrapper that places and times the unit, the timing model, a pair of files a corner for max and min analysis, against the flat unit with and without derates) |
+| `make signoff` | every level to GDS, the sign-off command on each, then the scan flush of both final netlists, the flat checks, the cell check and the scan enable check; fails unless every level gives SIGNOFF PASS and every check passes |
 
 `build/` holds every result. It may be a link to a cache folder, and `make`
 rebuilds everything in it from the committed files.
