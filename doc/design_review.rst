@@ -391,7 +391,11 @@ marked open.
        build (top route 12) signed off the slice; the top failed only
        ``levels``, because its run started beside the slice's (now run
        after it), and gave SIGNOFF PASS when run again after the slice;
-       flat setup failed by 10.2 ps (open)
+       flat setup failed by 10.2 ps (open). On a replaced machine, clean
+       rebuild 3 at 8 threads gave the same slice through its clock tree
+       stage and a different route after it, which needed swap-stage
+       changes (``7f5f7c7``) to give SIGNOFF PASS; the top has not yet
+       been routed on it
    * - Hold
      - Hold on the short paths from the top into the slices is the
        specification's known risk (the clock enters at the notch, with

@@ -225,3 +225,40 @@ corner. The wrapper read-back and the two bad models were run again on
 these views and behaved as before (the wrapper passes, both bad models are
 rejected), and ``flat_model.tcl`` stopped on a missing SPEF and on a slice
 netlist without ``wou_slice``.
+
+Earliest-path outputs and derate shares
+---------------------------------------
+
+Since ``38d6472`` the model is a pair of files a corner:
+``wou_top_<corner>.lib`` with the latest paths for max analysis and
+``wou_top_<corner>_min.lib`` with each output arc moved to its earliest
+path for min analysis. Both carry, on each input check, the slack that
+the 5% derates take from the unit's own input path, measured at each
+model slew as the slice's views do. The comparison with the flat unit
+now judges the derated figures too. A single Liberty file with a second
+timing group for the min arc was tried first, and OpenSTA kept only the
+first group.
+
+Nothing of this has run on a routed unit yet. On the stand-in unit of
+``tests/handoff/run_model_test.sh`` (two small slices, 72 s, 8 passed):
+
+=======================================  =====================  ==========================
+Model                                    Earlier comparison     Comparison of ``38d6472``
+=======================================  =====================  ==========================
+latest paths only, no derate shares      FAIL, ``ack_ready``    FAIL, output hold and
+                                         hold +277.2 ps only    derated input checks
+earliest-path pair, no derate shares     PASS                   FAIL with derates,
+                                                                +31.8 ps at ``req_data[0]``
+earliest-path pair with derate shares    not run                PASS, ``ack_ready`` hold
+                                                                -1.3 ps, inputs 0.0 ps
+=======================================  =====================  ==========================
+
+The earliest-path copy shifts each output's delay table by the difference
+between the earliest and latest arrival and keeps the latest path's
+output transition, which differed by at most 0.2 ps on the stand-in. The
+derate share is fixed for 5% and is not scaled when a chip-level run uses
+other derates. ``min_arcs.py`` refuses an output with a combinational
+arc, and a path from an input through a latch to an output is not
+covered. ``write_timing_model`` crashed OpenSTA on a later slack read when
+the input delays were unset after it, so the script replaces the budgets
+with plain arrivals instead.
