@@ -130,19 +130,19 @@ Slice route 5 and top route 4
 of slice route 5 (``909a36c``) and top route 4 (``e8d884e``), eight slice
 copies, with extracted parasitics.
 
-==========================  ======================  ======================
-Figure                      Previous flat run       This run
-==========================  ======================  ======================
-func setup, SS              -152.3 ps (TNS -12,671) -26.4 ps (TNS -232.1)
-func setup, FF              +14.0 ps                +88.8 ps
-func hold, SS / FF          passes / -4.5 ps        +11.0 ps / +1.1 ps
-shift setup, SS / FF        passes                  passes
-shift hold, SS / FF         passes / -4.5 ps        +18.2 ps / -0.1 ps
-insertion, SS / FF / TT     567.7 ps at SS          555.2 / 391.1 / 445.3 ps
-skew, SS / FF / TT          36.2 / 42.6 / 35.8 ps   58.0 / 48.7 / 47.3 ps
-clock-pin slew, worst       34.2 ps at TT           45.5 ps at SS, 34.7 ps
-                                                    at TT
-==========================  ======================  ======================
+==========================  ========================  ==========================
+Figure                      Previous flat run         This run
+==========================  ========================  ==========================
+func setup, SS              -152.3 ps (TNS -12,671)   -26.4 ps (TNS -232.1)
+func setup, FF              +14.0 ps                  +88.8 ps
+func hold, SS / FF          passes / -4.5 ps          +11.0 ps / +1.1 ps
+shift setup, SS / FF        passes                    passes
+shift hold, SS / FF         passes / -4.5 ps          +18.2 ps / -0.1 ps
+insertion, SS / FF / TT     567.7 ps at SS            555.2 / 391.1 / 445.3 ps
+skew, SS / FF / TT          36.2 / 42.6 / 35.8 ps     58.0 / 48.7 / 47.3 ps
+clock-pin slew, worst       34.2 ps at TT             45.5 ps at SS, 34.7 ps
+                                                      at TT
+==========================  ========================  ==========================
 
 Every clock figure meets its limit. The worst setup paths are the request
 data entries of ``u_slice_7`` behind the longest turns of the strip

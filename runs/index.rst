@@ -1056,3 +1056,14 @@ of each level, written by ``signoff run --record``.
      - 33,865
      - 4,702.4
      - clean_rebuild
+   * - top route 13 on clean rebuild 3's slice (stopped in detailed routing)
+     - ``7f5f7c7``
+     - global route, after repair
+     - +37.7
+     - 0
+     - +15.0 (FF)
+     - wire overflow 4 after the global route stage
+     - 7,489 after the first pass
+     - 42,347
+     -
+     - wou_top_route

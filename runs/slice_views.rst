@@ -49,13 +49,13 @@ one related pin fails. A session takes about 78 s at SS with two threads.
 Top route 11's final database (``774ce72``), timed by the top's own scripts
 with the SPEF read for each corner, read at SS:
 
-=================================  ==============  ==============
-Views                              Setup WNS       Setup TNS
-=================================  ==============  ==============
-scalar checks, ideal edge          +9.7 ps         0
-checks over the input slew         -18.7 ps        -49.2 ps
-flat unit (``runs/flat_final.rst``) -36.3 ps       -318.9 ps
-=================================  ==============  ==============
+===================================  ==============  ==============
+Views                                Setup WNS       Setup TNS
+===================================  ==============  ==============
+scalar checks, ideal edge            +9.7 ps         0
+checks over the input slew           -18.7 ps        -49.2 ps
+flat unit (``runs/flat_final.rst``)  -36.3 ps        -318.9 ps
+===================================  ==============  ==============
 
 The tables take up about 28 ps of the 46 ps by which the top's own timing
 had read better than the flat unit. The rest is on the one pin with 533 ps

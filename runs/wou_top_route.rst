@@ -336,16 +336,16 @@ repairs setup with a 40 ps margin and may use SLVT, because the M7 wire
 estimate had hidden 68 ps on the hub's short wires in route 3, and the
 functional budget of ``scan_out`` is 100 ps.
 
-===========================================  ========  ========  ============  ========
-Stage                                        WNS (ps)  TNS (ps)  Hold FF (ps)  Cells
-===========================================  ========  ========  ============  ========
-placement                                    -2.0      -3        +8.9          37,455
-clock tree                                   +7.0      0         +7.8
-global route (repaired, M7 estimate)         +41.5     0         +7.8          39,278
-routed, extracted (before repair)            -57.3     -2,136    +1.5
-repair stage (677 cells to a faster flavour) -18.9     -62       +1.5          39,278
-final, after the clock trim                  -18.9     -62       +1.5          39,278
-===========================================  ========  ========  ============  ========
+=============================================  ========  ========  ============  ========
+Stage                                          WNS (ps)  TNS (ps)  Hold FF (ps)  Cells
+=============================================  ========  ========  ============  ========
+placement                                      -2.0      -3        +8.9          37,455
+clock tree                                     +7.0      0         +7.8
+global route (repaired, M7 estimate)           +41.5     0         +7.8          39,278
+routed, extracted (before repair)              -57.3     -2,136    +1.5
+repair stage (677 cells to a faster flavour)   -18.9     -62       +1.5          39,278
+final, after the clock trim                    -18.9     -62       +1.5          39,278
+=============================================  ========  ========  ============  ========
 
 CUGR left 4 units of wire overflow. Detailed routing went from 6,627
 violations after the first pass to 528, 367, 64 and then 16, and the last
@@ -385,14 +385,14 @@ The top was routed again from the clock tree database of top route 4
 and its repair stage, clock trim and final stage ran on the views of the
 slice's repair stage 7 (``ed4af0c``).
 
-===========================================  ========  ========  ============  ========
-Stage                                        WNS (ps)  TNS (ps)  Hold FF (ps)  Cells
-===========================================  ========  ========  ============  ========
-global route (repaired)                      +43.0     0         +5.1          40,051
-routed, extracted (before repair)            -77.2     -2,097    +1.6
-repair stage (716 cells to a faster flavour) -57.8               +1.6          40,051
-final, after the clock trim                  -50.8     -172      +1.7          40,051
-===========================================  ========  ========  ============  ========
+=============================================  ========  ========  ============  ========
+Stage                                          WNS (ps)  TNS (ps)  Hold FF (ps)  Cells
+=============================================  ========  ========  ============  ========
+global route (repaired)                        +43.0     0         +5.1          40,051
+routed, extracted (before repair)              -77.2     -2,097    +1.6
+repair stage (716 cells to a faster flavour)   -57.8               +1.6          40,051
+final, after the clock trim                    -50.8     -172      +1.7          40,051
+=============================================  ========  ========  ============  ========
 
 The slew repair took 141 slew and 105 fanout violations with 422 buffers.
 CUGR left 3 units of wire overflow, and detailed routing went from 6,186
@@ -454,22 +454,22 @@ The top was routed again from the global route database of top route 5
 machine with the slice's repair runs), and its repair stage, clock trim
 and final stage ran on the views of slice repair stage 11.
 
-===========================================  ===========  ===========
-Figure                                       Route 5      Route 6
-===========================================  ===========  ===========
-lane segments over 30 um longer than their   25 (up to    0 (30.0)
+===========================================  =============  ===========
+Figure                                       Route 5        Route 6
+===========================================  =============  ===========
+lane segments over 30 um longer than their   25 (up to      0 (30.0)
 pins' distance (longest extra, um)           306.5)
-detailed routing, violations after pass 0    6,186        5,919
-detailed routing, final violations           0            0
-extracted, before the repair stage (SS)      -77.2        -61.3
-                                             (-2,097)     (-2,004)
-cells swapped to a faster flavour            716          695
-final, after the clock trim (SS, TNS)        -50.8 (-172) -24.8 (-57)
-hold at FF                                   +1.7         +2.2
-pins over the slew limit (final stage, SS)   3            0
-slice clock pins after the trim (SS)         5.0 ps       5.0 ps
-                                             spread       spread
-===========================================  ===========  ===========
+detailed routing, violations after pass 0    6,186          5,919
+detailed routing, final violations           0              0
+extracted, before the repair stage (SS)      -77.2          -61.3
+                                             (-2,097)       (-2,004)
+cells swapped to a faster flavour            716            695
+final, after the clock trim (SS, TNS)        -50.8 (-172)   -24.8 (-57)
+hold at FF                                   +1.7           +2.2
+pins over the slew limit (final stage, SS)   3              0
+slice clock pins after the trim (SS)         5.0 ps         5.0 ps
+                                             spread         spread
+===========================================  =============  ===========
 
 The five endpoints left are low data bits of ``u_slice_7``, the longest
 turns of the strip (``req_data[15]`` -24.8 ps, ``req_data[22]`` -23.0 ps,
@@ -825,3 +825,38 @@ in route 11, so the trim balances them at 281 ps.
 
 The layout picture of the README (``runs/img/wou_top_route.png``) is now
 route 12's final DEF, drawn as route 11's was.
+
+
+Top route 13: first route on clean rebuild 3's slice (stopped)
+--------------------------------------------------------------
+
+The top was built from its floorplan on the views of clean rebuild 3's
+slice (``7f5f7c7``), which add the derates' share to their input checks
+(``98998a3``), at 8 threads in the same make as the slice. The derate
+shares and the new slice make the global route stage start from a deeper
+miss than route 12's, on request lanes into ``u_slice_1``, and its repair
+ends with the same margin::
+
+   u_slice_1/req_data[119] (wou_slice)  1329.3 1575.5 -246.2 (VIOLATED)
+   global_route: 781 lane hold buffers in 693 chains moved to their receivers
+
+=========================================  ================  ================
+Figure                                     Route 12          Route 13
+                                           (``daf9aeb``)     (``7f5f7c7``)
+=========================================  ================  ================
+clock tree stage, setup at SS              +6.9              +7.1
+clock tree stage, hold at FF               +8.1              +7.3
+global route, setup before repair          -77.0             -246.2
+                                                             (TNS -15,733)
+global route, after repair (SS / FF hold)  +38.2 / +15.0     +37.7 / +15.0
+lane hold buffers moved                    326               781
+hold buffers after global route            2,872 (final)     4,151
+cells after global route                   40,730            42,347
+detailed routing, violations after the     6,997             7,489 (61 min)
+first pass
+=========================================  ================  ================
+
+Route 13 adds about 1,300 hold buffers, because the views' hold checks now
+carry the derates' share too. Detailed routing ran at 8 threads and was
+stopped with the session, during its later passes, so the route, the
+repair stage and the final stage of route 13 are still to run.
