@@ -365,6 +365,6 @@ cell check                      FAIL on utilization (55.08%); hold buffers
 
 The self-test of the ``scan_en`` check, with ``scan_en`` held at 1 again,
 fails as it should: ``scan_en times setup on 0 of 5409 SE pins``. The top
-has not yet been routed on this slice: its floorplan, placement and clock
-tree stages ran in the same make, and the session ended during its global
-route stage or detailed routing.
+has not yet been routed on this slice: top route 13 ran in the same make
+through its global route stage and was stopped during detailed routing
+(``runs/wou_top_route.rst``).

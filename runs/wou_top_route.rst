@@ -858,5 +858,5 @@ first pass
 
 Route 13 adds about 1,300 hold buffers, because the views' hold checks now
 carry the derates' share too. Detailed routing ran at 8 threads and was
-stopped with the session, during its later passes, so the route, the
-repair stage and the final stage of route 13 are still to run.
+stopped during its later passes, so the route, the repair stage and the
+final stage of route 13 are still to run.

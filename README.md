@@ -16,12 +16,15 @@ and the slice was rebuilt from the committed files (clean rebuild 3,
 `runs/clean_rebuild.rst`). At `7f5f7c7` it gives SIGNOFF PASS with
 `scan_en` timed in shift mode: +4.6 ps of setup at SS and +0.9 ps of hold
 at FF. Its routed utilization, 55.08%, is over the band around the
-specification's 54%. The top has not yet been routed on this slice. On the
+specification's 54%. The top's first route on this slice (top route 13)
+was stopped during detailed routing. On the
 previous machine's build (slice `b6ce365`, top route 12), both levels gave
 SIGNOFF PASS with the top's run after the slice's
 (`runs/signoff_wou_top.rst`), and the flat unit missed setup by 10.2 ps at
 SS on 12 request lanes into `u_slice_6` and `u_slice_7`; hold, insertion,
-skew, clock-pin slew and the scan flush passed. After the first full pass the floorplan was reworked:
+skew, clock-pin slew and the scan flush passed.
+
+After the first full pass the floorplan was reworked:
 each slice's request and tag field spans its whole south edge, every bus
 wire turns from port order to its own M7 lane in a 51.84 um south strip
 and runs straight north on it, and M7 supply pairs feed every slice pin
@@ -49,8 +52,9 @@ miss (`daf9aeb`). The top's final stage reads +4.0 ps of setup at SS and
 in both modes. The remaining flat miss comes from the derates, which
 `write_timing_model` leaves out of the slice's input checks: views that
 add them (`98998a3`) read the same 12 endpoints within 0.3 ps of the flat
-unit, and have not yet been through a route. The next `make signoff`
-therefore routes the top on clean rebuild 3's slice (about 3 h 45 min at 8
+unit. Top route 13 is the first route on them and has reached detailed
+routing (`runs/wou_top_route.rst`). The next `make signoff` routes the top
+on clean rebuild 3's slice (about 3 h 45 min at 8
 threads, then 2 h of sign-off).
 
 The figures below come from the builds that the table names. Open items
