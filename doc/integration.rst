@@ -359,14 +359,13 @@ after a clock edge and shift from the next edge. In functional mode it is
 held at 0. The figures below are the worst paths from ``scan_en`` to an SE
 pin, with the slice at its own shift budget of 2,400 ps.
 
-=========================  ==========  ==========  ===============================
+=========================  ==========  ==========  ==============================
 Scope                      Setup (ps)  Hold (ps)   Run
-=========================  ==========  ==========  ===============================
-slice, 5,409 SE pins       +4622.7 SS  +4.6 FF     slice rebuild of ``7f5f7c7``
-top, own SE pins           not run     not run     the top is not yet routed on
-                                                   that slice
-flat unit                  not run     not run     as above
-=========================  ==========  ==========  ===============================
+=========================  ==========  ==========  ==============================
+slice, 5,409 SE pins       +4622.7 SS  +4.6 FF     slice of ``7f5f7c7``
+top, own 2,110 SE pins     +6092.9 SS  +23.6 FF    top route 13 on that slice
+flat unit, 45,382 SE pins  +4048.1 SS  +41.9 FF    both, flat, extracted
+=========================  ==========  ==========  ==============================
 
 Open items
 ----------
@@ -388,14 +387,12 @@ table under Clock, and the project's open items in its pending list.
        the two runs started together. Its slack rests on the slice views,
        which leave the slice's derates out of their input checks
      - the flat figures, not the sign-off slack, bound the unit at SS
-   * - flat setup
-     - the flat unit misses at SS by 10.2 ps on 12 endpoints, request
-       lanes into the low data bits of ``u_slice_7`` and into
-       ``beat_data[14]`` of ``u_slice_6``. The slice's timing views left
-       the 5% derates of the slice's own input paths out of their checks;
-       views with them read the same endpoints within 0.3 ps of the flat
-       unit, and the top has not yet been routed on them
-     - the unit does not yet run at 1.0 GHz at SS with the budgets above
+   * - flat timing
+     - top route 13 on clean rebuild 3's slice, with views that carry the
+       derates' share, passes flat: +2.7 ps of setup at SS, hold +5.2 ps
+       at FF in both modes, insertion 589.7 ps, skew 78.6 ps. The figures
+       in the Clock section are still those of route 12
+     - the sign-off command has not yet run on route 13
    * - clock branch
      - route 12 meets insertion (584.0 ps) and skew (78.5 ps) with 11 ps
        of room on insertion; its slice ``clk`` pins came 16 ps later than
@@ -413,9 +410,8 @@ table under Clock, and the project's open items in its pending list.
        derated input paths on the netlist with its parasitics
    * - scan
      - the scan shift flush passes on route 12's netlists (68 chains,
-       42,670 flops) and on clean rebuild 3's slice. ``scan_en`` is timed in
-       shift mode at the slice; the top's own SE pins and the flat unit are
-       not yet timed
+       42,670 flops) and on clean rebuild 3 (slice and top route 13).
+       ``scan_en`` is timed in shift mode at both levels and flat
      - take each chain's parity from the scan chain file
    * - slice utilization
      - clean rebuild 3's slice holds 55.08% of its core, over the band of

@@ -365,6 +365,7 @@ cell check                      FAIL on utilization (55.08%); hold buffers
 
 The self-test of the ``scan_en`` check, with ``scan_en`` held at 1 again,
 fails as it should: ``scan_en times setup on 0 of 5409 SE pins``. The top
-has not yet been routed on this slice: top route 13 ran in the same make
-through its global route stage and was stopped during detailed routing
-(``runs/wou_top_route.rst``).
+was then routed on this slice in the same make (top route 13,
+``runs/wou_top_route.rst``): final stage +2.7 ps at SS and +10.6 ps of hold
+at FF, and the flat unit passes (``runs/flat_final.rst``). The sign-off
+command has not run on it.

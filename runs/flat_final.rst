@@ -367,3 +367,36 @@ over 200 ps. The request pins now end at 157.9 ps (median 67.8 ps); the
 slowest pins are the hub's acknowledgment and configuration wires into
 ``u_slice_0`` (up to 306.5 ps, median 110.8 ps over all acknowledgment
 pins), driven by the hub's gates, which the views now time at that slew.
+
+
+Clean rebuild 3: top route 13 on views with the derates' share
+--------------------------------------------------------------
+
+``scripts/run_flat_timing.sh`` (``FLAT_JOBS=4 FLAT_THREADS=8``, about
+8 minutes) on the final views of clean rebuild 3: the slice of
+``7f5f7c7`` and top route 13, both extracted. The shift mode now times
+``scan_en``::
+
+   mode   corner     WNS (ps)       TNS (ps)    hold (ps)  verdict
+   func   ss              2.7            0.0         24.8     PASS
+   func   ff            149.4            0.0          5.2     PASS
+   shift  ss           4048.1            0.0         24.8     PASS
+   shift  ff           5266.5            0.0          5.2     PASS
+   scan_en in shift at ss: 45382 SE pins, 0 untimed, setup 4048.1 ps, hold 53.2 ps
+   scan_en in shift at ff: 45382 SE pins, 0 untimed, setup 5266.5 ps, hold 41.9 ps
+
+   corner    sinks   insertion (ps)  skew (ps)  clock slew (ps)  verdict
+   ss        42726            589.7       78.6             45.0     PASS
+   ff        42726            413.7       70.0             27.9     PASS
+   tt        42726            471.1       64.6             33.4     PASS
+   run_flat_timing: PASS
+
+The func setup at SS went from -10.2 ps (route 12) to +2.7 ps, the same
+figure as the top's own final stage, so the slice views with the derates'
+share now stand for the slices. Insertion keeps 5.3 ps to its limit of
+595 ps. The self-tests of the flat checks were not run in this pass.
+On the same databases the cell check passes at the top (hold buffers
+4.91%, SLVT 1.3%, channels 8.64 um) and fails at the slice on utilization
+alone (55.08%), with its six bad inputs rejected; the ``scan_en`` check
+passes at both levels with its bad input rejected, and the scan shift
+flush passes on the top's 68 chains.

@@ -1056,14 +1056,25 @@ of each level, written by ``signoff run --record``.
      - 33,865
      - 4,702.4
      - clean_rebuild
-   * - top route 13 on clean rebuild 3's slice (stopped in detailed routing)
+   * - top route 13 on clean rebuild 3's slice
      - ``7f5f7c7``
-     - global route, after repair
-     - +37.7
+     - repair stage, trim and final stage
+     - +2.7
      - 0
-     - +15.0 (FF)
+     - +10.6 (FF)
      - wire overflow 4 after the global route stage
-     - 7,489 after the first pass
+     - 0
      - 42,347
      -
      - wou_top_route
+   * - flat, clean rebuild 3 (slice ``7f5f7c7``, top route 13)
+     - ``7f5f7c7``
+     - final views, extracted
+     - +2.7
+     - 0
+     - +5.2 (FF)
+     -
+     -
+     -
+     -
+     - flat_final

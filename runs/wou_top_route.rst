@@ -827,8 +827,8 @@ The layout picture of the README (``runs/img/wou_top_route.png``) is now
 route 12's final DEF, drawn as route 11's was.
 
 
-Top route 13: first route on clean rebuild 3's slice (stopped)
---------------------------------------------------------------
+Top route 13: first route on clean rebuild 3's slice
+----------------------------------------------------
 
 The top was built from its floorplan on the views of clean rebuild 3's
 slice (``7f5f7c7``), which add the derates' share to their input checks
@@ -839,6 +839,7 @@ ends with the same margin::
 
    u_slice_1/req_data[119] (wou_slice)  1329.3 1575.5 -246.2 (VIOLATED)
    global_route: 781 lane hold buffers in 693 chains moved to their receivers
+   route_eco: setup round 1, 899 cells on paths under 0 ps, 746 swapped, WNS 0.8 ps
 
 =========================================  ================  ================
 Figure                                     Route 12          Route 13
@@ -850,13 +851,27 @@ global route, setup before repair          -77.0             -246.2
                                                              (TNS -15,733)
 global route, after repair (SS / FF hold)  +38.2 / +15.0     +37.7 / +15.0
 lane hold buffers moved                    326               781
-hold buffers after global route            2,872 (final)     4,151
-cells after global route                   40,730            42,347
-detailed routing, violations after the     6,997             7,489 (61 min)
+detailed routing, violations after the     6,997             7,489
 first pass
+detailed routing, time at 8 threads        2 h 45 min        2 h 26 min, 0
+                                                             violations
+extracted, before the repair stage (SS)    -52.6             -49.3
+                                                             (TNS -2,155)
+cells swapped to a faster flavour                            746
+final stage, setup at SS / hold at FF      +4.0 / +10.1      +2.7 / +10.6
+slice clk pins after the trim (SS)         279.8 to 281.8    273.3 to 275.2
+hold buffers                               2,872             4,151
+cells                                      41,068            42,347
 =========================================  ================  ================
 
 Route 13 adds about 1,300 hold buffers, because the views' hold checks now
-carry the derates' share too. Detailed routing ran at 8 threads and was
-stopped during its later passes, so the route, the repair stage and the
-final stage of route 13 are still to run.
+carry the derates' share too. The worst setup endpoints at the final
+stage are hub registers (+2.7 ps at
+``u_ack_hub.g_input[7].u_skid.head_valid_reg``) and request lanes into
+``u_slice_7`` (+8.4 ps). The top's own timing and the flat unit now agree
+to 0.1 ps at SS (``runs/flat_final.rst``). No pin is over a slew,
+capacitance or fanout limit, and the repair stage padded no hold pin.
+
+The layout picture of the README (``runs/img/wou_top_route.png``) is now
+route 13's final DEF, drawn as route 12's was. The sign-off command has not
+run on route 13.
