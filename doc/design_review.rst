@@ -380,22 +380,13 @@ marked open.
        ``make signoff`` never ran from a clean checkout.
      - minor
      - Closing figures come from one clean run at the pinned thread count.
-     - ``make signoff`` from a clean checkout (open). A first clean
-       rebuild (clean rebuild record) found a Makefile fault, now fixed,
-       and a slice that did not close from its own clock tree stage
-       (283 routing violations and -32.6 ps at SS after the repair
-       stage). In the second clean rebuild the slice closes from its own
-       clock tree stage (clean rebuild record); the top was routed on it
-       three times (top routes 9 to 11, the last with the clock branch on
-       M7), not signed off. The make signoff of ``6b05cf7`` in the clean
-       build (top route 12) signed off the slice; the top failed only
-       ``levels``, because its run started beside the slice's (now run
-       after it), and gave SIGNOFF PASS when run again after the slice;
-       flat setup failed by 10.2 ps (open). On a replaced machine, clean
-       rebuild 3 at 8 threads gave the same slice through its clock tree
-       stage and a different route after it, which needed swap-stage
-       changes (``7f5f7c7``) to give SIGNOFF PASS; the top has not yet
-       been routed on it
+     - ``make signoff`` from a clean checkout of ``f702f32`` on clean
+       rebuild 3 (8 threads; clean rebuild record) rebuilt nothing and
+       gave SIGNOFF PASS at both levels (slice ``7f5f7c7``, top route
+       13), with the flat timing, flat clock, scan flush and ``scan_en``
+       checks passing. It exited with an error on the cell check alone:
+       the slice's routed utilization, 55.08%, is over the project's band
+       (open, pending list)
    * - Hold
      - Hold on the short paths from the top into the slices is the
        specification's known risk (the clock enters at the notch, with

@@ -37,11 +37,9 @@ Hand-off views, trial run (section Model from the flat unit) compares it
 with the flat unit.
 
 Figures below name the run that made them, as listed in the project's runs
-table. The unit figures come from clean rebuild 2, in which the slice of
-``b6ce365`` gave SIGNOFF PASS and the top was last routed on it as top
-route 12 (``daf9aeb``). The slice has since been rebuilt on another machine
-(clean rebuild 3, ``7f5f7c7``, SIGNOFF PASS) and the top has not yet been
-routed on it, so the unit figures will change with the next route. Pin positions, outline and grid were first read from the
+table. The unit figures come from clean rebuild 3: the slice of
+``7f5f7c7`` and top route 13 on it, both SIGNOFF PASS in the make signoff
+of ``f702f32``. Pin positions, outline and grid were first read from the
 final database of top route 3 (``9fb702b``). The floorplan stage that sets
 them has not changed since, and every signal pin and every M7, M8 and M9
 strap stood at the same place in the final database of top route 9.
@@ -151,18 +149,15 @@ slice and 2.0% for the top. Your grid's own drop comes on top of these.
 Level  Limit   Worst static drop
 =====  ======  ==========================================
 slice  1.0%    0.62% (4.37 mV) on the worse rail
-top    2.0%    0.73% (5.08 mV) on VDD, 0.84% (5.87 mV) on
+top    2.0%    0.75% (5.24 mV) on VDD, 0.85% (5.93 mV) on
                VSS
 =====  ======  ==========================================
 
-The slice figure comes from the slice's sign-off on clean rebuild 2
-(``b6ce365``), and the top figures from top sign-off run 6 on top route 6
-(``5d5839b``). The unit drew 353.1 mW in that run, counting each slice at
-the 39.0 mW of its own sign-off run, and the clean slice draws 39.3 mW.
-Every one of these figures rests on the specification's estimates of the
-RAMs' power. The sign-off command on top route 12 (recorded, checkout of
-``6b05cf7``) gave 0.84% (5.91 mV) on the worst rail and 355.5 mW, of which
-314.2 mW are the eight slices at their own run's power.
+The slice figure comes from the slice's sign-off on clean rebuild 3
+(``7f5f7c7``), and the top figures from the top's sign-off on top route 13
+in the make signoff of ``f702f32``. The unit drew 357.7 mW in that run,
+counting each slice at the 39.46 mW of its own sign-off run. Every one of
+these figures rests on the specification's estimates of the RAMs' power.
 
 Clock
 -----
@@ -198,29 +193,29 @@ change. All figures are in ps, and the limits are the specification's.
 =======================================  ==============  ==============  ==============  =======
 Figure                                   SS              FF              TT              Limit
 =======================================  ==============  ==============  ==============  =======
-insertion delay, latest of 42,726 sinks  584.0           409.0           466.5           595
-insertion delay, earliest sink           505.4           336.3           401.6
-skew across the flat domain              78.5            72.7            64.9            100
-clock-pin slew, worst                    47.4            30.8            36.1            60 (TT)
-slice ``clk`` pins after the trim        279.8 to 281.8  193.8 to 198.7  223.9 to 227.4
-budget reference, clock arrival          531.1
-flat setup, functional mode              -10.2           +137.4                          0
-flat hold, functional mode               +24.9           +6.3                            0
-flat hold, shift mode                    +28.3           +7.5                            0
-top's own setup                          +4.0            +126.6                          0
-top's own hold                           +35.1           +10.1                           0
+insertion delay, latest of 42,726 sinks  589.7           413.7           471.1           595
+insertion delay, earliest sink           511.1           343.7           406.5
+skew across the flat domain              78.6            70.0            64.6            100
+clock-pin slew, worst                    45.0            27.9            33.4            60 (TT)
+slice ``clk`` pins after the trim        273.3 to 275.2  186.7 to 191.5  217.3 to 220.1
+budget reference, clock arrival          539.7
+flat setup, functional mode              +2.7            +149.4                          0
+flat hold, functional mode               +24.8           +5.2                            0
+flat hold, shift mode                    +24.8           +5.2                            0
+top's own setup                          +2.7            +144.9                          0
+top's own hold                           +36.5           +10.6                           0
 =======================================  ==============  ==============  ==============  =======
 
-Every row comes from clean rebuild 2's final views (slice ``b6ce365``, top
-route 12 of ``daf9aeb``) with extracted parasitics. The insertion, skew,
-slew and flat rows come from the flat clock check and flat timing of the
-whole unit in the make signoff of ``6b05cf7``, and the slice ``clk`` pins
-from route 12's clock trim stage. The budget reference and the top's own
-slack come from route 12's final stage, which times the slices by their
-timing models (checks over the input slew, without the slice's derates).
+Every row comes from clean rebuild 3's final views (slice ``7f5f7c7``, top
+route 13) with extracted parasitics. The insertion, skew, slew and flat
+rows come from the flat clock check and flat timing of the whole unit in
+the make signoff of ``f702f32``, and the slice ``clk`` pins from route 13's
+clock trim stage. The budget reference and the top's own slack come from
+route 13's final stage, which times the slices by their timing models
+(checks over the input slew, with the share that the slice's derates take).
 The earliest sink is the skew subtracted from the latest, and the skew
-includes the top's lead. Shift setup passes in the flat unit. The rows
-that miss their limit are listed under Open items.
+includes the top's lead. Shift setup passes in the flat unit. Every row
+meets its limit.
 
 Port budgets
 ------------
@@ -340,9 +335,9 @@ top            4       2,110
 unit           68      42,670
 =============  ======  ==========
 
-The scan shift flush traced all 68 chains on clean rebuild 2's final
-netlists (slice ``b6ce365``, top route 11 of ``774ce72``), 42,670 scan
-flops with 0 failures, as the scan stitch at placement counts them. Chains
+The scan shift flush traced all 68 chains on clean rebuild 3's final
+netlists (slice ``7f5f7c7``, top route 13) in the make signoff of
+``f702f32``, 42,670 scan flops with 0 failures, as the scan stitch at placement counts them. Chains
 0 to 5 of each slice hold 634 flops and chains 6 and 7 hold 633, and top
 chains 64 and 65 hold 528 flops and chains 66 and 67 hold 527.
 
@@ -370,7 +365,7 @@ flat unit, 45,382 SE pins  +4048.1 SS  +41.9 FF    both, flat, extracted
 Open items
 ----------
 
-The slice is signed off. The figures of the current build stand in the
+Both levels are signed off. The figures of the current build stand in the
 table under Clock, and the project's open items in its pending list.
 
 .. list-table::
@@ -380,39 +375,14 @@ table under Clock, and the project's open items in its pending list.
    * - Item
      - State
      - Effect on you
-   * - top sign-off
-     - on top route 12 the sign-off command gives SIGNOFF PASS when run after
-       the slice's (setup +4.0 ps at SS, hold +10.5 ps at FF, IR 0.84%, DRC
-       0); in the make signoff itself it failed ``levels`` alone, because
-       the two runs started together. Its slack rests on the slice views,
-       which leave the slice's derates out of their input checks
-     - the flat figures, not the sign-off slack, bound the unit at SS
-   * - flat timing
-     - top route 13 on clean rebuild 3's slice, with views that carry the
-       derates' share, passes flat: +2.7 ps of setup at SS, hold +5.2 ps
-       at FF in both modes, insertion 589.7 ps, skew 78.6 ps. The figures
-       in the Clock section are still those of route 12
-     - the sign-off command has not yet run on route 13
+   * - model's output setup
+     - on the routed unit the model's outputs read 0.3 to 1.6 ps more setup
+       slack than the flat unit, at every corner, with and without the
+       derates; every input agrees within 0.05 ps
+     - leave 2 ps on paths that end behind the unit's outputs
    * - clock branch
-     - route 12 meets insertion (584.0 ps) and skew (78.5 ps) with 11 ps
-       of room on insertion; its slice ``clk`` pins came 16 ps later than
-       route 11's
-     - expect insertion and skew to change by a few ps with the next route
-   * - hand-off views
-     - the views have not been written from a routed unit since the model
-       gained its min file and the derate shares on its input checks. On
-       copies of top route 6 and slice repair stage 11 the earlier model
-       read output hold optimistic by the spread of each output's paths (up
-       to 143.5 ps at ``ack_ready`` at SS), and with 5% derates the inputs
-       28.7 to 48.5 ps optimistic. The new model passes its read-back only
-       on a small stand-in unit
-     - until the read-back passes on the routed unit, time output hold and
-       derated input paths on the netlist with its parasitics
-   * - scan
-     - the scan shift flush passes on route 12's netlists (68 chains,
-       42,670 flops) and on clean rebuild 3 (slice and top route 13).
-       ``scan_en`` is timed in shift mode at both levels and flat
-     - take each chain's parity from the scan chain file
+     - route 13 meets insertion (589.7 ps) with 5.3 ps of room
+     - expect insertion and skew to change by a few ps with any new route
    * - slice utilization
      - clean rebuild 3's slice holds 55.08% of its core, over the band of
        53% to 55% around the specification's 54%, from more hold pads

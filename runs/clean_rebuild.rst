@@ -369,3 +369,37 @@ was then routed on this slice in the same make (top route 13,
 ``runs/wou_top_route.rst``): final stage +2.7 ps at SS and +10.6 ps of hold
 at FF, and the flat unit passes (``runs/flat_final.rst``). The sign-off
 command has not run on it.
+
+Make signoff of f702f32
+-----------------------
+
+``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` ran in the clean
+checkout of ``f702f32`` on clean rebuild 3 (slice ``7f5f7c7``, top route
+13). Every stage's checksum matched, so nothing was rebuilt. It took 1 h
+50 min and exited with an error, on the slice's utilization alone:
+
+==============================  ==========================================
+Step                            Result
+==============================  ==========================================
+wou_slice sign-off (-j 12)      SIGNOFF PASS, 27 passed, 17 min; setup
+                                +4.6 ps at SS, hold +0.9 ps at FF
+wou_top sign-off (-j 8)         SIGNOFF PASS, 28 passed, 1 h 32 min;
+                                setup +2.7 ps at SS, hold +10.8 ps at FF
+                                (``runs/signoff_wou_top.rst``)
+scan flush                      pass, slice 8 chains, unit 68 chains
+flat timing                     pass: func +2.7 ps at SS, +149.4 ps at FF;
+                                hold +24.8 ps at SS, +5.2 ps at FF in both
+                                modes; both bad inputs rejected
+flat clock                      pass: insertion 589.7 ps, skew 78.6 ps at
+                                SS, clock-pin slew 33.4 ps at TT
+cell check                      FAIL on slice utilization (55.08%); hold
+                                buffers 6.84% slice, 4.91% top, SLVT 14.3%
+                                and 1.3%, channels pass; all six bad
+                                inputs rejected
+scan_en check                   pass at both levels; held ``scan_en``
+                                rejected
+==============================  ==========================================
+
+``make -j3 handoff NUM_THREADS=2`` and ``make handoff-test
+NUM_THREADS=3`` ran in the same checkout beside it: 16 passed, 0 failed
+(``runs/handoff.rst``).

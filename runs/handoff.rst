@@ -262,3 +262,60 @@ arc, and a path from an input through a latch to an output is not
 covered. ``write_timing_model`` crashed OpenSTA on a later slack read when
 the input delays were unset after it, so the script replaces the budgets
 with plain arrivals instead.
+
+Routed unit, clean rebuild 3
+----------------------------
+
+``make -j3 handoff NUM_THREADS=2`` and ``make handoff-test
+NUM_THREADS=3`` ran in the clean checkout of ``f702f32`` on clean rebuild
+3 (slice ``7f5f7c7``, top route 13), the first run of the model pair on a
+routed unit. The three model sessions took 1,408 to 1,447 s each, two
+threads each; the derate passes add up to 50.9 ps to an input check at
+SS. ``min_arcs.py`` moved 2,682 output arcs a corner to their earliest
+path; the widest spread between an output's earliest and latest path is
+175.2 ps at SS (86.0 ps at FF), at ``ack_ready[2]``, and the earliest
+path's output slew differs from the latest's by up to 1.4 ps at SS, at
+``cfg_ready``. The read-back took 1,386 s and closed with ``16 passed, 0
+failed``.
+
+Model less flat slack at every port, both files of the pair, from
+``build/handoff_readback/model_flat.txt`` (a positive figure is a model
+more optimistic than the flat unit):
+
+======  ========  ===============  ===============  ===============  ===============
+Corner  Derates   Inputs, setup    Inputs, hold     Outputs, setup   Outputs, hold
+======  ========  ===============  ===============  ===============  ===============
+SS      none      0.0              0.0              +0.3 to +1.4     -1.4 to -0.1
+SS      5%        0.0              0.0              +0.3 to +1.5     -1.3 to -0.1
+FF      none      0.0              0.0              +0.3 to +1.5     -1.5 to -0.3
+FF      5%        0.0              0.0              +0.3 to +1.6     -1.4 to -0.3
+TT      none      0.0              0.0              +0.3 to +1.4     -1.4 to -0.2
+TT      5%        0.0              0.0              +0.3 to +1.5     -1.3 to -0.2
+======  ========  ===============  ===============  ===============  ===============
+
+The comparison passes at its 10 ps limit in every row. The outputs' setup
+stays 0.3 to 1.6 ps optimistic, the most at ``tag_data`` and
+``req_ready``. The bad inputs behaved as intended on the routed unit:
+
+====================================  ================================================
+Bad input                             Rejected by
+====================================  ================================================
+abstract, pin removed                 pin ``cfg_ready`` of the DEF missing from the LEF
+abstract, notch obstructed            M5 obstruction enters the notch
+constraints, reference renamed        a pin not found on reading
+constraints, project file             ``at_mean_arrival`` still in the file
+model, arc removed                    no max path through ``u_unit/cfg_ready`` at SS
+model, setup moved                    ``req_data[0]`` setup -300.0 ps at SS
+model, no derate correction           352 ``ack_data`` checks beyond 10 ps with derates,
+                                      worst +32.7 ps at ``ack_data[11]``
+model, latest paths for hold          16 ``ack_ready`` outputs beyond 10 ps, worst
+                                      +142.0 ps at ``ack_ready[5]``
+====================================  ================================================
+
+The four resolved constraint files gave the project's worst slacks again
+(for example the top's functional file: setup +2.73 ps at SS, hold +10.58
+ps at FF). The wrapper placed and timed 25 unit pins at three corners. Its
+slacks are reported and not judged, as in the trial: the wrapper has an
+ideal clock and no hold repair, and its worst hold, -22.1 ps at FF from
+``ack_ready[0]`` into a wrapper register, is not a figure of the unit.
+The manifest in this folder comes from this run.

@@ -1078,3 +1078,36 @@ of each level, written by ``signoff run --record``.
      -
      -
      - flat_final
+   * - handoff and read-back, clean rebuild 3 (slice ``7f5f7c7``, top route 13)
+     - ``f702f32``
+     - hand-off views
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff
+   * - wou_slice sign-off, make signoff of ``f702f32``
+     - ``7f5f7c7``
+     - sign-off, PASS
+     - +4.6
+     - 0
+     - +0.9 (FF)
+     -
+     - 0
+     - 33,865
+     - 4,702
+     - clean_rebuild
+   * - wou_top sign-off, make signoff of ``f702f32`` (top route 13)
+     - ``7f5f7c7``
+     - sign-off, PASS
+     - +2.7
+     - 0
+     - +10.8 (FF)
+     -
+     - 0
+     - 42,347
+     - 6,164
+     - signoff_wou_top

@@ -19,15 +19,15 @@ wou_top,bench_ack_rate,16
 wou_top,bench_ack_rate_uniform,9.755
 wou_top,bench_release_cycles,3
 wou_top,bench_write_rate,1
-wou_top,cell_area_um2,6071.29
+wou_top,cell_area_um2,6164.15
 wou_top,core_area_um2,240197
 wou_top,die_area_um2,240670
 wou_top,excepted_endpoints,0
-wou_top,exceptions,2
-wou_top,hold_slack_ns,0.010479
+wou_top,exceptions,1
+wou_top,hold_slack_ns,0.010812
 wou_top,period_ns,1
-wou_top,power_mw,355.519
-wou_top,setup_slack_ns,0.003981
+wou_top,power_mw,357.719
+wou_top,setup_slack_ns,0.002725
 wou_top,synth_cells,27953
-wou_top,timed_endpoints,16306
-wou_top,wire_length_um,1.20075e+06
+wou_top,timed_endpoints,18416
+wou_top,wire_length_um,1.20467e+06

@@ -328,3 +328,49 @@ The figures went to ``runs/signoff.csv``. The slack is judged on the slice
 views as given, which leave the slice's derates out of their input checks;
 the flat unit of the same build misses setup by 10.2 ps at SS
 (``runs/flat_final.rst``).
+
+Top route 13 in make signoff of f702f32
+---------------------------------------
+
+``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` in the clean
+checkout of ``f702f32`` (clean rebuild 3: slice ``7f5f7c7``, top route 13)
+rebuilt nothing, ran the slice's sign-off at ``-j 12`` (17 min, SIGNOFF
+PASS, 27 passed) and then the top's at ``-j 8`` beside the project's
+checks, in 1 h 32 min. The checkout has no locked limits beside it, so
+``lock`` was not applicable.
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 363 s
+   PASS  drc          3 of 3 items passed, 5517 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS wou_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+==============  ======  =========================================================
+Check           Result  Figures
+==============  ======  =========================================================
+slack           pass    setup +2.7 ps at SS, hold +10.8 ps at FF in both modes
+                        (the slices timed by their views over the input slew,
+                        with the derates' share); 18,416 endpoints timed
+electrical      pass    no pin over a slew or capacitance limit
+clocks          pass    latency 504.7 ps, skew 20.0 ps and port skew 10.1 ps over
+                        the top's own registers, clock-pin slew 22.9 ps
+levels          pass    the slice's report of the same make signoff says PASS
+drc             pass    0 violations on the deck's 486 windows
+lvs             pass    metal and vias traced to the cells' and slices' pins
+ir              pass    0.85% (5.93 mV) on VSS, 0.75% (5.24 mV) on VDD, limit 2.0%
+power           pass    357.7 mW, each slice counted at the 39.46 mW of its own
+                        run (RAMs estimated)
+mutants         pass    29 of 30 and 18 of 20; survivors 18 (all), 95 and 106
+                        (control), each proved equivalent in the mutation record
+others          pass    size, design, structure, placement, equiv, bench,
+                        rtl, crossings, parasitics, corners, grid, coverage,
+                        macros, routing, gatesim, exceptions, constrained,
+                        sdc, goals
+==============  ======  =========================================================
+
+The figures went to ``runs/signoff.csv``. The flat unit of the same build
+passes setup (+2.7 ps at SS) and hold (+5.2 ps at FF) in the same make
+signoff (``runs/flat_final.rst``). The make signoff itself exited with an
+error, on the cell check's slice utilization alone (55.08%, band 53 to
+55%); every other project check passed (``runs/clean_rebuild.rst``).

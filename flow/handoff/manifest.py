@@ -10,7 +10,8 @@ NOTES = [
     "Each level has one SPEF file, which serves the SS, FF and TT corners alike. The kit's",
     "extraction rules (rcx_patterns.rules) hold a single process model, so the flow extracts",
     "each level once and the corners differ only in their Liberty files.",
-    "The Liberty models leave out the derates and the clock uncertainty of the constraints.",
+    "The Liberty models' input checks hold the share that the 5% derates take from the",
+    "block's own input paths. The models leave out the clock uncertainty of the constraints.",
     "The resolved constraints time the final netlist with its SPEF. They name registers inside",
     "the block as budget references, so they do not apply to the Liberty model.",
 ]

@@ -11,18 +11,17 @@ top level: 40 macros in all.
 
 ![Routed wou_top, top route 13 on clean rebuild 3's slice: M7 bus lanes (blue) over the eight slices, the notch (white) at the northeast](runs/img/wou_top_route.png)
 
-The unit is not yet closed. The machine that held the build was replaced,
-and both levels were rebuilt from the committed files (clean rebuild 3,
-`runs/clean_rebuild.rst`). At `7f5f7c7` the slice gives SIGNOFF PASS with
-`scan_en` timed in shift mode: +4.6 ps of setup at SS and +0.9 ps of hold
-at FF. Its routed utilization, 55.08%, is over the band around the
-specification's 54%. Top route 13 on that slice, the first on views that
-carry the derates' share in their input checks, reads +2.7 ps of setup at
-SS and +10.6 ps of hold at FF in its final stage, and the flat unit now
-passes: +2.7 ps at SS, hold +5.2 ps at FF in both modes, insertion 589.7
-ps, skew 78.6 ps (`runs/flat_final.rst`). The cell check passes at the top
-(4.91% hold buffers), and the scan flush and the `scan_en` check pass at
-both levels and flat. The sign-off command has not yet run on top route 13.
+Both levels give SIGNOFF PASS in one `make signoff` of `f702f32` on
+clean rebuild 3 (`runs/clean_rebuild.rst`): the slice of `7f5f7c7` with
++4.6 ps of setup at SS and +0.9 ps of hold at FF, and top route 13 on it
+with +2.7 ps and +10.8 ps. The flat unit passes in the same run (+2.7 ps
+at SS, hold +5.2 ps at FF in both modes, insertion 589.7 ps, skew 78.6 ps;
+`runs/flat_final.rst`), as do the scan flush and the `scan_en` check at
+both levels. The unit's timing model passes its read-back against the
+flat unit at every corner, with and without derates (`runs/handoff.rst`).
+The make signoff still exits with an error on one project check: the
+slice's routed utilization, 55.08%, is over the band around the
+specification's 54% (`signoff/pending`).
 
 After the first full pass the floorplan was reworked:
 each slice's request and tag field spans its whole south edge, every bus
@@ -34,25 +33,14 @@ with a scripted trim after routing. Both levels end with a scripted
 repair on the routed database (`runs/route_eco.rst`).
 
 A rebuild of the slice gives the same databases through its clock tree
-stage and differs after it. Clean rebuild 2 (`b6ce365`) signed off with
-+6.3 ps of setup and +3.8 ps of hold; clean rebuild 3 needed 40 ps of setup
-room for the swap stage's hold pads and a pad pass on the SE pins
-(`7f5f7c7`).
-
-Top route 12 (`runs/wou_top_route.rst`) keeps the edges at the slice pins
-short. The slice's timing views hold their setup and hold checks as tables
-over the input pin's transition (`8a2e776`, `runs/slice_views.rst`), since
-the scalar checks of `write_timing_model` were timed at an ideal edge and
-read the top 30 to 45 ps better than the flat unit. Global routing moves
+stage and differs after it, so a rebuild on another machine can move the
+slack and the hold pads by a few ps and a few hundred cells. The slice's
+timing views hold each setup and hold check as a table over the input
+pin's transition, with the share that the 5% derates take on the slice's
+own input paths (`runs/slice_views.rst`). The top's global route moves
 the lanes' hold buffers to their receivers, so that the lane repeaters
-drive the long segments (`da74734`; the worst request pin went from 565 to
-158 ps of slew), and the trim stage slows a register that launches a hold
-miss (`daf9aeb`). The top's final stage reads +4.0 ps of setup at SS and
-+10.1 ps of hold at FF with no pin over a slew limit, and flat hold passes
-in both modes. The remaining flat miss comes from the derates, which
-`write_timing_model` leaves out of the slice's input checks: views that
-add them (`98998a3`) read the same 12 endpoints within 0.3 ps of the flat
-unit, and top route 13 on them meets flat setup
+drive the long segments, and its trim stage balances the slice clock
+pins and slows a register that launches a hold miss
 (`runs/wou_top_route.rst`).
 
 The figures below come from the builds that the table names. Open items
@@ -78,10 +66,10 @@ views and is an estimate too.
 |---|---|---|---|
 | core clock, slice, signed off | 1.0 GHz, slack >= 0 | SIGNOFF PASS: setup +4.6 ps at SS, hold +0.9 ps at FF in both modes, `scan_en` timed in shift mode (clean rebuild 2 gave +6.3 and +3.8 ps) | slice sign-off on clean rebuild 3, `7f5f7c7` (recorded) |
 | core clock, slice, after the clock tree | 1.0 GHz, slack >= 0 | -27.6 ps WNS; hold -40.1 ps at FF (repaired at global route) | clean rebuild 1, clock tree stage, `c799672` (the same stage in clean rebuilds 2 and 3) |
-| core clock, unit top, signed off | 1.0 GHz, slack >= 0 | not yet run on top route 13. On top route 12 of the previous machine, SIGNOFF PASS: setup +4.0 ps at SS, hold +10.5 ps at FF in both modes, no slew miss (slices timed by their views, which leave their derates out: flat misses, row below); in the make signoff itself every check but `levels` passed (the two runs started together) | top sign-off run after the slice's in clean rebuild 2's checkout of `6b05cf7` (top route 12 on slice `b6ce365`, `daf9aeb`) |
+| core clock, unit top, signed off | 1.0 GHz, slack >= 0 | SIGNOFF PASS: setup +2.7 ps at SS, hold +10.8 ps at FF in both modes, no slew miss (slices timed by their views over the input slew, with the derates' share) | top sign-off in the make signoff of `f702f32` (top route 13 on slice `7f5f7c7`, recorded) |
 | core clock, unit top, routed | 1.0 GHz, slack >= 0 | +2.7 ps at SS after the repair stage and trim (hub registers; lanes into `u_slice_7` +8.4 ps); hold +10.6 ps at FF; no pin over a slew, capacitance or fanout limit; timed with the slice views over the input slew with the derates' share | wou_top route 13 on clean rebuild 3's slice, final stage, `7f5f7c7` |
 | core clock, unit top, after the clock tree | 1.0 GHz, slack >= 0 | +7.1 ps WNS; hold +7.3 ps at FF (placement estimates) | wou_top route 13, clock tree stage, `7f5f7c7` |
-| core clock, flat unit | 1.0 GHz, slack >= 0 | func: +2.7 ps at SS, +149.4 ps at FF; hold +24.8 ps at SS, +5.2 ps at FF. shift: setup passes, hold +24.8 ps at SS, +5.2 ps at FF (route 12 on the earlier views missed by 10.2 ps at SS) | flat timing of clean rebuild 3 (slice `7f5f7c7`, top route 13) |
+| core clock, flat unit | 1.0 GHz, slack >= 0 | func: +2.7 ps at SS, +149.4 ps at FF; hold +24.8 ps at SS, +5.2 ps at FF. shift: setup passes, hold +24.8 ps at SS, +5.2 ps at FF | flat timing in the make signoff of `f702f32` (slice `7f5f7c7`, top route 13) |
 | write rate per port | 1.0 beat per cycle | 1.0 | slice sign-off run 11, `5d5839b` (bench) |
 | acknowledgments | 16 per cycle | 16.0 (9.76 with uniform ports) | slice sign-off run 11, `5d5839b` (bench) |
 | release spacing | 3 cycles | 3.0 | slice sign-off run 11, `5d5839b` (bench) |
@@ -92,18 +80,19 @@ views and is an estimate too.
 | slice utilization | 54% | 55.08% routed (311.472 x 51.84 um), over the project's band of 53% to 55%, and in `signoff/pending` (54.94% on clean rebuild 2, `b6ce365`) | cell check on clean rebuild 3's slice, `7f5f7c7` |
 | channels between slices | at most 12 um | 8.64 um (60.48 um pitch) | same cell check |
 | SLVT share | at most 28% | 14.3% slice (clock tree cells are SLVT), 1.3% top | cell check on clean rebuild 3 (slice `7f5f7c7`, top route 13) |
-| mutants caught | 85% all, 70% control | slice 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20; every survivor proved equivalent at the slice's ports (`make formal`) | slice sign-off on clean rebuild 3, `7f5f7c7`; top sign-off on top route 12 on slice `b6ce365` (`6b05cf7` checkout); proofs `df63b5e` |
+| mutants caught | 85% all, 70% control | slice 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20; every survivor proved equivalent at the slice's ports (`make formal`) | slice sign-off on clean rebuild 3, `7f5f7c7`; top sign-off in the make signoff of `f702f32`; proofs `df63b5e` |
 | coverage, lines and branches | 90% each | 100% and 100% at both levels | slice sign-off run 11, `5d5839b`; top sign-off run 6, `5d5839b`; CI |
 | slice clock tree | about 270 ps, 40 ps of spread | 279.1 ps latency at SS; skew 71.6 ps, over the plan's 40 ps because the repair stage delays single registers; clock-pin slew 33.4 ps and port skew 47.0 ps (limit 50) pass | slice sign-off on clean rebuild 3, `7f5f7c7` |
 | top clock branch | about 270 ps to each slice clk pin | 273.3 to 275.2 ps at SS after the trim (spread 1.9 ps, 8.6 ps before it) | wou_top route 13, clock trim stage, `7f5f7c7` |
-| insertion delay | at most 595 ps | 589.7 ps at SS, flat, extracted (584.0 ps on top route 12) | flat clock check of clean rebuild 3 (top route 13, `7f5f7c7`) |
+| insertion delay | at most 595 ps | 589.7 ps at SS, flat, extracted | flat clock check in the make signoff of `f702f32` (top route 13, slice `7f5f7c7`) |
 | skew, flat domain | at most 100 ps | 78.6 ps at SS, 70.0 ps at FF, 64.6 ps at TT | same flat check |
 | clock-pin slew at TT | at most 60 ps | 33.4 ps flat, none over; the slice passes in sign-off | same flat check; slice sign-off on clean rebuild 3, `7f5f7c7` |
 | hold buffers | under 10% of cell area | slice 6.84% (4,414: 2,127 from `repair_timing`, 2,260 from the repair stage, 27 from the swap stage); top 4.91% (4,151, all from `repair_timing`; its repair stage padded none) | cell check of `6c86ab4` on clean rebuild 3 (slice `7f5f7c7`, top route 13) |
-| static IR drop | 1.0% slice, 2.0% top (3% per rail) | slice 0.62% (4.37 mV, worst rail); top 0.84% (5.91 mV, worst rail); estimates on the specification's RAM power | slice sign-off on clean rebuild 3, `7f5f7c7`; top sign-off on top route 12 on slice `b6ce365` (`6b05cf7` checkout) |
-| DRC and LVS | clean | slice clean (DRC on the command's 39 of 192 windows); top clean (DRC on the command's 486 windows, LVS and routing pass) | slice sign-off on clean rebuild 3, `7f5f7c7`; top sign-off on top route 12 on slice `b6ce365` (`6b05cf7` checkout) |
+| static IR drop | 1.0% slice, 2.0% top (3% per rail) | slice 0.62% (4.37 mV, worst rail); top 0.85% (5.93 mV, VSS); estimates on the specification's RAM power | slice sign-off on clean rebuild 3, `7f5f7c7`; top sign-off in the make signoff of `f702f32` |
+| DRC and LVS | clean | slice clean (DRC on the command's 39 of 192 windows); top clean (DRC on the command's 486 windows, LVS and routing pass) | slice sign-off on clean rebuild 3, `7f5f7c7`; top sign-off in the make signoff of `f702f32` |
 | `scan_en` in shift mode | every port budgeted in both modes | slice: 5,409 SE pins, setup +4622.7 ps at SS, hold +4.6 ps at FF; top: 2,110 SE pins, +6092.9 ps, hold +23.6 ps at FF; flat: 45,382 SE pins, +4048.1 ps at SS, hold +41.9 ps at FF | `scripts/run_scan_enable.sh` and the flat timing on clean rebuild 3 (slice `7f5f7c7`, top route 13) |
 | four-state reset check | no unknown control output after reset | none, through flags, payload beats, acknowledgments, configuration and stalled releases (176 tags, 48 releases) | `runs/xcheck.rst`, `9d76aa0` |
+| unit timing model | hand-off model with its clock latency, 5% OCV | read-back passes at SS, FF and TT with and without derates (16 passed): inputs within 0.05 ps of the flat unit, outputs 0.3 to 1.6 ps more setup slack and 0.1 to 1.5 ps less hold slack than flat | `make handoff-test` on clean rebuild 3 in the checkout of `f702f32` |
 
 ## Documents
 
