@@ -127,6 +127,15 @@ $(BUILD)/$(1)/route_swap.odb: $(BUILD)/$(1)/route_swap.sum
 	$$(call openroad,$(1),flow/finish/route_spef.tcl,$(BUILD)/$(1)/route_eco_spef.log,SPEF_STAGE=route_eco)
 	$$(call openroad,$(1),flow/finish/route_swap.tcl,$(BUILD)/$(1)/route_swap.log)
 
+# surplus hold pads out of the extracted swap stage, for a level with a utilization band
+$(BUILD)/$(1)/route_area.sum: $(BUILD)/$(1)/route_swap.odb FORCE
+	$$(call checksum,$$< $$(SDC_FUNC_$(1)) $(FLOW_LIB) flow/finish/report.tcl flow/finish/route_spef.tcl flow/finish/eco.tcl \
+	  flow/finish/route_area.tcl flow/$(1)/setup.tcl $$(FLOORPLAN_INPUTS_$(1)),$(OPENROAD_VERSION))
+
+$(BUILD)/$(1)/route_area.odb: $(BUILD)/$(1)/route_area.sum
+	$$(call openroad,$(1),flow/finish/route_spef.tcl,$(BUILD)/$(1)/route_swap_spef.log,SPEF_STAGE=route_swap)
+	$$(call openroad,$(1),flow/finish/route_area.tcl,$(BUILD)/$(1)/route_area.log)
+
 $(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/$(REPAIRED_$(1)).odb $$(GDS_INPUTS_$(1)) FORCE
 	$$(call checksum,$$< $$(SDC_FUNC_$(1)) $(FLOW_LIB) flow/finish/report.tcl flow/finish/stream_gds.py \
 	  flow/$(1)/setup.tcl flow/$(1)/final.tcl $$(FLOORPLAN_INPUTS_$(1)) $$(GDS_INPUTS_$(1)),$(OPENROAD_VERSION))
@@ -160,7 +169,7 @@ clean-$(1):
 endef
 
 # the stage that each level's final stage starts from
-REPAIRED_wou_slice := route_swap
+REPAIRED_wou_slice := route_area
 REPAIRED_wou_top := route_eco
 
 # the top places the slices by their abstract and timing views

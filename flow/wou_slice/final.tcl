@@ -5,7 +5,7 @@ source flow/lib/stage.tcl
 source flow/finish/report.tcl
 source flow/wou_slice/setup.tcl
 
-open_stage route_swap
+open_stage route_area
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 

@@ -138,7 +138,7 @@ on the synthesized top. CI runs it through `.ci/run`.
 | `make synth-wou_slice`, `make synth-wou_top` | synthesis |
 | `make place-wou_slice`, `make place-wou_top` | floorplan, scan swap, power grid, placement, scan stitch and the placed timing report |
 | `make cts-<level>`, `make global-route-<level>`, `make route-<level>`, `make final-<level>` | clock tree with timing repair, global routing with repair, fill and detailed routing (the top routes globally again with CUGR first), extraction with the final database, netlist and GDS |
-| `make route-eco-<level>` | the scripted repair on the routed database ahead of the final stage: extraction in a session of its own, then clock skew toward slack, slew, setup and hold repair with incremental routing in the slice, and flavour swaps only in the top; the slice's repaired database is then extracted again and its paths under 5 ps get faster flavours (`route_swap`) |
+| `make route-eco-<level>` | the scripted repair on the routed database ahead of the final stage: extraction in a session of its own, then clock skew toward slack, slew, setup and hold repair with incremental routing in the slice, and flavour swaps only in the top; the slice's repaired database is then extracted again and its paths under 5 ps get faster flavours (`route_swap`); last, the slice's hold pads whose paths keep 25 ps of hold at SS and FF without them come out, the roomiest first, until the slice is under 54.9% utilization (`route_area`) |
 | `make views-wou_slice` | the slice's LEF abstract and its timing view at SS, FF and TT, one corner a session, from the routed slice (`VIEW_STAGE=cts` for early views from its clock tree stage); each setup and hold check is a table over the input pin's transition, merged from models written at ten input slews, with the slack that the derates take on each input's paths added (`write_timing_model` leaves derates out) |
 | `make test-slew-tables` | the self-test of that merge (two small models with and without derates; a pair that differs outside a check value and a check without a derate line must fail) |
 | `make check-wou_slice`, `make test-checks` | the floorplan and scan check, and its bad-input test |
