@@ -386,5 +386,9 @@ table under Clock, and the project's open items in its pending list.
    * - slice utilization
      - clean rebuild 3's slice holds 55.08% of its core, over the band of
        53% to 55% around the specification's 54%, from more hold pads
-       than clean rebuild 2's (54.94%)
-     - none: the outline and pins are unchanged
+       than clean rebuild 2's (54.94%). The slice's ``route_area`` stage
+       (``6557f15``) brings it to 54.90% with the same slack; the top has
+       not yet been routed on that slice, and every figure here is of the
+       signed-off build
+     - none: the outline and pins are unchanged; the slice's views move by
+       up to 2.2 ps

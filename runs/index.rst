@@ -1111,3 +1111,25 @@ of each level, written by ``signoff run --record``.
      - 42,347
      - 6,164
      - signoff_wou_top
+   * - wou_slice route_area, first trial (copy of clean rebuild 3)
+     - ``7f5f7c7`` and the stage
+     - final, extracted
+     - +5.6
+     - 0
+     - -16.3 (FF)
+     -
+     - 0
+     - 33,466
+     -
+     - route_area
+   * - wou_slice route_area, second trial (copy of clean rebuild 3)
+     - ``6557f15``
+     - final, extracted
+     - +5.6
+     - 0
+     - +0.4 (FF)
+     -
+     - 0
+     - 33,466
+     - 4,673
+     - route_area
