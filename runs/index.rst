@@ -1133,3 +1133,14 @@ of each level, written by ``signoff run --record``.
      - 33,466
      - 4,673
      - route_area
+   * - wou_top route 14 on the slice with route_area
+     - ``6557f15``
+     - global route, repaired
+     - +40.2
+     - 0
+     - +15.0 (FF)
+     - 8
+     -
+     - 42,506
+     - 6,510
+     - wou_top_route

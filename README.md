@@ -24,8 +24,9 @@ slice's routed utilization, 55.08%, is over the band around the
 specification's 54%. A new last stage of the slice, `route_area`
 (`6557f15`), takes surplus hold pads out and brings the slice to 54.90%
 with the same final slack (`runs/route_area.rst`). It changes the slice's
-views, so make routes the top again, and that route and its sign-off
-have not run yet: HEAD is not signed off (`signoff/pending`).
+views, so make routes the top again; top route 14 on it has reached its
+global route (+40.2 ps at SS, estimates), and its detailed routing and
+sign-off have not run yet: HEAD is not signed off (`signoff/pending`).
 
 After the first full pass the floorplan was reworked:
 each slice's request and tag field spans its whole south edge, every bus
