@@ -82,7 +82,7 @@ views and is an estimate too.
 | acknowledgment to release | at most 12 cycles | 10 | bench `dr12_latency`, `0303fc7` |
 | slice cells | about 23,000 | 27,366 synthesized at STREAMS 16; 33,865 routed | synthesis, and clean rebuild 3, `7f5f7c7` |
 | top cells | about 28,000 synthesized | 27,953 synthesized (LVT and RVT only); 42,347 routed with port buffers, bus repeaters and 4,151 hold buffers | synthesis `7618470`, wou_top route 13 `7f5f7c7` |
-| slice utilization | 54% | 55.08% routed in the signed-off build (311.472 x 51.84 um), over the project's band of 53% to 55%; 54.90% with the `route_area` stage, whose top route has not run (both in `signoff/pending`) | cell check on clean rebuild 3's slice, `7f5f7c7`; `route_area` on a copy of it, `6557f15` |
+| slice utilization | 54% | 55.08% routed in the signed-off build (311.472 x 51.84 um), over the project's band of 53% to 55%; 54.90% with the `route_area` stage, whose top route has reached its global route only (both in `signoff/pending`) | cell check on clean rebuild 3's slice, `7f5f7c7`; `route_area` on a copy of it, `6557f15` |
 | channels between slices | at most 12 um | 8.64 um (60.48 um pitch) | same cell check |
 | SLVT share | at most 28% | 14.3% slice (clock tree cells are SLVT), 1.3% top | cell check on clean rebuild 3 (slice `7f5f7c7`, top route 13) |
 | mutants caught | 85% all, 70% control | slice 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20; every survivor proved equivalent at the slice's ports (`make formal`) | slice sign-off on clean rebuild 3, `7f5f7c7`; top sign-off in the make signoff of `f702f32`; proofs `df63b5e` |
