@@ -380,13 +380,14 @@ marked open.
        ``make signoff`` never ran from a clean checkout.
      - minor
      - Closing figures come from one clean run at the pinned thread count.
-     - ``make signoff`` from a clean checkout of ``f702f32`` on clean
-       rebuild 3 (8 threads; clean rebuild record) rebuilt nothing and
-       gave SIGNOFF PASS at both levels (slice ``7f5f7c7``, top route
-       13), with the flat timing, flat clock, scan flush and ``scan_en``
-       checks passing. It exited with an error on the cell check alone:
-       the slice's routed utilization, 55.08%, is over the project's band
-       (open, pending list)
+     - ``make signoff`` of ``ab81140`` rebuilt both levels from an empty
+       build folder at 8 threads (clean rebuild 4; clean rebuild record).
+       The slice gave SIGNOFF PASS at 54.90% utilization, and the flat
+       timing, flat clock, scan flush, cell and ``scan_en`` checks
+       passed. The top (route 15) gave SIGNOFF FAIL on one request lane
+       (-10.8 ps at SS) and one M6 short (open, pending list). The make
+       signoff of ``f702f32`` on clean rebuild 3 had given SIGNOFF PASS
+       at both levels, with the slice at 55.08%
    * - Hold
      - Hold on the short paths from the top into the slices is the
        specification's known risk (the clock enters at the notch, with

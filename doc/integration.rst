@@ -37,9 +37,9 @@ Hand-off views, trial run (section Model from the flat unit) compares it
 with the flat unit.
 
 Figures below name the run that made them, as listed in the project's runs
-table. The unit figures come from clean rebuild 3: the slice of
-``7f5f7c7`` and top route 13 on it, both SIGNOFF PASS in the make signoff
-of ``f702f32``. Pin positions, outline and grid were first read from the
+table. The unit figures come from clean rebuild 4 of ``ab81140``: its
+slice gives SIGNOFF PASS and its top (route 15) misses sign-off on one
+request lane and one short, as listed under Open items. Pin positions, outline and grid were first read from the
 final database of top route 3 (``9fb702b``). The floorplan stage that sets
 them has not changed since, and every signal pin and every M7, M8 and M9
 strap stood at the same place in the final database of top route 9.
@@ -149,14 +149,12 @@ slice and 2.0% for the top. Your grid's own drop comes on top of these.
 Level  Limit   Worst static drop
 =====  ======  ==========================================
 slice  1.0%    0.62% (4.37 mV) on the worse rail
-top    2.0%    0.75% (5.24 mV) on VDD, 0.85% (5.93 mV) on
-               VSS
+top    2.0%    0.84% (5.91 mV) on the worse rail
 =====  ======  ==========================================
 
-The slice figure comes from the slice's sign-off on clean rebuild 3
-(``7f5f7c7``), and the top figures from the top's sign-off on top route 13
-in the make signoff of ``f702f32``. The unit drew 357.7 mW in that run,
-counting each slice at the 39.46 mW of its own sign-off run. Every one of
+Both figures come from the sign-off runs in the make signoff of
+``ab81140`` (clean rebuild 4). The unit drew 355.8 mW in the top's run,
+counting each slice at the 39.27 mW of its own sign-off run. Every one of
 these figures rests on the specification's estimates of the RAMs' power.
 
 Clock
@@ -193,29 +191,30 @@ change. All figures are in ps, and the limits are the specification's.
 =======================================  ==============  ==============  ==============  =======
 Figure                                   SS              FF              TT              Limit
 =======================================  ==============  ==============  ==============  =======
-insertion delay, latest of 42,726 sinks  589.7           413.7           471.1           595
-insertion delay, earliest sink           511.1           343.7           406.5
-skew across the flat domain              78.6            70.0            64.6            100
-clock-pin slew, worst                    45.0            27.9            33.4            60 (TT)
-slice ``clk`` pins after the trim        273.3 to 275.2  186.7 to 191.5  217.3 to 220.1
-budget reference, clock arrival          539.7
-flat setup, functional mode              +2.7            +149.4                          0
-flat hold, functional mode               +24.8           +5.2                            0
-flat hold, shift mode                    +24.8           +5.2                            0
-top's own setup                          +2.7            +144.9                          0
-top's own hold                           +36.5           +10.6                           0
+insertion delay, latest of 42,726 sinks  572.0           397.8           455.1           595
+insertion delay, earliest sink           491.6           335.7           390.0
+skew across the flat domain              80.4            62.1            65.1            100
+clock-pin slew, worst                    47.4            30.8            36.1            60 (TT)
+slice ``clk`` pins after the trim        265.9 to 269.8  182.9 to 187.6  212.3 to 215.9
+budget reference, clock arrival          536.2
+flat setup, functional mode              +1.1            +143.8                          0
+flat hold, functional mode               +24.9           +5.2                            0
+flat hold, shift mode                    +24.9           +5.2                            0
+top's own setup                          -11.1           +147.3                          0
+top's own hold                           +34.4           +5.4                            0
 =======================================  ==============  ==============  ==============  =======
 
-Every row comes from clean rebuild 3's final views (slice ``7f5f7c7``, top
-route 13) with extracted parasitics. The insertion, skew, slew and flat
-rows come from the flat clock check and flat timing of the whole unit in
-the make signoff of ``f702f32``, and the slice ``clk`` pins from route 13's
+Every row comes from clean rebuild 4's final views (``ab81140``, top route
+15) with extracted parasitics. The insertion, skew, slew and flat rows
+come from the flat clock check and flat timing of the whole unit in the
+make signoff of ``ab81140``, and the slice ``clk`` pins from route 15's
 clock trim stage. The budget reference and the top's own slack come from
-route 13's final stage, which times the slices by their timing models
-(checks over the input slew, with the share that the slice's derates take).
-The earliest sink is the skew subtracted from the latest, and the skew
-includes the top's lead. Shift setup passes in the flat unit. Every row
-meets its limit.
+route 15's final stage, which times the slices by their timing models
+(checks over the input slew, with the share that the slice's derates
+take). The earliest sink is the skew subtracted from the latest, and the
+skew includes the top's lead. Shift setup passes in the flat unit. The
+top's own setup misses its limit on one request lane into ``u_slice_7``,
+which the flat unit meets with +1.1 ps; every other row meets its limit.
 
 Port budgets
 ------------
@@ -335,9 +334,9 @@ top            4       2,110
 unit           68      42,670
 =============  ======  ==========
 
-The scan shift flush traced all 68 chains on clean rebuild 3's final
-netlists (slice ``7f5f7c7``, top route 13) in the make signoff of
-``f702f32``, 42,670 scan flops with 0 failures, as the scan stitch at placement counts them. Chains
+The scan shift flush traced all 68 chains on clean rebuild 4's final
+netlists (``ab81140``, top route 15) in the make signoff of ``ab81140``,
+42,670 scan flops with 0 failures, as the scan stitch at placement counts them. Chains
 0 to 5 of each slice hold 634 flops and chains 6 and 7 hold 633, and top
 chains 64 and 65 hold 528 flops and chains 66 and 67 hold 527.
 
@@ -357,16 +356,17 @@ pin, with the slice at its own shift budget of 2,400 ps.
 =========================  ==========  ==========  ==============================
 Scope                      Setup (ps)  Hold (ps)   Run
 =========================  ==========  ==========  ==============================
-slice, 5,409 SE pins       +4622.7 SS  +4.6 FF     slice of ``7f5f7c7``
-top, own 2,110 SE pins     +6092.9 SS  +23.6 FF    top route 13 on that slice
-flat unit, 45,382 SE pins  +4048.1 SS  +41.9 FF    both, flat, extracted
+slice, 5,409 SE pins       +4537.4 SS  +4.6 FF     slice of ``ab81140``
+top, own 2,110 SE pins     +6546.5 SS  +37.9 FF    top route 15 on that slice
+flat unit, 45,382 SE pins  +4208.0 SS  +47.1 FF    both, flat, extracted
 =========================  ==========  ==========  ==============================
 
 Open items
 ----------
 
-Both levels are signed off. The figures of the current build stand in the
-table under Clock, and the project's open items in its pending list.
+The slice is signed off and the top is not: its sign-off fails on the two
+items below. The figures of the current build stand in the table under
+Clock, and the project's open items in its pending list.
 
 .. list-table::
    :header-rows: 1
@@ -376,19 +376,20 @@ table under Clock, and the project's open items in its pending list.
      - State
      - Effect on you
    * - model's output setup
-     - on the routed unit the model's outputs read 0.3 to 1.6 ps more setup
-       slack than the flat unit, at every corner, with and without the
-       derates; every input agrees within 0.05 ps
+     - on clean rebuild 3's routed unit the model's outputs read 0.3 to
+       1.6 ps more setup slack than the flat unit, at every corner, with
+       and without the derates; every input agrees within 0.05 ps
      - leave 2 ps on paths that end behind the unit's outputs
+   * - request lane into ``u_slice_7``
+     - the top's sign-off reads -10.8 ps of setup at SS from
+       ``req_data[1844]`` into ``u_slice_7``, behind a lane segment whose
+       sideways run in the south strip is on M4; the flat unit reads
+       +1.1 ps on the same path
+     - none at the unit's pins; the budget of ``req_data`` stays 450 ps
+   * - routing
+     - one M6 short at the east edge of ``u_slice_3`` (``net9929``) is
+       left by detailed routing
+     - the GDS of this build must not be taken until it is cleared
    * - clock branch
-     - route 13 meets insertion (589.7 ps) with 5.3 ps of room
+     - route 15 meets insertion (572.0 ps) with 23.0 ps of room
      - expect insertion and skew to change by a few ps with any new route
-   * - slice utilization
-     - clean rebuild 3's slice holds 55.08% of its core, over the band of
-       53% to 55% around the specification's 54%, from more hold pads
-       than clean rebuild 2's (54.94%). The slice's ``route_area`` stage
-       (``6557f15``) brings it to 54.90% with the same slack; the top has
-       not yet been routed on that slice, and every figure here is of the
-       signed-off build
-     - none: the outline and pins are unchanged; the slice's views move by
-       up to 2.2 ps

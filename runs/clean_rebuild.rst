@@ -403,3 +403,107 @@ scan_en check                   pass at both levels; held ``scan_en``
 ``make -j3 handoff NUM_THREADS=2`` and ``make handoff-test
 NUM_THREADS=3`` ran in the same checkout beside it: 16 passed, 0 failed
 (``runs/handoff.rst``).
+
+Clean rebuild 4, on a replaced machine
+--------------------------------------
+
+The machine was replaced again and its build folder was empty. In a clean
+checkout of ``ab81140``, ``make NUM_THREADS=8 build/wou_slice/final.gds``
+built the slice from synthesis to its views in 1 h 18 min, and ``make
+NUM_THREADS=8 build/wou_top/final.gds`` then built the top on those views.
+
+Slice
+~~~~~
+
+Synthesis, floorplan, placement and clock tree gave the figures of every
+earlier rebuild (-21.9 ps after placement, -27.6 ps of setup and -40.1 ps
+of hold at FF after the clock tree). From the global route on, this machine
+gives clean rebuild 2's figures (and clean rebuild 1's at the global route)
+and not those of clean rebuild 3, which ran on another machine of the same
+kind with the same thread count:
+
+=================================  ===================  ===================  ===================
+Figure                             Clean rebuild 2      Clean rebuild 3      Clean rebuild 4
+                                   (``b6ce365``)        (``7f5f7c7``)        (``ab81140``)
+=================================  ===================  ===================  ===================
+global route stage, setup at SS    not recorded         -51.6                -45.0 (TNS -2,897)
+extracted route, setup at SS       -38.1                -40.7                -38.1
+extracted route, hold at FF        -27.1                -31.1                -27.1
+hold pads of the repair stage      2,113                2,260                2,113
+pads of the swap stage             10                   27                   22 (2 at SE pins)
+pads removed by ``route_area``     no stage             399 (on a copy)      97
+final stage, setup at SS           +5.5                 +5.6                 +3.4
+final stage, hold at FF            +4.9                 +0.4                 +1.3
+cells                              33,666               33,865               33,581
+utilization (cell check)           54.94%               55.08%               54.90%
+hold buffers (cell check)          not counted in full  6.84% (4,414)        6.50% (4,165)
+=================================  ===================  ===================  ===================
+
+The repair stage routed the whole block again from its guides and ended
+with no violation. The swap stage then swapped 4 cells, split 10 load
+groups, padded 20 hold pins and 2 SE pins and routed 81 nets again::
+
+   route_swap: hold round 6, 1 pins padded, hold 4.1 ps
+   route_swap: 2 scan enable pins padded, scan_en hold 5.5 ps
+   route_swap: 0 violations after routing the 81 touched nets
+
+``route_area`` needed to take out only 7.0 um2 here::
+
+   route_area: utilization 54.94%, target 54.90%, 7.0 um2 to remove
+   route_area: 710 pads with room at FF, 354 pads on port paths kept
+   route_area: 97 pads removed, 7.1 um2, utilization 54.90%
+   route_area: 0 violations after routing the 72 touched nets
+
+Of the 4,165 hold buffers left, 2,057 come from ``repair_timing``, 2,086
+from the repair stage and 22 from the swap stage. The cell check on the
+final database passes: hold buffers 6.50% of cell area, SLVT 14.2% of
+cells, utilization 54.90%.
+
+Top
+~~~
+
+The top was built on those views in 1 h 39 min (top route 15,
+``runs/wou_top_route.rst``). Detailed routing took 4,617 s and left one
+M6 short at the east edge of ``u_slice_3``. The final stage reads -11.1
+ps of setup at SS on one request lane into ``u_slice_7`` and +5.4 ps of
+hold at FF.
+
+Make signoff of ab81140
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` then ran in the same
+checkout and rebuilt nothing. It took 1 h 12 min and exited with an error
+on the top's sign-off:
+
+==============================  ==========================================
+Step                            Result
+==============================  ==========================================
+wou_slice sign-off (-j 12)      SIGNOFF PASS, 27 passed, 11 min; setup
+                                +3.6 ps at SS, hold +4.6 ps at FF
+wou_top sign-off (-j 8)         SIGNOFF FAIL, 26 passed, 1 h 1 min; slack
+                                fails (setup -10.8 ps at SS, from
+                                ``req_data[1844]`` to ``u_slice_7``, 1 of
+                                6,812 endpoints), routing fails (the M6
+                                short); hold +5.2 ps at FF, DRC on the
+                                command's 486 windows passes
+scan flush                      pass, slice 8 chains, unit 68 chains
+flat timing                     pass: func +1.1 ps at SS, +143.8 ps at
+                                FF; hold +24.9 ps at SS, +5.2 ps at FF in
+                                both modes; both bad inputs rejected
+flat clock                      pass: insertion 572.0 ps, skew 80.4 ps at
+                                SS, clock-pin slew 36.1 ps at TT
+cell check                      pass: slice utilization 54.90%, hold
+                                buffers 6.50% slice and 4.11% top, SLVT
+                                14.2% and 1.7%, channels 8.64 um; all six
+                                bad inputs rejected
+scan_en check                   pass at both levels; held ``scan_en``
+                                rejected
+==============================  ==========================================
+
+The flat unit meets setup on the same lane (+1.1 ps), because it times the
+slice's own input wires where the top's run uses the slice's timing view
+with the derates' share. The slice's figures went to ``runs/signoff.csv``,
+and so did the top's, failing slack included. The slice of this rebuild
+meets its utilization band and is signed off at HEAD; the top is not
+(``signoff/pending``). A scripted repair of both misses on the routed top
+was tried and stopped (``runs/wou_top_route.rst``).

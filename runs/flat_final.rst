@@ -400,3 +400,32 @@ On the same databases the cell check passes at the top (hold buffers
 alone (55.08%), with its six bad inputs rejected; the ``scan_en`` check
 passes at both levels with its bad input rejected, and the scan shift
 flush passes on the top's 68 chains.
+
+Clean rebuild 4: top route 15
+-----------------------------
+
+The flat timing and flat clock check ran in the make signoff of
+``ab81140`` on clean rebuild 4 (the slice with ``route_area``, top route
+15), both levels extracted::
+
+   mode   corner     WNS (ps)       TNS (ps)    hold (ps)  verdict
+   func   ss              1.1            0.0         24.9     PASS
+   func   ff            143.8            0.0          5.2     PASS
+   shift  ss           4208.0            0.0         24.9     PASS
+   shift  ff           5390.3            0.0          5.2     PASS
+   scan_en in shift at ss: 45382 SE pins, 0 untimed, setup 4208.0 ps, hold 68.7 ps
+   scan_en in shift at ff: 45382 SE pins, 0 untimed, setup 5390.3 ps, hold 47.1 ps
+
+   corner    sinks   insertion (ps)  skew (ps)  clock slew (ps)  verdict
+   ss        42726            572.0       80.4             47.4     PASS
+   ff        42726            397.8       62.1             30.8     PASS
+   tt        42726            455.1       65.1             36.1     PASS
+   run_flat_timing: PASS
+
+Both bad inputs were rejected (the planted uncertainty took WNS from 1.1
+to -998.9 ps, and the loaded leaf net moved a sink to 608.8 ps). The flat
+unit passes on the lane that the top's own sign-off fails by 10.8 ps
+(``req_data[1844]`` into ``u_slice_7``): the top times the slice by its
+view, which carries the derates' share of the slice's input paths, and
+the flat run times those paths on the slice's own cells and wires.
+Insertion keeps 23.0 ps to its limit.

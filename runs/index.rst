@@ -1144,3 +1144,69 @@ of each level, written by ``signoff run --record``.
      - 42,506
      - 6,510
      - wou_top_route
+   * - wou_slice clean rebuild 4
+     - ``ab81140``
+     - final, extracted
+     - +3.4
+     - 0
+     - +1.3 (FF)
+     -
+     - 0
+     - 33,581
+     - 4,673
+     - clean_rebuild
+   * - wou_slice sign-off, make signoff of ``ab81140``
+     - ``ab81140``
+     - sign-off, PASS
+     - +3.6
+     - 0
+     - +4.6 (FF)
+     -
+     - 0
+     - 33,581
+     - 4,673
+     - signoff_wou_slice
+   * - wou_top route 15 (clean rebuild 4)
+     - ``ab81140``
+     - global route, repaired
+     - +36.9
+     - 0
+     - +15.0 (FF)
+     - 6
+     -
+     - 41,619
+     -
+     - wou_top_route
+   * - wou_top route 15 (clean rebuild 4)
+     - ``ab81140``
+     - final, extracted
+     - -11.1
+     - -11.1
+     - +5.4 (FF)
+     -
+     - 1
+     - 41,619
+     - 6,111
+     - wou_top_route
+   * - wou_top sign-off, make signoff of ``ab81140``
+     - ``ab81140``
+     - sign-off, FAIL (slack, routing)
+     - -10.8
+     - -10.8
+     - +5.2 (FF)
+     -
+     - 1
+     - 41,619
+     - 6,111
+     - signoff_wou_top
+   * - wou_top repair trial on route 15
+     - trial, not in the flow
+     - stopped in detailed routing
+     -
+     -
+     -
+     -
+     - 93 after pass 0
+     -
+     -
+     - wou_top_route

@@ -89,3 +89,14 @@ recorded, 29 min): SIGNOFF PASS, 28 passed, with ``lock``, ``frozen``,
 skew 71.6 ps, port skew 47.0 ps, clock-pin slew 33.4 ps, IR 0.62% (4.37
 mV), 39.5 mW, cell area 4,673.3 um2, mutants 29 of 30 and 19 of 20; its
 ``record`` check found the figures within their recorded values.
+
+Clean rebuild 4
+---------------
+
+In clean rebuild 4 (``ab81140``, on a replaced machine) the slice reached
+the stage with fewer pads than clean rebuild 3, at 54.94%, and the stage
+took out 97 pads (7.1 um2) and routed 72 nets again with no violation.
+The final stage read +3.4 ps of setup at SS and +1.3 ps of hold at FF, and
+the cell check passed at 54.90% (hold buffers 6.50%, 4,165). The slice's
+sign-off in the make signoff of ``ab81140`` passed
+(``runs/clean_rebuild.rst``).

@@ -3,31 +3,31 @@ wou_slice,bench_ack_rate,16
 wou_slice,bench_ack_rate_uniform,9.755
 wou_slice,bench_release_cycles,3
 wou_slice,bench_write_rate,1
-wou_slice,cell_area_um2,4702.37
+wou_slice,cell_area_um2,4673.27
 wou_slice,core_area_um2,15956.4
 wou_slice,die_area_um2,16146.7
 wou_slice,excepted_endpoints,0
 wou_slice,exceptions,1
-wou_slice,hold_slack_ns,0.000899
+wou_slice,hold_slack_ns,0.004632
 wou_slice,period_ns,1
-wou_slice,power_mw,39.4627
-wou_slice,setup_slack_ns,0.004647
+wou_slice,power_mw,39.2735
+wou_slice,setup_slack_ns,0.003634
 wou_slice,synth_cells,27366
 wou_slice,timed_endpoints,28475
-wou_slice,wire_length_um,251154
+wou_slice,wire_length_um,250753
 wou_top,bench_ack_rate,16
 wou_top,bench_ack_rate_uniform,9.755
 wou_top,bench_release_cycles,3
 wou_top,bench_write_rate,1
-wou_top,cell_area_um2,6164.15
+wou_top,cell_area_um2,6111.29
 wou_top,core_area_um2,240197
 wou_top,die_area_um2,240670
 wou_top,excepted_endpoints,0
 wou_top,exceptions,1
-wou_top,hold_slack_ns,0.010812
+wou_top,hold_slack_ns,0.005195
 wou_top,period_ns,1
-wou_top,power_mw,357.719
-wou_top,setup_slack_ns,0.002725
+wou_top,power_mw,355.839
+wou_top,setup_slack_ns,-0.010794
 wou_top,synth_cells,27953
 wou_top,timed_endpoints,18416
-wou_top,wire_length_um,1.20467e+06
+wou_top,wire_length_um,1.20211e+06

@@ -326,3 +326,31 @@ above (setup +6.3 ps at SS, hold +3.8 ps at FF, latency 268.1 ps, skew
 71.5 ps, port skew 46.7 ps, clock-pin slew 36.1 ps, IR 0.62%, 39.3 mW,
 mutants 29 of 30 and 19 of 20). That checkout has no locked limits beside
 it, so ``lock`` was not applicable.
+
+In make signoff of ab81140
+--------------------------
+
+``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` in the clean
+checkout of ``ab81140`` (clean rebuild 4, with the ``route_area`` stage)
+ran the slice's sign-off at ``-j 12``: SIGNOFF PASS, 27 passed, in 11 min,
+with ``lock``, ``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults``
+and ``record`` not applicable. An earlier run on the same slice at ``-j 6``
+(not recorded, 13 min) gave the same figures and passed ``record`` against
+clean rebuild 3's.
+
+================================  ===============================
+Figure                            Clean rebuild 4 (``ab81140``)
+================================  ===============================
+setup at SS                       +3.6 ps
+hold at FF                        +5.1 ps func, +4.6 ps shift
+clock latency, skew, port skew    268.1 ps, 71.5 ps, 46.7 ps
+clock-pin slew                    36.1 ps
+IR drop                           0.62% (4.37 mV)
+power                             39.3 mW (RAMs estimated)
+cell area, utilization            4,673.3 um2, 54.90%
+DRC                               0 on the command's 39 of 192 windows
+mutants, all and control          29 of 30, 19 of 20
+================================  ===============================
+
+The clock figures equal clean rebuild 2's, whose routed slice this
+machine reproduced up to the swap stage.

@@ -244,7 +244,8 @@ levels          pass    the slice's report says PASS (clean build)
 drc             pass    0 violations
 lvs             pass    metal and vias traced to the cells' and slices' pins
 ir              pass    0.84% (5.91 mV), limit 2.0%
-mutants         pass    29 of 30 and 18 of 20
+mutants         pass    29 of 30 and 18 of 20; survivors 18, 95 and 106, as
+                        in route 13
 others          pass    size, design, structure, placement, grid, equiv, bench,
                         macros, parasitics, corners, crossings, power, rtl,
                         coverage, routing, gatesim, exceptions, clocks,
@@ -374,3 +375,48 @@ passes setup (+2.7 ps at SS) and hold (+5.2 ps at FF) in the same make
 signoff (``runs/flat_final.rst``). The make signoff itself exited with an
 error, on the cell check's slice utilization alone (55.08%, band 53 to
 55%); every other project check passed (``runs/clean_rebuild.rst``).
+
+Top route 15 in make signoff of ab81140
+---------------------------------------
+
+``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` in the clean
+checkout of ``ab81140`` (clean rebuild 4: the slice with ``route_area``,
+top route 15) rebuilt nothing and ran the top's sign-off at ``-j 8`` after
+the slice's passing run, in 1 h 1 min:
+
+.. code-block:: text
+
+   FAIL  slack        29 of 30 items passed, 330 s
+           fail setup/func/SS: -0.010794 ns (at least 0), req_data[1844] to u_slice_7/req_data[52]; 1 of 6812 endpoints miss, by 0.01079 ns in all
+   FAIL  routing      5 of 6 items passed, 1543 s
+           fail rules/Short/M6: 1 in .../wou_top/routing/violations.txt: inst:u_slice_3 and net9929 at 319.955 251.600 um
+   PASS  drc          3 of 3 items passed, 3663 s
+   SIGNOFF FAIL wou_top (not signed off): 26 passed; failed: routing, slack; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+==============  ======  =========================================================
+Check           Result  Figures
+==============  ======  =========================================================
+slack           fail    setup -10.8 ps at SS on one request lane into
+                        ``u_slice_7``; hold +5.2 ps at FF in both modes;
+                        18,416 endpoints timed
+routing         fail    one M6 short at the east edge of ``u_slice_3``
+electrical      pass    no pin over a slew or capacitance limit
+clocks          pass    latency 501.0 ps, skew 23.0 ps and port skew 12.2 ps over
+                        the top's own registers, clock-pin slew 21.1 ps
+levels          pass    the slice's report of the same make signoff says PASS
+drc             pass    0 violations on the deck's 486 of 2,430 windows
+lvs             pass    metal and vias traced to the cells' and slices' pins
+ir              pass    0.84% (5.91 mV), limit 2.0%
+power           pass    355.8 mW, each slice counted at the 39.27 mW of its own
+                        run (RAMs estimated)
+mutants         pass    29 of 30 and 18 of 20; survivors 18, 95 and 106, as
+                        in route 13
+others          pass    size, design, structure, placement, equiv, bench,
+                        rtl, crossings, parasitics, corners, grid, coverage,
+                        macros, gatesim, exceptions, constrained, sdc, goals
+==============  ======  =========================================================
+
+The figures went to ``runs/signoff.csv``. The flat unit of the same build
+passes setup on the same lane (+1.1 ps at SS, ``runs/flat_final.rst``).
+Both misses stand in ``signoff/pending``; the cause and a stopped repair
+trial are in ``runs/wou_top_route.rst``.

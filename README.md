@@ -9,24 +9,23 @@ slice (`wou_slice`, two ports, five SRAM macros) placed eight times, with the
 acknowledgment network, the configuration decoder and the port buffers in the
 top level: 40 macros in all.
 
-![Routed wou_top, top route 13 on clean rebuild 3's slice: M7 bus lanes (blue) over the eight slices, the notch (white) at the northeast](runs/img/wou_top_route.png)
+![Routed wou_top, top route 15 of clean rebuild 4: M7 bus lanes (blue) over the eight slices, the notch (white) at the northeast](runs/img/wou_top_route.png)
 
-Both levels give SIGNOFF PASS in one `make signoff` of `f702f32` on
-clean rebuild 3 (`runs/clean_rebuild.rst`): the slice of `7f5f7c7` with
-+4.6 ps of setup at SS and +0.9 ps of hold at FF, and top route 13 on it
-with +2.7 ps and +10.8 ps. The flat unit passes in the same run (+2.7 ps
-at SS, hold +5.2 ps at FF in both modes, insertion 589.7 ps, skew 78.6 ps;
-`runs/flat_final.rst`), as do the scan flush and the `scan_en` check at
-both levels. The unit's timing model passes its read-back against the
-flat unit at every corner, with and without derates (`runs/handoff.rst`).
-That make signoff still exits with an error on one project check: the
-slice's routed utilization, 55.08%, is over the band around the
-specification's 54%. A new last stage of the slice, `route_area`
-(`6557f15`), takes surplus hold pads out and brings the slice to 54.90%
-with the same final slack (`runs/route_area.rst`). It changes the slice's
-views, so make routes the top again; top route 14 on it has reached its
-global route (+40.2 ps at SS, estimates), and its detailed routing and
-sign-off have not run yet: HEAD is not signed off (`signoff/pending`).
+The unit is not signed off at HEAD. The make signoff of `ab81140` rebuilt
+both levels from an empty build folder (clean rebuild 4,
+`runs/clean_rebuild.rst`). The slice, with its `route_area` stage, gives
+SIGNOFF PASS with +3.6 ps of setup at SS and +4.6 ps of hold at FF, and
+meets its utilization band (54.90%). The top (route 15) gives SIGNOFF FAIL
+on two items: one request lane into `u_slice_7` misses setup by 10.8 ps
+at SS, and detailed routing left one M6 short at the edge of `u_slice_3`.
+The flat unit of the same build passes (+1.1 ps at SS, hold +5.2 ps at FF
+in both modes, insertion 572.0 ps, skew 80.4 ps; `runs/flat_final.rst`),
+as do the scan flush, the cell check and the `scan_en` check at both
+levels. Both misses stand in `signoff/pending`. The last build in which
+both levels signed off is clean rebuild 3 (make signoff of `f702f32`,
+slice without `route_area` at 55.08%), whose build folder no longer
+exists. The unit's timing model was last read back on that build
+(`runs/handoff.rst`).
 
 After the first full pass the floorplan was reworked:
 each slice's request and tag field spans its whole south edge, every bus
@@ -69,35 +68,35 @@ views and is an estimate too.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock, slice, signed off | 1.0 GHz, slack >= 0 | SIGNOFF PASS: setup +4.6 ps at SS, hold +0.9 ps at FF in both modes, `scan_en` timed in shift mode (clean rebuild 2 gave +6.3 and +3.8 ps) | slice sign-off on clean rebuild 3, `7f5f7c7` (recorded) |
-| core clock, slice, after the clock tree | 1.0 GHz, slack >= 0 | -27.6 ps WNS; hold -40.1 ps at FF (repaired at global route) | clean rebuild 1, clock tree stage, `c799672` (the same stage in clean rebuilds 2 and 3) |
-| core clock, unit top, signed off | 1.0 GHz, slack >= 0 | SIGNOFF PASS: setup +2.7 ps at SS, hold +10.8 ps at FF in both modes, no slew miss (slices timed by their views over the input slew, with the derates' share) | top sign-off in the make signoff of `f702f32` (top route 13 on slice `7f5f7c7`, recorded) |
-| core clock, unit top, routed | 1.0 GHz, slack >= 0 | +2.7 ps at SS after the repair stage and trim (hub registers; lanes into `u_slice_7` +8.4 ps); hold +10.6 ps at FF; no pin over a slew, capacitance or fanout limit; timed with the slice views over the input slew with the derates' share | wou_top route 13 on clean rebuild 3's slice, final stage, `7f5f7c7` |
-| core clock, unit top, after the clock tree | 1.0 GHz, slack >= 0 | +7.1 ps WNS; hold +7.3 ps at FF (placement estimates) | wou_top route 13, clock tree stage, `7f5f7c7` |
-| core clock, flat unit | 1.0 GHz, slack >= 0 | func: +2.7 ps at SS, +149.4 ps at FF; hold +24.8 ps at SS, +5.2 ps at FF. shift: setup passes, hold +24.8 ps at SS, +5.2 ps at FF | flat timing in the make signoff of `f702f32` (slice `7f5f7c7`, top route 13) |
+| core clock, slice, signed off | 1.0 GHz, slack >= 0 | SIGNOFF PASS: setup +3.6 ps at SS, hold +4.6 ps at FF (shift; +5.1 ps func), `scan_en` timed in shift mode | slice sign-off in the make signoff of `ab81140` (clean rebuild 4, recorded) |
+| core clock, slice, after the clock tree | 1.0 GHz, slack >= 0 | -27.6 ps WNS; hold -40.1 ps at FF (repaired at global route) | clock tree stage, unchanged since `c799672` (clean rebuilds 1 to 4) |
+| core clock, unit top, signed off | 1.0 GHz, slack >= 0 | SIGNOFF FAIL: setup -10.8 ps at SS on one request lane into `u_slice_7` (1 of 6,812 endpoints), hold +5.2 ps at FF in both modes, no slew miss; one M6 short fails the routing check (both in `signoff/pending`) | top sign-off in the make signoff of `ab81140` (top route 15, recorded) |
+| core clock, unit top, routed | 1.0 GHz, slack >= 0 | -11.1 ps at SS after the repair stage and trim (the same lane); hold +5.4 ps at FF; no pin over a slew, capacitance or fanout limit; timed with the slice views over the input slew with the derates' share | wou_top route 15 of clean rebuild 4, final stage, `ab81140` |
+| core clock, unit top, after the clock tree | 1.0 GHz, slack >= 0 | +11.0 ps WNS; hold +8.0 ps at FF (placement estimates) | wou_top route 15, clock tree stage, `ab81140` |
+| core clock, flat unit | 1.0 GHz, slack >= 0 | func: +1.1 ps at SS, +143.8 ps at FF; hold +24.9 ps at SS, +5.2 ps at FF. shift: setup passes, hold +24.9 ps at SS, +5.2 ps at FF | flat timing in the make signoff of `ab81140` (clean rebuild 4) |
 | write rate per port | 1.0 beat per cycle | 1.0 | slice sign-off run 11, `5d5839b` (bench) |
 | acknowledgments | 16 per cycle | 16.0 (9.76 with uniform ports) | slice sign-off run 11, `5d5839b` (bench) |
 | release spacing | 3 cycles | 3.0 | slice sign-off run 11, `5d5839b` (bench) |
 | request to tag | at most 4 cycles | 2 | bench `dr12_latency`, `0303fc7` |
 | acknowledgment to release | at most 12 cycles | 10 | bench `dr12_latency`, `0303fc7` |
-| slice cells | about 23,000 | 27,366 synthesized at STREAMS 16; 33,865 routed | synthesis, and clean rebuild 3, `7f5f7c7` |
-| top cells | about 28,000 synthesized | 27,953 synthesized (LVT and RVT only); 42,347 routed with port buffers, bus repeaters and 4,151 hold buffers | synthesis `7618470`, wou_top route 13 `7f5f7c7` |
-| slice utilization | 54% | 55.08% routed in the signed-off build (311.472 x 51.84 um), over the project's band of 53% to 55%; 54.90% with the `route_area` stage, whose top route has reached its global route only (both in `signoff/pending`) | cell check on clean rebuild 3's slice, `7f5f7c7`; `route_area` on a copy of it, `6557f15` |
+| slice cells | about 23,000 | 27,366 synthesized at STREAMS 16; 33,581 routed | synthesis, and clean rebuild 4, `ab81140` |
+| top cells | about 28,000 synthesized | 27,953 synthesized (LVT and RVT only); 41,619 routed with port buffers, bus repeaters and 3,446 hold buffers | synthesis `7618470`, wou_top route 15 `ab81140` |
+| slice utilization | 54% | 54.90% routed (311.472 x 51.84 um), within the project's band of 53% to 55%, after the `route_area` stage took out 97 hold pads | cell check in the make signoff of `ab81140` (clean rebuild 4) |
 | channels between slices | at most 12 um | 8.64 um (60.48 um pitch) | same cell check |
-| SLVT share | at most 28% | 14.3% slice (clock tree cells are SLVT), 1.3% top | cell check on clean rebuild 3 (slice `7f5f7c7`, top route 13) |
-| mutants caught | 85% all, 70% control | slice 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20; every survivor proved equivalent at the slice's ports (`make formal`) | slice sign-off on clean rebuild 3, `7f5f7c7`; top sign-off in the make signoff of `f702f32`; proofs `df63b5e` |
+| SLVT share | at most 28% | 14.2% slice (clock tree cells are SLVT), 1.7% top | cell check in the make signoff of `ab81140` |
+| mutants caught | 85% all, 70% control | slice 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20; every survivor proved equivalent at the slice's ports (`make formal`) | both sign-offs in the make signoff of `ab81140`; proofs `df63b5e` |
 | coverage, lines and branches | 90% each | 100% and 100% at both levels | slice sign-off run 11, `5d5839b`; top sign-off run 6, `5d5839b`; CI |
-| slice clock tree | about 270 ps, 40 ps of spread | 279.1 ps latency at SS; skew 71.6 ps, over the plan's 40 ps because the repair stage delays single registers; clock-pin slew 33.4 ps and port skew 47.0 ps (limit 50) pass | slice sign-off on clean rebuild 3, `7f5f7c7` |
-| top clock branch | about 270 ps to each slice clk pin | 273.3 to 275.2 ps at SS after the trim (spread 1.9 ps, 8.6 ps before it) | wou_top route 13, clock trim stage, `7f5f7c7` |
-| insertion delay | at most 595 ps | 589.7 ps at SS, flat, extracted | flat clock check in the make signoff of `f702f32` (top route 13, slice `7f5f7c7`) |
-| skew, flat domain | at most 100 ps | 78.6 ps at SS, 70.0 ps at FF, 64.6 ps at TT | same flat check |
-| clock-pin slew at TT | at most 60 ps | 33.4 ps flat, none over; the slice passes in sign-off | same flat check; slice sign-off on clean rebuild 3, `7f5f7c7` |
-| hold buffers | under 10% of cell area | slice 6.84% (4,414: 2,127 from `repair_timing`, 2,260 from the repair stage, 27 from the swap stage); top 4.91% (4,151, all from `repair_timing`; its repair stage padded none) | cell check of `6c86ab4` on clean rebuild 3 (slice `7f5f7c7`, top route 13) |
-| static IR drop | 1.0% slice, 2.0% top (3% per rail) | slice 0.62% (4.37 mV, worst rail); top 0.85% (5.93 mV, VSS); estimates on the specification's RAM power | slice sign-off on clean rebuild 3, `7f5f7c7`; top sign-off in the make signoff of `f702f32` |
-| DRC and LVS | clean | slice clean (DRC on the command's 39 of 192 windows); top clean (DRC on the command's 486 windows, LVS and routing pass) | slice sign-off on clean rebuild 3, `7f5f7c7`; top sign-off in the make signoff of `f702f32` |
-| `scan_en` in shift mode | every port budgeted in both modes | slice: 5,409 SE pins, setup +4622.7 ps at SS, hold +4.6 ps at FF; top: 2,110 SE pins, +6092.9 ps, hold +23.6 ps at FF; flat: 45,382 SE pins, +4048.1 ps at SS, hold +41.9 ps at FF | `scripts/run_scan_enable.sh` and the flat timing on clean rebuild 3 (slice `7f5f7c7`, top route 13) |
+| slice clock tree | about 270 ps, 40 ps of spread | 268.1 ps latency at SS; skew 71.5 ps, over the plan's 40 ps because the repair stage delays single registers; clock-pin slew 36.1 ps and port skew 46.7 ps (limit 50) pass | slice sign-off in the make signoff of `ab81140` |
+| top clock branch | about 270 ps to each slice clk pin | 265.9 to 269.8 ps at SS after the trim (spread 3.8 ps, 7.5 ps before it) | wou_top route 15, clock trim stage, `ab81140` |
+| insertion delay | at most 595 ps | 572.0 ps at SS, flat, extracted | flat clock check in the make signoff of `ab81140` (clean rebuild 4) |
+| skew, flat domain | at most 100 ps | 80.4 ps at SS, 62.1 ps at FF, 65.1 ps at TT | same flat check |
+| clock-pin slew at TT | at most 60 ps | 36.1 ps flat, none over; the slice passes in sign-off | same flat check; slice sign-off in the make signoff of `ab81140` |
+| hold buffers | under 10% of cell area | slice 6.50% (4,165: 2,057 from `repair_timing`, 2,086 from the repair stage, 22 from the swap stage, after `route_area` took out 97); top 4.11% (3,446, all from `repair_timing`) | cell check in the make signoff of `ab81140` (clean rebuild 4) |
+| static IR drop | 1.0% slice, 2.0% top (3% per rail) | slice 0.62% (4.37 mV, worst rail); top 0.84% (5.91 mV); estimates on the specification's RAM power | both sign-offs in the make signoff of `ab81140` |
+| DRC and LVS | clean | slice clean (DRC on the command's 39 of 192 windows); top: DRC on the command's 486 windows and LVS pass, the routing check fails on one M6 short | both sign-offs in the make signoff of `ab81140` |
+| `scan_en` in shift mode | every port budgeted in both modes | slice: 5,409 SE pins, setup +4537.4 ps at SS, hold +4.6 ps at FF; top: 2,110 SE pins, +6546.5 ps, hold +37.9 ps at FF; flat: 45,382 SE pins, +4208.0 ps at SS, hold +47.1 ps at FF | `scripts/run_scan_enable.sh` and the flat timing in the make signoff of `ab81140` |
 | four-state reset check | no unknown control output after reset | none, through flags, payload beats, acknowledgments, configuration and stalled releases (176 tags, 48 releases) | `runs/xcheck.rst`, `9d76aa0` |
-| unit timing model | hand-off model with its clock latency, 5% OCV | read-back passes at SS, FF and TT with and without derates (16 passed): inputs within 0.05 ps of the flat unit, outputs 0.3 to 1.6 ps more setup slack and 0.1 to 1.5 ps less hold slack than flat | `make handoff-test` on clean rebuild 3 in the checkout of `f702f32` |
+| unit timing model | hand-off model with its clock latency, 5% OCV | read-back passes at SS, FF and TT with and without derates (16 passed): inputs within 0.05 ps of the flat unit, outputs 0.3 to 1.6 ps more setup slack and 0.1 to 1.5 ps less hold slack than flat; not run on clean rebuild 4 | `make handoff-test` on clean rebuild 3 in the checkout of `f702f32` |
 
 ## Documents
 
