@@ -1210,3 +1210,14 @@ of each level, written by ``signoff run --record``.
      -
      -
      - wou_top_route
+   * - wou_top lane station trial on clean rebuild 4
+     - trial, not in the flow
+     - global route, before repair
+     - -235.3
+     - -13,594
+     - +6.1 (FF)
+     - 4
+     -
+     -
+     -
+     - wou_top_route
