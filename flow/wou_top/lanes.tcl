@@ -6,8 +6,8 @@
 # the eight slices' lanes interleave beside each pin and the drop into a
 # slice's field is a jog of a few tracks. Each wire's repeaters are built
 # again as one chain along that path: a buffer at the unit pin and a
-# repeater about every second channel. Those on the turn stay in the strip,
-# and those on the lane go to the nearest channel below the slice.
+# repeater at most every second channel. Those on the turn stay in the
+# strip, and those on the lane stand in the channels below the slice.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -128,43 +128,88 @@ proc station_y {channel} {
   return [expr {round(($south_strip + $channel * $slice_pitch) * $dbu + $slice_height_dbu + $channel_half)}]
 }
 
+# Stops on a lane above the strip, nearest the slice first
+proc lane_stations {slice} {
+  set stations {}
+  for {set channel [expr {$slice - 1}]} {$channel >= 0} {incr channel -1} {
+    lappend stations [station_y $channel]
+  }
+  return $stations
+}
+
 # rebuild each port's chain along its turn and lane
+# Repeaters are placed from the port outward, each as far along the path as
+# the segment limit allows. Above the strip a repeater can stand only in a
+# channel, so the chain takes the farthest channel within reach. Placing
+# them at equal fractions of the path and then moving each to the nearest
+# channel lengthened the segment behind a point just above the strip by up
+# to 57 um, and such segments, L-shaped through the strip, missed setup
+# once routed. A micron of the turn counts as turn_weight microns of lane,
+# because the turn runs mostly on M4, whose resistance is 1.6 times and
+# capacitance 1.3 times that of M7 in the kit's layer values.
+set turn_weight 1.5
+set segment_limit [expr {$max_wire_length * $dbu}]
+set strip_top [expr {$south_strip * $dbu}]
 set rebuilt 0
 set longest 0
+set longest_segment 0
 set lane_index 0
 foreach lane $lanes {
   lassign $lane bterm chain slice_iterm slice port_x lane_x field_y
   set turn_y [expr {$turn_low + ($lane_index % $turn_rows) * $turn_step}]
   incr lane_index
+  set turn_length [expr {abs($turn_y - $port_row_y) + abs($lane_x - $port_x)}]
+  set lane_length [expr {$field_y - $turn_y}]
   set path [list $port_x $port_row_y $port_x $turn_y $lane_x $turn_y $lane_x $field_y]
-  set length [expr {abs($turn_y - $port_row_y) + abs($lane_x - $port_x) + abs($field_y - $turn_y)}]
-  set longest [expr {max($longest, $length)}]
-  set count [expr {1 + int(floor($length / ($max_wire_length * $dbu)))}]
-  set name "lane_[regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]"
-  set chain [rebuild_chain $bterm $chain $slice_iterm $count $lane_repeater $name]
-  for {set index 0} {$index < $count} {incr index} {
-    lassign [path_point $path [expr {$length * $index / double($count)}]] x y
+  set longest [expr {max($longest, $turn_length + $lane_length)}]
 
-    # Points on the lane above the strip go to the nearest channel below the slice.
-    if {$y > $south_strip * $dbu && $slice > 0} {
-      set best {}
-      for {set channel 0} {$channel < $slice} {incr channel} {
-        set distance [expr {abs([station_y $channel] - $y)}]
-        if {$best eq "" || $distance < $best} {
-          set best $distance
-          set station $channel
+  # weighted distance of the strip's top and of each channel on the lane
+  set turn_cost [expr {$turn_weight * $turn_length}]
+  set total [expr {$turn_cost + $lane_length}]
+  set strip_cost [expr {$slice > 0 ? $turn_cost + ($strip_top - $turn_y) : $total}]
+  set station_costs [lmap y [lane_stations $slice] {expr {$turn_cost + ($y - $turn_y)}}]
+
+  # choose the stops, the first at the port
+  set stops [list 0.0]
+  set current 0.0
+  while {$current + $segment_limit < $total} {
+    set reach [expr {$current + $segment_limit}]
+    set next {}
+    if {$reach <= $strip_cost} {
+      set next $reach
+    } else {
+      foreach cost $station_costs {
+        if {$cost > $current && $cost <= $reach} {
+          set next $cost
+          break
         }
       }
-      set y [station_y $station]
-    } elseif {$y > $south_strip * $dbu} {
-      set y $turn_y
+      if {$next eq "" && $strip_cost > $current} { set next $strip_cost }
     }
-    set inst [lindex $chain $index]
+    if {$next eq ""} {
+      error "lanes: no stop within reach on [$bterm getName] at [expr {$current / $dbu}] um"
+    }
+    set longest_segment [expr {max($longest_segment, $next - $current)}]
+    lappend stops $next
+    set current $next
+  }
+  set longest_segment [expr {max($longest_segment, $total - $current)}]
+
+  set count [llength $stops]
+  set name "lane_[regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]"
+  set chain [rebuild_chain $bterm $chain $slice_iterm $count $lane_repeater $name]
+  foreach cost $stops inst $chain {
+    if {$cost <= $turn_cost} {
+      lassign [path_point $path [expr {$cost / $turn_weight}]] x y
+    } else {
+      set x $lane_x
+      set y [expr {$turn_y + $cost - $turn_cost}]
+    }
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
     incr rebuilt
   }
 }
 puts "lanes: placed $rebuilt repeaters on [llength $lanes] request and tag lanes, [llength $skipped] ports without a plain chain"
-puts [format "lanes: longest path %.1f um" [expr {$longest / double($dbu)}]]
+puts [format "lanes: longest path %.1f um, longest segment %.1f um weighted" [expr {$longest / double($dbu)}] [expr {$longest_segment / double($dbu)}]]
 if {[llength $skipped]} { puts "lanes: not rebuilt [lrange $skipped 0 19]" }
