@@ -56,8 +56,8 @@ proc path_point {path distance} {
   foreach {x0 y0} [lrange $path 0 1] break
   foreach {x1 y1} [lrange $path 2 end] {
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    if {$distance <= $length || $length == 0} {
-      set fraction [expr {$length == 0 ? 0.0 : double($distance) / $length}]
+    if {$length > 0 && $distance <= $length} {
+      set fraction [expr {double($distance) / $length}]
       return [list [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
     }
     set distance [expr {$distance - $length}]
@@ -137,17 +137,55 @@ proc lane_stations {slice} {
   return $stations
 }
 
+# Stops along a path of length total, the first at the port, each segment within limit
+# Past the strip's top (strip_at) a stop can stand only at a channel. Each
+# segment costs a stage of stage_delay plus its wire, taken as growing with
+# the square of its length, and the cheapest placement is found over stops
+# on a 2 um grid in the strip. An empty list means that no placement exists.
+proc lane_stops {limit total strip_at channels} {
+  global stage_delay wire_factor dbu
+  set points {}
+  for {set at 0} {$at < min($strip_at, $total)} {incr at [expr {2 * $dbu}]} { lappend points $at }
+  lappend points [expr {min($strip_at, $total)}]
+  foreach at [lsort -real $channels] {
+    if {$at > $strip_at && $at < $total} { lappend points $at }
+  }
+  lappend points $total
+  set cost(0) 0.0
+  set last [expr {[llength $points] - 1}]
+  for {set j 1} {$j <= $last} {incr j} {
+    set to [lindex $points $j]
+    for {set i [expr {$j - 1}]} {$i >= 0} {incr i -1} {
+      set length [expr {($to - [lindex $points $i]) / double($dbu)}]
+      if {$length > $limit / double($dbu)} break
+      if {![info exists cost($i)]} continue
+      set trial [expr {$cost($i) + $stage_delay + $wire_factor * $length * $length}]
+      if {![info exists cost($j)] || $trial < $cost($j)} {
+        set cost($j) $trial
+        set from($j) $i
+      }
+    }
+  }
+  if {![info exists cost($last)]} { return {} }
+  set stops {}
+  for {set j $from($last)} {1} {set j $from($j)} {
+    set stops [linsert $stops 0 [lindex $points $j]]
+    if {$j == 0} break
+  }
+  return $stops
+}
+
 # rebuild each port's chain along its turn and lane
-# Repeaters are placed from the port outward, each as far along the path as
-# the segment limit allows. Above the strip a repeater can stand only in a
-# channel, so the chain takes the farthest channel within reach. Placing
-# them at equal fractions of the path and then moving each to the nearest
-# channel lengthened the segment behind a point just above the strip by up
-# to 57 um, and such segments, L-shaped through the strip, missed setup
-# once routed. A micron of the turn counts as turn_weight microns of lane,
-# because the turn runs mostly on M4, whose resistance is 1.6 times and
-# capacitance 1.3 times that of M7 in the kit's layer values.
-set turn_weight 1.5
+# Above the strip a repeater can stand only in a channel. Placing the
+# repeaters at equal fractions of the path and then moving each to the
+# nearest channel lengthened the segment behind a point just above the
+# strip by up to 57 um, and such segments, L-shaped through the strip,
+# missed setup once routed. The stage figures come from the extracted
+# lanes of a routed top: a BUFx12f stage takes about 20 ps and 0.0012 ps/um2
+# times the square of its segment's length on top of its linear share, so
+# that 121 um cost 62 ps and 80 um 44 ps.
+set stage_delay 20.0
+set wire_factor 0.0012
 set segment_limit [expr {$max_wire_length * $dbu}]
 set strip_top [expr {$south_strip * $dbu}]
 set rebuilt 0
@@ -159,57 +197,32 @@ foreach lane $lanes {
   set turn_y [expr {$turn_low + ($lane_index % $turn_rows) * $turn_step}]
   incr lane_index
   set turn_length [expr {abs($turn_y - $port_row_y) + abs($lane_x - $port_x)}]
-  set lane_length [expr {$field_y - $turn_y}]
+  set total [expr {$turn_length + $field_y - $turn_y}]
   set path [list $port_x $port_row_y $port_x $turn_y $lane_x $turn_y $lane_x $field_y]
-  set longest [expr {max($longest, $turn_length + $lane_length)}]
+  set longest [expr {max($longest, $total)}]
 
-  # weighted distance of the strip's top and of each channel on the lane
-  set turn_cost [expr {$turn_weight * $turn_length}]
-  set total [expr {$turn_cost + $lane_length}]
-  set strip_cost [expr {$slice > 0 ? $turn_cost + ($strip_top - $turn_y) : $total}]
-  set station_costs [lmap y [lane_stations $slice] {expr {$turn_cost + ($y - $turn_y)}}]
+  # distance along the path to the strip's top and to each channel
+  set strip_at [expr {$slice > 0 ? $turn_length + ($strip_top - $turn_y) : $total}]
+  set channels [lmap y [lane_stations $slice] {expr {$turn_length + ($y - $turn_y)}}]
 
-  # choose the stops, the first at the port
-  set stops [list 0.0]
-  set current 0.0
-  while {$current + $segment_limit < $total} {
-    set reach [expr {$current + $segment_limit}]
-    set next {}
-    if {$reach <= $strip_cost} {
-      set next $reach
-    } else {
-      foreach cost $station_costs {
-        if {$cost > $current && $cost <= $reach} {
-          set next $cost
-          break
-        }
-      }
-      if {$next eq "" && $strip_cost > $current} { set next $strip_cost }
-    }
-    if {$next eq ""} {
-      error "lanes: no stop within reach on [$bterm getName] at [expr {$current / $dbu}] um"
-    }
-    set longest_segment [expr {max($longest_segment, $next - $current)}]
-    lappend stops $next
-    set current $next
+  set stops [lane_stops $segment_limit $total $strip_at $channels]
+  if {![llength $stops]} {
+    error "lanes: no stop within reach on [$bterm getName]"
   }
-  set longest_segment [expr {max($longest_segment, $total - $current)}]
-
   set count [llength $stops]
+  foreach from $stops to [concat [lrange $stops 1 end] [list $total]] {
+    set longest_segment [expr {max($longest_segment, $to - $from)}]
+  }
+
   set name "lane_[regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]"
   set chain [rebuild_chain $bterm $chain $slice_iterm $count $lane_repeater $name]
-  foreach cost $stops inst $chain {
-    if {$cost <= $turn_cost} {
-      lassign [path_point $path [expr {$cost / $turn_weight}]] x y
-    } else {
-      set x $lane_x
-      set y [expr {$turn_y + $cost - $turn_cost}]
-    }
+  foreach at $stops inst $chain {
+    lassign [path_point $path $at] x y
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
     incr rebuilt
   }
 }
 puts "lanes: placed $rebuilt repeaters on [llength $lanes] request and tag lanes, [llength $skipped] ports without a plain chain"
-puts [format "lanes: longest path %.1f um, longest segment %.1f um weighted" [expr {$longest / double($dbu)}] [expr {$longest_segment / double($dbu)}]]
+puts [format "lanes: longest path %.1f um, longest segment %.1f um" [expr {$longest / double($dbu)}] [expr {$longest_segment / double($dbu)}]]
 if {[llength $skipped]} { puts "lanes: not rebuilt [lrange $skipped 0 19]" }
