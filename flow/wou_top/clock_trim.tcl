@@ -53,6 +53,75 @@ check_flavour_swap wou_slice ss
 set swapped [trim_slice_branches wou_slice {SL L R} ss {ff tt}]
 report_slice_arrivals wou_slice $latencies $trim_report "after the trim ($swapped buffers swapped)"
 
+# delay the branch above a slice whose inputs miss setup
+# The request lanes into u_slice_7 are the longest (seven stages over about
+# 680 um) and missed setup by up to 18.8 ps at SS in top route 16, while
+# the tags that leave slices 6 and 7 kept 40 ps. While the worst setup
+# endpoint is a slice input, the buffers above that slice's clock pin that
+# clock slices only take the next slower flavour, leaf first and one at a
+# time. A swap stays only if it raises the worst setup slack, the paths out
+# of every slice below the buffer keep 20 ps at SS, and hold at FF gets no
+# worse than it was or 5 ps.
+proc worst_path_slack {args} {
+  set paths [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
+  return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e30}]
+}
+# Slice clock pins below a branch buffer, or none if it also clocks top cells
+proc slice_pins_below {inst} {
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} { return {} }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[[$load getMaster] isBlock]} {
+      lappend pins [$load getName]/[[$iterm getMTerm] getName]
+    } elseif {[string match clkbuf_slice_* [$load getName]]} {
+      set below [slice_pins_below $load]
+      if {![llength $below]} { return {} }
+      lappend pins {*}$below
+    } else {
+      return {}
+    }
+  }
+  return $pins
+}
+set slower [dict create SL L L R]
+set hold_floor [expr {min([worst_slack -corner ff -min], 5.0)}]
+set skewed 0
+for {set round 1} {$round <= 12} {incr round} {
+  set path [lindex [find_timing_paths -path_delay max -corner ss -group_path_count 1 -endpoint_path_count 1] 0]
+  set setup [get_property $path slack]
+  set endpoint [get_full_name [get_property $path endpoint]]
+  if {$setup >= 0 || ![regexp {^(u_slice_\d+)/} $endpoint -> slice]} break
+  set net [[[ord::get_db_block] findInst $slice] findITerm clk]
+  set net [$net getNet]
+  set taken 0
+  while {$net ne "NULL" && !$taken} {
+    set buffer [$net getFirstDriverInst]
+    if {$buffer eq "NULL" || ![string match clkbuf_slice_* [$buffer getName]]} break
+    set present [[$buffer getMaster] getName]
+    set net [[$buffer findITerm A] getNet]
+    set clocks [lmap pin [slice_pins_below $buffer] { get_pins $pin }]
+    if {![llength $clocks] || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} $present -> base flavour]} continue
+    $buffer swapMaster [[ord::get_db] findMaster $base[dict get $slower $flavour]]
+    set out [worst_path_slack -path_delay max -corner ss -from $clocks]
+    set after [worst_slack -corner ss -max]
+    set hold [worst_slack -corner ff -min]
+    if {$after > $setup && $out >= 20 && $hold >= $hold_floor} {
+      puts [format "clock_trim: %s to %s for %s, setup %.1f to %.1f ps, paths out %.1f ps, hold %.1f ps" \
+        [$buffer getName] [[$buffer getMaster] getName] $endpoint $setup $after $out $hold]
+      incr skewed
+      set taken 1
+    } else {
+      $buffer swapMaster [[ord::get_db] findMaster $present]
+    }
+  }
+  if {!$taken} break
+}
+puts "clock_trim: $skewed branch buffers slowed for slice inputs"
+report_slice_arrivals wou_slice $latencies $trim_report "after the slice input skew ($skewed buffers slowed)"
+
 # slow the registers that launch a hold miss straight into the next one
 # In top route 11 one scan link in the hub, head_data[3] to head_data[2] of
 # one skid buffer, missed hold by 2.6 ps at FF (3.9 ps in the flat unit):
