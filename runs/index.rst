@@ -1221,3 +1221,47 @@ of each level, written by ``signoff run --record``.
      -
      -
      - wou_top_route
+   * - wou_top route 16 (clean rebuild 4)
+     - ``c16a794``
+     - global route, repaired
+     - +36.9
+     - 0
+     - +15.0 (FF)
+     - 10
+     -
+     - 43,356
+     -
+     - wou_top_route
+   * - wou_top route 16 (clean rebuild 4)
+     - ``c16a794``
+     - final, extracted
+     - -18.8
+     - -30.2
+     - +5.3 (FF)
+     -
+     - 1
+     - 43,356
+     -
+     - wou_top_route
+   * - wou_top route 17 (clean rebuild 4)
+     - ``e906f21``
+     - global route, repaired
+     - +36.9
+     - 0
+     - +15.0 (FF)
+     - 10
+     -
+     -
+     -
+     - wou_top_route
+   * - wou_top route 17 (clean rebuild 4)
+     - ``e906f21``
+     - final, extracted
+     - +5.7
+     - 0
+     - +5.3 (FF)
+     -
+     - 0
+     - 42,414
+     -
+     - wou_top_route
