@@ -382,12 +382,11 @@ marked open.
      - Closing figures come from one clean run at the pinned thread count.
      - ``make signoff`` of ``ab81140`` rebuilt both levels from an empty
        build folder at 8 threads (clean rebuild 4; clean rebuild record).
-       The slice gave SIGNOFF PASS at 54.90% utilization, and the flat
-       timing, flat clock, scan flush, cell and ``scan_en`` checks
-       passed. The top (route 15) gave SIGNOFF FAIL on one request lane
-       (-10.8 ps at SS) and one M6 short (open, pending list). The make
-       signoff of ``f702f32`` on clean rebuild 3 had given SIGNOFF PASS
-       at both levels, with the slice at 55.08%
+       In the same build folder, the make signoff of ``e906f21`` rebuilt
+       the top from placement at 8 threads (route 17, new lanes and clock
+       trim) and kept the slice, whose inputs had not changed. Both levels
+       gave SIGNOFF PASS, and the flat timing, flat clock, scan flush, cell
+       and ``scan_en`` checks passed
    * - Hold
      - Hold on the short paths from the top into the slices is the
        specification's known risk (the clock enters at the notch, with

@@ -37,9 +37,9 @@ Hand-off views, trial run (section Model from the flat unit) compares it
 with the flat unit.
 
 Figures below name the run that made them, as listed in the project's runs
-table. The unit figures come from clean rebuild 4 of ``ab81140``: its
-slice gives SIGNOFF PASS and its top (route 15) misses sign-off on one
-request lane and one short, as listed under Open items. Pin positions, outline and grid were first read from the
+table. The unit figures come from clean rebuild 4, whose slice was built
+at ``ab81140`` and whose top was built again at ``e906f21`` (route 17).
+Both levels give SIGNOFF PASS. Pin positions, outline and grid were first read from the
 final database of top route 3 (``9fb702b``). The floorplan stage that sets
 them has not changed since, and every signal pin and every M7, M8 and M9
 strap stood at the same place in the final database of top route 9.
@@ -153,7 +153,7 @@ top    2.0%    0.84% (5.91 mV) on the worse rail
 =====  ======  ==========================================
 
 Both figures come from the sign-off runs in the make signoff of
-``ab81140`` (clean rebuild 4). The unit drew 355.8 mW in the top's run,
+``e906f21`` (clean rebuild 4, top route 17). The unit drew 357.3 mW in the top's run,
 counting each slice at the 39.27 mW of its own sign-off run. Every one of
 these figures rests on the specification's estimates of the RAMs' power.
 
@@ -167,7 +167,11 @@ runs from the clock port up the east spine to a leaf buffer beside each
 slice's ``clk`` pin, and a tap from that branch feeds the top's own
 registers. The top's registers are clocked ahead of the slices' registers
 by a lead of 45 ps, set at the clock tree stage to give the request lanes
-part of the cycle. Nothing in the unit is asynchronous.
+part of the cycle. The slices' ``clk`` pins are balanced after routing,
+and then the branch above ``u_slice_6`` and ``u_slice_7`` is slowed, so
+that those pins are clocked 10 to 18 ps after the others at SS. Their
+request lanes are the unit's longest, while the tags that leave them
+keep over 20 ps. Nothing in the unit is asynchronous.
 
 No input transition is set on ``clk`` or on any other input. The unit's
 constraints drive every input from a ``BUFx4_ASAP7_75t_R`` and load every
@@ -191,30 +195,30 @@ change. All figures are in ps, and the limits are the specification's.
 =======================================  ==============  ==============  ==============  =======
 Figure                                   SS              FF              TT              Limit
 =======================================  ==============  ==============  ==============  =======
-insertion delay, latest of 42,726 sinks  572.0           397.8           455.1           595
-insertion delay, earliest sink           491.6           335.7           390.0
-skew across the flat domain              80.4            62.1            65.1            100
+insertion delay, latest of 42,726 sinks  591.1           404.0           466.5           595
+insertion delay, earliest sink           493.8           337.7           392.1
+skew across the flat domain              97.3            66.3            74.4            100
 clock-pin slew, worst                    47.4            30.8            36.1            60 (TT)
-slice ``clk`` pins after the trim        265.9 to 269.8  182.9 to 187.6  212.3 to 215.9
-budget reference, clock arrival          536.2
-flat setup, functional mode              +1.1            +143.8                          0
-flat hold, functional mode               +24.9           +5.2                            0
-flat hold, shift mode                    +24.9           +5.2                            0
-top's own setup                          -11.1           +147.3                          0
-top's own hold                           +34.4           +5.4                            0
+slice ``clk`` pins after the trim        268.2 to 288.6  184.8 to 193.7  214.4 to 227.3
+budget reference, clock arrival          545.9
+flat setup, functional mode              +5.7            +146.5                          0
+flat hold, functional mode               +24.9           +5.1                            0
+flat hold, shift mode                    +24.9           +5.1                            0
+top's own setup                          +5.7            +154.2                          0
+top's own hold                           +34.5           +5.3                            0
 =======================================  ==============  ==============  ==============  =======
 
-Every row comes from clean rebuild 4's final views (``ab81140``, top route
-15) with extracted parasitics. The insertion, skew, slew and flat rows
+Every row comes from clean rebuild 4's final views (``e906f21``, top route
+17) with extracted parasitics. The insertion, skew, slew and flat rows
 come from the flat clock check and flat timing of the whole unit in the
-make signoff of ``ab81140``, and the slice ``clk`` pins from route 15's
+make signoff of ``e906f21``, and the slice ``clk`` pins from route 17's
 clock trim stage. The budget reference and the top's own slack come from
-route 15's final stage, which times the slices by their timing models
+route 17's final stage, which times the slices by their timing models
 (checks over the input slew, with the share that the slice's derates
 take). The earliest sink is the skew subtracted from the latest, and the
-skew includes the top's lead. Shift setup passes in the flat unit. The
-top's own setup misses its limit on one request lane into ``u_slice_7``,
-which the flat unit meets with +1.1 ps; every other row meets its limit.
+skew includes the top's lead. Shift setup passes in the flat unit. Every
+row meets its limit, and insertion and skew at SS come within 3.9 ps and
+2.7 ps of theirs, because slices 6 and 7 are clocked late (see above).
 
 Port budgets
 ------------
@@ -335,7 +339,7 @@ unit           68      42,670
 =============  ======  ==========
 
 The scan shift flush traced all 68 chains on clean rebuild 4's final
-netlists (``ab81140``, top route 15) in the make signoff of ``ab81140``,
+netlists (top route 17) in the make signoff of ``e906f21``,
 42,670 scan flops with 0 failures, as the scan stitch at placement counts them. Chains
 0 to 5 of each slice hold 634 flops and chains 6 and 7 hold 633, and top
 chains 64 and 65 hold 528 flops and chains 66 and 67 hold 527.
@@ -357,16 +361,15 @@ pin, with the slice at its own shift budget of 2,400 ps.
 Scope                      Setup (ps)  Hold (ps)   Run
 =========================  ==========  ==========  ==============================
 slice, 5,409 SE pins       +4537.4 SS  +4.6 FF     slice of ``ab81140``
-top, own 2,110 SE pins     +6546.5 SS  +37.9 FF    top route 15 on that slice
-flat unit, 45,382 SE pins  +4208.0 SS  +47.1 FF    both, flat, extracted
+top, own 2,110 SE pins     +6538.0 SS  +39.1 FF    top route 17 on that slice
+flat unit, 45,382 SE pins  +4185.7 SS  +43.3 FF    both, flat, extracted
 =========================  ==========  ==========  ==============================
 
 Open items
 ----------
 
-The slice is signed off and the top is not: its sign-off fails on the two
-items below. The figures of the current build stand in the table under
-Clock, and the project's open items in its pending list.
+Both levels are signed off. The figures of the current build stand in the
+table under Clock, and the project's open items in its pending list.
 
 .. list-table::
    :header-rows: 1
@@ -376,20 +379,12 @@ Clock, and the project's open items in its pending list.
      - State
      - Effect on you
    * - model's output setup
-     - on clean rebuild 3's routed unit the model's outputs read 0.3 to
-       1.6 ps more setup slack than the flat unit, at every corner, with
-       and without the derates; every input agrees within 0.05 ps
+     - on clean rebuild 4's routed unit (top route 17) the model's outputs
+       read 0.3 to 1.7 ps more setup slack than the flat unit, at every
+       corner, with and without the derates; every input agrees within
+       0.05 ps
      - leave 2 ps on paths that end behind the unit's outputs
-   * - request lane into ``u_slice_7``
-     - the top's sign-off reads -10.8 ps of setup at SS from
-       ``req_data[1844]`` into ``u_slice_7``, behind a lane segment whose
-       sideways run in the south strip is on M4; the flat unit reads
-       +1.1 ps on the same path
-     - none at the unit's pins; the budget of ``req_data`` stays 450 ps
-   * - routing
-     - one M6 short at the east edge of ``u_slice_3`` (``net9929``) is
-       left by detailed routing
-     - the GDS of this build must not be taken until it is cleared
    * - clock branch
-     - route 15 meets insertion (572.0 ps) with 23.0 ps of room
+     - route 17 meets insertion (591.1 ps) with 3.9 ps of room and skew
+       (97.3 ps) with 2.7 ps, at SS
      - expect insertion and skew to change by a few ps with any new route

@@ -507,3 +507,15 @@ and so did the top's, failing slack included. The slice of this rebuild
 meets its utilization band and is signed off at HEAD; the top is not
 (``signoff/pending``). A scripted repair of both misses on the routed top
 was tried and stopped (``runs/wou_top_route.rst``).
+
+Top rebuilt at ``e906f21``
+--------------------------
+
+The lane placement and clock trim changed at ``8a5df06`` and ``e906f21``.
+In the same build folder, make found the slice's inputs unchanged and
+rebuilt only the top, from placement (top route 17, 8 threads): placement
+to global route 26 min, detailed routing 70 min, repair, trim and final
+stage about 10 min. The make signoff of ``e906f21`` then gave SIGNOFF PASS
+at both levels (``runs/signoff_wou_top.rst``). A rebuild from an empty
+folder at ``e906f21`` was not run; it would build the same slice (its
+inputs are those of ``ab81140``) and this top.

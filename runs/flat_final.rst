@@ -429,3 +429,31 @@ unit passes on the lane that the top's own sign-off fails by 10.8 ps
 view, which carries the derates' share of the slice's input paths, and
 the flat run times those paths on the slice's own cells and wires.
 Insertion keeps 23.0 ps to its limit.
+
+Clean rebuild 4: top route 17
+-----------------------------
+
+The flat timing and flat clock check ran in the make signoff of
+``e906f21``, on the slice of clean rebuild 4 and top route 17, both levels
+extracted::
+
+   mode   corner     WNS (ps)       TNS (ps)    hold (ps)  verdict
+   func   ss              5.7            0.0         24.9     PASS
+   func   ff            146.5            0.0          5.1     PASS
+   shift  ss           4185.7            0.0         24.9     PASS
+   shift  ff           5366.5            0.0          5.1     PASS
+   scan_en in shift at ss: 45382 SE pins, 0 untimed, setup 4185.7 ps, hold 65.8 ps
+   scan_en in shift at ff: 45382 SE pins, 0 untimed, setup 5366.5 ps, hold 43.3 ps
+
+   corner    sinks   insertion (ps)  skew (ps)  clock slew (ps)  verdict
+   ss        42726            591.1       97.3             47.4     PASS
+   ff        42726            404.0       66.3             30.8     PASS
+   tt        42726            466.5       74.4             36.1     PASS
+   run_flat_timing: PASS
+
+Both bad inputs were rejected (the planted uncertainty took WNS from 5.7
+to -994.3 ps, and the loaded leaf net moved a sink to 620.3 ps). The
+trim stage of route 17 clocks ``u_slice_6`` and ``u_slice_7`` 10 to 18 ps
+later than the other slices, so the latest sink, in ``u_slice_7``, came
+19.1 ps later than in route 15 and the skew grew by 16.9 ps. Insertion
+keeps 3.9 ps to its limit and skew 2.7 ps.

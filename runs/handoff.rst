@@ -319,3 +319,20 @@ slacks are reported and not judged, as in the trial: the wrapper has an
 ideal clock and no hold repair, and its worst hold, -22.1 ps at FF from
 ``ack_ready[0]`` into a wrapper register, is not a figure of the unit.
 The manifest in this folder comes from this run.
+
+Clean rebuild 4: top route 17
+-----------------------------
+
+``make -j2 handoff NUM_THREADS=2`` and ``make handoff-test
+NUM_THREADS=3`` ran in the clean checkout of ``e906f21`` on clean rebuild
+4 with top route 17, beside its make signoff. The read-back passed
+(16 passed, 0 failed), every bad input was rejected, and the comparison
+found no port check beyond 10 ps with or without derates::
+
+   compare: PASS, 0 port checks beyond 10 ps without derates and 0 with them
+   min_arcs: the earliest path's output slew differs by up to 0.8 ps, at cfg_ready rise, and is not modelled
+
+Every input agrees with the flat unit within 0.05 ps. The outputs read
+0.3 to 1.7 ps more setup slack and 0.3 to 1.6 ps less hold slack than the
+flat unit. The wrapper's worst hold, 3.2 ps at FF, is reported and not
+judged, as before. The manifest in this folder comes from this build.

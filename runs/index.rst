@@ -1265,3 +1265,25 @@ of each level, written by ``signoff run --record``.
      - 42,414
      -
      - wou_top_route
+   * - wou_slice sign-off, make signoff of ``e906f21``
+     - ``ab81140`` (slice inputs unchanged)
+     - sign-off, PASS
+     - +3.6
+     - 0
+     - +4.6 (FF)
+     -
+     - 0
+     - 33,581
+     - 4,673
+     - signoff_wou_slice
+   * - wou_top sign-off, make signoff of ``e906f21``
+     - ``e906f21``
+     - sign-off, PASS
+     - +5.7
+     - 0
+     - +5.1 (FF)
+     -
+     - 0
+     - 42,414
+     - 6,318
+     - signoff_wou_top

@@ -19,15 +19,15 @@ wou_top,bench_ack_rate,16
 wou_top,bench_ack_rate_uniform,9.755
 wou_top,bench_release_cycles,3
 wou_top,bench_write_rate,1
-wou_top,cell_area_um2,6111.29
+wou_top,cell_area_um2,6318.42
 wou_top,core_area_um2,240197
 wou_top,die_area_um2,240670
 wou_top,excepted_endpoints,0
 wou_top,exceptions,1
-wou_top,hold_slack_ns,0.005195
+wou_top,hold_slack_ns,0.005115
 wou_top,period_ns,1
-wou_top,power_mw,355.839
-wou_top,setup_slack_ns,-0.010794
+wou_top,power_mw,357.306
+wou_top,setup_slack_ns,0.005724
 wou_top,synth_cells,27953
 wou_top,timed_endpoints,18416
-wou_top,wire_length_um,1.20211e+06
+wou_top,wire_length_um,1.20189e+06

@@ -420,3 +420,49 @@ The figures went to ``runs/signoff.csv``. The flat unit of the same build
 passes setup on the same lane (+1.1 ps at SS, ``runs/flat_final.rst``).
 Both misses stand in ``signoff/pending``; the cause and a stopped repair
 trial are in ``runs/wou_top_route.rst``.
+
+Make signoff of ``e906f21``: top route 17
+-----------------------------------------
+
+``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` in the clean
+checkout, in the build folder of clean rebuild 4, rebuilt the top from
+placement with the new lane placement and clock trim (top route 17,
+``runs/wou_top_route.rst``) and kept the slice, whose inputs had not
+changed since ``ab81140``. The slice's run gave SIGNOFF PASS with the
+figures of the run above. The top's run took about 58 min at ``-j 8``:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 287 s
+   PASS  routing      6 of 6 items passed, 1167 s
+   PASS  drc          3 of 3 items passed, 3444 s
+           note: the deck ran on 486 of the die's 2430 windows; --seed draws others
+   SIGNOFF PASS wou_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+==============  ======  =========================================================
+Check           Result  Figures
+==============  ======  =========================================================
+slack           pass    setup +5.7 ps at SS; hold +5.1 ps at FF in both modes;
+                        18,416 endpoints timed
+routing         pass    no violation
+clocks          pass    latency 510.3 ps, skew 21.1 ps and port skew 11.1 ps over
+                        the top's own registers, clock-pin slew 22.6 ps
+levels          pass    the slice's report of the same make signoff says PASS
+drc             pass    0 violations on the deck's 486 of 2,430 windows
+lvs             pass    metal and vias traced to the cells' and slices' pins
+ir              pass    0.84% (5.91 mV, VSS), limit 2.0%
+power           pass    357.3 mW, each slice counted at the 39.27 mW of its own
+                        run (RAMs estimated)
+mutants         pass    29 of 30 and 18 of 20; survivors 18, 95 and 106
+others          pass    size, design, structure, placement, equiv, bench,
+                        rtl, crossings, parasitics, corners, grid, coverage,
+                        electrical, macros, gatesim, exceptions, constrained,
+                        sdc, goals
+==============  ======  =========================================================
+
+The scan flush of both final netlists, the flat timing and flat clock
+check (``runs/flat_final.rst``), the cell check (top hold buffers 3.99%,
+3,454; SLVT 2.0%) and the ``scan_en`` check passed, each with its bad
+inputs rejected, and make signoff ended with status 0. The figures went to
+``runs/signoff.csv``. The DRC deck ran on a fifth of the top's windows,
+as the command chooses; the other windows were not checked.

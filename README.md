@@ -9,23 +9,21 @@ slice (`wou_slice`, two ports, five SRAM macros) placed eight times, with the
 acknowledgment network, the configuration decoder and the port buffers in the
 top level: 40 macros in all.
 
-![Routed wou_top, top route 15 of clean rebuild 4: M7 bus lanes (blue) over the eight slices, the notch (white) at the northeast](runs/img/wou_top_route.png)
+![Routed wou_top, top route 17 of clean rebuild 4: M7 bus lanes (blue) over the eight slices, the notch (white) at the northeast](runs/img/wou_top_route.png)
 
-The unit is not signed off at HEAD. The make signoff of `ab81140` rebuilt
-both levels from an empty build folder (clean rebuild 4,
-`runs/clean_rebuild.rst`). The slice, with its `route_area` stage, gives
-SIGNOFF PASS with +3.6 ps of setup at SS and +4.6 ps of hold at FF, and
-meets its utilization band (54.90%). The top (route 15) gives SIGNOFF FAIL
-on two items: one request lane into `u_slice_7` misses setup by 10.8 ps
-at SS, and detailed routing left one M6 short at the edge of `u_slice_3`.
-The flat unit of the same build passes (+1.1 ps at SS, hold +5.2 ps at FF
-in both modes, insertion 572.0 ps, skew 80.4 ps; `runs/flat_final.rst`),
-as do the scan flush, the cell check and the `scan_en` check at both
-levels. Both misses stand in `signoff/pending`. The last build in which
-both levels signed off is clean rebuild 3 (make signoff of `f702f32`,
-slice without `route_area` at 55.08%), whose build folder no longer
-exists. The unit's timing model was last read back on that build
-(`runs/handoff.rst`).
+The unit is signed off. The make signoff of `e906f21` gives SIGNOFF PASS
+at both levels, and the scan flush, flat timing, flat clock, cell and
+`scan_en` checks pass. Its build folder is that of clean rebuild 4
+(`runs/clean_rebuild.rst`): the slice was built there from an empty folder
+at `ab81140`, and its inputs have not changed since, so make kept it, while
+the top was built again from placement (top route 17,
+`runs/wou_top_route.rst`). The slice meets setup by +3.6 ps at SS and hold
+by +4.6 ps at FF at 54.90% utilization. The top meets setup by +5.7 ps at
+SS and hold by +5.1 ps at FF, and routed with no violation. The flat unit
+meets +5.7 ps at SS and +5.1 ps of hold at FF in both modes, with 591.1 ps
+of insertion and 97.3 ps of skew at SS, within 3.9 ps and 2.7 ps of their
+limits (`runs/flat_final.rst`). The unit's timing model was read back on
+the same build (`make handoff-test`, 16 passed; `runs/handoff.rst`).
 
 After the first full pass the floorplan was reworked:
 each slice's request and tag field spans its whole south edge, every bus
@@ -44,7 +42,8 @@ pin's transition, with the share that the 5% derates take on the slice's
 own input paths (`runs/slice_views.rst`). The top's global route moves
 the lanes' hold buffers to their receivers, so that the lane repeaters
 drive the long segments, and its trim stage balances the slice clock
-pins and slows a register that launches a hold miss
+pins, then delays the branch of `u_slice_6` and `u_slice_7`, whose request
+lanes are the longest, and slows a register that launches a hold miss
 (`runs/wou_top_route.rst`).
 
 The figures below come from the builds that the table names. Open items
@@ -68,35 +67,35 @@ views and is an estimate too.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock, slice, signed off | 1.0 GHz, slack >= 0 | SIGNOFF PASS: setup +3.6 ps at SS, hold +4.6 ps at FF (shift; +5.1 ps func), `scan_en` timed in shift mode | slice sign-off in the make signoff of `ab81140` (clean rebuild 4, recorded) |
+| core clock, slice, signed off | 1.0 GHz, slack >= 0 | SIGNOFF PASS: setup +3.6 ps at SS, hold +4.6 ps at FF (shift; +5.1 ps func), `scan_en` timed in shift mode | slice sign-off in the make signoff of `e906f21` (the slice of clean rebuild 4, built at `ab81140`, recorded) |
 | core clock, slice, after the clock tree | 1.0 GHz, slack >= 0 | -27.6 ps WNS; hold -40.1 ps at FF (repaired at global route) | clock tree stage, unchanged since `c799672` (clean rebuilds 1 to 4) |
-| core clock, unit top, signed off | 1.0 GHz, slack >= 0 | SIGNOFF FAIL: setup -10.8 ps at SS on one request lane into `u_slice_7` (1 of 6,812 endpoints), hold +5.2 ps at FF in both modes, no slew miss; one M6 short fails the routing check (both in `signoff/pending`) | top sign-off in the make signoff of `ab81140` (top route 15, recorded) |
-| core clock, unit top, routed | 1.0 GHz, slack >= 0 | -11.1 ps at SS after the repair stage and trim (the same lane); hold +5.4 ps at FF; no pin over a slew, capacitance or fanout limit; timed with the slice views over the input slew with the derates' share | wou_top route 15 of clean rebuild 4, final stage, `ab81140` |
-| core clock, unit top, after the clock tree | 1.0 GHz, slack >= 0 | +11.0 ps WNS; hold +8.0 ps at FF (placement estimates) | wou_top route 15, clock tree stage, `ab81140` |
-| core clock, flat unit | 1.0 GHz, slack >= 0 | func: +1.1 ps at SS, +143.8 ps at FF; hold +24.9 ps at SS, +5.2 ps at FF. shift: setup passes, hold +24.9 ps at SS, +5.2 ps at FF | flat timing in the make signoff of `ab81140` (clean rebuild 4) |
+| core clock, unit top, signed off | 1.0 GHz, slack >= 0 | SIGNOFF PASS: setup +5.7 ps at SS, hold +5.1 ps at FF in both modes, no slew miss, no routing violation | top sign-off in the make signoff of `e906f21` (top route 17, recorded) |
+| core clock, unit top, routed | 1.0 GHz, slack >= 0 | +5.7 ps at SS after the repair stage and trim; hold +5.3 ps at FF; no pin over a slew, capacitance or fanout limit; timed with the slice views over the input slew with the derates' share | wou_top route 17 of clean rebuild 4, final stage, `e906f21` |
+| core clock, unit top, after the clock tree | 1.0 GHz, slack >= 0 | +11.0 ps WNS; hold +8.0 ps at FF (placement estimates) | wou_top route 17, clock tree stage, `e906f21` |
+| core clock, flat unit | 1.0 GHz, slack >= 0 | func: +5.7 ps at SS, +146.5 ps at FF; hold +24.9 ps at SS, +5.1 ps at FF. shift: setup passes, hold +24.9 ps at SS, +5.1 ps at FF | flat timing in the make signoff of `e906f21` (clean rebuild 4, top route 17) |
 | write rate per port | 1.0 beat per cycle | 1.0 | slice sign-off run 11, `5d5839b` (bench) |
 | acknowledgments | 16 per cycle | 16.0 (9.76 with uniform ports) | slice sign-off run 11, `5d5839b` (bench) |
 | release spacing | 3 cycles | 3.0 | slice sign-off run 11, `5d5839b` (bench) |
 | request to tag | at most 4 cycles | 2 | bench `dr12_latency`, `0303fc7` |
 | acknowledgment to release | at most 12 cycles | 10 | bench `dr12_latency`, `0303fc7` |
 | slice cells | about 23,000 | 27,366 synthesized at STREAMS 16; 33,581 routed | synthesis, and clean rebuild 4, `ab81140` |
-| top cells | about 28,000 synthesized | 27,953 synthesized (LVT and RVT only); 41,619 routed with port buffers, bus repeaters and 3,446 hold buffers | synthesis `7618470`, wou_top route 15 `ab81140` |
-| slice utilization | 54% | 54.90% routed (311.472 x 51.84 um), within the project's band of 53% to 55%, after the `route_area` stage took out 97 hold pads | cell check in the make signoff of `ab81140` (clean rebuild 4) |
+| top cells | about 28,000 synthesized | 27,953 synthesized (LVT and RVT only); 42,414 routed with port buffers, 8,617 bus repeaters and 3,454 hold buffers | synthesis `7618470`, wou_top route 17 `e906f21` |
+| slice utilization | 54% | 54.90% routed (311.472 x 51.84 um), within the project's band of 53% to 55%, after the `route_area` stage took out 97 hold pads | cell check in the make signoff of `e906f21` (clean rebuild 4) |
 | channels between slices | at most 12 um | 8.64 um (60.48 um pitch) | same cell check |
-| SLVT share | at most 28% | 14.2% slice (clock tree cells are SLVT), 1.7% top | cell check in the make signoff of `ab81140` |
-| mutants caught | 85% all, 70% control | slice 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20; every survivor proved equivalent at the slice's ports (`make formal`) | both sign-offs in the make signoff of `ab81140`; proofs `df63b5e` |
+| SLVT share | at most 28% | 14.2% slice (clock tree cells are SLVT), 2.0% top | cell check in the make signoff of `e906f21` |
+| mutants caught | 85% all, 70% control | slice 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20; every survivor proved equivalent at the slice's ports (`make formal`) | both sign-offs in the make signoff of `e906f21`; proofs `df63b5e` |
 | coverage, lines and branches | 90% each | 100% and 100% at both levels | slice sign-off run 11, `5d5839b`; top sign-off run 6, `5d5839b`; CI |
-| slice clock tree | about 270 ps, 40 ps of spread | 268.1 ps latency at SS; skew 71.5 ps, over the plan's 40 ps because the repair stage delays single registers; clock-pin slew 36.1 ps and port skew 46.7 ps (limit 50) pass | slice sign-off in the make signoff of `ab81140` |
-| top clock branch | about 270 ps to each slice clk pin | 265.9 to 269.8 ps at SS after the trim (spread 3.8 ps, 7.5 ps before it) | wou_top route 15, clock trim stage, `ab81140` |
-| insertion delay | at most 595 ps | 572.0 ps at SS, flat, extracted | flat clock check in the make signoff of `ab81140` (clean rebuild 4) |
-| skew, flat domain | at most 100 ps | 80.4 ps at SS, 62.1 ps at FF, 65.1 ps at TT | same flat check |
-| clock-pin slew at TT | at most 60 ps | 36.1 ps flat, none over; the slice passes in sign-off | same flat check; slice sign-off in the make signoff of `ab81140` |
-| hold buffers | under 10% of cell area | slice 6.50% (4,165: 2,057 from `repair_timing`, 2,086 from the repair stage, 22 from the swap stage, after `route_area` took out 97); top 4.11% (3,446, all from `repair_timing`) | cell check in the make signoff of `ab81140` (clean rebuild 4) |
-| static IR drop | 1.0% slice, 2.0% top (3% per rail) | slice 0.62% (4.37 mV, worst rail); top 0.84% (5.91 mV); estimates on the specification's RAM power | both sign-offs in the make signoff of `ab81140` |
-| DRC and LVS | clean | slice clean (DRC on the command's 39 of 192 windows); top: DRC on the command's 486 windows and LVS pass, the routing check fails on one M6 short | both sign-offs in the make signoff of `ab81140` |
-| `scan_en` in shift mode | every port budgeted in both modes | slice: 5,409 SE pins, setup +4537.4 ps at SS, hold +4.6 ps at FF; top: 2,110 SE pins, +6546.5 ps, hold +37.9 ps at FF; flat: 45,382 SE pins, +4208.0 ps at SS, hold +47.1 ps at FF | `scripts/run_scan_enable.sh` and the flat timing in the make signoff of `ab81140` |
+| slice clock tree | about 270 ps, 40 ps of spread | 268.1 ps latency at SS; skew 71.5 ps, over the plan's 40 ps because the repair stage delays single registers; clock-pin slew 36.1 ps and port skew 46.7 ps (limit 50) pass | slice sign-off in the make signoff of `e906f21` |
+| top clock branch | about 270 ps to each slice clk pin | 268.2 to 271.2 ps at SS for slices 0 to 5 after the trim, 281.6 and 288.6 ps for slices 6 and 7, whose branch the trim delays for their request lanes | wou_top route 17, clock trim stage, `e906f21` |
+| insertion delay | at most 595 ps | 591.1 ps at SS, flat, extracted | flat clock check in the make signoff of `e906f21` |
+| skew, flat domain | at most 100 ps | 97.3 ps at SS, 66.3 ps at FF, 74.4 ps at TT | same flat check |
+| clock-pin slew at TT | at most 60 ps | 36.1 ps flat, none over; the slice passes in sign-off | same flat check; slice sign-off in the make signoff of `e906f21` |
+| hold buffers | under 10% of cell area | slice 6.50% (4,165: 2,057 from `repair_timing`, 2,086 from the repair stage, 22 from the swap stage, after `route_area` took out 97); top 3.99% (3,454, all from `repair_timing`) | cell check in the make signoff of `e906f21` (clean rebuild 4, top route 17) |
+| static IR drop | 1.0% slice, 2.0% top (3% per rail) | slice 0.62% (4.37 mV, worst rail); top 0.84% (5.91 mV); estimates on the specification's RAM power | both sign-offs in the make signoff of `e906f21` |
+| DRC and LVS | clean | slice clean (DRC on the command's 39 of 192 windows); top clean (DRC on the command's 486 of 2,430 windows), LVS and routing pass | both sign-offs in the make signoff of `e906f21` |
+| `scan_en` in shift mode | every port budgeted in both modes | slice: 5,409 SE pins, setup +4537.4 ps at SS, hold +4.6 ps at FF; top: 2,110 SE pins, +6538.0 ps, hold +39.1 ps at FF; flat: 45,382 SE pins, +4185.7 ps at SS, hold +43.3 ps at FF | `scripts/run_scan_enable.sh` and the flat timing in the make signoff of `e906f21` |
 | four-state reset check | no unknown control output after reset | none, through flags, payload beats, acknowledgments, configuration and stalled releases (176 tags, 48 releases) | `runs/xcheck.rst`, `9d76aa0` |
-| unit timing model | hand-off model with its clock latency, 5% OCV | read-back passes at SS, FF and TT with and without derates (16 passed): inputs within 0.05 ps of the flat unit, outputs 0.3 to 1.6 ps more setup slack and 0.1 to 1.5 ps less hold slack than flat; not run on clean rebuild 4 | `make handoff-test` on clean rebuild 3 in the checkout of `f702f32` |
+| unit timing model | hand-off model with its clock latency, 5% OCV | read-back passes at SS, FF and TT with and without derates (16 passed): inputs within 0.05 ps of the flat unit, outputs 0.3 to 1.7 ps more setup slack and 0.3 to 1.6 ps less hold slack than flat | `make handoff-test` on clean rebuild 4 (top route 17) in the checkout of `e906f21` |
 
 ## Documents
 
