@@ -517,5 +517,4 @@ rebuilt only the top, from placement (top route 17, 8 threads): placement
 to global route 26 min, detailed routing 70 min, repair, trim and final
 stage about 10 min. The make signoff of ``e906f21`` then gave SIGNOFF PASS
 at both levels (``runs/signoff_wou_top.rst``). A rebuild from an empty
-folder at ``e906f21`` was not run; it would build the same slice (its
-inputs are those of ``ab81140``) and this top.
+folder at ``e906f21`` was not run.
