@@ -254,9 +254,11 @@ request and tag pins stand two M5 tracks apart, from the column's west edge
 to about 250 um. About 1,160 of the 2,288 wires cross the strip's busiest
 vertical line, which at 70% of the M4 and M6 tracks (less the M6 straps)
 needs about 48 um, so the strip is 51.84 um (6 x 8.64 um) tall and the unit
-is 449.28 x 535.68 um. The repeaters stand about every second channel on
-their lanes, and in the strip on their turns. The placement stage moves them
-there (``flow/wou_top/lanes.tcl``).
+is 449.28 x 535.68 um. The repeaters stand at most every second channel on
+their lanes, and in the strip on their turns, with no segment over
+120.96 um. Each chain has the fewest repeaters that meet that limit, placed
+so that its stage delay is least. The placement stage moves them there
+(``flow/wou_top/lanes.tcl``).
 
 The longest data wire runs from a port 15 pin to the west end of
 ``u_slice_7``'s field: about 240 um of turn and 475 um of lane. The longest
